@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before the RTL was written, by working concrete cases
+through it. Each row gives the failing case, its severity, the fix now in the specification, and the test or run
+that covers it. Tests are runs of the top-level testbench (``+test=NAME``); model runs are in ``runs/model.rst``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A store writes the sharer macro at s+7 while a hit two slots later writes it at its own s+3, in one
+       cycle. One row is lost: a dirty bit or a new sharer.
+     - high
+     - Every operation writes its tag and sharer rows at s+7 only, with forwarding.
+     - wrapper assertion (one access a cycle); ``stores`` (store, idle, hit, then evict and store)
+   * - R2
+     - A store's data write and a dirty victim read of a later miss meet on one data macro in one cycle.
+     - high
+     - Data macro cycles are booked at admission; victim reads use only unbooked cycles.
+     - data-side assertion (no background access in a booked cycle); ``stores`` (second store misses on a dirty
+       victim)
+   * - R3
+     - With ``inv_ready`` low, a response or acknowledgement of line L overtakes an older invalidation of L, so a
+       core publishes a flag while another still reads the old L.
+     - high
+     - Responses and acknowledgements wait for every invalidation queued before their decision; reads that could
+       not wait are held at admission.
+     - ``ordering`` (ordering scoreboard and coherence check under long ``inv_ready`` stalls)
+   * - R4
+     - Five non-silent stores with ``inv_ready`` low overflow a four-entry invalidation queue.
+     - high
+     - Invalidation credits taken at admission and returned at the decision when unused.
+     - assertion (no push into a full queue); ``ordering`` (``inv_ready`` low for 200 cycles)
+   * - R5
+     - Interleaved read data of two IDs deadlocks a single fill buffer.
+     - high
+     - The memory controller does not interleave read data (a contract asserted at the port); two fill buffers.
+     - AXI4 port checker; ``ordering`` (memory model with gaps and reordering between bursts)
+   * - R6
+     - A ready flop is still high at the edge where the queue resets, so a request is lost; after init the sharer
+       vectors are empty while L1s keep lines.
+     - high
+     - Ready and valid outputs fall one cycle before the logic resets; ``inv_all`` before ``req_ready``; BIST
+       start held in the ``clk`` domain.
+     - ``resets`` (each reset alone at random phases, access in the first cycle after release)
+   * - R7
+     - The peak workload does not fit the slot and data schedule (10 cycles a fill).
+     - high
+     - Per-cycle data booking, background victim reads and fill writes, read misses answered and store misses
+       merged from the fill buffer.
+     - ``workload`` (``fill_interval_cycles``)
+   * - R8
+     - Four fill trackers cannot sustain a fill every eighth cycle at LPDDR4X latency.
+     - high
+     - Eight trackers with 3-bit IDs; the testbench memory answers after 40 cycles.
+     - ``workload`` (40 cycles, and a second measurement at 60)
+   * - R9
+     - A set interlock halves or quarters the rate of traffic to one set.
+     - medium
+     - Row forwarding from the three operations ahead, store forwarding from the one ahead.
+     - ``hits`` (``hit_cycles_per_line``); ``stores`` (store runs to one line)
+   * - R10
+     - A whole-row sharer write re-encodes another way's uncorrectable word as a valid clean word with no sharers.
+     - medium
+     - An uncorrectable sharer word is written as held by all cores, dirty and oldest.
+     - ``errors`` (double error in one way's sharer word, hit another way, evict the first)
+   * - R11
+     - Full-rate hits leave no idle cycle, so the scrubber stops.
+     - medium
+     - The arbiter gives the scrubber a slot when the walk falls behind.
+     - ``scrub`` (full-rate hits for three walk times with planted errors)
+   * - R12
+     - Macro power is counted twice in the IR analysis.
+     - medium
+     - Power and IR read the macros through a Liberty copy without power tables.
+     - sign-off power report (not yet run)
+   * - R13
+     - The floorplan sketch shows space east of the data row that does not exist.
+     - low
+     - D7 on the east core edge; trackers and AXI4 control in the south strip.
+     - floorplan run (``runs/``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A read hit that slipped behind store writes reads half 1 of its line before the fill has written it, and
+       returns the victim's words with no error.
+     - high
+     - No slips: data cycles are booked at admission. A fill writes all 16 words before it enters the tag pipeline,
+       so no read of the line can come before its fill write.
+     - ``misses`` (read right after a fill)
+   * - S2
+     - Slipped store reads merge stale words and lose an earlier store's bytes; a late decision misses the s+7
+       sharer write.
+     - high
+     - No slips, fixed decision at s+5; store forwarding from the operation one slot ahead.
+     - ``stores`` (same word back to back, store runs to one line)
+   * - S3
+     - A replayed store is overtaken by a younger store to the same line, which leaves the older value.
+     - high
+     - A request that replays takes every younger request for its line in the pipeline back with it; requests for a
+       line issue in arrival order.
+     - ``misses`` (two stores to an absent line with all trackers busy)
+   * - S4
+     - A miss evicts a line as clean while a store one slot ahead, not yet decided, has modified it.
+     - high
+     - At the compare, a victim hit by an undecided store one slot ahead counts as dirty.
+     - ``misses`` (store to a clean line, then a miss that evicts it)
+   * - S5
+     - A store is acknowledged before its own invalidation leaves, so another core sees a flag but old data.
+     - high
+     - An acknowledgement also waits for its own store's invalidation.
+     - ``ordering`` (coherence check at every acknowledgement)
+   * - S6
+     - An uncorrectable tag word drops a way whose line some L1 still holds; no invalidation is sent.
+     - high
+     - One ``inv_all`` to the way's recorded sharers, or to all cores when they are unknown.
+     - ``errors`` (double error in a tag word of a held line)
+
+Model checking
+--------------
+
+The findings of the Murphi models are added here as they are made.

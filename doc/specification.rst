@@ -1,0 +1,309 @@
+yasawa_l2 specification
+=======================
+
+yasawa_l2 is one of four address-interleaved 64 KB slices of the shared L2 cache in an eight-core,
+radiation-tolerant spacecraft processor. The cores' L1 caches write through, so the slice holds the only modified
+copy of a line. The slice keeps tags, sharer vectors and data in SEC-DED coded SRAM macros, scrubs them in the
+background, tracks which cores hold each line, and fills and writes back lines over a 256-bit AXI4 master. It is
+built in ASAP7 at 933 MHz as one flat level, ``yasawa_l2``.
+
+The ports, registers and every rule you can observe at them are in the interface description (``interface.rst``).
+This document gives the internal organization, the clocking, the floorplan and the power grid, with the sizes
+derived.
+
+Organization
+------------
+
+The cache is four-way set associative with 256 sets of 64-byte lines. Each request passes through these units:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - request queue
+     - ``REQ_DEPTH`` entries (8 by default, 6 to 10 allowed) holding whole requests. Requests for one line issue and
+       complete in arrival order; others may pass each other.
+   * - arbiter
+     - Chooses one operation for each two-cycle slot from the queue, the fill buffers, the scrubber and the slice
+       control, and books the data macro cycles that it will use.
+   * - tag pipeline
+     - Reads and corrects the four tag words and the sharer row of a set, compares, chooses a victim, decides the
+       new sharer, dirty and age fields, and writes the rows back.
+   * - data side
+     - Eight data lanes, one for each data macro, with correction, store merge, silent compare and re-encoding; a
+       background scheduler for victim reads, fill writes and scrub reads; the miss unit with 8 fill trackers, 2
+       fill buffers, 2 writeback buffers, an 8-entry writeback table and the AXI4 master.
+   * - response path
+     - North-edge beat registers, the acknowledgement queue (8 entries) and the invalidation queue (4 entries).
+   * - scrubber
+     - Walks the 2,048 data rows and 256 tag sets at the interval in ``SCRUB_INTERVAL``.
+   * - slice control
+     - Reset sequence, init walk, flush, BIST sequence and error injection.
+   * - memory test
+     - March C- on all 13 macros and the init walk, through the test ports of the macro wrappers.
+   * - control registers
+     - AXI4-Lite slave on ``cfg_clk``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - row
+     - code
+   * - fakeram7_2048x39 (20.33 x 166.6 um)
+     - 8, data
+     - one 32-bit word; macro ``w`` holds words ``w`` and ``w+8`` of every line at row {set, way, half}
+     - SEC-DED (39,32)
+   * - fakeram7_256x34 (8.93 x 42.0 um)
+     - 4, tag, one for each way
+     - {valid, tag[25:0]}
+     - SEC-DED (34,27)
+   * - fakeram_256x64 (16.72 x 42.0 um)
+     - 1, sharer
+     - four 16-bit words, one for each way: {sharers[7:0], dirty, age[1:0]}
+     - SEC-DED (16,11) each
+
+All codes are Hsiao codes with odd-weight columns, so the all-zero word is a valid code word and the init walk
+writes zeros. The macros are single-ported with a whole-row write. Their Liberty views are typical only (218 ps
+clock to output, 50 ps setup and hold), so timing derates them by 10%, and every figure that rests on them is an
+estimate. Each macro sits behind a wrapper that carries the test port for BIST and init, holds chip enable low while
+``scan_en`` is high, and asserts that it never gets two accesses in one cycle.
+
+The ages form a least-recently-used order: on an access to a way, every other way whose age is not above the
+accessed way's age is incremented up to 3, and the accessed way's age becomes 0. The victim is an invalid way that
+no fill tracker holds, else the way of highest age that no tracker holds, the lowest way number on a tie. After
+the init walk all ages are 0, and they spread out with use.
+
+Pipeline
+--------
+
+One operation enters the tag pipeline per two-cycle slot: a read, a store, a fill, a scrub correction, a scrub read,
+a tag scrub, a flush step or an error injection. Cycle ``s`` is the first cycle of its slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - read hit
+     - partial store
+   * - c0
+     - request in the queue
+     - same
+   * - s = c0 or c0+1
+     - tag and sharer rows read
+     - same
+   * - s+1
+     - rows corrected
+     - same
+   * - s+2
+     - compare with forwarded rows; hit way, victim, age changes
+     - same
+   * - s+3
+     - data access, half 0 (8 macros)
+     - data access of its 4 words
+   * - s+4
+     - data access, half 1; half 0 read out
+     - old words read out and corrected
+   * - s+5
+     - half 0 corrected into the north-edge register; half 1 corrected
+     - merge, silent compare, re-encode; decision
+   * - s+6
+     - beat 0 on ``rsp_*``
+     - data write of its 4 words
+   * - s+7
+     - beat 1 on ``rsp_*``; tag and sharer rows written
+     - tag and sharer rows written
+
+A macro access in cycle ``x`` means that its inputs are presented during ``x`` and sampled at the end of ``x``.
+A read hit's first beat is therefore valid after the sixth or seventh edge from the one that captured the request,
+against the limit of 8, and a store's array read to its write takes 3 cycles, against the limit of 6.
+
+Row forwarding
+  Every operation writes all four tag rows and the sharer row of its set at ``s+7``, with fresh check bits, so the
+  tag and sharer macros have one reader in the first cycle and one writer in the second cycle of every slot. An
+  operation's own read misses the writes of the three operations ahead of it. At the compare it takes its set's
+  rows from the nearest of them on the same set: the operation one slot ahead (tags and ages final, sharers and
+  dirty not yet decided), else the one two slots ahead (decided), else the one whose write followed its own read.
+  At its decision it takes sharers and dirty from the operation one slot ahead if that one is on the same set.
+  A victim counts as dirty at the compare if its row says so or if the operation one slot ahead is an undecided
+  store that hits it; a victim that turns out clean is written back anyway.
+
+Data scheduling
+  Data macro cycles are booked when an operation is admitted, so accesses never slip. A read books ``s+3`` and
+  ``s+4`` on all eight macros, a store ``s+3`` and ``s+6`` on its four, a scrub correction or a data injection
+  ``s+3`` and ``s+6`` on its one macro, a scrub read ``s+3`` on all eight. An operation whose bookings collide
+  is not admitted in that slot, so a read never takes the slot right after a store; the arbiter then takes a fill,
+  a store, a scrubber or control operation, or leaves the slot empty. Every cycle that no operation booked serves
+  the background work: victim reads, then fill writes, then scrub detection reads. Victim reads and fill writes
+  are served in order for each macro, so a way's victim is always read before its fill is written.
+
+Store forwarding
+  A store or scrub correction whose row was written by the operation one slot ahead (in ``s+4``) takes that
+  written word as its old word, because its own read came first. Operations further apart need no forwarding,
+  and a read cannot follow a store in the next slot.
+
+Silent stores
+  A store is silent when every merged word equals its corrected old word and no error was seen in the words read.
+  This follows "Silent Stores for Free" (Lepak and Lipasti, MICRO-33), section on ECC free silent store squashing:
+  the read that a partial-word store of a coded word needs anyway gives the comparison at no cost. A silent store
+  writes no data, keeps the dirty bit and the sharers, and sends no invalidation. Otherwise it writes its four
+  words, sets dirty, keeps only the storing core among the sharers, and queues one invalidation to the others.
+
+Response and invalidation order
+  A read beat or an acknowledgement leaves only after every invalidation queued before its operation's decision
+  has crossed the invalidation port. Acknowledgements wait in their queue, a store's for its own invalidation too.
+  Read beats leave at fixed cycles, so a read or a fill that carries a read response is admitted only when no
+  queued invalidation names its set and no undecided operation ahead of it on its set could queue one. An
+  invalidation queued at a decision reaches ``inv_valid`` no sooner than the cycle after the last beat of every
+  read decided before it. The arbiter admits an operation only while the invalidation queue has more free entries
+  than the undecided operations that may still queue one, and the acknowledgement queue likewise for stores.
+
+Miss
+  A miss takes a free fill tracker, which holds the whole request, and the victim way, whose tag is written invalid
+  at ``s+7``. The victim's sharers get one back-invalidation at the decision. A dirty victim takes a writeback
+  buffer and a writeback table entry and is read in background cycles. The AXI4 read goes out at once. A request
+  for a line that a tracker holds, or that is in the writeback table, or a miss that finds no tracker, no free way,
+  or no writeback resources, returns to the queue and is issued again when a tracker, buffer or table entry frees;
+  younger requests for the same line that have already entered the pipeline return with it, so they keep their
+  order.
+
+Fill
+  A fill buffer takes both read beats. The tracker's store, if any, is merged into the buffer, and the fill is
+  silent when that changes nothing. The buffer's 16 words are written in background cycles, and only then does the
+  fill enter the tag pipeline, set the tag valid and answer the request from the buffer. A later read of the line
+  therefore cannot overtake its fill write.
+
+Scrub
+  Detection reads use background cycles. When the walk falls behind its interval, the arbiter gives the scrubber
+  a slot for a scrub read of all eight macros. A detected error starts a scrub correction, which re-reads, corrects
+  and writes the row through a data lane. A store or fill write to the same row after the correction's read and
+  before its write cancels the correction, so it never overwrites newer data. Tag sets are rewritten by tag scrub
+  operations in empty slots.
+
+Errors
+  A tag word that cannot be corrected drops its way without writeback and queues one ``inv_all`` to the cores
+  named by that way's sharer word, or to all cores when the sharer word is also bad. A sharer word that cannot be
+  corrected is written in every row write of its set as held by all eight cores, dirty and oldest, so it is counted
+  once and never hidden.
+
+Reset, init, flush and BIST
+---------------------------
+
+``rst_n`` and ``cfg_rst_n`` each pass through a three-flop synchronizer, and every flop has a synchronous reset or
+none, because the ASAP7 scan flops have no asynchronous reset. A port's ready and valid flops are cleared from the
+synchronizer's middle stage, one cycle before the logic behind them resets. After ``rst_n`` is released the init
+walk writes every row of all 13 macros with zeros (2,048 cycles), the slice sends one ``inv_all`` to all eight
+cores, and only then raises ``req_ready``, so that no L1 keeps a line that the empty slice does not track.
+
+A flush stops new requests, completes those in flight, walks all 1,024 ways (writing back every dirty line and
+invalidating every line), sends one ``inv_all`` and waits for the write responses. BIST start, held in the ``clk``
+domain so that ``cfg_rst_n`` cannot stop it, runs a flush, then March C- on all 13 macros at once, then the init walk
+and another ``inv_all``, and resumes.
+
+Clocks
+------
+
+``clk`` (1.072 ns) clocks everything but the AXI4-Lite slave and the configuration registers, which run on
+``cfg_clk`` (2.144 ns). The memory controller's DFI clock for LPDDR4X-3733 at 1:2 is 933 MHz, so the AXI4 master
+runs on ``clk`` and fills cross no clock boundary. ``cfg_clk`` is divided from the same source outside the slice
+with its rising edges aligned to every other ``clk`` edge, so paths between the two domains are timed as
+synchronous paths, and single-cycle commands cross as toggles. In shift mode one scan clock of 10 ns reaches the
+slice through both clock pins.
+
+One ``clk`` tree drives the flops and the 13 macros from a trunk off the west-edge pin. The macros' clock pins hang
+on the register tree, so the macros are clocked with the flops around them. Port registers must lie within 5% of
+the period (54 ps) of the mean clock arrival. The ``cfg_clk`` tree serves the west band and is balanced with
+``clk`` at the crossing registers.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.2:1, width to height, sized so that cells and macros fill 54% of the core.
+The macros cover 8 x 20.33 x 166.6 + 4 x 8.93 x 42.0 + 16.72 x 42.0 = 29,300 um2. With the first estimate of
+6,400 um2 of cells, the core is (29,300 + 6,400) / 0.54 = 66,100 um2, 282 x 235 um. The synthesized cell area
+replaces the estimate; the flow computes the outline from it.
+
+::
+
+               north: req_* (west) | rsp_data word w over macro w's channel | inv_* (east)
+     +----+------------------------------------------------------------------------+
+     |    | [shr] request queue | response registers, ack queue | invalidation queue |
+     | W  +------------------------------------------------------------------------+
+     | E  |T0| tag |D0 ch D1|D2 ch D3|D4 ch D5|D6 ch D7|                            |
+     | S  |T1| pipe|  R180 | MX pairs, 16 um channels, two data lanes each          |
+     | T  |T2|     |                                                                |
+     |    |T3|     |                                                                |
+     |    +------------------------------------------------------------------------+
+     |    | AXI4 data registers under each channel | trackers, buffers, AR/AW/B    |
+     +----+------------------------------------------------------------------------+
+               south: m_axi_rdata/wdata word w under macro w's channel, AR/AW/B east
+     west: s_axil_*, irq, slice_id, clocks, resets, test and scan ports
+
+Across the width, the west band (25 um) for control registers, BIST, scrubber and synchronizers, the tag macro
+column (9 um) and the tag pipeline (21 um) leave the data row 227 um: eight macros of 20.33 um and four channels of
+16 um, so D7 sits on the east core edge. The data macros face each other in pairs across each channel, so each
+channel holds the two lanes of its pair, with read data leaving toward the north edge and fill data entering from
+the south. The north strip (about 45 um) holds the request queue and the response registers above the lanes whose
+words they carry; the south strip (about 23 um) holds the AXI4 data registers below them. Each of the 666 data
+macro inputs needs room for about five hold buffers in its channel.
+
+Power grid
+----------
+
+VDD and VSS bumps alternate in a checkerboard on a 50 um grid, the first (VDD) 25 um from the lower-left corner of
+the die in x and y. A die of about 300 x 250 um carries 6 x 5 = 30 bumps, 15 for each rail. Each bump lands on a
+16 um square of M9, and the IR analysis feeds each rail at the M9 strap points under its bumps.
+
+The grid has M1 and M2 rails under the cells, M5 and M7 straps north to south, M6 straps east to west, and a dense
+M8 and M9 mesh that carries current from the bumps. The M5 to M7 straps take at most about 10% of their tracks,
+so that the 1,200 north-south signal pins and their buses can route. Each macro's M4 supply pins are strapped on M5.
+
+The static drop limit is 3% of VDD per rail at 1.25 times the peak workload's power, which is 2.4% at the power of
+the workload itself, because static drop scales with current. The macros count 6 mW for each data macro, 1.5 mW for
+each tag macro and 2 mW for the sharer macro, about 38 mW together. The kit's fakeram views charge 1.345 pJ a clock
+edge (2.5 mW a macro at 933 MHz), which is not the specified power, so the power and IR runs read the macros through
+a run-time copy of their Liberty without power tables, and each counts exactly its specified figure.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - path
+     - budget at SS (1,072 ps less 32 ps uncertainty and 5% derate)
+   * - data macro to corrected word register
+     - 240 ps macro (derated) + about 300 ps correction + wire
+   * - corrected word to north-edge beat register
+     - up to 100 um of wire
+   * - beat register to ``rsp_*``
+     - 343 ps inside (697 ps outside)
+   * - ``req_*`` to queue flop
+     - 343 ps
+   * - ``m_axi_*`` port to flop and flop to port
+     - 610 ps (430 ps outside)
+   * - tag macro to corrected row register
+     - 240 ps + about 300 ps correction
+   * - merge, silent compare, encode and decision
+     - one cycle
+
+North-edge inputs are captured straight into flops and outputs leave straight from flops, because the crossbar
+launches and captures them unregistered and leaves only 375 ps inside the block.
+
+Throughput
+----------
+
+A fill every eighth cycle needs (L + 10) / 8 fill trackers for a memory read latency of L cycles, so 8 trackers
+carry it up to L = 54. Per 8 cycles the peak needs four slots (a miss, its fill, a hit and a store) and 56 of the
+64 data macro cycles: 16 for the victim read, 16 for the fill write, 16 for the hit and 8 for the store, which
+leaves 8 for scrub reads. Of these, the hit and the store are booked and the rest is background work. A store books
+the cycle ``s+6``, which the slot after it would use for a read, so the arbiter fills that slot with a fill, a
+store or scrubber work.
