@@ -305,5 +305,7 @@ A fill every eighth cycle needs (L + 10) / 8 fill trackers for a memory read lat
 carry it up to L = 54. Per 8 cycles the peak needs four slots (a miss, its fill, a hit and a store) and 56 of the
 64 data macro cycles: 16 for the victim read, 16 for the fill write, 16 for the hit and 8 for the store, which
 leaves 8 for scrub reads. Of these, the hit and the store are booked and the rest is background work. A store books
-the cycle ``s+6``, which the slot after it would use for a read, so the arbiter fills that slot with a fill, a
-store or scrubber work.
+the cycle ``s+6``, which the slot after it would use for a read. The arbiter therefore issues a store only when
+the next slot has other work: a ready fill, another store, or scrubber and control work. Until then reads of other
+lines pass the store, and a store that has waited eight slots goes anyway. In the slot after a store the arbiter
+takes a ready fill first, then a store, then scrubber or control work.
