@@ -281,7 +281,8 @@ Control and status registers
 ----------------------------
 
 The registers sit behind the AXI4-Lite port, 32 bits wide at byte addresses that are multiples of 4. Writes
-honour ``s_axil_wstrb``. Unmapped addresses read as zero and ignore writes. Every response is OKAY. Configuration
+honour ``s_axil_wstrb``. Unmapped addresses, and addresses that are not a multiple of 4, read as zero and ignore writes. Every
+response is OKAY. Configuration
 registers are reset by ``cfg_rst_n``; status and counters belong to the ``clk`` domain and are reset by
 ``rst_n``.
 
