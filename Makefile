@@ -1,0 +1,159 @@
+# yasawa_l2 implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD ?= $(PROJECT)/build/yasawa_l2
+DESIGN_JSON ?= $(PROJECT)/design.json
+FUNC_SDC ?= $(PROJECT)/constraints/func.sdc
+REQ_DEPTH ?= 8
+BUMPS_TOML ?= $(if $(filter $(PROJECT)/build/yasawa_l2,$(BUILD)),$(PROJECT)/signoff/yasawa_l2.bumps.toml,$(BUILD)/signoff.bumps.toml)
+NUM_CORES := 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+RTL_FILES = $(addprefix $(PROJECT)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+INCLUDE_DIRS = $(addprefix $(PROJECT)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(DESIGN_JSON)))
+
+# Synthesis in ORFS
+# The platform sets DONT_USE_CELLS with '=', so the whole list goes on the
+# command line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT)/flow/config.mk DESIGN_JSON=$(DESIGN_JSON) FUNC_SDC=$(FUNC_SDC) \
+  REQ_DEPTH=$(REQ_DEPTH) NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)" TMPDIR=/tmp
+ORFS_FLAT = $(ORFS) WORK_HOME=$(BUILD)/orfs
+ORFS_UNITS = $(ORFS) WORK_HOME=$(BUILD)/units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0
+ORFS_RESULTS = $(BUILD)/orfs/results/asap7/yasawa_l2/base
+ORFS_SETTINGS = $(DONT_USE) REQ_DEPTH=$(REQ_DEPTH)
+
+# Stage scripts
+COMMON = $(PROJECT)/flow/common.tcl $(PROJECT)/flow/settings.tcl $(BUILD)/orfs_vars.tcl
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(PROJECT)/flow/config.mk $(PROJECT)/flow/synchronizers.tcl
+FLOORPLAN_INPUTS = $(BUILD)/1_synth.odb $(COMMON) $(PROJECT)/flow/floorplan.tcl
+PINS_INPUTS = $(BUILD)/2_floorplan.odb $(COMMON) $(PROJECT)/flow/pins.tcl
+PDN_INPUTS = $(BUILD)/3_pins.odb $(COMMON) $(PROJECT)/flow/pdn.tcl $(PROJECT)/flow/bumps.tcl
+SCAN_INPUTS = $(BUILD)/4_pdn.odb $(COMMON) $(PROJECT)/flow/scan_swap.tcl
+GPL_INPUTS = $(BUILD)/5_scan.odb $(COMMON) $(FUNC_SDC) $(BUILD)/synchronizers.txt \
+  $(PROJECT)/flow/global_place.tcl $(PROJECT)/flow/scan_stitch.tcl
+DPL_INPUTS = $(BUILD)/6_gpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/detail_place.tcl $(PROJECT)/flow/place_checks.tcl
+
+# Hash a stage's inputs, and touch its stamp only when the hash changes
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "==> $(notdir $@): inputs changed"; fi
+endef
+
+# Run one openroad stage with its log
+define stage
+	@echo "==> $(2): flow/$(1).tcl"
+	@rm -f $(BUILD)/$(2).odb
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@cd $(PROJECT) && BUILD_DIR=$(BUILD) FUNC_SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(2).log > >(grep -E '^\[[0-9:]+\]|ERROR|^FAIL|^Error' || true)
+	@test -f $(BUILD)/$(2).odb
+endef
+
+.PHONY: test synth synth-units floorplan place check-floorplan image clean FORCE
+
+synth: $(BUILD)/1_synth.odb
+floorplan: $(BUILD)/4_pdn.odb
+place: $(BUILD)/placed.odb
+
+# Testbench on the RTL
+test:
+	$(PROJECT)/tb/run_bench.sh
+
+# Synthesize flat, and list the synchronizers for scan
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(ORFS_SETTINGS))
+
+$(BUILD)/1_synth.odb: $(BUILD)/stamps/synth
+	@echo "==> synthesis: $(words $(RTL_FILES)) RTL files, REQ_DEPTH $(REQ_DEPTH)"
+	@rm -f $@
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@$(ORFS_FLAT) clean_synth > /dev/null
+	@$(ORFS_FLAT) synth > $(BUILD)/logs/1_synth.log 2>&1 || { tail -n 30 $(BUILD)/logs/1_synth.log; exit 1; }
+	@$(ORFS_FLAT) vars > /dev/null
+	@cp $(BUILD)/orfs/objects/asap7/yasawa_l2/base/vars.tcl $(BUILD)/orfs_vars.tcl
+	@cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/synth.v
+	@cp $(BUILD)/orfs/reports/asap7/yasawa_l2/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
+	@RTL_FILES="$(RTL_FILES)" INCLUDE_DIRS="$(INCLUDE_DIRS)" BUILD_DIR=$(BUILD) REQ_DEPTH=$(REQ_DEPTH) \
+	  SYNC_LIST=$(BUILD)/synchronizers.txt SYNC_PATTERN='yl2_sync*' \
+	  yosys -q -c $(PROJECT)/flow/synchronizers.tcl > $(BUILD)/logs/1_synchronizers.log
+	@$(PYTHON) $(PROJECT)/flow/unit_count.py $(BUILD)/synth.v yasawa_l2 2 > $(BUILD)/reports/synth_units_flat.txt
+	@grep -E 'Chip area|sequential' $(BUILD)/reports/synth_stat.txt
+	@echo "==> synthesis: $$(tail -n 1 $(BUILD)/reports/synth_units_flat.txt)"
+	@cp $(ORFS_RESULTS)/1_synth.odb $@
+
+$(BUILD)/synchronizers.txt $(BUILD)/orfs_vars.tcl: $(BUILD)/1_synth.odb
+
+# Count cells by unit in a hierarchical synthesis, which keeps the names
+synth-units: $(BUILD)/reports/synth_units.txt
+
+$(BUILD)/reports/synth_units.txt: $(BUILD)/stamps/synth
+	@echo "==> hierarchical synthesis for the unit count"
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@$(ORFS_UNITS) clean_synth > /dev/null
+	@$(ORFS_UNITS) synth > $(BUILD)/logs/1_synth_units.log 2>&1 || { tail -n 30 $(BUILD)/logs/1_synth_units.log; exit 1; }
+	@$(PYTHON) $(PROJECT)/flow/unit_count.py $(BUILD)/units/results/asap7/yasawa_l2/base/1_2_yosys.v yasawa_l2 2 > $@
+	@cat $@
+
+# Floorplan, pins and power grid
+$(BUILD)/stamps/floorplan: $(BUILD)/1_synth.odb FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan
+	$(call stage,floorplan,2_floorplan)
+
+$(BUILD)/stamps/pins: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(PINS_INPUTS))
+$(BUILD)/3_pins.odb: $(BUILD)/stamps/pins
+	$(call stage,pins,3_pins)
+
+$(BUILD)/stamps/pdn: $(BUILD)/3_pins.odb FORCE
+	$(call stamp,$(PDN_INPUTS))
+$(BUILD)/4_pdn.odb: $(BUILD)/stamps/pdn
+	$(call stage,pdn,4_pdn)
+	@cmp -s $(BUILD)/yasawa_l2.bumps.toml $(BUMPS_TOML) || \
+	  { cp $(BUILD)/yasawa_l2.bumps.toml $(BUMPS_TOML); echo "==> updated $(BUMPS_TOML)"; }
+
+# Scan swap, placement and stitching
+$(BUILD)/stamps/scan: $(BUILD)/4_pdn.odb FORCE
+	$(call stamp,$(SCAN_INPUTS))
+$(BUILD)/5_scan.odb: $(BUILD)/stamps/scan
+	$(call stage,scan_swap,5_scan)
+
+$(BUILD)/stamps/gpl: $(BUILD)/5_scan.odb FORCE
+	$(call stamp,$(GPL_INPUTS))
+$(BUILD)/6_gpl.odb: $(BUILD)/stamps/gpl
+	$(call stage,global_place,6_gpl)
+
+$(BUILD)/stamps/dpl: $(BUILD)/6_gpl.odb FORCE
+	$(call stamp,$(DPL_INPUTS))
+$(BUILD)/7_dpl.odb: $(BUILD)/stamps/dpl
+	$(call stage,detail_place,7_dpl)
+	@head -n 1 $(BUILD)/reports/7_dpl_setup.rpt
+
+$(BUILD)/placed.odb: $(BUILD)/7_dpl.odb
+	@ln -f $< $@
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/placed.odb
+	@cd $(PROJECT) && BUILD_DIR=$(BUILD) CHECK_ODB=$(BUILD)/placed.odb \
+	  openroad -no_init -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check:)|rror'
+
+# Layout picture
+image: $(PROJECT)/doc/images/placed.png
+
+$(PROJECT)/doc/images/placed.png: $(BUILD)/placed.odb $(PROJECT)/flow/image.tcl
+	@mkdir -p $(dir $@)
+	@cd $(PROJECT) && BUILD_DIR=$(BUILD) IMAGE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/xdg-$$USER \
+	  openroad -no_init -gui -threads $(NUM_CORES) -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
+	@test -s $@
+	@echo "==> wrote $@"
+
+clean:
+	rm -rf $(BUILD)

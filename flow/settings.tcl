@@ -1,0 +1,48 @@
+# yasawa_l2 implementation settings
+
+# Floorplan
+set target_utilization 0.54
+set target_aspect 1.2
+set core_margin 1.08
+set site_name asap7sc7p5t
+
+# Bands around the data row, as shares of the space the macros leave
+set west_band_share [expr {25.0 / 46.0}]
+set north_strip_share [expr {45.0 / 68.0}]
+set channel_width 16.0
+set min_band 14.0
+
+# Rows stop 0.9 um from a macro, so a 16 um channel keeps rows of 14 um and
+# more after snapping to sites. Shorter rows would get no taps.
+set macro_halo 0.9
+set row_min_width 14.0
+set tap_distance 25
+
+# Macro masters and their planned orientations
+set data_master fakeram7_2048x39
+set tag_master fakeram7_256x34
+set sharer_master fakeram_256x64
+set data_orient_left R180
+set data_orient_right MX
+set tag_orient MY
+set sharer_orient MY
+
+# Routing
+set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layers_vertical {M5 M7}
+set pin_layer_horizontal M6
+
+# Scan
+set chain_count 24
+set chain_balance 0.05
+set scan_flop_masters {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
+set lockup_master DLLx1
+set sync_module_pattern {yl2_sync*}
+
+# Placement
+set place_density 0.62
+
+# Threads
+set thread_count 8

@@ -1,0 +1,471 @@
+// Data background scheduler
+
+module yl2_data_scheduler
+  import yl2_pkg::*;
+(
+  input  logic                                          clk,
+  input  logic                                          rst,
+
+  // Victim reads
+  input  logic                                          victim_start,
+  input  logic                                          victim_buffer,
+  input  logic [SET_BITS-1:0]                           victim_set,
+  input  logic [WAY_BITS-1:0]                           victim_way,
+  output logic [WB_BUFFERS-1:0]                         victim_done,
+  output logic [DATA_MACROS-1:0]                        victim_capture,
+  output logic [DATA_MACROS-1:0]                        victim_capture_buffer,
+  output logic [DATA_MACROS-1:0]                        victim_capture_half,
+
+  // Fill writes
+  input  logic                                          fill_load,
+  input  logic                                          fill_load_buffer,
+  input  logic                                          fill_load_half,
+  input  logic [DATA_MACROS-1:0][DATA_WORD_BITS-1:0]    fill_load_words,
+  input  logic [SET_BITS-1:0]                           fill_load_set,
+  input  logic [WAY_BITS-1:0]                           fill_load_way,
+  input  logic [FILL_BUFFERS-1:0][SET_BITS-1:0]         fill_set,
+  input  logic [FILL_BUFFERS-1:0][WAY_BITS-1:0]         fill_way,
+  input  logic [FILL_BUFFERS-1:0][1:0][DATA_MACROS-1:0][DATA_WORD_BITS-1:0] fill_words,
+  output logic [FILL_BUFFERS-1:0]                       fill_writing,
+
+  // Scrub walk
+  input  logic                                          scrub_due,
+  input  logic [DATA_ROW_BITS-1:0]                      scrub_row,
+  output logic                                          scrub_row_done,
+  output logic                                          scrub_fix_valid,
+  output logic [2:0]                                    scrub_fix_macro,
+  output logic [DATA_ROW_BITS-1:0]                      scrub_fix_row,
+  input  logic                                          scrub_fix_taken,
+  input  logic                                          scrub_read,
+  input  logic [DATA_ROW_BITS-1:0]                      scrub_read_row,
+  output logic [DATA_MACROS-1:0]                        scrub_report,
+
+  // Lanes
+  output logic [DATA_MACROS-1:0]                        background_valid,
+  output logic [DATA_MACROS-1:0]                        background_write,
+  output logic [DATA_MACROS-1:0][DATA_ROW_BITS-1:0]     background_row,
+  output logic [DATA_MACROS-1:0][DATA_WORD_BITS-1:0]    background_data,
+  input  logic [DATA_MACROS-1:0]                        background_grant,
+  input  logic [DATA_MACROS-1:0]                        word_single,
+  input  logic [DATA_MACROS-1:0]                        word_double,
+  input  logic [DATA_MACROS-1:0][DATA_ROW_BITS-1:0]     word_row,
+
+  output logic                                          busy
+);
+
+  // Victim jobs
+  logic                                               victim_start_q;
+  logic                                               victim_start_buffer_q;
+  logic [WB_BUFFERS-1:0]                              victim_active;
+  logic [WB_BUFFERS-1:0][SET_BITS-1:0]                victim_set_q;
+  logic [WB_BUFFERS-1:0][WAY_BITS-1:0]                victim_way_q;
+  logic [WB_BUFFERS-1:0][1:0][DATA_MACROS-1:0]        victim_pending;
+
+  // Fill jobs
+  logic [FILL_BUFFERS-1:0][1:0][DATA_MACROS-1:0]      fill_pending;
+
+  // Scrub walk and rows to read again
+  localparam int RETRY_ROWS = 2;
+
+  logic [DATA_ROW_BITS-1:0]                           walk_row;
+  logic [DATA_MACROS-1:0]                             walk_read;
+  logic [DATA_MACROS-1:0]                             walk_current;
+  logic [RETRY_ROWS-1:0][DATA_MACROS-1:0]             retry_lanes;
+  logic [RETRY_ROWS-1:0][DATA_ROW_BITS-1:0]           retry_row;
+  logic                                               retry_any;
+  logic [DATA_MACROS-1:0]                             retry_want;
+  logic [DATA_MACROS-1:0]                             walk_want;
+
+  // Reads in flight, one and two cycles after the access
+  logic [DATA_MACROS-1:0]                             flight_victim;
+  logic [DATA_MACROS-1:0]                             flight_scrub;
+  logic [DATA_MACROS-1:0]                             flight_buffer;
+  logic [DATA_MACROS-1:0]                             flight_half;
+  logic [DATA_MACROS-1:0]                             return_victim;
+  logic [DATA_MACROS-1:0]                             return_scrub;
+  logic [DATA_MACROS-1:0]                             return_buffer;
+  logic [DATA_MACROS-1:0]                             return_half;
+
+  // Choice of each lane
+  logic [DATA_MACROS-1:0]                             choose_victim;
+  logic [DATA_MACROS-1:0]                             choose_fill;
+  logic [DATA_MACROS-1:0]                             choose_scrub;
+  logic [DATA_MACROS-1:0]                             choose_buffer;
+  logic [DATA_MACROS-1:0]                             choose_half;
+  logic [DATA_MACROS-1:0]                             choose_retry;
+
+  // Walk reads stop while a correction or a row to read again is pending
+  assign walk_current = walk_row == scrub_row ? walk_read : '0;
+  assign retry_any = |retry_lanes;
+
+  always_comb begin
+    for (int lane = 0; lane < DATA_MACROS; lane++) begin
+      retry_want[lane] = scrub_due & ~scrub_fix_valid & (retry_lanes[0][lane] | retry_lanes[1][lane]);
+      walk_want[lane] = scrub_due & ~scrub_fix_valid & ~retry_any & ~walk_current[lane];
+    end
+  end
+
+  // Serve victim and fill jobs in the order they arrived, for each macro
+  // Jobs 0 and 1 are the victim reads of writeback buffers 0 and 1, jobs 2 and 3 the
+  // fill writes of fill buffers 0 and 1. A victim job always arrives before the fill
+  // into its way, so this order also reads a way before it is written.
+  localparam int JOBS = WB_BUFFERS + FILL_BUFFERS;
+
+  // A beat being loaded into a fill buffer can be written in the same cycle
+  logic [FILL_BUFFERS-1:0][1:0][DATA_MACROS-1:0] fill_now;
+
+  always_comb begin
+    fill_now = fill_pending;
+    if (fill_load) begin
+      fill_now[fill_load_buffer][fill_load_half] = '1;
+    end
+  end
+
+  logic [JOBS-1:0][JOBS-1:0]        job_older;
+  logic [JOBS-1:0]                  job_start;
+  logic [JOBS-1:0]                  job_live;
+  logic [JOBS-1:0][DATA_MACROS-1:0] job_lanes;
+
+  always_comb begin
+    for (int job = 0; job < JOBS; job++) begin
+      job_start[job] = 1'b0;
+    end
+    if (victim_start_q) begin
+      job_start[{1'b0, victim_start_buffer_q}] = 1'b1;
+    end
+    if (fill_load && !fill_load_half) begin
+      job_start[WB_BUFFERS + fill_load_buffer] = 1'b1;
+    end
+    for (int buffer = 0; buffer < WB_BUFFERS; buffer++) begin
+      job_live[buffer] = victim_active[buffer];
+      job_lanes[buffer] = victim_pending[buffer][0] | victim_pending[buffer][1];
+    end
+    for (int fill = 0; fill < FILL_BUFFERS; fill++) begin
+      job_live[WB_BUFFERS + fill] = |fill_pending[fill];
+      job_lanes[WB_BUFFERS + fill] = fill_now[fill][0] | fill_now[fill][1];
+    end
+  end
+
+  // Mark every live job older than one that starts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_older <= '0;
+    end else begin
+      for (int job = 0; job < JOBS; job++) begin
+        if (job_start[job]) begin
+          for (int other = 0; other < JOBS; other++) begin
+            job_older[other][job] <= job_live[other];
+            job_older[job][other] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // A fill write waits while a victim read of the same way is pending
+  logic [WB_BUFFERS-1:0]   victim_live;
+  logic [FILL_BUFFERS-1:0] fill_blocked;
+
+  always_comb begin
+    for (int buffer = 0; buffer < WB_BUFFERS; buffer++) begin
+      victim_live[buffer] = victim_active[buffer] | (victim_start_q & victim_start_buffer_q == buffer[0]);
+    end
+    for (int fill = 0; fill < FILL_BUFFERS; fill++) begin
+      fill_blocked[fill] = 1'b0;
+      for (int buffer = 0; buffer < WB_BUFFERS; buffer++) begin
+        if (victim_live[buffer] && victim_set_q[buffer] == fill_set[fill] && victim_way_q[buffer] == fill_way[fill]) begin
+          fill_blocked[fill] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Pick fill writes, then victim reads, each oldest first, then scrub reads
+  always_comb begin
+    for (int lane = 0; lane < DATA_MACROS; lane++) begin
+      choose_victim[lane] = 1'b0;
+      choose_fill[lane] = 1'b0;
+      choose_scrub[lane] = 1'b0;
+      choose_buffer[lane] = 1'b0;
+      choose_half[lane] = 1'b0;
+      choose_retry[lane] = ~retry_lanes[0][lane];
+      for (int job = 0; job < JOBS; job++) begin
+        logic waits;
+        logic is_fill;
+        is_fill = job >= WB_BUFFERS;
+        waits = is_fill && fill_blocked[job[0]];
+        for (int other = 0; other < JOBS; other++) begin
+          if ((job_start[job] ? job_live[other] : job_older[other][job]) && job_lanes[other][lane] && ((other >= WB_BUFFERS) == is_fill)) begin
+            waits = 1'b1;
+          end
+        end
+        if (job_lanes[job][lane] && !waits && !choose_fill[lane] && !(choose_victim[lane] && !is_fill)) begin
+          choose_victim[lane] = !is_fill;
+          choose_fill[lane] = is_fill;
+          choose_buffer[lane] = job[0];
+          if (!is_fill) begin
+            choose_half[lane] = ~victim_pending[job[0]][0][lane];
+          end else begin
+            choose_half[lane] = ~fill_now[job[0]][0][lane];
+          end
+        end
+      end
+      if (!choose_victim[lane] && !choose_fill[lane] && (retry_want[lane] || walk_want[lane])) begin
+        choose_scrub[lane] = 1'b1;
+      end
+    end
+  end
+
+  // Present the choice to the lanes
+  always_comb begin
+    for (int lane = 0; lane < DATA_MACROS; lane++) begin
+      background_valid[lane] = choose_victim[lane] | choose_fill[lane] | choose_scrub[lane];
+      background_write[lane] = choose_fill[lane];
+      if (fill_load && fill_load_buffer == choose_buffer[lane] && fill_load_half == choose_half[lane]) begin
+        background_data[lane] = fill_load_words[lane];
+      end else begin
+        background_data[lane] = fill_words[choose_buffer[lane]][choose_half[lane]][lane];
+      end
+      if (choose_victim[lane]) begin
+        background_row[lane] = {victim_set_q[choose_buffer[lane]], victim_way_q[choose_buffer[lane]], choose_half[lane]};
+      end else if (choose_fill[lane] && fill_load && fill_load_buffer == choose_buffer[lane]) begin
+        background_row[lane] = {fill_load_set, fill_load_way, choose_half[lane]};
+      end else if (choose_fill[lane]) begin
+        background_row[lane] = {fill_set[choose_buffer[lane]], fill_way[choose_buffer[lane]], choose_half[lane]};
+      end else if (retry_want[lane]) begin
+        background_row[lane] = retry_row[choose_retry[lane]];
+      end else begin
+        background_row[lane] = scrub_row;
+      end
+    end
+  end
+
+  // Start victim reads two cycles after the allocation
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim_start_q <= 1'b0;
+    end else begin
+      victim_start_q <= victim_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (victim_start) begin
+      victim_start_buffer_q <= victim_buffer;
+      victim_set_q[victim_buffer] <= victim_set;
+      victim_way_q[victim_buffer] <= victim_way;
+    end
+  end
+
+  // Track reads in flight
+  logic fold_scrub_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_victim <= '0;
+      flight_scrub <= '0;
+      return_victim <= '0;
+      return_scrub <= '0;
+    end else begin
+      flight_victim <= background_grant & choose_victim;
+      flight_scrub <= (background_grant & choose_scrub) | {DATA_MACROS{fold_scrub_read}};
+      return_victim <= flight_victim;
+      return_scrub <= flight_scrub;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_buffer <= choose_buffer;
+    flight_half <= choose_half;
+    return_buffer <= flight_buffer;
+    return_half <= flight_half;
+  end
+
+  // Hand victim words to the writeback buffers
+  assign victim_capture = return_victim;
+  assign victim_capture_buffer = return_buffer;
+  assign victim_capture_half = return_half;
+
+  // A victim is done in the cycle its last word is captured
+  logic [WB_BUFFERS-1:0] victim_in_flight;
+
+  always_comb begin
+    for (int buffer = 0; buffer < WB_BUFFERS; buffer++) begin
+      victim_in_flight[buffer] = 1'b0;
+      for (int lane = 0; lane < DATA_MACROS; lane++) begin
+        if (flight_victim[lane] && flight_buffer[lane] == buffer[0]) begin
+          victim_in_flight[buffer] = 1'b1;
+        end
+      end
+      victim_done[buffer] = victim_active[buffer] & ~(|victim_pending[buffer]) & ~victim_in_flight[buffer];
+    end
+  end
+
+  // Update victim and fill work
+  logic [DATA_MACROS-1:0] fill_load_granted;
+
+  always_comb begin
+    for (int lane = 0; lane < DATA_MACROS; lane++) begin
+      fill_load_granted[lane] = background_grant[lane] & choose_fill[lane] & (choose_buffer[lane] == fill_load_buffer) & (choose_half[lane] == fill_load_half);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim_active <= '0;
+      victim_pending <= '0;
+      fill_pending <= '0;
+    end else begin
+      for (int lane = 0; lane < DATA_MACROS; lane++) begin
+        if (background_grant[lane] && choose_victim[lane]) begin
+          victim_pending[choose_buffer[lane]][choose_half[lane]][lane] <= 1'b0;
+        end
+        if (background_grant[lane] && choose_fill[lane]) begin
+          fill_pending[choose_buffer[lane]][choose_half[lane]][lane] <= 1'b0;
+        end
+      end
+      for (int buffer = 0; buffer < WB_BUFFERS; buffer++) begin
+        if (victim_done[buffer]) begin
+          victim_active[buffer] <= 1'b0;
+        end
+      end
+      if (victim_start_q) begin
+        victim_active[victim_start_buffer_q] <= 1'b1;
+        victim_pending[victim_start_buffer_q] <= '1;
+      end
+      if (fill_load) begin
+        fill_pending[fill_load_buffer][fill_load_half] <= ~fill_load_granted;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int buffer = 0; buffer < FILL_BUFFERS; buffer++) begin
+      fill_writing[buffer] = |fill_pending[buffer];
+    end
+  end
+
+  // Mark the lanes that have read the walk's row, and report the row once all have
+  logic [DATA_MACROS-1:0] walk_read_next;
+
+  assign fold_scrub_read = scrub_read & ~retry_any;
+
+  always_comb begin
+    walk_read_next = walk_current | (background_grant & choose_scrub & ~retry_want);
+    if (fold_scrub_read && scrub_read_row == scrub_row) begin
+      walk_read_next = '1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_row <= '0;
+      walk_read <= '0;
+      scrub_row_done <= 1'b0;
+    end else begin
+      walk_row <= scrub_row;
+      walk_read <= walk_read_next;
+      scrub_row_done <= (&walk_read_next) & ~(&walk_current);
+    end
+  end
+
+  // Check scrub read results; one error takes the correction slot
+  logic [DATA_MACROS-1:0] scrub_error;
+  logic [DATA_MACROS-1:0] scrub_missed;
+
+  assign scrub_error = return_scrub & (word_single | word_double);
+
+  always_comb begin
+    scrub_report = '0;
+    if (!scrub_fix_valid) begin
+      for (int lane = DATA_MACROS - 1; lane >= 0; lane--) begin
+        if (scrub_error[lane]) begin
+          scrub_report = '0;
+          scrub_report[lane] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign scrub_missed = scrub_error & ~scrub_report;
+
+  // Hold one detected error until the correction is taken
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scrub_fix_valid <= 1'b0;
+    end else if (|scrub_report) begin
+      scrub_fix_valid <= 1'b1;
+    end else if (scrub_fix_taken) begin
+      scrub_fix_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < DATA_MACROS; lane++) begin
+      if (scrub_report[lane]) begin
+        scrub_fix_macro <= 3'(lane);
+        scrub_fix_row <= word_row[lane];
+      end
+    end
+  end
+
+  // Keep the other errors for a second read
+  // Walk reads stop once the slot is taken, so only the two rows then in flight can come back here.
+  logic [RETRY_ROWS-1:0][DATA_MACROS-1:0] retry_match;
+  logic [RETRY_ROWS-1:0][DATA_MACROS-1:0] retry_granted;
+  logic [DATA_MACROS-1:0]                 retry_new;
+  logic [DATA_ROW_BITS-1:0]               retry_new_row;
+  logic                                   retry_new_entry;
+
+  always_comb begin
+    retry_match = '0;
+    retry_new = '0;
+    retry_new_row = '0;
+    for (int lane = DATA_MACROS - 1; lane >= 0; lane--) begin
+      for (int entry = 0; entry < RETRY_ROWS; entry++) begin
+        retry_match[entry][lane] = scrub_missed[lane] & (|retry_lanes[entry]) & (retry_row[entry] == word_row[lane]);
+        retry_granted[entry][lane] = background_grant[lane] & choose_scrub[lane] & retry_want[lane] & (choose_retry[lane] == entry[0]);
+      end
+      retry_new[lane] = scrub_missed[lane] & ~retry_match[0][lane] & ~retry_match[1][lane];
+      if (retry_new[lane]) begin
+        retry_new_row = word_row[lane];
+      end
+    end
+  end
+
+  assign retry_new_entry = |retry_lanes[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retry_lanes <= '0;
+    end else begin
+      for (int entry = 0; entry < RETRY_ROWS; entry++) begin
+        if (retry_new_entry == entry[0]) begin
+          retry_lanes[entry] <= (retry_lanes[entry] & ~retry_granted[entry]) | retry_match[entry] | retry_new;
+        end else begin
+          retry_lanes[entry] <= (retry_lanes[entry] & ~retry_granted[entry]) | retry_match[entry];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|retry_new) begin
+      retry_row[retry_new_entry] <= retry_new_row;
+    end
+  end
+
+  // Rows kept for a second read wait while the walk is stopped, so they do not keep the side busy
+  assign busy = victim_start_q | (|victim_active) | (|fill_pending) | (|flight_victim) | (|flight_scrub) | (|return_victim) | (|return_scrub);
+
+  // Errors to read again fit the kept rows and come from one row at a time
+  always_ff @(posedge clk) begin
+    if (!rst && (|retry_new)) begin
+      assert (!(&{|retry_lanes[0], |retry_lanes[1]}));
+      for (int lane = 0; lane < DATA_MACROS; lane++) begin
+        assert (!retry_new[lane] || word_row[lane] == retry_new_row);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,114 @@
+// Scrub walk scheduler
+
+module yl2_scrub_sched
+  import yl2_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic enable,
+  input  logic [31:0] interval,
+
+  // Detection reads by the data side
+  output logic scrub_due,
+  output logic [DATA_ROW_BITS-1:0] scrub_row,
+  input  logic scrub_row_done,
+
+  // Slots for the walk
+  output logic read_force,
+  input  logic read_taken,
+  output logic tag_due,
+  output logic tag_force,
+  output logic [7:0] tag_set,
+  input  logic tag_taken,
+
+  output logic pass_done
+);
+
+  logic interval_zero;
+  logic [31:0] timer;
+  logic expire;
+  logic step_due;
+  logic step_behind;
+  logic forced_active;
+  logic advance;
+  logic tag_pending;
+  logic tag_behind;
+
+  // Make a walk step due every interval
+  assign interval_zero = interval == 32'd0;
+  assign expire = enable & ~interval_zero & timer + 32'd1 >= interval;
+
+  always_ff @(posedge clk) begin
+    if (rst || !enable || expire) begin
+      timer <= 32'd0;
+    end else begin
+      timer <= timer + 32'd1;
+    end
+  end
+
+  // Advance on each finished row
+  // The data side reports a row only while it is the current one, so a forced
+  // read of a row finished in the meantime reports nothing.
+  assign advance = scrub_row_done;
+  assign pass_done = advance & scrub_row == 11'h7ff;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scrub_row <= '0;
+      step_due <= 1'b0;
+      step_behind <= 1'b0;
+      forced_active <= 1'b0;
+    end else begin
+      if (advance) begin
+        scrub_row <= scrub_row + 11'd1;
+      end
+
+      // A step still due when the next one comes puts the walk behind
+      if (!enable) begin
+        step_due <= 1'b0;
+        step_behind <= 1'b0;
+      end else if (interval_zero) begin
+        step_due <= 1'b1;
+        step_behind <= 1'b0;
+      end else begin
+        step_due <= (step_due & ~(advance & ~step_behind)) | expire;
+        step_behind <= (step_behind & ~advance) | (expire & step_due & ~(advance & ~step_behind));
+      end
+
+      // Force one read at a time
+      if (read_taken && !advance) begin
+        forced_active <= 1'b1;
+      end else if (advance) begin
+        forced_active <= 1'b0;
+      end
+    end
+  end
+
+  assign scrub_due = enable & step_due;
+  assign read_force = enable & step_behind & ~forced_active;
+
+  // Scrub one tag set for every eight data rows
+  logic tag_step;
+  logic tag_pending_kept;
+
+  assign tag_step = advance & scrub_row[2:0] == 3'd7;
+  assign tag_pending_kept = tag_pending & ~(tag_taken & ~tag_behind);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_set <= 8'd0;
+      tag_pending <= 1'b0;
+      tag_behind <= 1'b0;
+    end else begin
+      if (tag_taken) begin
+        tag_set <= tag_set + 8'd1;
+      end
+      tag_pending <= tag_pending_kept | tag_step;
+      tag_behind <= (tag_behind & ~tag_taken) | (tag_step & tag_pending_kept);
+    end
+  end
+
+  assign tag_due = enable & tag_pending & ~tag_behind;
+  assign tag_force = enable & tag_behind & ~interval_zero;
+
+endmodule

@@ -1,0 +1,1951 @@
+// yasawa_l2 top-level testbench
+
+module yasawa_l2_tb;
+  import yl2_tb_pkg::*;
+  import yl2_model_pkg::*;
+
+  // Clocks, resets and straps
+  real period_ns = 1.072;
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic [1:0] slice_id = 2'd2;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
+  logic irq;
+  logic active = 1'b1;
+
+  // Crossbar ports
+  logic req_valid;
+  logic req_ready;
+  logic req_write;
+  logic [2:0] req_core;
+  logic [3:0] req_id;
+  logic [37:0] req_addr;
+  logic [15:0] req_be;
+  logic [127:0] req_data;
+  logic rsp_valid;
+  logic rsp_ack;
+  logic [2:0] rsp_core;
+  logic [3:0] rsp_id;
+  logic rsp_beat;
+  logic rsp_error;
+  logic [255:0] rsp_data;
+  logic inv_valid;
+  logic inv_ready;
+  logic inv_all;
+  logic [35:0] inv_addr;
+  logic [7:0] inv_cores;
+
+  // Memory port
+  logic [2:0] m_axi_awid;
+  logic [41:0] m_axi_awaddr;
+  logic [7:0] m_axi_awlen;
+  logic [2:0] m_axi_awsize;
+  logic [1:0] m_axi_awburst;
+  logic m_axi_awvalid;
+  logic m_axi_awready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0] m_axi_wstrb;
+  logic m_axi_wlast;
+  logic m_axi_wvalid;
+  logic m_axi_wready;
+  logic [2:0] m_axi_bid;
+  logic [1:0] m_axi_bresp;
+  logic m_axi_bvalid;
+  logic m_axi_bready;
+  logic [2:0] m_axi_arid;
+  logic [41:0] m_axi_araddr;
+  logic [7:0] m_axi_arlen;
+  logic [2:0] m_axi_arsize;
+  logic [1:0] m_axi_arburst;
+  logic m_axi_arvalid;
+  logic m_axi_arready;
+  logic [2:0] m_axi_rid;
+  logic [255:0] m_axi_rdata;
+  logic [1:0] m_axi_rresp;
+  logic m_axi_rlast;
+  logic m_axi_rvalid;
+  logic m_axi_rready;
+
+  // Control port
+  logic [11:0] s_axil_awaddr;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+
+  yasawa_l2 dut (.*);
+
+  yl2_core_agent cores (.*);
+  yl2_axi_memory memory (.*);
+  yl2_axil_master control (.*);
+  yl2_xbar_checker xbar_check (.*);
+  yl2_axi_checker axi_check (.*);
+  yl2_axil_checker axil_check (.*);
+
+  // Run settings
+  string test = "smoke";
+  int seed = 1;
+  longint unsigned watchdog_cycles = 60000;
+  longint unsigned request_age_limit = 6000;
+  random_source random;
+  int next_tag_number = 1;
+  bit stopping = 0;
+
+  // Toggle cfg_clk at every rising edge of clk, so that its rising edges align with every other one
+  initial begin
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Watchdogs
+  always @(posedge clk) begin
+    if (!stopping && cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      stopping = 1;
+    end
+    if (!stopping && cycle % 512 == 0 && rst_n) begin
+      for (int core = 0; core < 8; core++)
+        for (int id = 0; id < 16; id++)
+          if (model.outstanding[core][id] != null
+              && cycle - model.accept_cycle[model.outstanding[core][id].tag] > request_age_limit) begin
+            fail($sformatf("request of core %0d id %0d unanswered after %0d cycles", core, id, request_age_limit));
+            if (!stopping)
+              note($sformatf("ports: req_valid %b req_ready %b inv_valid %b inv_ready %b arvalid %b rvalid %b rready %b awvalid %b wvalid %b bvalid %b, memory model %s",
+                             req_valid, req_ready, inv_valid, inv_ready, m_axi_arvalid, m_axi_rvalid, m_axi_rready,
+                             m_axi_awvalid, m_axi_wvalid, m_axi_bvalid, memory.idle() ? "idle" : "busy"));
+            stopping = 1;
+          end
+    end
+  end
+
+  // Print every transfer at the ports with +trace
+  bit trace = 0;
+
+  always @(posedge clk)
+    if (trace && rst_n) begin
+      if (req_valid && req_ready)
+        $display("[cycle %0d] req core %0d id %0d %s addr %010h be %04h", cycle, req_core, req_id,
+                 req_write ? "store" : "read", req_addr, req_be);
+      if (rsp_valid)
+        $display("[cycle %0d] rsp core %0d id %0d %s beat %0d error %0d", cycle, rsp_core, rsp_id,
+                 rsp_ack ? "ack" : "data", rsp_beat, rsp_error);
+      if (inv_valid && inv_ready)
+        $display("[cycle %0d] inv all %0d line %09h cores %08b", cycle, inv_all, inv_addr, inv_cores);
+      if (m_axi_arvalid && m_axi_arready)
+        $display("[cycle %0d] AR id %0d line %09h", cycle, m_axi_arid, m_axi_araddr[41:6]);
+      if (m_axi_rvalid && m_axi_rready)
+        $display("[cycle %0d] R id %0d last %0d resp %0d", cycle, m_axi_rid, m_axi_rlast, m_axi_rresp);
+      if (m_axi_awvalid && m_axi_awready)
+        $display("[cycle %0d] AW id %0d line %09h", cycle, m_axi_awid, m_axi_awaddr[41:6]);
+      if (m_axi_wvalid && m_axi_wready)
+        $display("[cycle %0d] W last %0d", cycle, m_axi_wlast);
+      if (m_axi_bvalid && m_axi_bready)
+        $display("[cycle %0d] B id %0d resp %0d", cycle, m_axi_bid, m_axi_bresp);
+    end
+
+  // Stop soon after the first error, so the messages around it are kept
+  initial begin
+    do
+      @(posedge clk);
+    while (error_count == 0 && !stopping);
+    repeat (40)
+      @(posedge clk);
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  // Addresses
+  function automatic logic [37:0] chunk_at(int tag, int set, int chunk = 0);
+    return chunk_address(26'(tag), 8'(set), slice_id, 2'(chunk));
+  endfunction
+
+  function automatic line_addr_t line_at(int tag, int set);
+    return line_of(chunk_at(tag, set));
+  endfunction
+
+  function automatic int new_tag();
+    return 'h1000 + next_tag_number++;
+  endfunction
+
+  // Requests
+  function automatic int read(int core, logic [37:0] address);
+    return cores.push(core, 1'b0, address);
+  endfunction
+
+  function automatic int store(int core, logic [37:0] address, logic [15:0] enables, logic [127:0] bytes);
+    return cores.push(core, 1'b1, address, enables, bytes);
+  endfunction
+
+  // A store that writes the bytes already there
+  function automatic int silent_store(int core, logic [37:0] address, logic [15:0] enables);
+    line_data_t data = model.current_line(line_of(address));
+    return store(core, address, enables, data[128 * int'(address[1:0]) +: 128]);
+  endfunction
+
+  // Waiting
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    int waited = 0;
+    while (!(cores.idle() && memory.idle())) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("traffic still open after %0d cycles (%0d requests outstanding)", limit,
+                       model.outstanding_count));
+        return;
+      end
+    end
+  endtask
+
+  // Idle requests, memory port and invalidation port for some cycles
+  task automatic wait_quiet(int limit = 20000);
+    int calm = 0;
+    int waited = 0;
+    while (calm < 24) begin
+      @(negedge clk);
+      if (cores.idle() && memory.idle() && !inv_valid && !m_axi_awvalid && !m_axi_arvalid)
+        calm++;
+      else
+        calm = 0;
+      if (++waited > limit) begin
+        fail($sformatf("slice not quiet after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic load(int core, logic [37:0] address);
+    void'(read(core, address));
+    wait_idle();
+  endtask
+
+  // Control registers, shared by the test and the error log watcher in turn
+  int control_ticket = 0;
+  int control_turn = 0;
+
+  task automatic control_acquire();
+    int ticket = control_ticket++;
+    while (control_turn != ticket)
+      @(negedge clk);
+  endtask
+
+  task automatic csr_write(logic [11:0] address, logic [31:0] value, logic [3:0] strobes = 4'hF);
+    bit dropped;
+    control_acquire();
+    control.write(address, value, strobes, dropped);
+    control_turn++;
+    if (dropped)
+      fail($sformatf("register write to %03h dropped", address));
+  endtask
+
+  task automatic csr_read(logic [11:0] address, output logic [31:0] value);
+    bit dropped;
+    control_acquire();
+    control.read(address, value, dropped);
+    control_turn++;
+    if (dropped)
+      fail($sformatf("register read of %03h dropped", address));
+  endtask
+
+  task automatic csr_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    csr_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, value,
+                     expected, mask));
+  endtask
+
+  task automatic csr_at_least(logic [11:0] address, logic [31:0] minimum, string what);
+    logic [31:0] value;
+    csr_read(address, value);
+    if (value < minimum)
+      fail($sformatf("%s: register %03h reads %0d, expected at least %0d", what, address, value, minimum));
+  endtask
+
+  function automatic logic [31:0] log_value(bit uncorrectable, int source, int macro, int row);
+    return {1'b1, uncorrectable, 2'(source), 4'(macro), 13'h0, 11'(row)};
+  endfunction
+
+  // Flip stored bits through the injection registers
+  task automatic inject(int macro, int row, logic [63:0] mask);
+    logic [31:0] value;
+    int polls = 0;
+    csr_write(CSR_INJECT_MASK_LO, mask[31:0]);
+    csr_write(CSR_INJECT_MASK_HI, mask[63:32]);
+    csr_write(CSR_INJECT, {1'b1, 16'h0, 11'(row), 4'(macro)});
+    do begin
+      csr_read(CSR_INJECT, value);
+      if (++polls > 200) begin
+        fail($sformatf("injection into macro %0d row %0d never finished", macro, row));
+        return;
+      end
+    end while (value[31]);
+  endtask
+
+  task automatic clear_errors();
+    csr_write(CSR_ERR_CLEAR, 32'h1);
+    csr_write(CSR_IRQ_STATUS, 32'hF);
+  endtask
+
+  // Wait for req_ready after a reset or BIST
+  task automatic wait_ready(int limit);
+    int waited = 0;
+    while (req_ready !== 1'b1) begin
+      @(negedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("req_ready still low after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait for a register field to reach a value
+  task automatic poll_register(logic [11:0] address, logic [31:0] mask, logic [31:0] expected, int limit,
+                               int spacing, string what);
+    logic [31:0] value;
+    longint unsigned start = cycle;
+    forever begin
+      csr_read(address, value);
+      if ((value & mask) == expected)
+        return;
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("%s: register %03h still %08h after %0d cycles", what, address, value, limit));
+        return;
+      end
+      wait_cycles(spacing);
+    end
+  endtask
+
+  // Reset at a chosen point inside the clock period
+  task automatic assert_core_reset(real phase);
+    @(posedge clk);
+    #(period_ns * phase);
+    rst_n = 1'b0;
+    model.reset_core_domain();
+  endtask
+
+  task automatic release_core_reset(real phase);
+    @(posedge clk);
+    #(period_ns * phase);
+    rst_n = 1'b1;
+  endtask
+
+  // Power-on reset and init walk
+  task automatic start_run(bit check_status = 0);
+    longint unsigned release_cycle;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait_cycles(12);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    release_cycle = cycle;
+    if (check_status) begin
+      wait_cycles(100);
+      csr_expect(CSR_STATUS, 32'h8, 32'hF, "STATUS during the init walk");
+    end
+    wait_ready(4000);
+    wait_cycles(1);
+    note($sformatf("slice ready %0d cycles after rst_n, inv_all sent %0d cycles before req_ready",
+                   xbar_check.ready_cycle - release_cycle, xbar_check.ready_cycle - xbar_check.init_inv_cycle));
+    if (cycle - release_cycle < 2048)
+      fail($sformatf("req_ready rose %0d cycles after rst_n, before a 2,048-cycle init walk", cycle - release_cycle));
+  endtask
+
+  // Flush, then the memory must hold every line as the model has it and no core a copy
+  task automatic flush_check();
+    int all_before = model.invalidate_all_count;
+    csr_write(CSR_FLUSH_CTRL, 32'h1);
+    csr_expect(CSR_STATUS, 32'h4, 32'h5, "STATUS during a flush");
+    poll_register(CSR_STATUS, 32'h5, 32'h1, 20000, 64, "flush");
+    wait_quiet();
+    if (model.invalidate_all_count != all_before + 1)
+      fail($sformatf("flush sent %0d inv_all, expected 1", model.invalidate_all_count - all_before));
+    if (model.unflushed_lines() != 0)
+      fail($sformatf("%0d lines not written back by the flush", model.unflushed_lines()));
+    for (int core = 0; core < 8; core++)
+      if (model.copies(core) != 0)
+        fail($sformatf("core %0d still holds %0d lines after the flush", core, model.copies(core)));
+    note("flush wrote back every dirty line and invalidated every copy");
+  endtask
+
+  // Flush while requests keep coming, with the model checking every response and writeback
+  task automatic flush_with_traffic();
+    int all_before = model.invalidate_all_count;
+    csr_write(CSR_FLUSH_CTRL, 32'h1);
+    wait_cycles(8);
+    poll_register(CSR_STATUS, 32'h4, 32'h0, 20000, 32, "flush with traffic");
+    if (model.invalidate_all_count == all_before)
+      fail("flush with traffic sent no inv_all");
+    note("flush with traffic done");
+  endtask
+
+  // Bring new lines into a set, one after the other, so that older ones leave
+  task automatic fill_set(int set, int count, int core);
+    for (int index = 0; index < count; index++)
+      load(core, chunk_at(new_tag(), set));
+  endtask
+
+  function automatic int writebacks(line_addr_t line);
+    return model.writebacks_of.exists(line) ? model.writebacks_of[line] : 0;
+  endfunction
+
+  function automatic int memory_reads(line_addr_t line);
+    return model.reads_of.exists(line) ? model.reads_of[line] : 0;
+  endfunction
+
+  function automatic int invalidations(line_addr_t line);
+    return model.invalidations_of.exists(line) ? model.invalidations_of[line] : 0;
+  endfunction
+
+  // Random traffic over a set of lines
+  task automatic push_random(line_addr_t lines[$], int count, int store_percent, int silent_percent,
+                             int pause_percent);
+    for (int index = 0; index < count; index++) begin
+      line_addr_t line = lines[random.below(32'(lines.size()))];
+      logic [37:0] address = {line, 2'(random.below(4))};
+      int core = int'(random.below(8));
+      if (random.chance(store_percent)) begin
+        logic [15:0] enables = random.chance(30) ? 16'hFFFF : random.wide()[15:0];
+        if (enables == 0)
+          enables = 16'h0001;
+        if (random.chance(silent_percent))
+          void'(silent_store(core, address, enables));
+        else
+          void'(store(core, address, enables, random.wide()));
+      end else begin
+        void'(read(core, address));
+      end
+      if (random.chance(pause_percent))
+        cores.push_pause(random.range(1, 6));
+    end
+  endtask
+
+  function automatic void spread_lines(output line_addr_t lines[$], input int first_set, input int sets,
+                                       input int per_set);
+    lines.delete();
+    for (int set = first_set; set < first_set + sets; set++)
+      for (int way = 0; way < per_set; way++)
+        lines.push_back(line_at(new_tag(), set));
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Reset, init walk, a miss, a hit, a store and a read back
+  task automatic run_smoke();
+    logic [37:0] address = chunk_at(new_tag(), 5, 1);
+    line_addr_t line = line_of(address);
+    int tag;
+
+    start_run(1);
+    csr_expect(CSR_CTRL, CTRL_RESET, '1, "CTRL after reset");
+    csr_expect(CSR_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET, '1, "SCRUB_INTERVAL after reset");
+    csr_expect(CSR_STATUS, 32'h1, 32'hF, "STATUS ready");
+    csr_expect(CSR_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after reset");
+    csr_expect(CSR_BIST_RESULT, 32'h0, 32'h3_1FFF, "BIST_RESULT after reset");
+
+    // Unmapped addresses and byte strobes
+    csr_write(12'h100, 32'hDEADBEEF);
+    csr_expect(12'h100, 32'h0, '1, "unmapped address");
+    csr_write(CSR_SCRUB_INTERVAL, 32'h12345678, 4'b0101);
+    csr_expect(CSR_SCRUB_INTERVAL, 32'h00340478, '1, "SCRUB_INTERVAL written through strobes 0101");
+    csr_write(CSR_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET);
+    csr_write(CSR_SCRUB_INTERVAL + 12'h1, 32'h0000_0010);
+    csr_expect(CSR_SCRUB_INTERVAL + 12'h1, 32'h0, '1, "address that is not a multiple of 4");
+    csr_expect(CSR_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET, '1, "SCRUB_INTERVAL after a write to a misaligned address");
+
+    // Injection registers read back without starting an injection
+    csr_write(CSR_INJECT_MASK_LO, 32'hA5A5_0001);
+    csr_write(CSR_INJECT_MASK_HI, 32'h0000_5A5A);
+    csr_write(CSR_INJECT, {1'b0, 16'h0, 11'h5A3, 4'hC});
+    csr_expect(CSR_INJECT_MASK_LO, 32'hA5A5_0001, '1, "INJECT_MASK_LO");
+    csr_expect(CSR_INJECT_MASK_HI, 32'h0000_5A5A, '1, "INJECT_MASK_HI");
+    csr_expect(CSR_INJECT, {1'b0, 16'h0, 11'h5A3, 4'hC}, '1, "INJECT without go");
+    csr_write(CSR_INJECT_MASK_LO, 32'h0);
+    csr_write(CSR_INJECT_MASK_HI, 32'h0);
+
+    note("read miss");
+    tag = read(0, address);
+    wait_idle();
+    if (memory_reads(line) != 1)
+      fail($sformatf("read miss made %0d memory reads, expected 1", memory_reads(line)));
+
+    note("read hit");
+    tag = read(1, address);
+    wait_idle();
+    if (memory_reads(line) != 1)
+      fail("read hit went to memory");
+    note($sformatf("hit latency %0d edges", model.first_beat_cycle[tag] - model.accept_cycle[tag] - 1));
+
+    note("store hit and read back");
+    void'(store(2, address, 16'h0FF0, random.wide()));
+    wait_idle();
+    if (model.holds(0, line) || model.holds(1, line))
+      fail("store did not invalidate the other cores' copies");
+    void'(read(3, address));
+    void'(read(2, chunk_at(new_tag(), 6)));
+    wait_idle();
+
+    flush_check();
+    csr_expect(CSR_ERR_CORRECTED, 32'h0, '1, "ERR_CORRECTED at the end of an error-free run");
+    csr_expect(CSR_ERR_UNCORRECTED, 32'h0, '1, "ERR_UNCORRECTED at the end of an error-free run");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Hit latency on an idle slice and the rate of a hit stream
+  task automatic run_hits();
+    logic [37:0] lines[32];
+    int tags[$];
+    longint unsigned first_beat = '1;
+    longint unsigned last_beat = 0;
+    int latency = 0;
+    int reads_before;
+    real per_line;
+
+    start_run();
+    csr_write(CSR_CTRL, 32'h0);
+
+    // One line in each of 32 sets
+    for (int index = 0; index < 32; index++) begin
+      lines[index] = chunk_at(new_tag(), 'h40 + index, index % 4);
+      void'(read(index % 8, lines[index]));
+    end
+    wait_idle();
+
+    // Hits to an idle slice
+    for (int index = 0; index < 16; index++) begin
+      int tag = read((index + 3) % 8, lines[index]);
+      int edges;
+      wait_idle();
+      wait_cycles(4);
+      edges = int'(model.first_beat_cycle[tag] - model.accept_cycle[tag] - 1);
+      if (edges > latency)
+        latency = edges;
+    end
+    $display("FIGURE hit_latency_cycles %0d", latency);
+    if (latency > 8)
+      fail($sformatf("hit latency %0d edges, limit 8", latency));
+
+    // Stream 64 hits from all cores, every other one to the line of the one before
+    reads_before = memory.reads_accepted;
+    cores.hold = 1;
+    for (int index = 0; index < 32; index++) begin
+      tags.push_back(read((2 * index) % 8, lines[index]));
+      tags.push_back(read((2 * index + 1) % 8, lines[index]));
+    end
+    cores.hold = 0;
+    wait_idle();
+    foreach (tags[index]) begin
+      if (model.first_beat_cycle[tags[index]] < first_beat)
+        first_beat = model.first_beat_cycle[tags[index]];
+      if (model.done_cycle[tags[index]] > last_beat)
+        last_beat = model.done_cycle[tags[index]];
+    end
+    if (memory.reads_accepted != reads_before)
+      fail("a read of the hit stream went to memory");
+    per_line = real'(last_beat - first_beat + 1) / real'(tags.size());
+    $display("FIGURE hit_cycles_per_line %0.3f", per_line);
+    note($sformatf("%0d hits from the first beat at cycle %0d to the last at cycle %0d", tags.size(), first_beat,
+                   last_beat));
+    if (per_line > 2.0)
+      fail($sformatf("hit stream took %0.3f cycles per line, limit 2.0", per_line));
+
+    csr_write(CSR_CTRL, CTRL_RESET);
+    flush_check();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Silent and partial stores, same-word races, store runs, R1 and R2
+  task automatic run_stores();
+    logic [37:0] address;
+    line_addr_t line;
+    int count_before;
+    int set = 'h10;
+
+    start_run();
+
+    note("silent store to a clean shared line");
+    address = chunk_at(new_tag(), set, 1);
+    line = line_of(address);
+    void'(read(0, address));
+    void'(read(1, address));
+    wait_idle();
+    count_before = invalidations(line);
+    void'(silent_store(2, address, 16'h3C5A));
+    wait_idle();
+    wait_cycles(40);
+    if (invalidations(line) != count_before)
+      fail("silent store sent an invalidation");
+    if (!model.holds(0, line) || !model.holds(1, line))
+      fail("silent store took a copy away");
+    fill_set(set, 4, 3);
+    wait_quiet();
+    if (writebacks(line) != 0)
+      fail("clean line written back after a silent store");
+    set++;
+
+    note("silent store to a dirty line keeps it dirty");
+    address = chunk_at(new_tag(), set, 0);
+    line = line_of(address);
+    load(0, address);
+    void'(store(0, address, 16'hFFFF, random.wide()));
+    wait_idle();
+    void'(silent_store(1, {line, 2'd2}, 16'hFFFF));
+    void'(silent_store(2, address, 16'h00FF));
+    wait_idle();
+    fill_set(set, 4, 3);
+    wait_quiet();
+    if (writebacks(line) != 1)
+      fail($sformatf("dirty line after silent stores written back %0d times, expected 1", writebacks(line)));
+    void'(read(4, address));
+    wait_idle();
+    set++;
+
+    note("partial stores with random byte enables");
+    begin
+      line_addr_t lines[$];
+      spread_lines(lines, set, 3, 1);
+      set += 3;
+      push_random(lines, 40, 70, 10, 20);
+      wait_idle();
+      foreach (lines[index])
+        void'(read(index, {lines[index], 2'd0}));
+      wait_idle();
+    end
+
+    note("one word stored back to back by two cores");
+    for (int round = 0; round < 4; round++) begin
+      address = chunk_at(new_tag(), set, round);
+      if (round % 2 == 0)
+        load(5, address);
+      cores.hold = 1;
+      void'(store(0, address, 16'h00F0, random.wide()));
+      void'(store(1, address, round < 2 ? 16'h0030 : 16'h00C0, random.wide()));
+      void'(read(2, address));
+      cores.hold = 0;
+      wait_idle();
+    end
+    set++;
+
+    note("store run to one line");
+    for (int round = 0; round < 2; round++) begin
+      int first_tag;
+      int last_tag;
+      address = chunk_at(new_tag(), set, 0);
+      if (round == 0)
+        load(6, address);
+      cores.hold = 1;
+      for (int index = 0; index < 16; index++) begin
+        int tag = store(index % 8, {line_of(address), 2'(index % 4)}, 16'hFFFF, random.wide());
+        if (index == 0)
+          first_tag = tag;
+        last_tag = tag;
+      end
+      void'(read(7, address));
+      cores.hold = 0;
+      wait_idle();
+      note($sformatf("16 stores to one %s line acknowledged in %0d cycles", round == 0 ? "present" : "absent",
+                     model.done_cycle[last_tag] - model.accept_cycle[first_tag]));
+    end
+    set++;
+
+    note("silent store beside a non-silent one");
+    for (int round = 0; round < 2; round++) begin
+      logic [127:0] bytes = random.wide();
+      address = chunk_at(new_tag(), set, round);
+      line = line_of(address);
+      void'(read(0, address));
+      void'(read(1, address));
+      wait_idle();
+      count_before = invalidations(line);
+      cores.hold = 1;
+      if (round == 0) begin
+        void'(store(2, address, 16'hFFFF, bytes));
+        void'(store(3, address, 16'h0F0F, bytes));
+      end else begin
+        void'(silent_store(3, address, 16'hF0F0));
+        void'(store(2, address, 16'hFFFF, bytes));
+      end
+      cores.hold = 0;
+      wait_idle();
+      wait_cycles(40);
+      if (invalidations(line) != count_before + 1)
+        fail($sformatf("silent and non-silent store pair sent %0d invalidations, expected 1",
+                       invalidations(line) - count_before));
+    end
+    set++;
+
+    note("R1: store, idle slot, hit on the same set; then evict the stored line and store to the hit line");
+    for (int pause = 0; pause < 5; pause++) begin
+      logic [37:0] stored = chunk_at(new_tag(), set, 0);
+      logic [37:0] hit = chunk_at(new_tag(), set, 1);
+      load(0, stored);
+      load(1, hit);
+      cores.hold = 1;
+      void'(store(2, stored, 16'hFFFF, random.wide()));
+      if (pause > 0)
+        cores.push_pause(pause);
+      void'(read(3, hit));
+      cores.hold = 0;
+      wait_idle();
+
+      // Reads may pass the store, so touch the hit line again to leave the stored line oldest
+      load(6, hit);
+      fill_set(set, 3, 4);
+      wait_quiet();
+      if (writebacks(line_of(stored)) != 1)
+        fail($sformatf("stored line written back %0d times after its eviction, expected 1",
+                       writebacks(line_of(stored))));
+      void'(store(4, hit, 16'h00FF, random.wide()));
+      wait_idle();
+      if (model.holds(1, line_of(hit)) || model.holds(3, line_of(hit)) || model.holds(6, line_of(hit)))
+        fail("store to the hit line left a sharer's copy");
+      void'(read(5, stored));
+      wait_idle();
+      set++;
+    end
+
+    note("R2: a store, then a store that misses on a dirty victim");
+    for (int pause = 0; pause < 4; pause++) begin
+      logic [37:0] first;
+      logic [37:0] resident[4];
+      int victim_set = pause % 2 == 0 ? set + 1 : set;
+      for (int way = 0; way < 4; way++) begin
+        resident[way] = chunk_at(new_tag(), set + 1, way);
+        load(way, resident[way]);
+        void'(store(way, resident[way], 16'hFFFF, random.wide()));
+        wait_idle();
+      end
+      first = chunk_at(new_tag(), set, 2);
+      load(5, first);
+      for (int way = 0; way < 3; way++) begin
+        logic [37:0] other = chunk_at(new_tag(), set, way);
+        load(5, other);
+        void'(store(5, other, 16'hFFFF, random.wide()));
+        wait_idle();
+      end
+      cores.hold = 1;
+      void'(store(6, first, 16'hF00F, random.wide()));
+      if (pause == 3)
+        cores.push_pause(1);
+      void'(store(7, chunk_at(new_tag(), victim_set, 1), 16'h0FF0, random.wide()));
+      cores.hold = 0;
+      wait_quiet();
+      void'(read(0, first));
+      for (int way = 0; way < 4; way++)
+        void'(read(1, resident[way]));
+      wait_idle();
+      set += 2;
+    end
+
+    flush_check();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Victims, back-invalidations, writeback table, trackers, S1, S3 and S4
+  task automatic run_misses();
+    int set = 'h20;
+    logic [37:0] lines[4];
+    line_addr_t line;
+
+    start_run();
+    memory.latency = 30;
+
+    note("clean and dirty victims with back-invalidations");
+    for (int way = 0; way < 4; way++) begin
+      lines[way] = chunk_at(new_tag(), set, way);
+      void'(read(way, lines[way]));
+      void'(read(way + 4, lines[way]));
+      wait_idle();
+    end
+    void'(store(1, lines[1], 16'hFFFF, random.wide()));
+    void'(store(3, lines[3], 16'h8001, random.wide()));
+    wait_idle();
+    fill_set(set, 4, 0);
+    wait_quiet();
+    for (int way = 0; way < 4; way++) begin
+      int expected = way % 2;
+      if (writebacks(line_of(lines[way])) != expected)
+        fail($sformatf("victim %0d written back %0d times, expected %0d", way, writebacks(line_of(lines[way])),
+                       expected));
+      for (int core = 0; core < 8; core++)
+        if (model.holds(core, line_of(lines[way])))
+          fail($sformatf("core %0d kept victim %0d after its eviction", core, way));
+    end
+    for (int way = 0; way < 4; way++)
+      void'(read(way, lines[way]));
+    wait_idle();
+    set++;
+
+    note("read of a line whose writeback awaits its write response");
+    begin
+      logic [37:0] address = chunk_at(new_tag(), set, 0);
+      int waited = 0;
+      int tag;
+      line = line_of(address);
+      load(0, address);
+      void'(store(1, address, 16'hFFFF, random.wide()));
+      wait_idle();
+      memory.write_hold[line] = 300;
+      for (int index = 0; index < 4; index++)
+        void'(read(2, chunk_at(new_tag(), set, index)));
+      while (writebacks(line) == 0 && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (writebacks(line) == 0)
+        fail("dirty victim never written back");
+      tag = read(3, address);
+      void'(store(4, {line, 2'd3}, 16'h0001, random.wide()));
+      wait_idle();
+      if (memory_reads(line) != 2)
+        fail($sformatf("line read %0d times from memory, expected 2", memory_reads(line)));
+      memory.write_hold.delete(line);
+    end
+    set++;
+
+    note("requests for a line held by a fill tracker");
+    begin
+      logic [37:0] address = chunk_at(new_tag(), set, 1);
+      int first;
+      int second;
+      line = line_of(address);
+      memory.latency = 80;
+      first = read(0, address);
+      cores.push_pause(10);
+      second = read(1, address);
+      void'(store(2, address, 16'hFFFF, random.wide()));
+      void'(read(3, address));
+      wait_idle();
+      if (memory_reads(line) != 1)
+        fail($sformatf("line read %0d times from memory while its fill was outstanding", memory_reads(line)));
+      if (model.done_cycle[second] <= model.done_cycle[first])
+        fail("waiting request answered before the request that missed");
+    end
+    set++;
+
+    note("all eight fill trackers busy, and two stores to one absent line (S3)");
+    begin
+      logic [37:0] absent = chunk_at(new_tag(), set + 10, 0);
+      logic [37:0] present = chunk_at(new_tag(), set + 11, 0);
+      load(0, present);
+      memory.latency = 150;
+      for (int index = 0; index < 8; index++)
+        void'(read(index, chunk_at(new_tag(), set + index, 0)));
+      void'(read(1, chunk_at(new_tag(), set + 8, 0)));
+      void'(store(5, absent, 16'h000F, random.wide()));
+      void'(store(5, absent, 16'h000F, random.wide()));
+      void'(read(6, absent));
+      void'(read(2, present));
+      void'(store(3, chunk_at(new_tag(), set + 9, 2), 16'hFF00, random.wide()));
+      wait_idle();
+      void'(read(7, absent));
+      wait_idle();
+    end
+    set += 12;
+
+    note("store to a clean line, then at once a store that misses and must evict it (S4)");
+    for (int round = 0; round < 3; round++) begin
+      line_addr_t last;
+      memory.latency = 30;
+      for (int way = 0; way < 4; way++) begin
+        lines[way] = chunk_at(new_tag(), set, way);
+        load(way, lines[way]);
+      end
+      last = line_of(lines[3]);
+      memory.latency = 200;
+      for (int index = 0; index < 3; index++)
+        void'(read(4, chunk_at(new_tag(), set, index)));
+      wait_cycles(30 + 2 * round);
+      cores.hold = 1;
+      void'(store(1, lines[3], 16'hFFFF, random.wide()));
+      void'(store(2, chunk_at(new_tag(), set, 3), 16'h00FF, random.wide()));
+      cores.hold = 0;
+      wait_quiet();
+      note($sformatf("stored line written back %0d times", writebacks(last)));
+      void'(read(5, lines[3]));
+      wait_idle();
+      set++;
+    end
+
+    note("read of a line right after its fill (S1)");
+    memory.latency = 40;
+    for (int offset = 30; offset < 70; offset += 3) begin
+      logic [37:0] address = chunk_at(new_tag(), set, offset % 4);
+      void'(read(0, address));
+      cores.push_pause(offset);
+      void'(read(1, address));
+      void'(store(2, address, 16'h1111, random.wide()));
+      void'(read(3, address));
+      wait_idle();
+    end
+    set++;
+
+    memory.latency = 20;
+    flush_check();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Ordering under inv_ready stalls, R3, R4 and R5
+  task automatic run_ordering();
+    int set = 'h60;
+    line_addr_t shared[$];
+
+    start_run();
+    memory.reorder = 1;
+    memory.gap_percent = 20;
+    memory.beat_gap_percent = 20;
+    memory.latency = 20;
+    memory.latency_spread = 30;
+
+    note("R4: inv_ready low for 200 cycles under store runs and misses");
+    spread_lines(shared, set, 8, 1);
+    foreach (shared[index])
+      for (int core = 0; core < 4; core++)
+        void'(read(core, {shared[index], 2'(core)}));
+    wait_idle();
+    cores.inv_stall_until = cycle + 200;
+    for (int index = 0; index < 24; index++)
+      void'(store(4 + index % 4, {shared[index % 8], 2'(index % 4)}, 16'hFFFF, random.wide()));
+    for (int index = 0; index < 8; index++)
+      for (int way = 0; way < 4; way++)
+        void'(read(index, chunk_at(new_tag(), set + index, way)));
+    wait_cycles(150);
+    if (model.owed_count() == 0)
+      fail("no invalidation owed during the stall, so the stall tested nothing");
+    wait_idle();
+    set += 8;
+
+    note("R3: acknowledgement and read of a line behind an older invalidation (S5)");
+    for (int round = 0; round < 4; round++) begin
+      logic [37:0] address = chunk_at(new_tag(), set, round);
+      logic [127:0] bytes = random.wide();
+      load(1, address);
+      cores.inv_stall_until = cycle + 100;
+      cores.hold = 1;
+      void'(store(0, address, 16'hFFFF, bytes));
+      void'(store(2, address, round % 2 ? 16'h00FF : 16'hFFFF, bytes));
+      void'(read(3, address));
+      void'(read(1, chunk_at(new_tag(), set + 1, 0)));
+      cores.hold = 0;
+      wait_idle();
+    end
+    set += 2;
+
+    note("R3: a line evicted by a miss right after a core read it");
+    for (int round = 0; round < 3; round++) begin
+      logic [37:0] lines[4];
+      memory.latency = 20;
+      memory.latency_spread = 0;
+      for (int way = 0; way < 4; way++) begin
+        lines[way] = chunk_at(new_tag(), set, way);
+        load(way, lines[way]);
+      end
+      memory.latency = 150;
+      for (int index = 0; index < 3; index++)
+        void'(read(6, chunk_at(new_tag(), set, 0)));
+      wait_cycles(30);
+      cores.hold = 1;
+      void'(read(5, lines[3]));
+      if (round > 0)
+        cores.push_pause(round - 1);
+      void'(read(7, chunk_at(new_tag(), set, 1)));
+      cores.hold = 0;
+      wait_idle();
+      void'(store(2, lines[3], 16'hFFFF, random.wide()));
+      wait_idle();
+      set++;
+    end
+
+    note("random traffic with inv_ready stalls and a reordering memory");
+    memory.latency = 10;
+    memory.latency_spread = 40;
+    cores.inv_ready_percent = 40;
+    spread_lines(shared, set, 3, 6);
+    for (int round = 0; round < 4; round++) begin
+      push_random(shared, 150, 50, 25, 10);
+      cores.inv_stall_until = cycle + 60 + random.below(120);
+      wait_idle();
+    end
+    cores.inv_ready_percent = 100;
+    memory.reorder = 0;
+    memory.gap_percent = 0;
+    memory.beat_gap_percent = 0;
+    flush_check();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Injected data, tag and sharer errors, counters, log, irq, R10 and S6
+  task automatic run_errors();
+    int set = 'h80;
+    logic [37:0] address;
+    line_addr_t line;
+    logic [31:0] value;
+    int all_before;
+
+    start_run();
+    csr_write(CSR_CTRL, 32'h0);
+    clear_errors();
+
+    note("single error in a data word");
+    address = chunk_at(new_tag(), set, 0);
+    line = line_of(address);
+    load(0, address);
+    inject(3, data_row(8'(set), 0, 3), 64'h20);
+    void'(read(1, address));
+    wait_idle();
+    csr_expect(CSR_ERR_CORRECTED, 32'd1, '1, "ERR_CORRECTED after one corrected read");
+    csr_expect(CSR_ERR_UNCORRECTED, 32'd0, '1, "ERR_UNCORRECTED");
+    csr_expect(CSR_ERR_LOG, log_value(0, 0, 3, data_row(8'(set), 0, 3)), '1, "ERR_LOG of a corrected data word");
+    csr_expect(CSR_IRQ_STATUS, 32'h1, 32'hF, "IRQ_STATUS after a corrected error");
+    if (irq !== 1'b0)
+      fail("irq high with interrupts disabled");
+    csr_write(CSR_IRQ_ENABLE, 32'h1);
+    csr_write(CSR_CTRL, 32'h2);
+    wait_cycles(8);
+    if (irq !== 1'b1)
+      fail("irq low with a corrected error enabled");
+    csr_write(CSR_IRQ_STATUS, 32'h1);
+    wait_cycles(8);
+    if (irq !== 1'b0)
+      fail("irq still high after IRQ_STATUS was cleared");
+    csr_write(CSR_CTRL, 32'h0);
+    set++;
+
+    note("double error in a data word");
+    clear_errors();
+    address = chunk_at(new_tag(), set, 3);
+    line = line_of(address);
+    load(0, address);
+    inject(4, data_row(8'(set), 0, 12), 64'h3);
+    model.plant_uncorrectable(line, 12, 32'h3);
+    void'(read(1, address));
+    wait_idle();
+    csr_expect(CSR_ERR_UNCORRECTED, 32'd1, '1, "ERR_UNCORRECTED after one uncorrectable read");
+    csr_expect(CSR_ERR_LOG, log_value(1, 0, 4, data_row(8'(set), 0, 12)), '1, "ERR_LOG of an uncorrectable data word");
+    csr_expect(CSR_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS after an uncorrectable error");
+    void'(store(2, address, 16'hFFFF, random.wide()));
+    void'(store(3, {line, 2'd2}, 16'hFFFF, random.wide()));
+    void'(read(4, address));
+    wait_idle();
+    fill_set(set, 4, 5);
+    wait_quiet();
+    if (writebacks(line) != 1)
+      fail("line with an uncorrectable word not written back");
+    void'(read(6, address));
+    wait_idle();
+    set++;
+
+    note("single error in a tag word");
+    clear_errors();
+    address = chunk_at(new_tag(), set, 0);
+    line = line_of(address);
+    load(0, address);
+    inject(MACRO_TAG, set, 64'h8);
+    void'(read(1, address));
+    wait_idle();
+    if (memory_reads(line) != 1)
+      fail("corrected tag error turned a hit into a miss");
+    csr_expect(CSR_ERR_CORRECTED, 32'd1, '1, "ERR_CORRECTED after a tag error");
+    csr_expect(CSR_ERR_LOG, log_value(0, 1, MACRO_TAG, set), '1, "ERR_LOG of a corrected tag word");
+    void'(read(2, address));
+    wait_idle();
+    csr_expect(CSR_ERR_CORRECTED, 32'd1, '1, "ERR_CORRECTED after the tag word was rewritten");
+    set++;
+
+    note("single error in a sharer word");
+    clear_errors();
+    address = chunk_at(new_tag(), set, 0);
+    line = line_of(address);
+    void'(read(0, address));
+    void'(read(1, address));
+    wait_idle();
+    inject(MACRO_SHARER, set, 64'h10);
+    void'(read(2, address));
+    wait_idle();
+    csr_expect(CSR_ERR_CORRECTED, 32'd1, '1, "ERR_CORRECTED after a sharer error");
+    csr_expect(CSR_ERR_LOG, log_value(0, 2, MACRO_SHARER, set), '1, "ERR_LOG of a corrected sharer word");
+    void'(store(3, address, 16'hFFFF, random.wide()));
+    wait_idle();
+    set++;
+
+    note("double error in the tag word of a held line (S6)");
+    clear_errors();
+    address = chunk_at(new_tag(), set, 0);
+    line = line_of(address);
+    void'(read(2, address));
+    void'(read(5, address));
+    wait_idle();
+    inject(MACRO_TAG, set, 64'h3);
+    model.drop_line(line);
+    all_before = model.invalidate_all_count;
+    void'(read(1, address));
+    wait_idle();
+    wait_cycles(20);
+    if (model.invalidate_all_count != all_before + 1)
+      fail($sformatf("uncorrectable tag word sent %0d inv_all, expected 1", model.invalidate_all_count - all_before));
+    if (model.holds(2, line) || model.holds(5, line))
+      fail("sharer of a dropped way kept its copy");
+    if (memory_reads(line) != 2)
+      fail("dropped way did not miss");
+    csr_expect(CSR_ERR_UNCORRECTED, 32'd1, 32'hFFFF_FFFF, "ERR_UNCORRECTED after a tag double error");
+    csr_expect(CSR_ERR_LOG, log_value(1, 1, MACRO_TAG, set), '1, "ERR_LOG of an uncorrectable tag word");
+    set++;
+
+    note("double error in the tag word of a dirty line: dropped without writeback");
+    address = chunk_at(new_tag(), set, 1);
+    line = line_of(address);
+    load(3, address);
+    void'(store(4, address, 16'hFFFF, random.wide()));
+    wait_idle();
+    inject(MACRO_TAG, set, 64'h5);
+    model.drop_line(line);
+    void'(read(6, address));
+    wait_quiet();
+    if (writebacks(line) != 0)
+      fail("dropped dirty way written back");
+    set++;
+
+    note("double errors in the tag and sharer words of one way: inv_all to every core");
+    address = chunk_at(new_tag(), set, 1);
+    line = line_of(address);
+    load(1, address);
+    inject(MACRO_TAG, set, 64'h6);
+    inject(MACRO_SHARER, set, 64'h300);
+    model.drop_line(line);
+    all_before = model.invalidate_all_count;
+    void'(read(2, address));
+    wait_idle();
+    wait_cycles(20);
+    if (model.invalidate_all_count != all_before + 1)
+      fail("no inv_all for a way whose tag and sharer words are both uncorrectable");
+    for (int core = 0; core < 8; core++)
+      if (model.copies(core) != 0 && core != 2)
+        fail($sformatf("core %0d kept lines after the inv_all to every core", core));
+    set++;
+
+    note("R10: double error in one way's sharer word, a hit on another way, then eviction of the first");
+    clear_errors();
+    begin
+      logic [37:0] first = chunk_at(new_tag(), set, 0);
+      logic [37:0] second = chunk_at(new_tag(), set, 1);
+      int count_before;
+      load(0, first);
+      load(1, second);
+      inject(MACRO_SHARER, set, 64'h18);
+      void'(read(2, second));
+      wait_idle();
+      csr_expect(CSR_ERR_UNCORRECTED, 32'd1, '1, "ERR_UNCORRECTED after a sharer double error");
+      csr_expect(CSR_ERR_LOG, log_value(1, 2, MACRO_SHARER, set), '1, "ERR_LOG of an uncorrectable sharer word");
+      count_before = invalidations(line_of(first));
+      fill_set(set, 3, 3);
+      wait_quiet();
+      if (writebacks(line_of(first)) != 1)
+        fail("way with an uncorrectable sharer word evicted without writeback");
+      if (invalidations(line_of(first)) != count_before + 1)
+        fail("way with an uncorrectable sharer word evicted without an invalidation");
+      else if (model.last_cores_of[line_of(first)] != 8'hFF)
+        fail($sformatf("eviction invalidated cores %08b, expected all eight", model.last_cores_of[line_of(first)]));
+      csr_expect(CSR_ERR_UNCORRECTED, 32'd1, '1, "uncorrectable sharer word counted once");
+    end
+    set++;
+
+    note("interrupt enables and clearing");
+    csr_write(CSR_IRQ_ENABLE, 32'hF);
+    csr_write(CSR_CTRL, 32'h2);
+    wait_cycles(8);
+    if (irq !== 1'b1)
+      fail("irq low with error status bits set and enabled");
+    csr_write(CSR_IRQ_STATUS, 32'hF);
+    wait_cycles(8);
+    if (irq !== 1'b0)
+      fail("irq high after every status bit was cleared");
+    csr_expect(CSR_IRQ_STATUS, 32'h0, 32'hF, "IRQ_STATUS after clearing");
+    csr_write(CSR_ERR_CLEAR, 32'h1);
+    csr_expect(CSR_ERR_CORRECTED, 32'h0, '1, "ERR_CORRECTED after ERR_CLEAR");
+    csr_expect(CSR_ERR_UNCORRECTED, 32'h0, '1, "ERR_UNCORRECTED after ERR_CLEAR");
+    csr_expect(CSR_ERR_LOG, 32'h0, '1, "ERR_LOG after ERR_CLEAR");
+    csr_write(CSR_CTRL, 32'h0);
+
+    note("AXI4 error responses");
+    clear_errors();
+    begin
+      logic [37:0] failing = chunk_at(new_tag(), set, 0);
+      logic [37:0] rejected = chunk_at(new_tag(), set + 1, 0);
+      memory.read_error_line[line_of(failing)] = 1;
+      load(0, failing);
+      csr_expect(CSR_AXI_ERRORS, 32'd1, '1, "AXI_ERRORS after a read error");
+      csr_expect(CSR_IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS after an AXI4 error");
+      memory.read_error_line.delete(line_of(failing));
+      memory.write_error_line[line_of(rejected)] = 1;
+      load(1, rejected);
+      void'(store(1, rejected, 16'hFFFF, random.wide()));
+      wait_idle();
+      fill_set(set + 1, 4, 2);
+      wait_quiet();
+      csr_expect(CSR_AXI_ERRORS, 32'd2, '1, "AXI_ERRORS after a write error");
+      memory.write_error_line.delete(line_of(rejected));
+    end
+    set += 2;
+
+    csr_write(CSR_CTRL, CTRL_RESET);
+    flush_check();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Scrub corrections, interval changes, R11 and the race with stores
+  longint unsigned logged_at[int];
+  bit watching_log = 0;
+  bit watcher_running = 0;
+
+  function automatic int log_key(int source, int macro, int row);
+    return (source << 15) | (macro << 11) | row;
+  endfunction
+
+  // Note when each row first appears in ERR_LOG, clearing the log after every entry
+  task automatic watch_log();
+    logic [31:0] value;
+    watcher_running = 1;
+    while (watching_log) begin
+      csr_read(CSR_ERR_LOG, value);
+      if (value[31]) begin
+        int key = log_key(int'(value[29:28]), int'(value[27:24]), int'(value[10:0]));
+        if (!logged_at.exists(key))
+          logged_at[key] = cycle;
+        csr_write(CSR_ERR_CLEAR, 32'h1);
+      end
+    end
+    watcher_running = 0;
+  endtask
+
+  task automatic start_log_watch();
+    logged_at.delete();
+    while (watcher_running)
+      @(negedge clk);
+    watching_log = 1;
+    fork
+      watch_log();
+    join_none
+  endtask
+
+  task automatic stop_log_watch();
+    watching_log = 0;
+    while (watcher_running)
+      @(negedge clk);
+  endtask
+
+  function automatic int logged_count(int keys[$]);
+    int count = 0;
+    foreach (keys[index])
+      count += logged_at.exists(keys[index]);
+    return count;
+  endfunction
+
+  task automatic wait_logged(int keys[$], int limit, string what);
+    longint unsigned start = cycle;
+    while (logged_count(keys) < keys.size()) begin
+      wait_cycles(16);
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("%s: %0d of %0d planted errors corrected after %0d cycles", what, logged_count(keys),
+                       keys.size(), limit));
+        foreach (keys[index])
+          if (!logged_at.exists(keys[index]))
+            note($sformatf("not logged: source %0d macro %0d row %0d", keys[index] >> 15, (keys[index] >> 11) & 15,
+                           keys[index] & 2047));
+        foreach (logged_at[key])
+          note($sformatf("logged at cycle %0d: source %0d macro %0d row %0d", logged_at[key], key >> 15,
+                         (key >> 11) & 15, key & 2047));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_scrub();
+    logic [37:0] data_line[2];
+    logic [37:0] tag_line;
+    logic [37:0] sharer_line;
+    logic [37:0] targets[4];
+    int target_rows[4] = '{640, 768, 896, 1152};
+    int marker_rows[4] = '{128, 256, 384, 512};
+    int marker_keys[4];
+    real idle_rate = 0.0;
+    real rate = 8.0;
+    logic [31:0] passes;
+    logic [31:0] value;
+
+    start_run();
+    clear_errors();
+    for (int index = 0; index < 4; index++) begin
+      marker_keys[index] = log_key(0, index, marker_rows[index]);
+      targets[index] = chunk_at(new_tag(), target_rows[index] / 8, 0);
+      void'(read(index, targets[index]));
+    end
+    data_line[0] = chunk_at(new_tag(), 'h80, 0);
+    data_line[1] = chunk_at(new_tag(), 'hC0, 1);
+    tag_line = chunk_at(new_tag(), 'h33, 0);
+    sharer_line = chunk_at(new_tag(), 'h44, 0);
+    void'(read(4, data_line[0]));
+    void'(read(5, data_line[1]));
+    void'(read(6, tag_line));
+    void'(read(7, sharer_line));
+    wait_idle();
+
+    note("single errors in data, tag and sharer rows corrected by the walk at interval 0");
+    csr_read(CSR_SCRUB_PASSES, passes);
+    csr_write(CSR_SCRUB_INTERVAL, 32'h0);
+    start_log_watch();
+    inject(2, 1024, 64'h1);
+    inject(5, 1536, 64'h80);
+    inject(MACRO_TAG, 'h33, 64'h4);
+    inject(MACRO_SHARER, 'h44, 64'h80);
+    wait_logged('{log_key(0, 2, 1024), log_key(0, 5, 1536), log_key(1, MACRO_TAG, 'h33),
+                  log_key(2, MACRO_SHARER, 'h44)}, 30000, "walk at interval 0");
+    stop_log_watch();
+    if (logged_at.exists(log_key(0, 2, 1024)) && logged_at.exists(log_key(0, 5, 1536))
+        && logged_at[log_key(0, 5, 1536)] > logged_at[log_key(0, 2, 1024)]) begin
+      idle_rate = real'(logged_at[log_key(0, 5, 1536)] - logged_at[log_key(0, 2, 1024)]) / 512.0;
+      note($sformatf("walk at interval 0 on an idle slice takes %0.2f cycles a row, %0.0f cycles a walk", idle_rate,
+                     2048.0 * idle_rate));
+    end
+
+    // The rows must now hold corrected words
+    clear_errors();
+    void'(read(0, data_line[0]));
+    void'(read(1, data_line[1]));
+    void'(read(2, tag_line));
+    void'(read(3, sharer_line));
+    wait_idle();
+    csr_expect(CSR_ERR_LOG, 32'h0, 32'h8000_0000, "ERR_LOG after reading rows the walk corrected");
+
+    note("interval change during a walk");
+    start_log_watch();
+    for (int index = 0; index < 4; index++)
+      inject(index, marker_rows[index], 64'h1 << (3 * index));
+    wait_logged('{marker_keys[0]}, 20000, "walk at interval 0 reaching row 128");
+    csr_write(CSR_SCRUB_INTERVAL, 32'd16);
+    csr_read(CSR_SCRUB_PASSES, value);
+    if (value == passes)
+      fail("SCRUB_PASSES did not advance while the walk went from row 1536 round to row 128");
+    wait_logged('{marker_keys[1], marker_keys[2]}, 6000, "walk at interval 16");
+    csr_write(CSR_SCRUB_INTERVAL, 32'd8);
+    wait_logged('{marker_keys[3]}, 3000, "walk after the change to interval 8");
+    stop_log_watch();
+    if (logged_count('{marker_keys[1], marker_keys[2], marker_keys[3]}) == 3) begin
+      longint unsigned first_gap = logged_at[marker_keys[2]] - logged_at[marker_keys[1]];
+      longint unsigned second_gap = logged_at[marker_keys[3]] - logged_at[marker_keys[2]];
+      note($sformatf("128 rows took %0d cycles at interval 16 and %0d after the change to 8", first_gap, second_gap));
+      if (first_gap < 1700 || first_gap > 2500)
+        fail($sformatf("walk at interval 16 took %0d cycles for 128 rows, expected about 2,048", first_gap));
+      if (second_gap < 800 || second_gap > 1400)
+        fail($sformatf("walk after the change to interval 8 took %0d cycles for 128 rows, expected about 1,024",
+                       second_gap));
+      rate = real'(second_gap) / 128.0;
+    end
+
+    note("stores to a row while its scrub correction is in flight");
+    begin
+      longint unsigned reference = logged_at.exists(marker_keys[3]) ? logged_at[marker_keys[3]] : cycle;
+      int during = 0;
+      start_log_watch();
+      for (int index = 0; index < 4; index++)
+        inject(1, target_rows[index], 64'h100);
+      for (int index = 0; index < 4; index++) begin
+        longint unsigned due = reference + longint'(rate * real'(target_rows[index] - marker_rows[3]));
+        longint unsigned first_store;
+        while (cycle + 40 < due)
+          wait_cycles(1);
+        first_store = cycle;
+        for (int count = 0; count < 40; count++) begin
+          void'(store(count % 8, targets[index], count % 3 != 0 ? 16'h00F0 : 16'hFFFF, random.wide()));
+          cores.push_pause(int'(random.below(5)));
+        end
+        wait_idle();
+        void'(read(5, targets[index]));
+        wait_idle();
+        if (logged_at.exists(log_key(0, 1, target_rows[index])) && logged_at[log_key(0, 1, target_rows[index])] > first_store)
+          during++;
+      end
+      stop_log_watch();
+      note($sformatf("%0d of 4 planted rows were found while stores to them were running", during));
+    end
+
+    note("R11: full-rate hits over three walk times at interval 6 with errors in a data row and a sharer row");
+    begin
+      logic [37:0] lines[16];
+      longint unsigned walk = 2048 * 6;
+      longint unsigned finish;
+      int hits_before;
+      for (int index = 0; index < 16; index++) begin
+        lines[index] = chunk_at(new_tag(), 'h90 + index, 0);
+        void'(read(index % 8, lines[index]));
+      end
+      wait_idle();
+      csr_write(CSR_SCRUB_INTERVAL, 32'd6);
+      request_age_limit = 20000;
+      hits_before = model.read_done_count;
+      finish = cycle + 3 * walk;
+      for (int round = 0; round < 2; round++) begin
+        longint unsigned deadline;
+        longint unsigned planted_cycle = cycle;
+        int row = 1200 + 300 * round;
+        int sharer_set = 'hC8 + round;
+        int planted[$];
+        planted = '{log_key(0, round + 2, row), log_key(2, MACRO_SHARER, sharer_set)};
+        start_log_watch();
+        inject(round + 2, row, 64'h40);
+        inject(MACRO_SHARER, sharer_set, 64'h8 << (16 * round));
+        deadline = planted_cycle + walk + walk / 8;
+        while (cycle < deadline && logged_count(planted) < 2) begin
+          if (cores.pending.size() < 16)
+            for (int index = 0; index < 16; index++)
+              void'(read(index % 8, lines[(index / 2 + 3 * round) % 16]));
+          wait_cycles(4);
+        end
+        stop_log_watch();
+        foreach (planted[index])
+          if (logged_at.exists(planted[index]))
+            note($sformatf("R11 round %0d: %s error corrected %0d cycles after planting", round,
+                           index == 0 ? "data" : "sharer", logged_at[planted[index]] - planted_cycle));
+        if (logged_count(planted) < 2)
+          fail($sformatf("R11: %0d of 2 planted errors corrected within one walk under full-rate hits",
+                         logged_count(planted)));
+      end
+      while (cycle < finish) begin
+        if (cores.pending.size() < 16)
+          for (int index = 0; index < 16; index++)
+            void'(read(index % 8, lines[(index / 2) % 16]));
+        wait_cycles(4);
+      end
+      wait_idle(40000);
+      note($sformatf("%0d hits served during three walk times", model.read_done_count - hits_before));
+      request_age_limit = 6000;
+    end
+
+    csr_write(CSR_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET);
+    wait_cycles(40);
+    flush_check();
+
+    // Interval 0 scrubs in every free cycle, so an idle walk reads a row a cycle plus the tag sets
+    if (idle_rate > 2.5)
+      fail($sformatf("walk at interval 0 on an idle slice took %0.2f cycles a row; every free cycle should scrub",
+                     idle_rate));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // BIST started under traffic, with a cfg_rst_n while it runs
+  longint unsigned resume_cycle = 0;
+
+  // Note when req_ready comes back after BIST or a flush
+  task automatic note_resume();
+    while (req_ready !== 1'b0)
+      @(negedge clk);
+    while (req_ready !== 1'b1)
+      @(negedge clk);
+    resume_cycle = cycle;
+  endtask
+
+  task automatic run_bist();
+    line_addr_t lines[$];
+    longint unsigned resumed;
+    int all_before;
+    int reads_before[line_addr_t];
+    logic [31:0] value;
+
+    start_run();
+    watchdog_cycles = 60000;
+
+    note("traffic before BIST");
+    spread_lines(lines, 'h30, 8, 3);
+    foreach (lines[index])
+      void'(read(index % 8, {lines[index], 2'd0}));
+    wait_idle();
+    push_random(lines, 60, 50, 10, 0);
+    wait_cycles(12);
+    all_before = model.invalidate_all_count;
+
+    note("BIST start with requests in flight");
+    csr_write(CSR_BIST_CTRL, 32'h1);
+    fork
+      note_resume();
+    join_none
+    wait_cycles(64);
+    csr_expect(CSR_STATUS, 32'h2, 32'h3, "STATUS during BIST");
+    csr_expect(CSR_BIST_RESULT, 32'h2_0000, 32'h3_0000, "BIST_RESULT while running");
+    if (req_ready !== 1'b0)
+      fail("req_ready high during BIST");
+
+    note("cfg_rst_n while BIST runs");
+    wait_cycles(3000);
+    @(posedge cfg_clk);
+    #(period_ns * 0.7);
+    cfg_rst_n = 1'b0;
+    wait_cycles(20);
+    cfg_rst_n = 1'b1;
+    wait_cycles(8);
+    csr_expect(CSR_CTRL, CTRL_RESET, '1, "CTRL after cfg_rst_n");
+
+    poll_register(CSR_BIST_RESULT, 32'h3_0000, 32'h1_0000, 40000, 500, "BIST done");
+    csr_read(CSR_BIST_RESULT, value);
+    note($sformatf("BIST_RESULT %08h", value));
+    if (value[12:0] != 0)
+      fail($sformatf("BIST failed macros %013b", value[12:0]));
+    csr_expect(CSR_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS BIST done");
+    wait_ready(4000);
+    wait_cycles(2);
+    resumed = resume_cycle;
+    wait_idle();
+    if (model.invalidate_all_count != all_before + 2)
+      fail($sformatf("BIST sent %0d inv_all, expected 2", model.invalidate_all_count - all_before));
+
+    note("traffic after BIST finds the slice empty");
+    begin
+      int checked = 0;
+      foreach (lines[index])
+        if (model.last_accept_of[lines[index]] < resumed) begin
+          reads_before[lines[index]] = memory_reads(lines[index]);
+          void'(read((index + 1) % 8, {lines[index], 2'd1}));
+        end
+      wait_idle();
+      foreach (reads_before[line]) begin
+        checked++;
+        if (memory_reads(line) != reads_before[line] + 1)
+          fail($sformatf("line %s not read from memory after BIST", hex_line(line)));
+      end
+      note($sformatf("%0d lines read from memory after BIST", checked));
+    end
+    push_random(lines, 60, 50, 10, 0);
+    wait_idle();
+    flush_check();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Each reset alone in mid-traffic at random phases
+  task automatic run_resets();
+    line_addr_t lines[$];
+    logic [31:0] value;
+    logic [37:0] planted;
+
+    start_run();
+    spread_lines(lines, 'h70, 6, 5);
+
+    for (int round = 0; round < 2; round++) begin
+      real phase = 0.1 + 0.8 * real'(random.below(1000)) / 1000.0;
+      int length = random.range(5, 20);
+      longint unsigned release_cycle;
+
+      note($sformatf("rst_n alone in mid-traffic, phase %0.2f, %0d cycles", phase, length));
+      csr_write(CSR_CTRL, 32'h3);
+      csr_write(CSR_SCRUB_INTERVAL, 32'h123);
+      csr_write(CSR_IRQ_ENABLE, 32'h5);
+      planted = chunk_at(new_tag(), 'hE0 + round, 0);
+      load(0, planted);
+      inject(0, data_row(8'('hE0 + round), 0, 0), 64'h1);
+      void'(read(1, planted));
+      wait_idle();
+      csr_at_least(CSR_ERR_CORRECTED, 32'd1, "ERR_CORRECTED before rst_n");
+
+      push_random(lines, 400, 45, 10, 5);
+      wait_cycles(random.range(60, 300));
+      assert_core_reset(phase);
+      repeat (length)
+        @(negedge clk);
+      csr_expect(CSR_CTRL, 32'h3, '1, "CTRL while rst_n is low");
+      release_core_reset(0.1 + 0.8 * real'(random.below(1000)) / 1000.0);
+      release_cycle = cycle;
+      wait_ready(4000);
+      note($sformatf("req_ready %0d cycles after rst_n rose; first request taken at cycle %0d, req_ready at %0d",
+                     cycle - release_cycle, cores.first_accept_cycle, xbar_check.ready_cycle));
+      wait_cycles(2);
+      if (cores.pending.size() > 0 && cores.first_accept_cycle != xbar_check.ready_cycle)
+        fail("first request after rst_n not taken in the first cycle req_ready allowed");
+      csr_expect(CSR_CTRL, 32'h3, '1, "CTRL kept through rst_n");
+      csr_expect(CSR_SCRUB_INTERVAL, 32'h123, '1, "SCRUB_INTERVAL kept through rst_n");
+      csr_expect(CSR_IRQ_ENABLE, 32'h5, '1, "IRQ_ENABLE kept through rst_n");
+      csr_expect(CSR_ERR_CORRECTED, 32'h0, '1, "ERR_CORRECTED after rst_n");
+      csr_expect(CSR_AXI_ERRORS, 32'h0, '1, "AXI_ERRORS after rst_n");
+      wait_idle();
+      csr_write(CSR_CTRL, CTRL_RESET);
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      real phase = 0.1 + 1.8 * real'(random.below(1000)) / 1000.0;
+      int cycles_after;
+      bit dropped;
+
+      note($sformatf("cfg_rst_n alone with traffic running, round %0d", round));
+      csr_write(CSR_SCRUB_INTERVAL, 32'h321);
+      csr_write(CSR_IRQ_ENABLE, 32'hA);
+      csr_write(CSR_CTRL, 32'h2);
+      planted = chunk_at(new_tag(), 'hE8 + round, 0);
+      load(0, planted);
+      inject(1, data_row(8'('hE8 + round), 0, 1), 64'h1);
+      void'(read(1, planted));
+      wait_idle();
+      csr_at_least(CSR_ERR_CORRECTED, 32'd1, "ERR_CORRECTED before cfg_rst_n");
+      push_random(lines, 300, 45, 10, 5);
+      wait_cycles(40);
+
+      // A transfer in flight when cfg_rst_n falls is dropped
+      fork
+        begin
+          if (round == 1)
+            control.read(CSR_SCRUB_INTERVAL, value, dropped);
+          else
+            control.write(CSR_SCRUB_INTERVAL, 32'h55, 4'hF, dropped);
+        end
+        begin
+          @(posedge cfg_clk);
+          #(period_ns * phase);
+          cfg_rst_n = 1'b0;
+        end
+      join
+      repeat (random.range(6, 20))
+        @(posedge cfg_clk);
+      #(period_ns * (0.1 + 1.8 * real'(random.below(1000)) / 1000.0));
+      cfg_rst_n = 1'b1;
+      control.read_at_release(CSR_CTRL, value, cycles_after);
+      note($sformatf("first register read after cfg_rst_n answered after %0d cfg_clk cycles", cycles_after));
+      if (value !== CTRL_RESET)
+        fail($sformatf("CTRL reads %08h after cfg_rst_n, expected %08h", value, CTRL_RESET));
+      csr_expect(CSR_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET, '1, "SCRUB_INTERVAL after cfg_rst_n");
+      csr_expect(CSR_IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after cfg_rst_n");
+      csr_at_least(CSR_ERR_CORRECTED, 32'd1, "ERR_CORRECTED kept through cfg_rst_n");
+      csr_expect(CSR_STATUS, 32'h1, 32'h1, "STATUS ready through cfg_rst_n");
+      if (irq !== 1'b0)
+        fail("irq high after cfg_rst_n cleared the enables");
+      wait_idle();
+    end
+
+    flush_check();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Sustained peak at 40 cycles of memory latency, then 60
+  int workload_index = 0;
+  int workload_limit = 0;
+  int hit_tags[$];
+
+  // Spread the stream over sixteen sets, so that line i leaves when line i + 64 arrives
+  function automatic logic [37:0] stream_line(int index, int chunk);
+    return chunk_at('h2000 + index / 16, index % 16, chunk);
+  endfunction
+
+  task automatic feed_workload();
+    while (workload_index < workload_limit) begin
+      if (cores.pending.size() < 9) begin
+        int index = workload_index;
+        void'(read(index % 8, stream_line(index, 0)));
+        if (index >= 12)
+          void'(store((index - 12) % 8, stream_line(index - 12, (index / 4) % 4), 16'hFFFF, random.wide()));
+        if (index >= 20)
+          hit_tags.push_back(read((index + 3) % 8, stream_line(index - 20, 1)));
+        workload_index++;
+      end else begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  // Fill interval and macro use over the fills between two fill counts
+  task automatic measure_window(int first_fill, int last_fill, real scrub_rows_per_cycle, output real interval,
+                                output real busy_percent, output longint unsigned start,
+                                output longint unsigned finish);
+    int hits = 0;
+    int stores = 0;
+    int victims = 0;
+    int blocked = 0;
+    real busy;
+    start = memory.fill_cycles[first_fill];
+    finish = memory.fill_cycles[last_fill];
+    interval = real'(finish - start) / real'(last_fill - first_fill);
+    foreach (hit_tags[index])
+      if (model.done_cycle.exists(hit_tags[index]) && model.done_cycle[hit_tags[index]] > start
+          && model.done_cycle[hit_tags[index]] <= finish)
+        hits++;
+    foreach (victim_cycles[index])
+      if (victim_cycles[index] > start && victim_cycles[index] <= finish)
+        victims++;
+    foreach (store_cycles[index])
+      if (store_cycles[index] > start && store_cycles[index] <= finish)
+        stores++;
+    foreach (blocked_cycles[index])
+      if (blocked_cycles[index] > start && blocked_cycles[index] <= finish)
+        blocked++;
+    busy = 16.0 * hits + 8.0 * stores + 16.0 * victims + 16.0 * (last_fill - first_fill)
+           + 8.0 * scrub_rows_per_cycle * real'(finish - start);
+    busy_percent = 100.0 * busy / (8.0 * real'(finish - start));
+    note($sformatf("window of %0d cycles: %0d fills, %0d victims written back, %0d hits, %0d stores, request port held off in %0d cycles",
+                   finish - start, last_fill - first_fill, victims, hits, stores, blocked));
+  endtask
+
+  longint unsigned victim_cycles[$];
+  longint unsigned store_cycles[$];
+
+  longint unsigned blocked_cycles[$];
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (test == "workload" && req_valid && !req_ready)
+        blocked_cycles.push_back(cycle);
+      if (m_axi_wvalid && m_axi_wready && m_axi_wlast)
+        victim_cycles.push_back(cycle);
+      if (rsp_valid && rsp_ack)
+        store_cycles.push_back(cycle);
+    end
+
+  task automatic run_workload();
+    real interval;
+    real busy;
+    real scrub_rate = 0.0;
+    longint unsigned start;
+    longint unsigned finish;
+    int first_fill;
+
+    start_run();
+    memory.latency = 40;
+
+    note("scrub markers in rows the stream does not use");
+    csr_write(CSR_CTRL, 32'h0);
+    csr_write(CSR_SCRUB_INTERVAL, 32'h0);
+    clear_errors();
+    for (int marker = 1; marker < 16; marker++)
+      inject(marker % 8, 128 * marker, 64'h1 << marker);
+    csr_write(CSR_CTRL, 32'h1);
+    start_log_watch();
+
+    note("stream of misses with dirty victims, 16-byte stores and hits at 40 cycles of latency");
+    workload_limit = 420;
+    fork
+      feed_workload();
+    join_none
+    while (memory.fills_done < 400)
+      wait_cycles(8);
+    stop_log_watch();
+    begin
+      longint unsigned times[$];
+      int markers[$];
+      real rows = 0.0;
+      real cycles = 0.0;
+      for (int marker = 1; marker < 16; marker++)
+        if (logged_at.exists(log_key(0, marker % 8, 128 * marker))) begin
+          times.push_back(logged_at[log_key(0, marker % 8, 128 * marker)]);
+          markers.push_back(marker);
+        end
+
+      // Sum over markers met one after the other in walk order
+      for (int first = 0; first < markers.size(); first++) begin
+        int next = -1;
+        for (int other = 0; other < markers.size(); other++)
+          if (times[other] > times[first] && (next < 0 || times[other] < times[next]))
+            next = other;
+        if (next >= 0 && markers[next] > markers[first]) begin
+          rows += 128.0 * real'(markers[next] - markers[first]);
+          cycles += real'(times[next] - times[first]);
+        end
+      end
+      if (cycles > 0.0)
+        scrub_rate = rows / cycles;
+      else
+        note("fewer than two scrub markers met in walk order during the stream, so scrub reads count as zero");
+      note($sformatf("%0d scrub markers corrected during the stream", markers.size()));
+    end
+    first_fill = 80;
+    measure_window(first_fill, 399, scrub_rate, interval, busy, start, finish);
+    $display("FIGURE fill_interval_cycles %0.3f", interval);
+    $display("FIGURE macro_busy_pct %0.1f", busy);
+    $display("FIGURE workload_start_ns %0.1f", (real'(start) + 0.5) * period_ns);
+    $display("FIGURE workload_end_ns %0.1f", (real'(finish) + 0.5) * period_ns);
+    note($sformatf("scrub walk at %0.4f rows a cycle", scrub_rate));
+    if (interval > 8.0)
+      fail($sformatf("fill interval %0.3f cycles, limit 8.0", interval));
+    wait_idle();
+
+    note("second measurement at 60 cycles of latency");
+    memory.latency = 60;
+    first_fill = memory.fills_done;
+    workload_limit = 540;
+    fork
+      feed_workload();
+    join_none
+    while (memory.fills_done < first_fill + 110)
+      wait_cycles(8);
+    measure_window(first_fill + 20, first_fill + 109, 0.0, interval, busy, start, finish);
+    $display("FIGURE fill_interval_cycles_latency_60 %0.3f", interval);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Everything above, mixed at moderate rates
+  task automatic run_random();
+    line_addr_t lines[$];
+    int sets = 10;
+
+    start_run();
+    memory.latency = random.range(10, 40);
+    memory.latency_spread = random.range(0, 40);
+    memory.reorder = 1;
+    memory.gap_percent = 10;
+    memory.beat_gap_percent = 10;
+    memory.ar_ready_percent = random.range(60, 100);
+    memory.aw_ready_percent = random.range(60, 100);
+    memory.w_ready_percent = random.range(60, 100);
+    memory.write_latency_spread = 30;
+    cores.inv_ready_percent = random.range(50, 100);
+    csr_write(CSR_SCRUB_INTERVAL, 32'(random.range(0, 40)));
+    spread_lines(lines, random.range(0, 200), sets, 6);
+
+    for (int round = 0; round < 8; round++) begin
+      note($sformatf("random round %0d", round));
+      push_random(lines, 180, random.range(30, 60), 25, random.range(0, 30));
+      if (random.chance(40))
+        cores.inv_stall_until = cycle + random.range(40, 180);
+      case (round)
+        2: begin
+          wait_cycles(random.range(20, 200));
+          inject(int'(random.below(8)), int'(random.below(2048)), 64'h1 << random.below(39));
+        end
+        4: begin
+          wait_cycles(random.range(20, 200));
+          inject(MACRO_TAG + int'(random.below(4)), int'(random.below(256)), 64'h1 << random.below(34));
+          inject(MACRO_SHARER, int'(random.below(256)), 64'h1 << random.below(64));
+        end
+        3: begin
+          wait_cycles(random.range(20, 300));
+          note("rst_n in mid-traffic");
+          assert_core_reset(0.1 + 0.8 * real'(random.below(1000)) / 1000.0);
+          wait_cycles(random.range(5, 12));
+          release_core_reset(0.1 + 0.8 * real'(random.below(1000)) / 1000.0);
+          wait_ready(4000);
+        end
+        5: begin
+          wait_cycles(random.range(20, 200));
+          flush_with_traffic();
+        end
+        6: begin
+          wait_cycles(random.range(20, 200));
+          note("cfg_rst_n in mid-traffic");
+          @(posedge cfg_clk);
+          #(period_ns * (0.1 + 1.8 * real'(random.below(1000)) / 1000.0));
+          cfg_rst_n = 1'b0;
+          wait_cycles(random.range(8, 30));
+          cfg_rst_n = 1'b1;
+          wait_cycles(8);
+          csr_expect(CSR_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET, '1, "SCRUB_INTERVAL after cfg_rst_n");
+        end
+        default: ;
+      endcase
+      wait_idle();
+    end
+
+    note("read back every line");
+    foreach (lines[index])
+      void'(read(int'(random.below(8)), {lines[index], 2'(random.below(4))}));
+    wait_idle();
+    flush_check();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    trace = $test$plusargs("trace");
+    model = new();
+    random = new(64'(seed) * 64'd1000003 + 64'(test.len()));
+    cores.random = new(64'(seed) * 64'd7919 + 64'd11);
+    memory.random = new(64'(seed) * 64'd104729 + 64'd13);
+    if (test == "random")
+      slice_id = 2'(seed);
+    $display("yasawa_l2_tb: test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
+
+    case (test)
+      "smoke": begin
+        watchdog_cycles = 12000;
+        run_smoke();
+      end
+      "hits": begin
+        watchdog_cycles = 12000;
+        run_hits();
+      end
+      "stores": begin
+        watchdog_cycles = 30000;
+        run_stores();
+      end
+      "misses": begin
+        watchdog_cycles = 30000;
+        run_misses();
+      end
+      "ordering": begin
+        watchdog_cycles = 30000;
+        run_ordering();
+      end
+      "errors": begin
+        watchdog_cycles = 30000;
+        run_errors();
+      end
+      "scrub": begin
+        watchdog_cycles = 100000;
+        run_scrub();
+      end
+      "bist": begin
+        watchdog_cycles = 60000;
+        run_bist();
+      end
+      "resets": begin
+        watchdog_cycles = 30000;
+        run_resets();
+      end
+      "workload": begin
+        watchdog_cycles = 30000;
+        run_workload();
+      end
+      "random": begin
+        watchdog_cycles = 40000;
+        run_random();
+      end
+      default:
+        fail($sformatf("unknown test %s", test));
+    endcase
+
+    wait_cycles(20);
+    note($sformatf("%0d reads, %0d stores (%0d silent), %0d fills, %0d writebacks, %0d inv_all", model.read_done_count,
+                   model.store_done_count, model.silent_count, memory.fills_done, memory.writes_done,
+                   model.invalidate_all_count));
+    stopping = 1;
+    finish_run();
+  end
+
+endmodule
