@@ -25,7 +25,7 @@ module yl2_data_scheduler
   input  logic [WAY_BITS-1:0]                           fill_load_way,
   input  logic [FILL_BUFFERS-1:0][SET_BITS-1:0]         fill_set,
   input  logic [FILL_BUFFERS-1:0][WAY_BITS-1:0]         fill_way,
-  input  logic [FILL_BUFFERS-1:0][1:0][DATA_MACROS-1:0][DATA_WORD_BITS-1:0] fill_words,
+  input  logic [2*FILL_BUFFERS-1:0][BEAT_BITS-1:0]      fill_words,
   output logic [FILL_BUFFERS-1:0]                       fill_writing,
 
   // Scrub walk
@@ -59,10 +59,10 @@ module yl2_data_scheduler
   logic [WB_BUFFERS-1:0]                              victim_active;
   logic [WB_BUFFERS-1:0][SET_BITS-1:0]                victim_set_q;
   logic [WB_BUFFERS-1:0][WAY_BITS-1:0]                victim_way_q;
-  logic [WB_BUFFERS-1:0][1:0][DATA_MACROS-1:0]        victim_pending;
+  logic [2*WB_BUFFERS*DATA_MACROS-1:0]                victim_pending;
 
   // Fill jobs
-  logic [FILL_BUFFERS-1:0][1:0][DATA_MACROS-1:0]      fill_pending;
+  logic [2*FILL_BUFFERS*DATA_MACROS-1:0]              fill_pending;
 
   // Scrub walk and rows to read again
   localparam int RETRY_ROWS = 2;
@@ -111,20 +111,22 @@ module yl2_data_scheduler
   // into its way, so this order also reads a way before it is written.
   localparam int JOBS = WB_BUFFERS + FILL_BUFFERS;
 
-  // A beat being loaded into a fill buffer can be written in the same cycle
-  logic [FILL_BUFFERS-1:0][1:0][DATA_MACROS-1:0] fill_now;
+  // Pending work is kept flat: bit (2 * buffer + half) * DATA_MACROS + lane
+  // A beat being loaded into a fill buffer can be written in the same cycle.
+  logic [2*FILL_BUFFERS*DATA_MACROS-1:0] fill_now;
 
   always_comb begin
     fill_now = fill_pending;
     if (fill_load) begin
-      fill_now[fill_load_buffer][fill_load_half] = '1;
+      fill_now[DATA_MACROS*{fill_load_buffer, fill_load_half} +: DATA_MACROS] = '1;
     end
   end
 
-  logic [JOBS-1:0][JOBS-1:0]        job_older;
-  logic [JOBS-1:0]                  job_start;
-  logic [JOBS-1:0]                  job_live;
-  logic [JOBS-1:0][DATA_MACROS-1:0] job_lanes;
+  // Age of the jobs: bit JOBS * other + job is set when other is older than job
+  logic [JOBS*JOBS-1:0]        job_older;
+  logic [JOBS-1:0]             job_start;
+  logic [JOBS-1:0]             job_live;
+  logic [JOBS*DATA_MACROS-1:0] job_lanes;
 
   always_comb begin
     for (int job = 0; job < JOBS; job++) begin
@@ -138,11 +140,13 @@ module yl2_data_scheduler
     end
     for (int buffer = 0; buffer < WB_BUFFERS; buffer++) begin
       job_live[buffer] = victim_active[buffer];
-      job_lanes[buffer] = victim_pending[buffer][0] | victim_pending[buffer][1];
+      job_lanes[DATA_MACROS*buffer +: DATA_MACROS] = victim_pending[2*DATA_MACROS*buffer +: DATA_MACROS]
+                                                    | victim_pending[2*DATA_MACROS*buffer + DATA_MACROS +: DATA_MACROS];
     end
     for (int fill = 0; fill < FILL_BUFFERS; fill++) begin
-      job_live[WB_BUFFERS + fill] = |fill_pending[fill];
-      job_lanes[WB_BUFFERS + fill] = fill_now[fill][0] | fill_now[fill][1];
+      job_live[WB_BUFFERS + fill] = |fill_pending[2*DATA_MACROS*fill +: 2*DATA_MACROS];
+      job_lanes[DATA_MACROS*(WB_BUFFERS + fill) +: DATA_MACROS] = fill_now[2*DATA_MACROS*fill +: DATA_MACROS]
+                                                                 | fill_now[2*DATA_MACROS*fill + DATA_MACROS +: DATA_MACROS];
     end
   end
 
@@ -154,33 +158,16 @@ module yl2_data_scheduler
       for (int job = 0; job < JOBS; job++) begin
         if (job_start[job]) begin
           for (int other = 0; other < JOBS; other++) begin
-            job_older[other][job] <= job_live[other];
-            job_older[job][other] <= 1'b0;
+            job_older[JOBS*other + job] <= job_live[other];
+            job_older[JOBS*job + other] <= 1'b0;
           end
         end
       end
     end
   end
 
-  // A fill write waits while a victim read of the same way is pending
-  logic [WB_BUFFERS-1:0]   victim_live;
-  logic [FILL_BUFFERS-1:0] fill_blocked;
-
-  always_comb begin
-    for (int buffer = 0; buffer < WB_BUFFERS; buffer++) begin
-      victim_live[buffer] = victim_active[buffer] | (victim_start_q & victim_start_buffer_q == buffer[0]);
-    end
-    for (int fill = 0; fill < FILL_BUFFERS; fill++) begin
-      fill_blocked[fill] = 1'b0;
-      for (int buffer = 0; buffer < WB_BUFFERS; buffer++) begin
-        if (victim_live[buffer] && victim_set_q[buffer] == fill_set[fill] && victim_way_q[buffer] == fill_way[fill]) begin
-          fill_blocked[fill] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // Pick fill writes, then victim reads, each oldest first, then scrub reads
+  // Pick the oldest job with work on the lane, then scrub reads
+  // A fill job that starts in this cycle is the youngest.
   always_comb begin
     for (int lane = 0; lane < DATA_MACROS; lane++) begin
       choose_victim[lane] = 1'b0;
@@ -189,24 +176,22 @@ module yl2_data_scheduler
       choose_buffer[lane] = 1'b0;
       choose_half[lane] = 1'b0;
       choose_retry[lane] = ~retry_lanes[0][lane];
-      for (int job = 0; job < JOBS; job++) begin
+      for (int job = JOBS - 1; job >= 0; job--) begin
         logic waits;
-        logic is_fill;
-        is_fill = job >= WB_BUFFERS;
-        waits = is_fill && fill_blocked[job[0]];
+        waits = 1'b0;
         for (int other = 0; other < JOBS; other++) begin
-          if ((job_start[job] ? job_live[other] : job_older[other][job]) && job_lanes[other][lane] && ((other >= WB_BUFFERS) == is_fill)) begin
+          if ((job_start[job] ? job_live[other] : job_older[JOBS*other + job]) && job_lanes[DATA_MACROS*other + lane]) begin
             waits = 1'b1;
           end
         end
-        if (job_lanes[job][lane] && !waits && !choose_fill[lane] && !(choose_victim[lane] && !is_fill)) begin
-          choose_victim[lane] = !is_fill;
-          choose_fill[lane] = is_fill;
+        if (job_lanes[DATA_MACROS*job + lane] && !waits) begin
+          choose_victim[lane] = job < WB_BUFFERS;
+          choose_fill[lane] = job >= WB_BUFFERS;
           choose_buffer[lane] = job[0];
-          if (!is_fill) begin
-            choose_half[lane] = ~victim_pending[job[0]][0][lane];
+          if (job < WB_BUFFERS) begin
+            choose_half[lane] = ~victim_pending[2*DATA_MACROS*(job % 2) + lane];
           end else begin
-            choose_half[lane] = ~fill_now[job[0]][0][lane];
+            choose_half[lane] = ~fill_now[2*DATA_MACROS*(job % 2) + lane];
           end
         end
       end
@@ -219,12 +204,14 @@ module yl2_data_scheduler
   // Present the choice to the lanes
   always_comb begin
     for (int lane = 0; lane < DATA_MACROS; lane++) begin
+      logic [BEAT_BITS-1:0] fill_half;
+      fill_half = fill_words[{choose_buffer[lane], choose_half[lane]}];
       background_valid[lane] = choose_victim[lane] | choose_fill[lane] | choose_scrub[lane];
       background_write[lane] = choose_fill[lane];
       if (fill_load && fill_load_buffer == choose_buffer[lane] && fill_load_half == choose_half[lane]) begin
         background_data[lane] = fill_load_words[lane];
       end else begin
-        background_data[lane] = fill_words[choose_buffer[lane]][choose_half[lane]][lane];
+        background_data[lane] = fill_half[DATA_WORD_BITS*lane +: DATA_WORD_BITS];
       end
       if (choose_victim[lane]) begin
         background_row[lane] = {victim_set_q[choose_buffer[lane]], victim_way_q[choose_buffer[lane]], choose_half[lane]};
@@ -297,7 +284,7 @@ module yl2_data_scheduler
           victim_in_flight[buffer] = 1'b1;
         end
       end
-      victim_done[buffer] = victim_active[buffer] & ~(|victim_pending[buffer]) & ~victim_in_flight[buffer];
+      victim_done[buffer] = victim_active[buffer] & ~(|victim_pending[2*DATA_MACROS*buffer +: 2*DATA_MACROS]) & ~victim_in_flight[buffer];
     end
   end
 
@@ -318,10 +305,10 @@ module yl2_data_scheduler
     end else begin
       for (int lane = 0; lane < DATA_MACROS; lane++) begin
         if (background_grant[lane] && choose_victim[lane]) begin
-          victim_pending[choose_buffer[lane]][choose_half[lane]][lane] <= 1'b0;
+          victim_pending[DATA_MACROS*{choose_buffer[lane], choose_half[lane]} + lane] <= 1'b0;
         end
         if (background_grant[lane] && choose_fill[lane]) begin
-          fill_pending[choose_buffer[lane]][choose_half[lane]][lane] <= 1'b0;
+          fill_pending[DATA_MACROS*{choose_buffer[lane], choose_half[lane]} + lane] <= 1'b0;
         end
       end
       for (int buffer = 0; buffer < WB_BUFFERS; buffer++) begin
@@ -331,17 +318,17 @@ module yl2_data_scheduler
       end
       if (victim_start_q) begin
         victim_active[victim_start_buffer_q] <= 1'b1;
-        victim_pending[victim_start_buffer_q] <= '1;
+        victim_pending[2*DATA_MACROS*victim_start_buffer_q +: 2*DATA_MACROS] <= '1;
       end
       if (fill_load) begin
-        fill_pending[fill_load_buffer][fill_load_half] <= ~fill_load_granted;
+        fill_pending[DATA_MACROS*{fill_load_buffer, fill_load_half} +: DATA_MACROS] <= ~fill_load_granted;
       end
     end
   end
 
   always_comb begin
     for (int buffer = 0; buffer < FILL_BUFFERS; buffer++) begin
-      fill_writing[buffer] = |fill_pending[buffer];
+      fill_writing[buffer] = |fill_pending[2*DATA_MACROS*buffer +: 2*DATA_MACROS];
     end
   end
 
@@ -411,8 +398,8 @@ module yl2_data_scheduler
 
   // Keep the other errors for a second read
   // Walk reads stop once the slot is taken, so only the two rows then in flight can come back here.
-  logic [RETRY_ROWS-1:0][DATA_MACROS-1:0] retry_match;
-  logic [RETRY_ROWS-1:0][DATA_MACROS-1:0] retry_granted;
+  logic [RETRY_ROWS*DATA_MACROS-1:0]      retry_match;
+  logic [RETRY_ROWS*DATA_MACROS-1:0]      retry_granted;
   logic [DATA_MACROS-1:0]                 retry_new;
   logic [DATA_ROW_BITS-1:0]               retry_new_row;
   logic                                   retry_new_entry;
@@ -423,10 +410,10 @@ module yl2_data_scheduler
     retry_new_row = '0;
     for (int lane = DATA_MACROS - 1; lane >= 0; lane--) begin
       for (int entry = 0; entry < RETRY_ROWS; entry++) begin
-        retry_match[entry][lane] = scrub_missed[lane] & (|retry_lanes[entry]) & (retry_row[entry] == word_row[lane]);
-        retry_granted[entry][lane] = background_grant[lane] & choose_scrub[lane] & retry_want[lane] & (choose_retry[lane] == entry[0]);
+        retry_match[DATA_MACROS*entry + lane] = scrub_missed[lane] & (|retry_lanes[entry]) & (retry_row[entry] == word_row[lane]);
+        retry_granted[DATA_MACROS*entry + lane] = background_grant[lane] & choose_scrub[lane] & retry_want[lane] & (choose_retry[lane] == entry[0]);
       end
-      retry_new[lane] = scrub_missed[lane] & ~retry_match[0][lane] & ~retry_match[1][lane];
+      retry_new[lane] = scrub_missed[lane] & ~retry_match[lane] & ~retry_match[DATA_MACROS + lane];
       if (retry_new[lane]) begin
         retry_new_row = word_row[lane];
       end
@@ -441,9 +428,11 @@ module yl2_data_scheduler
     end else begin
       for (int entry = 0; entry < RETRY_ROWS; entry++) begin
         if (retry_new_entry == entry[0]) begin
-          retry_lanes[entry] <= (retry_lanes[entry] & ~retry_granted[entry]) | retry_match[entry] | retry_new;
+          retry_lanes[entry] <= (retry_lanes[entry] & ~retry_granted[DATA_MACROS*entry +: DATA_MACROS])
+                                | retry_match[DATA_MACROS*entry +: DATA_MACROS] | retry_new;
         end else begin
-          retry_lanes[entry] <= (retry_lanes[entry] & ~retry_granted[entry]) | retry_match[entry];
+          retry_lanes[entry] <= (retry_lanes[entry] & ~retry_granted[DATA_MACROS*entry +: DATA_MACROS])
+                                | retry_match[DATA_MACROS*entry +: DATA_MACROS];
         end
       end
     end

@@ -416,7 +416,7 @@ module yl2_data_side
   logic [WAY_BITS-1:0]                                               fill_load_way;
   logic [FILL_BUFFERS-1:0][SET_BITS-1:0]                             fill_buffer_set;
   logic [FILL_BUFFERS-1:0][WAY_BITS-1:0]                             fill_buffer_way;
-  logic [FILL_BUFFERS-1:0][1:0][DATA_MACROS-1:0][DATA_WORD_BITS-1:0] fill_words;
+  logic [2*FILL_BUFFERS-1:0][BEAT_BITS-1:0]                          fill_words;
   logic [FILL_BUFFERS-1:0]                                           fill_writing;
   logic                                                              read_error;
   logic                                                              fill_busy;

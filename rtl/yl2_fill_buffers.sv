@@ -37,7 +37,7 @@ module yl2_fill_buffers
   output logic [WAY_BITS-1:0]                                               load_way,
   output logic [FILL_BUFFERS-1:0][SET_BITS-1:0]                             buffer_set,
   output logic [FILL_BUFFERS-1:0][WAY_BITS-1:0]                             buffer_way,
-  output logic [FILL_BUFFERS-1:0][1:0][DATA_MACROS-1:0][DATA_WORD_BITS-1:0] buffer_words,
+  output logic [2*FILL_BUFFERS-1:0][BEAT_BITS-1:0]                          buffer_words,
   input  logic [FILL_BUFFERS-1:0]                                           buffer_writing,
 
   // Fill operations
@@ -68,9 +68,10 @@ module yl2_fill_buffers
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam int TAG_SET_BITS = LINE_BITS - SLICE_BITS;
 
   logic [FILL_BUFFERS-1:0]                   buffer_busy;
-  logic [FILL_BUFFERS-1:0][1:0]              buffer_loaded;
+  logic [2*FILL_BUFFERS-1:0]                 buffer_loaded;
   logic [FILL_BUFFERS-1:0]                   buffer_silent;
   logic [FILL_BUFFERS-1:0]                   buffer_error;
   logic [FILL_BUFFERS-1:0]                   buffer_ready;
@@ -94,7 +95,19 @@ module yl2_fill_buffers
   assign load_valid = r_valid;
   assign load_buffer = target_buffer;
   assign load_half = burst_open;
-  assign load_set = tracker_line[r_id][SLICE_BITS +: SET_BITS];
+  // Read the request of the beat's tracker
+  logic                  held_kind;
+  logic [LINE_BITS-1:0]  held_line;
+  logic [BE_BITS-1:0]    held_be;
+  logic [1:0]            held_chunk;
+  logic [CHUNK_BITS-1:0] held_data;
+
+  assign held_kind = tracker_kind[r_id];
+  assign held_line = tracker_line[r_id];
+  assign held_be = tracker_be[r_id];
+  assign held_chunk = tracker_chunk[r_id];
+  assign held_data = tracker_data[r_id];
+  assign load_set = held_line[SLICE_BITS +: SET_BITS];
   assign load_way = tracker_way[r_id];
 
   // Merge the held store into its half
@@ -103,12 +116,12 @@ module yl2_fill_buffers
   logic [BEAT_BITS/8-1:0] beat_be;
   logic                   beat_unchanged;
 
-  assign merge_store = tracker_kind[r_id] == FILL_STORE && tracker_chunk[r_id][1] == burst_open;
+  assign merge_store = held_kind == FILL_STORE && held_chunk[1] == burst_open;
 
   always_comb begin
     beat_be = '0;
     if (merge_store) begin
-      beat_be[16*tracker_chunk[r_id][0] +: 16] = tracker_be[r_id];
+      beat_be[BE_BITS*held_chunk[0] +: BE_BITS] = held_be;
     end
   end
 
@@ -116,8 +129,8 @@ module yl2_fill_buffers
     beat_unchanged = 1'b1;
     for (int b = 0; b < BEAT_BITS / 8; b++) begin
       if (beat_be[b]) begin
-        merged_beat[8*b +: 8] = tracker_data[r_id][8*(b%16) +: 8];
-        if (tracker_data[r_id][8*(b%16) +: 8] != r_data[8*b +: 8]) begin
+        merged_beat[8*b +: 8] = held_data[8*(b%16) +: 8];
+        if (held_data[8*(b%16) +: 8] != r_data[8*b +: 8]) begin
           beat_unchanged = 1'b0;
         end
       end else begin
@@ -130,11 +143,12 @@ module yl2_fill_buffers
   assign load_words = merged_beat;
 
   // Buffer storage, one clock gate for each half
-  // The first beat also copies the request, so the fill port needs no tracker mux.
+  // The first beat also copies the request, because the tracker is freed with the last beat.
   logic [FILL_BUFFERS-1:0]                 request_kind;
   logic [FILL_BUFFERS-1:0][CORE_BITS-1:0]  request_core;
   logic [FILL_BUFFERS-1:0][ID_BITS-1:0]    request_id;
-  logic [FILL_BUFFERS-1:0][LINE_BITS-1:0]  request_line;
+  logic [FILL_BUFFERS-1:0][TAG_SET_BITS-1:0] request_tag_set;
+  logic [FILL_BUFFERS-1:0][SLICE_BITS-1:0] request_slice;
   logic [FILL_BUFFERS-1:0][WAY_BITS-1:0]   request_way;
 
   for (genvar f = 0; f < FILL_BUFFERS; f++) begin : g_buffer
@@ -153,27 +167,30 @@ module yl2_fill_buffers
         half_q <= merged_beat;
       end
 
-      assign buffer_words[f][h] = half_q;
+      assign buffer_words[2*f+h] = half_q;
 
       if (h == 0) begin : g_request
         logic                 kind_q;
         logic [CORE_BITS-1:0] core_q;
         logic [ID_BITS-1:0]   id_q;
-        logic [LINE_BITS-1:0] line_q;
+        logic [TAG_SET_BITS-1:0] tag_set_q;
+        logic [SLICE_BITS-1:0] slice_q;
         logic [WAY_BITS-1:0]  way_q;
 
         always_ff @(posedge half_clk) begin
-          kind_q <= tracker_kind[r_id];
+          kind_q <= held_kind;
           core_q <= tracker_core[r_id];
           id_q <= tracker_id[r_id];
-          line_q <= tracker_line[r_id];
+          tag_set_q <= held_line[LINE_BITS-1:SLICE_BITS];
+          slice_q <= held_line[SLICE_BITS-1:0];
           way_q <= tracker_way[r_id];
         end
 
         assign request_kind[f] = kind_q;
         assign request_core[f] = core_q;
         assign request_id[f] = id_q;
-        assign request_line[f] = line_q;
+        assign request_tag_set[f] = tag_set_q;
+        assign request_slice[f] = slice_q;
         assign request_way[f] = way_q;
       end
     end
@@ -189,19 +206,19 @@ module yl2_fill_buffers
     end else begin
       if (fill_release) begin
         buffer_busy[fill_release_buffer] <= 1'b0;
-        buffer_loaded[fill_release_buffer] <= '0;
+        buffer_loaded[2*fill_release_buffer +: 2] <= '0;
         older_buffer <= ~fill_release_buffer;
       end
       if (first_beat) begin
         buffer_busy[claim_buffer] <= 1'b1;
-        buffer_loaded[claim_buffer][0] <= 1'b1;
+        buffer_loaded[2*claim_buffer] <= 1'b1;
         burst_open <= 1'b1;
         if (!buffer_busy[~claim_buffer] || (fill_release && fill_release_buffer != claim_buffer)) begin
           older_buffer <= claim_buffer;
         end
       end
       if (second_beat) begin
-        buffer_loaded[burst_buffer][1] <= 1'b1;
+        buffer_loaded[2*burst_buffer + 1] <= 1'b1;
         burst_open <= 1'b0;
       end
     end
@@ -252,7 +269,7 @@ module yl2_fill_buffers
 
   always_comb begin
     for (int f = 0; f < FILL_BUFFERS; f++) begin
-      buffer_ready[f] = buffer_busy[f] & (&buffer_loaded[f]) & ~buffer_writing[f];
+      buffer_ready[f] = buffer_busy[f] & (&buffer_loaded[2*f +: 2]) & ~buffer_writing[f];
     end
   end
 
@@ -301,35 +318,32 @@ module yl2_fill_buffers
   assign fill_kind = request_kind[fill_buffer];
   assign fill_core = request_core[fill_buffer];
   assign fill_id = request_id[fill_buffer];
-  assign fill_line = request_line[fill_buffer];
-  assign fill_set = request_line[fill_buffer][SLICE_BITS +: SET_BITS];
+  assign fill_line = {request_tag_set[fill_buffer], request_slice[fill_buffer]};
+  assign fill_set = fill_line[SLICE_BITS +: SET_BITS];
   assign fill_way = request_way[fill_buffer];
   assign fill_dirty = request_kind[fill_buffer] == FILL_STORE && !buffer_silent[fill_buffer];
   assign fill_error = buffer_error[fill_buffer];
-  assign fill_data_half0 = buffer_words[fill_select][0];
-  assign fill_data_half1 = buffer_words[fill_select][1];
+  assign fill_data_half0 = buffer_words[{fill_select, 1'b0}];
+  assign fill_data_half1 = buffer_words[{fill_select, 1'b1}];
 
   // Free the tracker with the last beat; the buffer holds the line from then on
   assign release_valid = second_beat;
   assign release_tracker = r_id;
-
-  always_comb begin
-    for (int f = 0; f < FILL_BUFFERS; f++) begin
-      buffer_set[f] = request_line[f][SLICE_BITS +: SET_BITS];
-      buffer_way[f] = request_way[f];
-    end
-  end
 
   // Answer lookups for the lines whose trackers are already free
   always_comb begin
     lk_in_buffer = 1'b0;
     lk_held_ways = '0;
     for (int f = 0; f < FILL_BUFFERS; f++) begin
-      if (buffer_busy[f] && buffer_loaded[f][0]) begin
-        if (request_line[f][LINE_BITS-1:SLICE_BITS] == lk_line) begin
+      logic [TAG_SET_BITS-1:0] tag_set;
+      tag_set = request_tag_set[f];
+      buffer_set[f] = tag_set[SET_BITS-1:0];
+      buffer_way[f] = request_way[f];
+      if (buffer_busy[f] && buffer_loaded[2*f]) begin
+        if (tag_set == lk_line) begin
           lk_in_buffer = 1'b1;
         end
-        if (request_line[f][SLICE_BITS +: SET_BITS] == lk_set) begin
+        if (tag_set[SET_BITS-1:0] == lk_set) begin
           lk_held_ways[request_way[f]] = 1'b1;
         end
       end

@@ -50,6 +50,8 @@ module yl2_fill_trackers
   output logic                                       busy
 );
 
+  localparam int TAG_SET_BITS = LINE_BITS - SLICE_BITS;
+
   logic [TRACKERS-1:0]     tracker_valid;
   logic [TRACKERS-1:0]     ar_pending;
   logic                    al_fill;
@@ -72,12 +74,15 @@ module yl2_fill_trackers
   end
 
   // Store the whole request
+  logic [TRACKERS-1:0][TAG_SET_BITS-1:0] tracker_tag_set;
+
   for (genvar t = 0; t < TRACKERS; t++) begin : g_tracker
     logic                  payload_clk;
     logic                  kind_q;
     logic [CORE_BITS-1:0]  core_q;
     logic [ID_BITS-1:0]    id_q;
-    logic [LINE_BITS-1:0]  line_q;
+    logic [TAG_SET_BITS-1:0] tag_set_q;
+    logic [SLICE_BITS-1:0] slice_q;
     logic [WAY_BITS-1:0]   way_q;
     logic [BE_BITS-1:0]    be_q;
     logic [1:0]            chunk_q;
@@ -94,7 +99,8 @@ module yl2_fill_trackers
       kind_q <= al_kind == AL_STORE;
       core_q <= al_core;
       id_q <= al_id;
-      line_q <= al_line;
+      tag_set_q <= al_line[LINE_BITS-1:SLICE_BITS];
+      slice_q <= al_line[SLICE_BITS-1:0];
       way_q <= al_way;
       be_q <= al_be;
       chunk_q <= al_chunk;
@@ -104,7 +110,8 @@ module yl2_fill_trackers
     assign tracker_kind[t] = kind_q;
     assign tracker_core[t] = core_q;
     assign tracker_id[t] = id_q;
-    assign tracker_line[t] = line_q;
+    assign tracker_line[t] = {tag_set_q, slice_q};
+    assign tracker_tag_set[t] = tag_set_q;
     assign tracker_way[t] = way_q;
     assign tracker_be[t] = be_q;
     assign tracker_chunk[t] = chunk_q;
@@ -114,7 +121,7 @@ module yl2_fill_trackers
   // Offer the oldest pending read first, else the new one at once
   logic                    pending_any;
   logic [TRACKER_BITS-1:0] pending_index;
-  logic [LINE_BITS-1:SLICE_BITS] offer_line;
+  logic [TAG_SET_BITS-1:0] offer_line;
 
   always_comb begin
     pending_any = 1'b0;
@@ -129,7 +136,7 @@ module yl2_fill_trackers
 
   always_comb begin
     if (pending_any) begin
-      offer_line = tracker_line[pending_index][LINE_BITS-1:SLICE_BITS];
+      offer_line = tracker_tag_set[pending_index];
       ar_offer_id = pending_index;
     end else begin
       offer_line = al_line[LINE_BITS-1:SLICE_BITS];
@@ -174,10 +181,12 @@ module yl2_fill_trackers
       lk_held_ways[al_way] = 1'b1;
     end
     for (int t = 0; t < TRACKERS; t++) begin
-      if (tracker_valid[t] && tracker_line[t][LINE_BITS-1:SLICE_BITS] == lk_line) begin
+      logic [TAG_SET_BITS-1:0] tag_set;
+      tag_set = tracker_tag_set[t];
+      if (tracker_valid[t] && tag_set == lk_line) begin
         lk_in_tracker = 1'b1;
       end
-      if (tracker_valid[t] && tracker_line[t][SLICE_BITS+SET_BITS-1:SLICE_BITS] == lk_set) begin
+      if (tracker_valid[t] && tag_set[SET_BITS-1:0] == lk_set) begin
         lk_held_ways[tracker_way[t]] = 1'b1;
       end
     end

@@ -91,7 +91,7 @@ module yl2_writeback
   assign lk_wb_free = ~(&(buffer_busy | buffer_taken)) & ~(&(entry_valid | entry_taken));
 
   // Victim words, one clock gate for each word
-  logic [WB_BUFFERS-1:0][1:0][BEAT_BITS-1:0] buffer_words;
+  logic [2*WB_BUFFERS-1:0][BEAT_BITS-1:0] buffer_words;
 
   for (genvar b = 0; b < WB_BUFFERS; b++) begin : g_buffer
     for (genvar h = 0; h < 2; h++) begin : g_half
@@ -110,14 +110,16 @@ module yl2_writeback
           word_q <= capture_word[lane];
         end
 
-        assign buffer_words[b][h][DATA_WORD_BITS*lane +: DATA_WORD_BITS] = word_q;
+        assign buffer_words[2*b+h][DATA_WORD_BITS*lane +: DATA_WORD_BITS] = word_q;
       end
     end
   end
 
   // Send one full buffer at a time, address and both beats
+  // The address and the first beat are offered in the cycle the send starts.
   logic                  send_active;
   logic                  send_buffer;
+  logic                  send_current;
   logic                  send_beat;
   logic                  aw_sent;
   logic                  w_sent;
@@ -125,9 +127,6 @@ module yl2_writeback
   logic                  send_pick;
   logic                  last_beat_taken;
   logic [ENTRY_BITS-1:0] send_entry;
-
-  // Offer the address and the first beat in the cycle the send starts
-  logic send_current;
 
   assign send_start = ~send_active & (|buffer_full);
   assign send_pick = ~buffer_full[0];
@@ -138,7 +137,7 @@ module yl2_writeback
   assign aw_offer_id = send_entry;
   assign aw_offer_addr = {entry_line[send_entry], slice_id, 6'd0};
   assign w_offer = send_start | (send_active & ~w_sent);
-  assign w_offer_data = buffer_words[send_current][send_active & send_beat];
+  assign w_offer_data = buffer_words[{send_current, send_active & send_beat}];
   assign w_offer_last = send_active & send_beat;
   assign last_beat_taken = send_active & w_offer & w_take & send_beat;
 
