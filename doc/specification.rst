@@ -141,8 +141,9 @@ Data scheduling
   ``s+3`` and ``s+6`` on its one macro, a scrub read ``s+3`` on all eight. An operation whose bookings collide
   is not admitted in that slot, so a read never takes the slot right after a store; the arbiter then takes a fill,
   a store, a scrubber or control operation, or leaves the slot empty. Every cycle that no operation booked serves
-  the background work: victim reads, then fill writes, then scrub detection reads. Victim reads and fill writes
-  are served in order for each macro, so a way's victim is always read before its fill is written.
+  the background work: victim reads and fill writes in the order they were queued for each macro, then scrub
+  detection reads. A way's victim is queued at the miss and its fill long after, so the victim is always read
+  before the fill is written.
 
 Store forwarding
   A store or scrub correction whose row was written by the operation one slot ahead (in ``s+4``) takes that
@@ -175,7 +176,10 @@ Miss
   order.
 
 Fill
-  A fill buffer takes both read beats. The tracker's store, if any, is merged into the buffer, and the fill is
+  A fill buffer takes both read beats. The tracker frees when the last beat arrives, and from then on the fill
+  buffer answers for the line and its way until the fill completes, which keeps a tracker for about 45 cycles at
+  40 cycles of memory latency. ``m_axi_rready`` is computed a cycle ahead and stays low while a new burst might
+  find no free buffer. The tracker's store, if any, is merged into the buffer, and the fill is
   silent when that changes nothing. The buffer's 16 words are written in background cycles, and only then does the
   fill enter the tag pipeline, set the tag valid and answer the request from the buffer. A later read of the line
   therefore cannot overtake its fill write.
