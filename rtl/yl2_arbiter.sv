@@ -168,26 +168,25 @@ module yl2_arbiter
 
   // Hold stores back until the slot after them has other work
   // A store books s+6 on its macros, which a read in the next slot would need at
-  // its s+4, so a store goes only when a fill, another store, or scrubber or
-  // control work can take that slot. Reads of other lines pass it meanwhile, and
-  // a store that has waited eight slots goes anyway.
+  // its s+4, so a store goes only when a fill or scrubber or control work can take
+  // that slot. Reads of other lines pass it meanwhile, and a store that has waited
+  // eight slots goes anyway. In the slot after a store no read can go, so further
+  // stores follow at once. A waiting store does not count as work for the slot
+  // after another, because the slot after the pair would then often stay empty.
   logic other_work;
   logic [FILL_BUFFERS-1:0] fill_in_pipe;
   logic [REQ_DEPTH-1:0] waiting_stores;
-  logic [REQ_DEPTH-1:0] queued_stores;
   logic [REQ_DEPTH-1:0][3:0] store_wait;
   logic [REQ_DEPTH-1:0] store_aged;
 
-  // Count a store behind one of its line too, since it can follow at once
   assign waiting_stores = queue_pending & queue_write;
-  assign queued_stores = queue_unissued & queue_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       other_work <= 1'b0;
     end else begin
       other_work <= (fill_ready & ~fill_in_pipe[fill_buffer]) | scrub_read_force | tag_scrub_force | tag_scrub_due
-                  | scrub_fix_valid | flush_step_valid | inject_go | |(queued_stores & (queued_stores - 1'b1));
+                  | scrub_fix_valid | flush_step_valid | inject_go;
     end
   end
 
@@ -234,7 +233,7 @@ module yl2_arbiter
                           | (compared_blocks & compared_set == set & ~(compared_kind == OP_READ & same_line[compared_index]));
 
     assign eligible[entry] = queue_pending[entry]
-                           & (queue_write[entry] ? other_work | store_aged[entry]
+                           & (queue_write[entry] ? other_work | store_aged[entry] | ~read_book_free
                                                  : read_book_free & ~held_by_queue & ~held_by_flight);
     assign grant[entry] = eligible[entry] & ~|(eligible & older);
   end
@@ -312,7 +311,7 @@ module yl2_arbiter
                      | (lookup_blocks & lookup_set == newest_set & ~(lookup_kind == OP_READ & newest_same_line[lookup_index]))
                      | (prepared_blocks & prepared_set == newest_set & ~(prepared_kind == OP_READ & newest_same_line[prepared_index]));
   assign newest_ready = newest_valid & ~newest_blocked
-                      & (newest_write ? ack_credit_free & other_work
+                      & (newest_write ? ack_credit_free & (other_work | ~read_book_free)
                                       : read_book_free & ~newest_held);
 
   // Hold a fill with a read response like a read

@@ -29,7 +29,7 @@ module yl2_scrub_sched
   logic expire;
   logic step_due;
   logic step_behind;
-  logic forced_active;
+  logic [1:0] force_gap;
   logic advance;
   logic tag_pending;
   logic tag_behind;
@@ -46,19 +46,21 @@ module yl2_scrub_sched
     end
   end
 
-  // Advance on each finished row
-  // The data side reports a row only while it is the current one, so a forced
-  // read of a row finished in the meantime reports nothing.
-  assign advance = scrub_row_done;
-  assign pass_done = advance & scrub_row == 11'h7ff;
+  // Advance on each finished row, and on each forced read as it is taken
+  // A forced read reads all eight macros at a fixed cycle, so its row counts as
+  // done at once. The data side reports a finished row only while it is the
+  // current one, so a forced read reports nothing after the pointer has moved.
+  assign advance = scrub_row_done | read_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scrub_row <= '0;
       step_due <= 1'b0;
       step_behind <= 1'b0;
-      forced_active <= 1'b0;
+      force_gap <= 2'd0;
+      pass_done <= 1'b0;
     end else begin
+      pass_done <= advance & scrub_row == 11'h7ff;
       if (advance) begin
         scrub_row <= scrub_row + 11'd1;
       end
@@ -75,17 +77,19 @@ module yl2_scrub_sched
         step_behind <= (step_behind & ~advance) | (expire & step_due & ~(advance & ~step_behind));
       end
 
-      // Force one read at a time
-      if (read_taken && !advance) begin
-        forced_active <= 1'b1;
-      end else if (advance) begin
-        forced_active <= 1'b0;
+      // Space forced reads two slots apart
+      if (read_taken) begin
+        force_gap <= 2'd3;
+      end else if (force_gap != 2'd0) begin
+        force_gap <= force_gap - 2'd1;
       end
     end
   end
 
-  assign scrub_due = enable & step_due;
-  assign read_force = enable & step_behind & ~forced_active;
+  // Withdraw detection reads until a forced read has reached the data side, which
+  // finishes one scrub row at a time
+  assign scrub_due = enable & step_due & force_gap == 2'd0;
+  assign read_force = enable & step_behind & force_gap == 2'd0;
 
   // Scrub one tag set for every eight data rows
   logic tag_step;
