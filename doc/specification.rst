@@ -23,8 +23,9 @@ The cache is four-way set associative with 256 sets of 64-byte lines. Each reque
    * - unit
      - function
    * - request queue
-     - ``REQ_DEPTH`` entries (8 by default, 6 to 10 allowed) holding whole requests. Requests for one line issue and
-       complete in arrival order; others may pass each other.
+     - ``REQ_DEPTH`` entries (8 by default, 6 to 10 allowed) holding whole requests. A request issues only after every
+       older request for its line has issued, so requests for one line complete in arrival order; others may pass
+       each other.
    * - arbiter
      - Chooses one operation for each two-cycle slot from the queue, the fill buffers, the scrubber and the slice
        control, and books the data macro cycles that it will use.
@@ -310,6 +311,11 @@ carry it up to L = 54. Per 8 cycles the peak needs four slots (a miss, its fill,
 64 data macro cycles: 16 for the victim read, 16 for the fill write, 16 for the hit and 8 for the store, which
 leaves 8 for scrub reads. Of these, the hit and the store are booked and the rest is background work. A store books
 the cycle ``s+6``, which the slot after it would use for a read. The arbiter therefore issues a store only when
-the next slot has other work: a ready fill, another store, or scrubber and control work. Until then reads of other
-lines pass the store, and a store that has waited eight slots goes anyway. In the slot after a store the arbiter
-takes a ready fill first, then a store, then scrubber or control work.
+the next slot has other work (a ready fill, or scrubber and control work), or right after another store, or once it
+has waited eight slots. Until then reads of other lines pass the store. In the slot after a store the arbiter takes
+a ready fill first, then a store, then scrubber or control work. Counting a second waiting store as work for that
+slot was tried and left the slot after each pair of stores empty (8.14 cycles a fill in the peak run, against
+7.99 without it).
+
+In the peak run every slot of the measured window is used (two reads, a store and a fill for each fill), so the
+figure sits at the limit by construction: a mix with more stores for each fill gives fewer fills per cycle.
