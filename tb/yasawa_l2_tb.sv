@@ -259,7 +259,8 @@ module yasawa_l2_tb;
   int control_turn = 0;
 
   task automatic control_acquire();
-    int ticket = control_ticket++;
+    int ticket = control_ticket;
+    control_ticket++;
     while (control_turn != ticket)
       @(negedge clk);
   endtask
@@ -814,7 +815,6 @@ module yasawa_l2_tb;
     begin
       logic [37:0] address = chunk_at(new_tag(), set, 0);
       int waited = 0;
-      int tag;
       line = line_of(address);
       load(0, address);
       void'(store(1, address, 16'hFFFF, random.wide()));
@@ -828,7 +828,7 @@ module yasawa_l2_tb;
       end
       if (writebacks(line) == 0)
         fail("dirty victim never written back");
-      tag = read(3, address);
+      void'(read(3, address));
       void'(store(4, {line, 2'd3}, 16'h0001, random.wide()));
       wait_idle();
       if (memory_reads(line) != 2)
@@ -957,7 +957,7 @@ module yasawa_l2_tb;
       cores.inv_stall_until = cycle + 100;
       cores.hold = 1;
       void'(store(0, address, 16'hFFFF, bytes));
-      void'(store(2, address, round % 2 ? 16'h00FF : 16'hFFFF, bytes));
+      void'(store(2, address, round % 2 != 0 ? 16'h00FF : 16'hFFFF, bytes));
       void'(read(3, address));
       void'(read(1, chunk_at(new_tag(), set + 1, 0)));
       cores.hold = 0;
@@ -1013,7 +1013,6 @@ module yasawa_l2_tb;
     int set = 'h80;
     logic [37:0] address;
     line_addr_t line;
-    logic [31:0] value;
     int all_before;
 
     start_run();
@@ -1033,6 +1032,22 @@ module yasawa_l2_tb;
     csr_expect(CSR_IRQ_STATUS, 32'h1, 32'hF, "IRQ_STATUS after a corrected error");
     if (irq !== 1'b0)
       fail("irq high with interrupts disabled");
+
+    // A second error counts but leaves the first one in the log
+    address = chunk_at(new_tag(), set + 1, 0);
+    load(2, address);
+    inject(6, data_row(8'(set + 1), 0, 14), 64'h1);
+    void'(read(3, address));
+    wait_idle();
+    csr_expect(CSR_ERR_CORRECTED, 32'd2, '1, "ERR_CORRECTED after a second corrected read");
+    csr_expect(CSR_ERR_LOG, log_value(0, 0, 3, data_row(8'(set), 0, 3)), '1, "ERR_LOG keeps the first error");
+
+    // Only enabled status bits raise irq
+    csr_write(CSR_IRQ_ENABLE, 32'hE);
+    csr_write(CSR_CTRL, 32'h2);
+    wait_cycles(8);
+    if (irq !== 1'b0)
+      fail("irq high for a status bit that is not enabled");
     csr_write(CSR_IRQ_ENABLE, 32'h1);
     csr_write(CSR_CTRL, 32'h2);
     wait_cycles(8);
@@ -1043,7 +1058,7 @@ module yasawa_l2_tb;
     if (irq !== 1'b0)
       fail("irq still high after IRQ_STATUS was cleared");
     csr_write(CSR_CTRL, 32'h0);
-    set++;
+    set += 2;
 
     note("double error in a data word");
     clear_errors();
@@ -1402,10 +1417,10 @@ module yasawa_l2_tb;
       note($sformatf("%0d of 4 planted rows were found while stores to them were running", during));
     end
 
-    note("R11: full-rate hits over three walk times at interval 6 with errors in a data row and a sharer row");
+    note("R11: full-rate hits over three walk times at interval 4 with errors in a data row and a sharer row");
     begin
       logic [37:0] lines[16];
-      longint unsigned walk = 2048 * 6;
+      longint unsigned walk = 2048 * 4;
       longint unsigned finish;
       int hits_before;
       for (int index = 0; index < 16; index++) begin
@@ -1413,7 +1428,7 @@ module yasawa_l2_tb;
         void'(read(index % 8, lines[index]));
       end
       wait_idle();
-      csr_write(CSR_SCRUB_INTERVAL, 32'd6);
+      csr_write(CSR_SCRUB_INTERVAL, 32'd4);
       request_age_limit = 20000;
       hits_before = model.read_done_count;
       finish = cycle + 3 * walk;
@@ -1485,7 +1500,6 @@ module yasawa_l2_tb;
     logic [31:0] value;
 
     start_run();
-    watchdog_cycles = 60000;
 
     note("traffic before BIST");
     spread_lines(lines, 'h30, 8, 3);
@@ -1679,18 +1693,17 @@ module yasawa_l2_tb;
     end
   endtask
 
-  // Fill interval and macro use over the fills between two fill counts
-  task automatic measure_window(int first_fill, int last_fill, real scrub_rows_per_cycle, output real interval,
-                                output real busy_percent, output longint unsigned start,
-                                output longint unsigned finish);
-    int hits = 0;
-    int stores = 0;
-    int victims = 0;
+  // Count what the ports carried between two cycles
+  task automatic count_traffic(longint unsigned start, longint unsigned finish, output int fills, output int hits,
+                               output int stores, output int victims);
     int blocked = 0;
-    real busy;
-    start = memory.fill_cycles[first_fill];
-    finish = memory.fill_cycles[last_fill];
-    interval = real'(finish - start) / real'(last_fill - first_fill);
+    fills = 0;
+    hits = 0;
+    stores = 0;
+    victims = 0;
+    foreach (memory.fill_cycles[index])
+      if (memory.fill_cycles[index] > start && memory.fill_cycles[index] <= finish)
+        fills++;
     foreach (hit_tags[index])
       if (model.done_cycle.exists(hit_tags[index]) && model.done_cycle[hit_tags[index]] > start
           && model.done_cycle[hit_tags[index]] <= finish)
@@ -1704,11 +1717,16 @@ module yasawa_l2_tb;
     foreach (blocked_cycles[index])
       if (blocked_cycles[index] > start && blocked_cycles[index] <= finish)
         blocked++;
-    busy = 16.0 * hits + 8.0 * stores + 16.0 * victims + 16.0 * (last_fill - first_fill)
-           + 8.0 * scrub_rows_per_cycle * real'(finish - start);
-    busy_percent = 100.0 * busy / (8.0 * real'(finish - start));
-    note($sformatf("window of %0d cycles: %0d fills, %0d victims written back, %0d hits, %0d stores, request port held off in %0d cycles",
-                   finish - start, last_fill - first_fill, victims, hits, stores, blocked));
+    note($sformatf("%0d cycles: %0d fills, %0d victims written back, %0d hits, %0d stores, request port held off in %0d cycles",
+                   finish - start, fills, victims, hits, stores, blocked));
+  endtask
+
+  // Cycles a fill between two fill counts
+  task automatic fill_interval(int first_fill, int last_fill, output real interval, output longint unsigned start,
+                               output longint unsigned finish);
+    start = memory.fill_cycles[first_fill];
+    finish = memory.fill_cycles[last_fill];
+    interval = real'(finish - start) / real'(last_fill - first_fill);
   endtask
 
   longint unsigned victim_cycles[$];
@@ -1728,23 +1746,19 @@ module yasawa_l2_tb;
 
   task automatic run_workload();
     real interval;
-    real busy;
-    real scrub_rate = 0.0;
+    real peak_interval;
+    real port_share;
+    int fills;
+    int hits;
+    int stores;
+    int victims;
     longint unsigned start;
     longint unsigned finish;
     int first_fill;
 
     start_run();
     memory.latency = 40;
-
-    note("scrub markers in rows the stream does not use");
-    csr_write(CSR_CTRL, 32'h0);
     csr_write(CSR_SCRUB_INTERVAL, 32'h0);
-    clear_errors();
-    for (int marker = 1; marker < 16; marker++)
-      inject(marker % 8, 128 * marker, 64'h1 << marker);
-    csr_write(CSR_CTRL, 32'h1);
-    start_log_watch();
 
     note("stream of misses with dirty victims, 16-byte stores and hits at 40 cycles of latency");
     workload_limit = 420;
@@ -1753,58 +1767,89 @@ module yasawa_l2_tb;
     join_none
     while (memory.fills_done < 400)
       wait_cycles(8);
-    stop_log_watch();
+    fill_interval(80, 399, interval, start, finish);
+    count_traffic(start, finish, fills, hits, stores, victims);
+    port_share = (16.0 * hits + 8.0 * stores + 16.0 * victims + 16.0 * fills) / (8.0 * real'(finish - start));
+    $display("FIGURE fill_interval_cycles %0.3f", interval);
+    $display("FIGURE workload_start_ns %0.1f", (real'(start) + 0.5) * period_ns);
+    $display("FIGURE workload_end_ns %0.1f", (real'(finish) + 0.5) * period_ns);
+    peak_interval = interval;
+
+    // Planted errors mark rows, and the cycles between their corrections give the walk's pace. The
+    // corrections slow the stream, so this runs after the fill measurement and only adds the scrub share.
+    note("scrub walk under the same stream, timed by planted single-bit errors in rows the stream does not use");
+    workload_limit = 2000;
+    fork
+      feed_workload();
+    join_none
+    start_log_watch();
+    for (int marker = 2; marker < 32; marker++)
+      inject(marker % 8, 64 * marker, 64'h1 << marker);
     begin
+      longint unsigned deadline = cycle + 6000;
       longint unsigned times[$];
       int markers[$];
-      real rows = 0.0;
-      real cycles = 0.0;
-      for (int marker = 1; marker < 16; marker++)
-        if (logged_at.exists(log_key(0, marker % 8, 128 * marker))) begin
-          times.push_back(logged_at[log_key(0, marker % 8, 128 * marker)]);
+      int next;
+      real scrub_rows;
+      while (cycle < deadline && logged_at.num() < 3)
+        wait_cycles(16);
+      workload_limit = workload_index;
+      stop_log_watch();
+      for (int marker = 2; marker < 32; marker++)
+        if (logged_at.exists(log_key(0, marker % 8, 64 * marker))) begin
+          times.push_back(logged_at[log_key(0, marker % 8, 64 * marker)]);
           markers.push_back(marker);
         end
 
-      // Sum over markers met one after the other in walk order
-      for (int first = 0; first < markers.size(); first++) begin
-        int next = -1;
-        for (int other = 0; other < markers.size(); other++)
-          if (times[other] > times[first] && (next < 0 || times[other] < times[next]))
-            next = other;
-        if (next >= 0 && markers[next] > markers[first]) begin
-          rows += 128.0 * real'(markers[next] - markers[first]);
-          cycles += real'(times[next] - times[first]);
+      // Take the longest run of markers met one after the other in walk order
+      start = 0;
+      finish = 0;
+      scrub_rows = 0.0;
+      foreach (markers[first]) begin
+        int last = first;
+        forever begin
+          next = -1;
+          foreach (markers[other])
+            if (times[other] > times[last] && (next < 0 || times[other] < times[next]))
+              next = other;
+          if (next < 0 || markers[next] <= markers[last])
+            break;
+          last = next;
+        end
+        if (times[last] - times[first] > finish - start) begin
+          start = times[first];
+          finish = times[last];
+          scrub_rows = 64.0 * real'(markers[last] - markers[first]);
         end
       end
-      if (cycles > 0.0)
-        scrub_rate = rows / cycles;
-      else
-        note("fewer than two scrub markers met in walk order during the stream, so scrub reads count as zero");
-      note($sformatf("%0d scrub markers corrected during the stream", markers.size()));
+      if (finish == start) begin
+        fail("fewer than two planted rows were met in walk order, so the scrub share cannot be inferred");
+      end else begin
+        real scrub_share = scrub_rows / real'(finish - start);
+        note($sformatf("scrub walk read %0.0f rows in %0d cycles, so ports keep %0.1f%% and scrub reads %0.1f%% of the data macro cycles busy",
+                       scrub_rows, finish - start, 100.0 * port_share, 100.0 * scrub_share));
+        $display("FIGURE macro_busy_pct %0.1f", 100.0 * (port_share + scrub_share));
+      end
     end
-    first_fill = 80;
-    measure_window(first_fill, 399, scrub_rate, interval, busy, start, finish);
-    $display("FIGURE fill_interval_cycles %0.3f", interval);
-    $display("FIGURE macro_busy_pct %0.1f", busy);
-    $display("FIGURE workload_start_ns %0.1f", (real'(start) + 0.5) * period_ns);
-    $display("FIGURE workload_end_ns %0.1f", (real'(finish) + 0.5) * period_ns);
-    note($sformatf("scrub walk at %0.4f rows a cycle", scrub_rate));
-    if (interval > 8.0)
-      fail($sformatf("fill interval %0.3f cycles, limit 8.0", interval));
     wait_idle();
 
     note("second measurement at 60 cycles of latency");
     memory.latency = 60;
     first_fill = memory.fills_done;
-    workload_limit = 540;
+    workload_limit = workload_index + 120;
     fork
       feed_workload();
     join_none
     while (memory.fills_done < first_fill + 110)
       wait_cycles(8);
-    measure_window(first_fill + 20, first_fill + 109, 0.0, interval, busy, start, finish);
+    fill_interval(first_fill + 20, first_fill + 109, interval, start, finish);
+    count_traffic(start, finish, fills, hits, stores, victims);
     $display("FIGURE fill_interval_cycles_latency_60 %0.3f", interval);
     wait_idle();
+
+    // Judge the peak last, so that every figure is printed
+    if (peak_interval > 8.0)
+      fail($sformatf("fill interval %0.3f cycles at 40 cycles of latency, limit 8.0", peak_interval));
   endtask
 
   // ---------------------------------------------------------------------------------------------

@@ -44,7 +44,6 @@ module yl2_axi_checker
 
   // Outstanding bursts by ID
   bit read_open[8];
-  logic [35:0] read_line[8];
   bit write_open[8];
   bit write_data_done[8];
   logic [35:0] write_line[8];
@@ -133,7 +132,6 @@ module yl2_axi_checker
             if (write_open[id] && write_line[id] == m_axi_araddr[41:6])
               fail($sformatf("read of line %09h before the write response of its writeback", m_axi_araddr[41:6]));
           read_open[m_axi_arid] = 1;
-          read_line[m_axi_arid] = m_axi_araddr[41:6];
         end
 
         // Read data, never interleaved between IDs

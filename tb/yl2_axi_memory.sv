@@ -13,7 +13,6 @@ module yl2_axi_memory
   input  logic         m_axi_awvalid,
   output logic         m_axi_awready,
   input  logic [255:0] m_axi_wdata,
-  input  logic         m_axi_wlast,
   input  logic         m_axi_wvalid,
   output logic         m_axi_wready,
   output logic [2:0]   m_axi_bid,
@@ -73,7 +72,6 @@ module yl2_axi_memory
   bit responding = 0;
 
   // Handshakes seen at the last edge
-  bit ar_taken = 0;
   bit r_taken = 0;
   bit b_taken = 0;
 
@@ -102,7 +100,6 @@ module yl2_axi_memory
 
   // Take the transfers at the clock edge
   always @(posedge clk) begin
-    ar_taken = 1'b0;
     r_taken = 1'b0;
     b_taken = 1'b0;
     if (rst_n && active) begin
@@ -115,7 +112,6 @@ module yl2_axi_memory
         burst.error = read_error_line.exists(burst.line);
         reads.push_back(burst);
         reads_accepted++;
-        ar_taken = 1'b1;
       end
       if (m_axi_rvalid && m_axi_rready) begin
         r_taken = 1'b1;
