@@ -98,7 +98,7 @@ module yl2_req_queue
   always_comb begin
     free_count = 4'd0;
     for (int entry = 0; entry < REQ_DEPTH; entry++) begin
-      free_count = free_count + 4'(~valid[entry]);
+      free_count = free_count + 4'(!valid[entry]);
     end
   end
 
