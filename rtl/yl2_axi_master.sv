@@ -156,6 +156,13 @@ module yl2_axi_master
   always_ff @(posedge clk) begin
     if (w_take && w_offer) begin
       m_axi_wdata <= w_offer_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      m_axi_wlast <= 1'b0;
+    end else if (w_take && w_offer) begin
       m_axi_wlast <= w_offer_last;
     end
   end

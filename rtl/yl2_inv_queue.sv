@@ -68,13 +68,15 @@ module yl2_inv_queue
 
   // Load the port registers with the next oldest entry, or with the push into an empty queue
   always_ff @(posedge clk) begin
-    if (pop || count == 3'd0) begin
+    if (rst || rst_early) begin
+      inv_all <= 1'b0;
+    end else if (pop || count == 3'd0) begin
       if (count > 3'd1) begin
         inv_all <= all[next_head];
         inv_addr <= addr[next_head];
         inv_cores <= cores[next_head];
       end else begin
-        inv_all <= push_all;
+        inv_all <= push && push_all;
         inv_addr <= push_addr;
         inv_cores <= push_cores;
       end

@@ -42,7 +42,11 @@ module yl2_response
   end
 
   always_ff @(posedge clk) begin
-    if (beat_load) begin
+    if (rst || rst_early) begin
+      rsp_ack <= 1'b0;
+      rsp_beat <= 1'b0;
+      rsp_error <= 1'b0;
+    end else if (beat_load) begin
       rsp_ack <= 1'b0;
       rsp_core <= beat_core;
       rsp_id <= beat_id;
