@@ -10,7 +10,7 @@ DESIGN_JSON ?= $(PROJECT)/design.json
 FUNC_SDC ?= $(PROJECT)/constraints/func.sdc
 REQ_DEPTH ?= 8
 BUMPS_TOML ?= $(if $(filter $(PROJECT)/build/yasawa_l2,$(BUILD)),$(PROJECT)/signoff/yasawa_l2.bumps.toml,$(BUILD)/signoff.bumps.toml)
-NUM_CORES := 8
+override NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
@@ -84,7 +84,7 @@ $(BUILD)/1_synth.odb: $(BUILD)/stamps/synth
 	@RTL_FILES="$(RTL_FILES)" INCLUDE_DIRS="$(INCLUDE_DIRS)" BUILD_DIR=$(BUILD) REQ_DEPTH=$(REQ_DEPTH) \
 	  SYNC_LIST=$(BUILD)/synchronizers.txt SYNC_PATTERN='yl2_sync*' \
 	  yosys -q -c $(PROJECT)/flow/synchronizers.tcl > $(BUILD)/logs/1_synchronizers.log
-	@$(PYTHON) $(PROJECT)/flow/unit_count.py $(BUILD)/synth.v yasawa_l2 2 > $(BUILD)/reports/synth_units_flat.txt
+	@$(PYTHON) $(PROJECT)/flow/unit_count.py $(BUILD)/synth.v yasawa_l2 1 > $(BUILD)/reports/synth_units_flat.txt
 	@grep -E 'Chip area|sequential' $(BUILD)/reports/synth_stat.txt
 	@echo "==> synthesis: $$(tail -n 1 $(BUILD)/reports/synth_units_flat.txt)"
 	@cp $(ORFS_RESULTS)/1_synth.odb $@
@@ -99,7 +99,7 @@ $(BUILD)/reports/synth_units.txt: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@$(ORFS_UNITS) clean_synth > /dev/null
 	@$(ORFS_UNITS) synth > $(BUILD)/logs/1_synth_units.log 2>&1 || { tail -n 30 $(BUILD)/logs/1_synth_units.log; exit 1; }
-	@$(PYTHON) $(PROJECT)/flow/unit_count.py $(BUILD)/units/results/asap7/yasawa_l2/base/1_2_yosys.v yasawa_l2 2 > $@
+	@$(PYTHON) $(PROJECT)/flow/unit_count.py $(BUILD)/units/results/asap7/yasawa_l2/base/1_2_yosys.v yasawa_l2 1 > $@
 	@cat $@
 
 # Floorplan, pins and power grid

@@ -10,7 +10,6 @@ set bumps_file $build_dir/yasawa_l2.bumps.toml
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set m9 [$tech findLayer M9]
-set v8 [$tech findLayer V8]
 set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]

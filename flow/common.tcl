@@ -3,7 +3,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/settings.tcl
+
+# Keep the caller's SDC over the one recorded at synthesis
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : ""}]
 source $build_dir/orfs_vars.tcl
+if {$func_sdc ne ""} { set ::env(FUNC_SDC) $func_sdc }
+
 set_thread_count $thread_count
 
 proc stage_log {message} {

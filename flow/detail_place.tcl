@@ -5,7 +5,6 @@ stage_log "place: reading $build_dir/6_gpl.odb"
 read_db $build_dir/6_gpl.odb
 load_timing
 source $::env(FASTROUTE_TCL)
-set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
 # Repair slew, capacitance and fanout. Case analysis is lifted meanwhile,
@@ -41,11 +40,11 @@ global_connect
 
 # Report setup at the slow corner
 estimate_parasitics -placement
-set wns [sta::worst_slack_cmd max]
-set tns [sta::total_negative_slack_cmd max]
-stage_log [format "place: setup WNS %.1f ps, TNS %.1f ps at WC" [expr {$wns * 1e12}] [expr {$tns * 1e12}]]
+set wns [sta::worst_slack -max -corner WC]
+set tns [sta::total_negative_slack -max -corner WC]
+stage_log [format "place: setup WNS %.1f ps, TNS %.1f ps at WC" $wns $tns]
 set timing [open $build_dir/reports/7_dpl_setup.rpt w]
-puts $timing [format "Setup at WC after detailed placement: WNS %.1f ps, TNS %.1f ps" [expr {$wns * 1e12}] [expr {$tns * 1e12}]]
+puts $timing [format "Setup at WC after detailed placement: WNS %.1f ps, TNS %.1f ps" $wns $tns]
 puts $timing [format "%10s  %-60s %s" "slack/ps" "endpoint" "startpoint"]
 set worst {}
 foreach path [find_timing_paths -path_delay max -corner WC -group_path_count 10 -endpoint_path_count 1] {

@@ -48,7 +48,6 @@ set data_width [um [[[lindex $data 0] getMaster] getWidth]]
 set data_height [um [[[lindex $data 0] getMaster] getHeight]]
 set tag_width [um [[[lindex $tags 0] getMaster] getWidth]]
 set tag_height [um [[[lindex $tags 0] getMaster] getHeight]]
-set sharer_width [um [[$sharer getMaster] getWidth]]
 set sharer_height [um [[$sharer getMaster] getHeight]]
 
 # Split the space that the data row leaves into bands
@@ -74,7 +73,6 @@ if {$north_strip < $sharer_height} {
 # Place the data row in face-to-face pairs, D7 on the east core edge
 set core_left $core_margin
 set core_right [expr {$core_margin + $core_width}]
-set core_top [expr {$core_margin + $core_height}]
 set row_bottom [expr {$core_margin + $south_strip}]
 for {set pair 0} {$pair < 4} {incr pair} {
   set right_x [expr {$core_right - (3 - $pair) * (2 * $data_width + $channel_width) - $data_width}]
@@ -111,14 +109,10 @@ tapcell -distance $tap_distance \
   -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# Record the floorplan for the later stages and the check
+# Record the synthesized area for the floorplan check
 set plan [open $build_dir/floorplan.tcl w]
 puts $plan "set plan_cell_area $cell_area"
 puts $plan "set plan_macro_area $macro_area"
-puts $plan "set plan_west_band $west_band"
-puts $plan "set plan_north_strip $north_strip"
-puts $plan "set plan_south_strip $south_strip"
-puts $plan "set plan_row_bottom $row_bottom"
 close $plan
 
 write_stage 2_floorplan

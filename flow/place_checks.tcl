@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 
 # Fail on a constraint that matches nothing
 foreach line [split $sdc_messages "\n"] {
-  if {[regexp {WARNING STA-\d+.*(not found|no match|matches no)} $line]} {
+  if {[regexp {WARNING STA-\d+.*(not found|no match|matches no|no valid objects)} $line]} {
     lappend failures "sdc: $line"
   }
 }

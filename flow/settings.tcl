@@ -19,6 +19,9 @@ set row_min_width 14.0
 set tap_distance 25
 
 # Macro masters and their planned orientations
+# Every fakeram pin lies on the left edge on M4, read data lowest. R180 and MX
+# both put read data at the top, facing the channel from its left and right;
+# MY turns the tag and sharer pins east toward the tag pipeline.
 set data_master fakeram7_2048x39
 set tag_master fakeram7_256x34
 set sharer_master fakeram_256x64

@@ -95,8 +95,10 @@ dict for {inst role} $macros {
   if {$halo eq "NULL" || [um [$halo xMin]] < $macro_halo - 0.001} { lappend bad "[$inst getName] has no halo" }
 }
 set margin [expr {round($macro_halo * $dbu) - 1}]
+set short_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[um [$box dx]] < $row_min_width} { incr short_rows }
   dict for {inst role} $macros {
     set macro [$inst getBBox]
     if {[$box xMin] < [$macro xMax] + $margin && [$macro xMin] - $margin < [$box xMax] &&
@@ -105,7 +107,8 @@ foreach row [$block getRows] {
     }
   }
 }
-result keep-outs [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "halo of $macro_halo um on every macro, no row inside"}]
+if {$short_rows > 0} { lappend bad "$short_rows rows shorter than $row_min_width um" }
+result keep-outs [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "halo of $macro_halo um on every macro, no row inside, none under $row_min_width um"}]
 
 # Pins on their planned sides and layers, data words at their channels
 set die [$block getDieArea]

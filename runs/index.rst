@@ -1,0 +1,83 @@
+Flow runs
+=========
+
+Each row is one run of ``make place`` on the RTL of its time, with setup
+figures at the slow corner (WC) after detailed placement, ideal clocks and
+placement parasitics. Hold, detailed routing and DRC are not reached by this
+flow yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place-1
+     - 7_dpl, gate failed
+     - -1698.3
+     - -15286.6
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`place-first-rtl`
+   * - place-2
+     - 7_dpl, gate failed
+     - -5.1
+     - -23.1
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`place-first-rtl`
+   * - place-3
+     - 7_dpl
+     - -2.6
+     - -9.1
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`place-first-rtl`
+   * - place-4
+     - 7_dpl
+     - -4.4
+     - -28.6
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 8,859
+     - :doc:`place-first-rtl`
+   * - place-5
+     - 7_dpl
+     - -10.9
+     - -124.6
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`place-first-rtl`
+   * - place-6
+     - 7_dpl
+     - -9.0
+     - -61.0
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`place-first-rtl`
+   * - place-7
+     - 7_dpl
+     - -3.5
+     - -25.1
+     - not run
+     - not run
+     - not run
+     - 8,791
+     - :doc:`place-first-rtl`
