@@ -57,7 +57,7 @@ define stage
 	@test -f $(BUILD)/$(2).odb
 endef
 
-.PHONY: test synth synth-units floorplan place check-floorplan image clean FORCE
+.PHONY: test synth synth-units floorplan place check-floorplan xcheck scan-sim targets model image clean FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/4_pdn.odb
@@ -144,6 +144,24 @@ $(BUILD)/placed.odb: $(BUILD)/7_dpl.odb
 check-floorplan: $(BUILD)/placed.odb
 	@cd $(PROJECT) && BUILD_DIR=$(BUILD) CHECK_ODB=$(BUILD)/placed.odb \
 	  openroad -no_init -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check:)|rror'
+
+# Four-state reset check on the RTL
+xcheck:
+	@cd $(PROJECT) && FLOW_HOME=$(FLOW_HOME) XCHECK_BUILD=$(PROJECT)/build/checks/xcheck scripts/xcheck.sh
+
+# Shift through every chain of the placed netlist
+scan-sim: $(BUILD)/placed.odb
+	@cd $(PROJECT) && BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) SCAN_BUILD=$(PROJECT)/build/checks/scan \
+	  scripts/scan_shift_sim.sh --odb $(BUILD)/placed.odb
+
+# Targets that the sign-off command does not measure
+targets: $(BUILD)/placed.odb
+	@cd $(PROJECT) && BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) FUNC_SDC=$(FUNC_SDC) TARGET_ODB=$(BUILD)/placed.odb \
+	  openroad -no_init -threads 3 -exit scripts/measure_targets.tcl
+
+# Murphi models of the protocol and the tag pipeline, outside CI
+model:
+	@$(PROJECT)/model/run.sh
 
 # Layout picture
 image: $(PROJECT)/doc/images/placed.png
