@@ -140,4 +140,33 @@ Second review
 Model checking
 --------------
 
-The findings of the Murphi models are added here as they are made.
+The Murphi models of ``model/`` (``make model``, record in ``runs/model.rst``) found one design error in the rule as
+first written, and two errors of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Back-to-back operations on one set pass along the undecided sharers and dirty of the operation a slot ahead,
+       so a decided dirty bit is lost and a later miss evicts a modified line without a writeback.
+     - high
+     - Sharers and dirty at the compare come from the nearest operation that has decided; the RTL had the same fix,
+       found by a random run, before the model reported it.
+     - ``pipeline_chain`` model run; ``misses`` (store miss, then four reads of its set back to back, the last
+       evicting it)
+   * - M2
+     - The model let memory answer a read before its miss had decided, which the read and fill timing rules out.
+     - none (model)
+     - The model's fill enters only after its miss decided.
+     - ``ordering`` (memory answering at once, ``inv_ready`` low, miss with a held victim)
+   * - M3
+     - The message model counted a core's copy that already holds its own store in flight as an old copy.
+     - none (model)
+     - The check accepts it.
+     - ``ordering`` coherence check

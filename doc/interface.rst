@@ -195,9 +195,10 @@ line to every other core that holds it.
 A core holds a line from the read response that brings it until an invalidation of that line, or an
 ``inv_all``, reaches it. The slice keeps these rules between the response and invalidation ports:
 
-- A read beat or an acknowledgement leaves only after every invalidation that the slice queued before it
-  decided that request has crossed the invalidation port. A store's acknowledgement also waits for the store's
-  own invalidation.
+- A read beat leaves only after every invalidation of a line in its set, and every ``inv_all``, that the slice
+  queued before it decided that read has crossed the invalidation port.
+- A store's acknowledgement leaves only after every invalidation that the slice queued before it decided that
+  store, and the store's own invalidation, have crossed the invalidation port.
 - An invalidation of a line crosses only after the beats of every read of that line that the slice decided
   before it.
 

@@ -130,9 +130,13 @@ Row forwarding
   Every operation writes all four tag rows and the sharer row of its set at ``s+7``, with fresh check bits, so the
   tag and sharer macros have one reader in the first cycle and one writer in the second cycle of every slot. An
   operation's own read misses the writes of the three operations ahead of it. At the compare it takes its set's
-  rows from the nearest of them on the same set: the operation one slot ahead (tags and ages final, sharers and
-  dirty not yet decided), else the one two slots ahead (decided), else the one whose write followed its own read.
-  At its decision it takes sharers and dirty from the operation one slot ahead if that one is on the same set.
+  tags and ages from the nearest of them on the same set: the operation one slot ahead (its tags and ages are final
+  at its own compare), else the one two slots ahead, else the one whose write followed its own read. Sharers and
+  dirty come from the nearest operation on the set that has already decided, because the one a slot ahead has not.
+  Taking them from the undecided operation a slot ahead loses a decided dirty bit along a run of back-to-back
+  operations on one set, so that a later miss drops a modified victim without a writeback; the pipeline model found
+  this (``runs/model.rst``). At its decision an operation takes sharers and dirty from the operation one slot ahead
+  if that one is on the same set.
   A victim counts as dirty at the compare if its row says so or if the operation one slot ahead is an undecided
   store that hits it; a victim that turns out clean is written back anyway.
 
@@ -159,16 +163,20 @@ Silent stores
   words, sets dirty, keeps only the storing core among the sharers, and queues one invalidation to the others.
 
 Response and invalidation order
-  A read beat or an acknowledgement leaves only after every invalidation queued before its operation's decision
-  has crossed the invalidation port. Acknowledgements wait in their queue, a store's for its own invalidation too.
-  Read beats leave at fixed cycles, so a read or a fill that carries a read response is admitted only when no
-  queued invalidation names its set and no undecided operation ahead of it on its set could queue one. An
+  An acknowledgement leaves only after every invalidation queued before its store's decision, and the store's own,
+  have crossed the invalidation port; acknowledgements wait in their queue for this. Read beats leave at fixed
+  cycles, so a read or a fill that carries a read response is admitted only when no queued invalidation names its
+  set or is an ``inv_all``, and no undecided operation ahead of it on its set could queue one. A read of the same
+  line ahead and a fill ahead cannot, so reads of one line follow each other one a slot. A read beat therefore
+  leaves after every invalidation of its set queued before its decision. An
   invalidation queued at a decision reaches ``inv_valid`` no sooner than the cycle after the last beat of every
   read decided before it. The arbiter admits an operation only while the invalidation queue has more free entries
   than the undecided operations that may still queue one, and the acknowledgement queue likewise for stores.
 
 Miss
-  A miss takes a free fill tracker, which holds the whole request, and the victim way, whose tag is written invalid
+  Every operation takes an invalidation credit at admission, since any of them can queue one (a miss a
+  back-invalidation, any operation an ``inv_all`` for an uncorrectable tag word in its set). A miss takes a free fill
+  tracker, which holds the whole request, and the victim way, whose tag is written invalid
   at ``s+7``. The victim's sharers get one back-invalidation at the decision. A dirty victim takes a writeback
   buffer and a writeback table entry and is read in background cycles. The AXI4 read goes out at once. A request
   for a line that a tracker holds, or that is in the writeback table, or a miss that finds no tracker, no free way,

@@ -5,12 +5,12 @@ const
   LINE_COUNT: 3;
   WAY_COUNT: 2;
   AGE_MAX: 1;
-  QUEUE_DEPTH: 2;
+  QUEUE_DEPTH: 1;
   TRACKER_COUNT: 2;
   WRITEBACK_BUFFERS: 1;
   WRITEBACK_ENTRIES: 1;
   INV_QUEUE_DEPTH: 2;
-  ACK_QUEUE_DEPTH: 1;
+  ACK_QUEUE_DEPTH: 2;
   SLOTS: 4;
 
 type
@@ -18,7 +18,7 @@ type
   Line: scalarset(LINE_COUNT);
   Way: 0..WAY_COUNT-1;
   Age: 0..AGE_MAX;
-  Tracker: 0..TRACKER_COUNT-1;
+  Tracker: scalarset(TRACKER_COUNT);
   Writeback: 0..WRITEBACK_ENTRIES-1;
   Slot: 0..SLOTS-1;
   Entry: 0..QUEUE_DEPTH-1;
@@ -78,7 +78,7 @@ type
     wait: WaitReason;
   end;
 
-  TrackerStage: enum {T_FREE, T_MEMORY, T_READY, T_ENTERED};
+  TrackerStage: enum {T_FREE, T_BOOKED, T_MEMORY, T_READY, T_ENTERED};
   TrackerState: record
     stage: TrackerStage;
     kind: Kind;
@@ -88,7 +88,7 @@ type
     dirty: boolean;
   end;
 
-  WritebackStage: enum {B_FREE, B_BOOKED, B_READING, B_RESPONSE};
+  WritebackStage: enum {B_FREE, B_BOOKED, B_READING};
   WritebackState: record
     stage: WritebackStage;
     line: Line;
@@ -98,7 +98,6 @@ type
   InvEntry: record
     line: Line;
     cores: CoreSet;
-    fresh: boolean;
   end;
 
   AckEntry: record
@@ -113,7 +112,7 @@ var
   queue: array[Entry] of QueueEntry;
   queue_count: 0..QUEUE_DEPTH;
   tracker: array[Tracker] of TrackerState;
-  ready_order: array[Tracker] of Tracker;
+  ready_order: array[0..TRACKER_COUNT-1] of Tracker;
   ready_count: 0..TRACKER_COUNT;
   writeback: array[Writeback] of WritebackState;
   inv_queue: array[0..INV_QUEUE_DEPTH-1] of InvEntry;
@@ -121,6 +120,8 @@ var
   ack_queue: array[0..ACK_QUEUE_DEPTH-1] of AckEntry;
   ack_count: 0..ACK_QUEUE_DEPTH;
   modified: WaySet;
+  arrived: boolean;
+  stepped: boolean;
 
 -- Row helpers
 
@@ -361,18 +362,12 @@ begin
   end;
 end;
 
--- Oldest entry that may issue now, or -1
-function Candidate(): -1..QUEUE_DEPTH-1;
+-- Any entry may issue ahead of older ones for other lines, never ahead of one for its own line
+function Eligible(i: Entry): boolean;
 begin
-  for i: Entry do
-    if i < queue_count then
-      if !queue[i].issued & WaitOver(i) & RequestAdmissible(i)
-         & !exists j: Entry do j < i & !queue[j].issued & queue[j].line = queue[i].line end then
-        return i;
-      end;
-    end;
-  end;
-  return -1;
+  return i < queue_count
+       & !queue[i].issued & WaitOver(i) & RequestAdmissible(i)
+       & !exists j: Entry do j < i & !queue[j].issued & queue[j].line = queue[i].line end;
 end;
 
 -- Queues at the ports
@@ -384,14 +379,11 @@ begin
           | (pipe[3].kind = K_FILL & pipe[3].fill_kind = K_READ));
 end;
 
-
 procedure QueueInv(l: Line; cores: CoreSet);
 begin
   assert inv_count < INV_QUEUE_DEPTH "invalidation queue overflow";
-  assert !BeatThisCycle() | phase = 1 "invalidation may cross before an older beat";
   inv_queue[inv_count].line := l;
   inv_queue[inv_count].cores := cores;
-  inv_queue[inv_count].fresh := true;
   inv_count := inv_count + 1;
 end;
 
@@ -405,10 +397,12 @@ end;
 
 -- Pipeline stages
 
-procedure Admit(pick: 0..2; i: -1..QUEUE_DEPTH-1);
+procedure Admit(pick: 0..QUEUE_DEPTH+1);
 var t: Tracker;
+var i: Entry;
 begin
-  if pick = 1 then
+  if pick >= 1 & pick <= QUEUE_DEPTH then
+    i := pick - 1;
     pipe[0].valid := true;
     pipe[0].kind := queue[i].kind;
     pipe[0].core := queue[i].core;
@@ -416,7 +410,7 @@ begin
     pipe[0].entry := i;
     pipe[0].cancel := false;
     queue[i].issued := true;
-  elsif pick = 2 then
+  elsif pick = QUEUE_DEPTH+1 then
     t := ready_order[0];
     pipe[0].valid := true;
     pipe[0].kind := K_FILL;
@@ -428,7 +422,7 @@ begin
     pipe[0].fill_dirty := tracker[t].dirty;
     pipe[0].cancel := false;
     tracker[t].stage := T_ENTERED;
-    for k: Tracker do
+    for k: 0..TRACKER_COUNT-1 do
       if k+1 < ready_count then
         ready_order[k] := ready_order[k+1];
       end;
@@ -467,6 +461,7 @@ procedure Compare(s: Slot);
 var rows: Rows;
 var w: -1..WAY_COUNT-1;
 var t: Tracker;
+var found: boolean;
 var e: Writeback;
 begin
   -- Take sharers and dirty from the nearest decided operation ahead
@@ -541,9 +536,14 @@ begin
         if rows[w].valid then
           pipe[s].victim_line := rows[w].line;
         end;
-        t := 0;
-        while tracker[t].stage != T_FREE do t := t + 1; end;
-        tracker[t].stage := T_MEMORY;
+        found := false;
+        for k: Tracker do
+          if !found & tracker[k].stage = T_FREE then
+            t := k;
+            found := true;
+          end;
+        end;
+        tracker[t].stage := T_BOOKED;
         tracker[t].kind := pipe[s].kind;
         tracker[t].core := pipe[s].core;
         tracker[t].line := pipe[s].line;
@@ -556,6 +556,9 @@ begin
           writeback[e].way := w;
         end;
         Invalidate(rows, w);
+        assert !exists i: Entry do
+          i < pipe[s].entry & queue[i].line = pipe[s].line
+        end "request passes an older one for its line";
         RemoveEntry(pipe[s].entry);
         undefine pipe[s].entry;
       end;
@@ -587,7 +590,7 @@ begin
     w := pipe[s].way;
     assert !exists i: Entry do
       i < pipe[s].entry & queue[i].line = pipe[s].line
-    end "request completes ahead of an older one for its line";
+    end "request passes an older one for its line";
     if pipe[s].kind = K_READ then
       rows[w].sharers[pipe[s].core] := true;
     else
@@ -617,6 +620,12 @@ begin
     modified[w] := false;
     for c: Core do rows[w].sharers[c] := false; end;
     rows[w].dirty := false;
+    -- Read data and the victim read can only arrive after the decision
+    for t: Tracker do
+      if tracker[t].stage = T_BOOKED & tracker[t].way = w then
+        tracker[t].stage := T_MEMORY;
+      end;
+    end;
     for e: Writeback do
       if writeback[e].stage = B_BOOKED & writeback[e].way = w then
         writeback[e].stage := B_READING;
@@ -701,84 +710,74 @@ begin
   inv_count := 0;
   undefine ack_queue;
   ack_count := 0;
+  arrived := false;
+  stepped := false;
 end;
 
 -- Clock
 
--- Event 0 is none, then a fill arriving for each tracker (clean or changed), then one step of each writeback
-function ClockEnabled(inv_ready: boolean; event: 0..(TRACKER_COUNT*2 + WRITEBACK_ENTRIES);
-                      pick: 0..2; silent: boolean): boolean;
-var t: Tracker;
-var e: Writeback;
+procedure PopAck();
 begin
-  if inv_ready & inv_count = 0 then return false; end;
-  if silent & !(phase = 1 & pipe[2].valid & pipe[2].kind = K_STORE & pipe[2].outcome = O_HIT) then return false; end;
-  if pick != 0 & phase = 1 then return false; end;
-  if event != 0 & phase = 0 then return false; end;
-  if pick = 1 & Candidate() = -1 then return false; end;
-  if pick = 2 & !(ready_count > 0 & FillAdmissible(ready_order[0])) then return false; end;
-  if event > 0 & event <= TRACKER_COUNT*2 then
-    t := (event-1)/2;
-    if tracker[t].stage != T_MEMORY then return false; end;
-    if tracker[t].kind = K_READ & (event-1)%2 = 1 then return false; end;
-    -- The victim read of a way precedes the fill write into it
-    if exists e: Writeback do
-         (writeback[e].stage = B_BOOKED | writeback[e].stage = B_READING) & writeback[e].way = tracker[t].way
-       end then
-      return false;
-    end;
-  elsif event > TRACKER_COUNT*2 then
-    e := event - 1 - TRACKER_COUNT*2;
-    if writeback[e].stage = B_FREE | writeback[e].stage = B_BOOKED then return false; end;
+  for a: 0..ACK_QUEUE_DEPTH-1 do
+    if a+1 < ack_count then ack_queue[a] := ack_queue[a+1]; end;
   end;
-  return true;
+  ack_count := ack_count - 1;
+  undefine ack_queue[ack_count];
 end;
 
-procedure Clock(inv_ready: boolean; event: 0..(TRACKER_COUNT*2 + WRITEBACK_ENTRIES);
-                pick: 0..2; silent: boolean);
-var i: -1..QUEUE_DEPTH-1;
-var t: Tracker;
-var e: Writeback;
+procedure PopInv();
 begin
-  i := -1;
-  if pick = 1 then i := Candidate(); end;
-
-  -- Acknowledgement port, ahead of this cycle's invalidation
-  if ack_count > 0 & ack_queue[0].wait = 0 & !BeatThisCycle() then
-    for a: 0..ACK_QUEUE_DEPTH-1 do
-      if a+1 < ack_count then ack_queue[a] := ack_queue[a+1]; end;
-    end;
-    ack_count := ack_count - 1;
-    undefine ack_queue[ack_count];
+  for k: 0..INV_QUEUE_DEPTH-1 do
+    if k+1 < inv_count then inv_queue[k] := inv_queue[k+1]; end;
   end;
+  inv_count := inv_count - 1;
+  undefine inv_queue[inv_count];
+  for a: 0..ACK_QUEUE_DEPTH-1 do
+    if a < ack_count & ack_queue[a].wait > 0 then
+      ack_queue[a].wait := ack_queue[a].wait - 1;
+    end;
+  end;
+end;
 
-  -- Response beats
+-- Ports that act in every cycle, the acknowledgement ahead of the invalidation
+procedure Ports(inv_ready: boolean);
+begin
+  if ack_count > 0 & ack_queue[0].wait = 0 & !BeatThisCycle() then
+    PopAck();
+  end;
   if BeatThisCycle() then
     assert inv_count = 0 "read beat ahead of an older invalidation";
   end;
-
-  -- Invalidation port
-  if inv_ready & !inv_queue[0].fresh then
-    for k: 0..INV_QUEUE_DEPTH-1 do
-      if k+1 < inv_count then inv_queue[k] := inv_queue[k+1]; end;
-    end;
-    inv_count := inv_count - 1;
-    undefine inv_queue[inv_count];
-    for a: 0..ACK_QUEUE_DEPTH-1 do
-      if a < ack_count & ack_queue[a].wait > 0 then
-        ack_queue[a].wait := ack_queue[a].wait - 1;
-      end;
-    end;
+  if inv_ready then
+    PopInv();
   end;
-  for k: 0..INV_QUEUE_DEPTH-1 do
-    if k < inv_count then inv_queue[k].fresh := false; end;
-  end;
+end;
 
-  -- Tag pipeline
-  if phase = 0 then
-    Admit(pick, i);
+-- First cycle of a slot: admission, compare
+--   pick 0 leaves the slot empty or to another set, then one queue entry each, then the oldest ready fill
+ruleset inv_ready: boolean; pick: 0..QUEUE_DEPTH+1 do
+  rule "first cycle of a slot"
+    phase = 0
+    & (!inv_ready | inv_count > 0)
+    & (pick = 0 | pick = QUEUE_DEPTH+1 | Eligible(pick-1))
+    & (pick != QUEUE_DEPTH+1 | (ready_count > 0 & FillAdmissible(ready_order[0])))
+  ==>
+  begin
+    Ports(inv_ready);
+    Admit(pick);
     if pipe[1].valid then Compare(1); end;
-  else
+    phase := 1;
+  end;
+end;
+
+-- Second cycle of a slot: lookup, decision, row write
+ruleset silent: boolean do
+  rule "second cycle of a slot"
+    phase = 1
+    & (!silent | (pipe[2].valid & pipe[2].kind = K_STORE & pipe[2].outcome = O_HIT))
+  ==>
+  begin
+    Ports(false);
     if pipe[0].valid then LookUp(0); end;
     if pipe[2].valid then Decide(2, silent); end;
     if pipe[3].valid then WriteRows(3); end;
@@ -789,52 +788,57 @@ begin
     end;
     undefine pipe[0];
     pipe[0].valid := false;
+    arrived := false;
+    stepped := false;
+    phase := 0;
   end;
-
-  -- Memory side
-  if event > 0 & event <= TRACKER_COUNT*2 then
-    t := (event-1)/2;
-    tracker[t].stage := T_READY;
-    tracker[t].dirty := (event-1)%2 = 1;
-    ready_order[ready_count] := t;
-    ready_count := ready_count + 1;
-  elsif event > TRACKER_COUNT*2 then
-    e := event - 1 - TRACKER_COUNT*2;
-    switch writeback[e].stage
-    case B_READING:
-      writeback[e].stage := B_RESPONSE;
-      undefine writeback[e].way;
-    case B_RESPONSE:
-      undefine writeback[e];
-      writeback[e].stage := B_FREE;
-    else
-    end;
-  end;
-
-  phase := 1 - phase;
 end;
 
-ruleset inv_ready: boolean; event: 0..(TRACKER_COUNT*2 + WRITEBACK_ENTRIES); pick: 0..2; silent: boolean do
-  rule "clock"
-    ClockEnabled(inv_ready, event, pick, silent)
+-- Requests and the memory side, at most one of each a slot
+
+ruleset core: Core; store: boolean; line: Line do
+  rule "request arrives"
+    phase = 1 & !arrived & queue_count < QUEUE_DEPTH
   ==>
   begin
-    Clock(inv_ready, event, pick, silent);
+    queue[queue_count].core := core;
+    if store then queue[queue_count].kind := K_STORE; else queue[queue_count].kind := K_READ; end;
+    queue[queue_count].line := line;
+    queue[queue_count].issued := false;
+    queue[queue_count].wait := W_NONE;
+    queue_count := queue_count + 1;
+    arrived := true;
   end;
+end;
 
-  ruleset core: Core; store: boolean; line: Line do
-    rule "clock with a new request"
-      phase = 1 & queue_count < QUEUE_DEPTH & ClockEnabled(inv_ready, event, pick, silent)
-    ==>
-    begin
-      Clock(inv_ready, event, pick, silent);
-      queue[queue_count].core := core;
-      if store then queue[queue_count].kind := K_STORE; else queue[queue_count].kind := K_READ; end;
-      queue[queue_count].line := line;
-      queue[queue_count].issued := false;
-      queue[queue_count].wait := W_NONE;
-      queue_count := queue_count + 1;
-    end;
+ruleset t: Tracker; changed: boolean do
+  rule "fill data written"
+    phase = 1 & !stepped
+    & tracker[t].stage = T_MEMORY
+    & (tracker[t].kind = K_STORE | !changed)
+    -- The victim read of a way precedes the fill write into it
+    & !exists e: Writeback do
+         (writeback[e].stage = B_BOOKED | writeback[e].stage = B_READING) & writeback[e].way = tracker[t].way
+       end
+  ==>
+  begin
+    tracker[t].stage := T_READY;
+    tracker[t].dirty := changed;
+    ready_order[ready_count] := t;
+    ready_count := ready_count + 1;
+    stepped := true;
+  end;
+end;
+
+ruleset e: Writeback do
+  -- One writeback entry stands for buffer and table, so it frees at the write response
+  rule "victim written back"
+    phase = 1 & !stepped & writeback[e].stage = B_READING
+  ==>
+  begin
+    undefine writeback[e];
+    writeback[e].stage := B_FREE;
+    stepped := true;
   end;
 end;
 

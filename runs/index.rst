@@ -81,3 +81,9 @@ flow yet.
      - not run
      - 8,791
      - :doc:`place-first-rtl`
+
+Other records
+-------------
+
+- :doc:`req_depth`: the testbench at ``REQ_DEPTH`` 6, 7 and 8, and the choice of 8.
+- :doc:`model`: the Murphi models of the protocol and the tag pipeline, their findings and what they leave out.
