@@ -445,7 +445,7 @@ module yl2_arbiter
       next_id = request_id;
       next_ack_credit = request_write;
       if (request_write) begin
-        next_write[4*request_addr[0] +: 4] = 4'hf;
+        next_write = request_addr[0] ? 8'hf0 : 8'h0f;
       end
     end else if (!take_tag_force && !take_tag_due) begin
       next_valid = 1'b0;

@@ -115,10 +115,22 @@ module yl2_data_scheduler
   // A beat being loaded into a fill buffer can be written in the same cycle.
   logic [2*FILL_BUFFERS*DATA_MACROS-1:0] fill_now;
 
+  // Write each part under a fixed base. Yosys models a write through a variable base
+  // with a part-select at a negative offset, which Verilator reads as zeros.
+  logic [2*FILL_BUFFERS-1:0] fill_load_part;
+
+  always_comb begin
+    for (int part = 0; part < 2 * FILL_BUFFERS; part++) begin
+      fill_load_part[part] = fill_load && {fill_load_buffer, fill_load_half} == part[1:0];
+    end
+  end
+
   always_comb begin
     fill_now = fill_pending;
-    if (fill_load) begin
-      fill_now[DATA_MACROS*{fill_load_buffer, fill_load_half} +: DATA_MACROS] = '1;
+    for (int part = 0; part < 2 * FILL_BUFFERS; part++) begin
+      if (fill_load_part[part]) begin
+        fill_now[DATA_MACROS*part +: DATA_MACROS] = '1;
+      end
     end
   end
 
@@ -318,10 +330,16 @@ module yl2_data_scheduler
       end
       if (victim_start_q) begin
         victim_active[victim_start_buffer_q] <= 1'b1;
-        victim_pending[2*DATA_MACROS*victim_start_buffer_q +: 2*DATA_MACROS] <= '1;
+        for (int buffer = 0; buffer < WB_BUFFERS; buffer++) begin
+          if (victim_start_buffer_q == buffer[0]) begin
+            victim_pending[2*DATA_MACROS*buffer +: 2*DATA_MACROS] <= '1;
+          end
+        end
       end
-      if (fill_load) begin
-        fill_pending[DATA_MACROS*{fill_load_buffer, fill_load_half} +: DATA_MACROS] <= ~fill_load_granted;
+      for (int part = 0; part < 2 * FILL_BUFFERS; part++) begin
+        if (fill_load_part[part]) begin
+          fill_pending[DATA_MACROS*part +: DATA_MACROS] <= ~fill_load_granted;
+        end
       end
     end
   end

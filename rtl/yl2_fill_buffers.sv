@@ -118,10 +118,14 @@ module yl2_fill_buffers
 
   assign merge_store = held_kind == FILL_STORE && held_chunk[1] == burst_open;
 
+  // Write each chunk under a fixed base, as a variable base is misread in the Yosys model
   always_comb begin
-    beat_be = '0;
-    if (merge_store) begin
-      beat_be[BE_BITS*held_chunk[0] +: BE_BITS] = held_be;
+    for (int chunk = 0; chunk < 2; chunk++) begin
+      if (merge_store && held_chunk[0] == chunk[0]) begin
+        beat_be[BE_BITS*chunk +: BE_BITS] = held_be;
+      end else begin
+        beat_be[BE_BITS*chunk +: BE_BITS] = '0;
+      end
     end
   end
 
@@ -206,7 +210,11 @@ module yl2_fill_buffers
     end else begin
       if (fill_release) begin
         buffer_busy[fill_release_buffer] <= 1'b0;
-        buffer_loaded[2*fill_release_buffer +: 2] <= '0;
+        for (int f = 0; f < FILL_BUFFERS; f++) begin
+          if (fill_release_buffer == f[0]) begin
+            buffer_loaded[2*f +: 2] <= '0;
+          end
+        end
         older_buffer <= ~fill_release_buffer;
       end
       if (first_beat) begin
