@@ -41,7 +41,7 @@ period=$(read_design period)
 # The kit's clock-gate cell, read in place when the RTL uses it
 kit_cells=()
 if grep -q "ICGx1_ASAP7_75t_R" "${rtl_files[@]}"; then
-  kit_cells+=("$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
+  kit_cells+=("${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 fi
 
 include_flags=()
