@@ -433,6 +433,18 @@ module yasawa_l2_tb;
     return model.invalidations_of.exists(line) ? model.invalidations_of[line] : 0;
   endfunction
 
+  // Cycles of the last invalidation and the last memory read of each line
+  longint unsigned invalidated_at[line_addr_t];
+  longint unsigned fetched_at[line_addr_t];
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (inv_valid && inv_ready && !inv_all)
+        invalidated_at[inv_addr] = cycle;
+      if (m_axi_arvalid && m_axi_arready)
+        fetched_at[m_axi_araddr[41:6]] = cycle;
+    end
+
   // Random traffic over a set of lines
   task automatic push_random(line_addr_t lines[$], int count, int store_percent, int silent_percent,
                              int pause_percent);
@@ -776,7 +788,7 @@ module yasawa_l2_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // Victims, back-invalidations, writeback table, trackers, S1, S3 and S4
+  // Victims, back-invalidations, writeback table, trackers, S1, S3, S4 and the stale dirty bit
   task automatic run_misses();
     int set = 'h20;
     logic [37:0] lines[4];
@@ -914,12 +926,90 @@ module yasawa_l2_tb;
     end
     set++;
 
+    note("stale dirty bit at the compare: reads of B, C, D and E right behind the fill of a store miss to A");
+    run_stale_dirty(set, 0);
+    set += 16;
+    note("stale dirty bit at the compare: stores to B, C, D and E right behind the fill of a store miss to A");
+    run_stale_dirty(set, 1);
+    set += 16;
+
     memory.latency = 20;
     flush_check();
   endtask
 
+  // Sweep the arrival of the requests to B, C, D and E around A's second R beat, so that in some rounds
+  // they take the slots right after A's fill. A is then the oldest way when E misses.
+  task automatic run_stale_dirty(int first_set, bit stores);
+    int chained = 0;
+    int evicted = 0;
+
+    memory.latency = 30;
+    csr_write(CSR_CTRL, 32'h0);
+    for (int offset = -6; offset < 10; offset++) begin
+      int set = first_set + offset + 6;
+      logic [37:0] stored = chunk_at(new_tag(), set, 0);
+      logic [37:0] missing = chunk_at(new_tag(), set, 1);
+      logic [37:0] resident[3];
+      int others_before = 0;
+      int others_after = 0;
+      int store_tag;
+      int tags[3];
+      longint unsigned start;
+      longint unsigned answered[3];
+
+      // Fill three ways with clean lines and leave the fourth free
+      for (int way = 0; way < 3; way++) begin
+        resident[way] = chunk_at(new_tag(), set, way + 1);
+        load(way, resident[way]);
+        others_before += invalidations(line_of(resident[way]));
+      end
+
+      // Time the requests from the AR of A
+      store_tag = store(3, stored, 16'hFFFF, random.wide());
+      while (memory_reads(line_of(stored)) == 0)
+        wait_cycles(1);
+      wait_cycles(memory.latency + 1 + offset);
+      cores.hold = 1;
+      for (int way = 0; way < 3; way++)
+        if (stores)
+          tags[way] = store(way, resident[way], 16'hFFFF, random.wide());
+        else
+          tags[way] = read(4 + way, resident[way]);
+      if (stores)
+        void'(store(7, missing, 16'h00FF, random.wide()));
+      else
+        void'(read(7, missing));
+      cores.hold = 0;
+      wait_quiet();
+
+      // Each of B, C and D has a sharer, so only A leaves without an invalidation
+      start = model.done_cycle[store_tag];
+      foreach (tags[way]) begin
+        answered[way] = stores ? model.done_cycle[tags[way]] : model.first_beat_cycle[tags[way]];
+        others_after += invalidations(line_of(resident[way]));
+      end
+      note($sformatf("offset %0d: A acknowledged at cycle %0d, then B, C and D answered at %0d, %0d and %0d, E read from memory at %0d, A written back %0d times",
+                     offset, start, int'(answered[0] - start), int'(answered[1] - start),
+                     int'(answered[2] - start), int'(fetched_at[line_of(missing)] - start),
+                     writebacks(line_of(stored))));
+      if (others_after == others_before) begin
+        evicted++;
+        if (answered[1] == answered[0] + 2 && answered[2] == answered[1] + 2)
+          chained++;
+        if (writebacks(line_of(stored)) != 1)
+          fail($sformatf("line A of set %02h, stored by a miss and evicted by E, written back %0d times", set,
+                         writebacks(line_of(stored))));
+      end
+      void'(read(0, stored));
+      wait_idle();
+    end
+    note($sformatf("E evicted A in %0d of 16 rounds, %0d of them with B, C and D in consecutive slots",
+                   evicted, chained));
+    csr_write(CSR_CTRL, CTRL_RESET);
+  endtask
+
   // ---------------------------------------------------------------------------------------------
-  // Ordering under inv_ready stalls, R3, R4 and R5
+  // Ordering under inv_ready stalls, R3, R4, R5 and a fill right after its miss
   task automatic run_ordering();
     int set = 'h60;
     line_addr_t shared[$];
@@ -990,6 +1080,18 @@ module yasawa_l2_tb;
       set++;
     end
 
+    note("fill right after its own miss: memory answering at once, inv_ready low, a victim held by two cores");
+
+    // Answer every read in the cycle after its AR, the shortest the port allows
+    memory.latency = 1;
+    memory.latency_spread = 0;
+    memory.gap_percent = 0;
+    memory.beat_gap_percent = 0;
+    run_fast_fill(set);
+    memory.gap_percent = 20;
+    memory.beat_gap_percent = 20;
+    set += 4;
+
     note("random traffic with inv_ready stalls and a reordering memory");
     memory.latency = 10;
     memory.latency_spread = 40;
@@ -1005,6 +1107,51 @@ module yasawa_l2_tb;
     memory.gap_percent = 0;
     memory.beat_gap_percent = 0;
     flush_check();
+  endtask
+
+  // Miss on a set whose oldest line V is held by cores 0 and 4, then read V from core 5
+  task automatic run_fast_fill(int first_set);
+    for (int round = 0; round < 4; round++) begin
+      int set = first_set + round;
+      logic [37:0] lines[4];
+      logic [37:0] missing = chunk_at(new_tag(), set, 2);
+      line_addr_t victim;
+      int count_before;
+      int miss_tag;
+      int again_tag;
+      longint unsigned crossed;
+
+      // Leave V the oldest line of a full set
+      for (int way = 0; way < 4; way++)
+        lines[way] = chunk_at(new_tag(), set, way);
+      victim = line_of(lines[0]);
+      void'(read(0, lines[0]));
+      void'(read(4, lines[0]));
+      wait_idle();
+      for (int way = 1; way < 4; way++)
+        load(way, lines[way]);
+
+      count_before = invalidations(victim);
+      cores.inv_stall_until = cycle + 60;
+      cores.hold = 1;
+      miss_tag = read(2, missing);
+      if (round > 0)
+        cores.push_pause(round);
+      again_tag = read(5, {victim, 2'd1});
+      cores.hold = 0;
+      wait_idle();
+      wait_cycles(20);
+
+      crossed = invalidated_at.exists(victim) ? invalidated_at[victim] : 0;
+      note($sformatf("pause %0d: invalidation of V crossed at cycle %0d, the miss answered at %0d, the read of V at %0d",
+                     round, crossed, model.first_beat_cycle[miss_tag], model.first_beat_cycle[again_tag]));
+      if (invalidations(victim) != count_before + 1 || (model.last_cores_of[victim] & 8'h11) != 8'h11)
+        fail($sformatf("miss in set %02h sent no invalidation of V to cores 0 and 4, so the case tested nothing",
+                       set));
+      else if (model.first_beat_cycle[again_tag] <= crossed && !model.last_cores_of[victim][5])
+        fail($sformatf("read of V (line %s) to core 5 left at cycle %0d, not after V's invalidation at cycle %0d",
+                       hex_line(victim), model.first_beat_cycle[again_tag], crossed));
+    end
   endtask
 
   // ---------------------------------------------------------------------------------------------
