@@ -81,6 +81,15 @@ flow yet.
      - not run
      - 8,791
      - :doc:`place-first-rtl`
+   * - ci-1
+     - 7_dpl, in ``.ci/run`` on a clean clone of 3d0454b
+     - -3.5
+     - -25.1
+     - not run
+     - not run
+     - not run
+     - not measured
+     - this page; the same figures as place-7
 
 Other records
 -------------

@@ -10,8 +10,10 @@ flat level.
 
 ## Status
 
-The design is placed, not routed, and not signed off. Figures below come from commit `FIGCOMMIT` unless a row
-names another run.
+The design is placed, not routed, and not signed off. The figures below come from a CI run of `.ci/run` on a clean
+clone of commit 3d0454b (26.5 minutes); later commits change only the testbench, documents and CI settings.
+Bench figures are from `tb/run_bench.sh`; the macros have a typical timing view only, so every timing figure
+through them is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -19,10 +21,10 @@ names another run.
 | read hits, cycles per line | 2.0 | 2.000 | `+test=hits` |
 | peak workload, cycles per fill (40-cycle memory) | 8.0 | 7.994 (8.989 at 60 cycles, reported) | `+test=workload` |
 | store array read to write | 6 cycles | 3 (fixed by design, asserted) | RTL assertion |
-| setup at SS after placement, ideal clocks | -54 ps | WNSPLACE | `make place`, runs/place-first-rtl.rst |
-| cells | about 47,000 (ceiling 94,000) | SYNTHCELLS at synthesis | runs/req_depth.rst |
-| outline | 1.2:1 at 54% | 1.199:1, 54.02% | `scripts/measure_targets.tcl` |
-| SLVT share | at most 35% | 6.9% of placed cells | `scripts/measure_targets.tcl` |
+| setup at SS after placement, ideal clocks | -54 ps | -3.5 ps (TNS -25.1 ps) | `make place`, [runs/place-first-rtl.rst](runs/place-first-rtl.rst) |
+| cells | about 47,000 (ceiling 94,000) | 55,522 at synthesis, 14% over | [runs/req_depth.rst](runs/req_depth.rst) |
+| outline | 1.2:1 at 54% | 1.199:1 (288.4 x 240.6 um die), 54.02% | `make targets` |
+| SLVT share | at most 35% | 9.5% of 58,312 placed cells | `make targets` |
 | scan | 24 chains within 5% | 438 to 439 flops, 0.23% apart | `scripts/scan_shift_sim.sh` passes on all chains |
 | RTL coverage | 90% lines and branches | 99.2% lines, 98.6% branches | `signoff run --only coverage` |
 | clocks, routing, DRC, LVS, IR drop, power | sign-off | not run | open |
