@@ -784,7 +784,99 @@ module yasawa_l2_tb;
       set += 2;
     end
 
+    note("victim choice after back-to-back stores to the four dirty lines of a set");
+    run_lru_order('hC0);
+
     flush_check();
+  endtask
+
+  // Make the four lines of a set dirty, store to them again in consecutive slots, then miss. The stores to
+  // different lines may be issued out of their port order, so the order of their acknowledgements, which leave in
+  // pipeline order when no invalidation is owed, gives the access order. Only the line stored first must leave,
+  // and the other three must still hit.
+  task automatic run_lru_order(int first_set);
+    int orders[$][4] = '{'{0, 1, 2, 3}, '{1, 0, 2, 3}, '{2, 1, 3, 0}, '{3, 2, 1, 0}, '{1, 3, 0, 2},
+                         '{0, 2, 1, 3}, '{3, 1, 2, 0}, '{2, 0, 1, 3}};
+    int chained = 0;
+
+    // Add random orders to the fixed ones
+    for (int extra = 0; extra < 8; extra++) begin
+      int order[4] = '{0, 1, 2, 3};
+      for (int index = 3; index > 0; index--) begin
+        int other = int'(random.below(32'(index + 1)));
+        int kept = order[index];
+        order[index] = order[other];
+        order[other] = kept;
+      end
+      orders.push_back(order);
+    end
+
+    foreach (orders[round]) begin
+      int set = first_set + round;
+      logic [37:0] lines[4];
+      int tags[4];
+      int reads_before[4];
+      int taken[4];
+      string order_text = "";
+      line_addr_t oldest;
+
+      // Load and dirty every way
+      for (int way = 0; way < 4; way++) begin
+        lines[way] = chunk_at(new_tag(), set, way);
+        load(way, lines[way]);
+        void'(store(way, lines[way], 16'hFFFF, random.wide()));
+        wait_idle();
+      end
+
+      cores.hold = 1;
+      for (int step = 0; step < 4; step++) begin
+        int way = orders[round][step];
+        tags[way] = store(way, {line_of(lines[way]), 2'(step)}, 16'h0FF0, random.wide());
+      end
+      cores.hold = 0;
+      wait_idle();
+      for (int way = 0; way < 4; way++)
+        reads_before[way] = memory_reads(line_of(lines[way]));
+
+      // Sort the lines by acknowledgement
+      for (int way = 0; way < 4; way++)
+        taken[way] = way;
+      for (int first = 0; first < 3; first++)
+        for (int later = first + 1; later < 4; later++)
+          if (model.done_cycle[tags[taken[later]]] < model.done_cycle[tags[taken[first]]]) begin
+            int kept = taken[first];
+            taken[first] = taken[later];
+            taken[later] = kept;
+          end
+      foreach (taken[step])
+        order_text = {order_text, $sformatf("%0d", taken[step])};
+      if (model.done_cycle[tags[taken[3]]] - model.done_cycle[tags[taken[0]]] == 6)
+        chained++;
+      oldest = line_of(lines[taken[0]]);
+
+      // Miss, then check the writeback and the hits
+      void'(read(4, chunk_at(new_tag(), set, 3)));
+      wait_quiet();
+      for (int way = 0; way < 4; way++) begin
+        line_addr_t line = line_of(lines[way]);
+        int expected = line == oldest ? 1 : 0;
+        if (writebacks(line) != expected)
+          fail($sformatf("stores in order %s in set %02h: line %0d written back %0d times, expected %0d",
+                         order_text, set, way, writebacks(line), expected));
+      end
+      for (int way = 0; way < 4; way++)
+        if (line_of(lines[way]) != oldest)
+          void'(read(5 + way % 3, lines[way]));
+      wait_idle();
+      for (int way = 0; way < 4; way++)
+        if (line_of(lines[way]) != oldest && memory_reads(line_of(lines[way])) != reads_before[way])
+          fail($sformatf("stores in order %s in set %02h: line %0d missed after the eviction of line %s",
+                         order_text, set, way, order_text.substr(0, 0)));
+      note($sformatf("pushed in order %0d%0d%0d%0d, acknowledged in order %s, line %s written back",
+                     orders[round][0], orders[round][1], orders[round][2], orders[round][3], order_text,
+                     order_text.substr(0, 0)));
+    end
+    note($sformatf("%0d of %0d store runs acknowledged in consecutive slots", chained, orders.size()));
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -933,8 +1025,73 @@ module yasawa_l2_tb;
     run_stale_dirty(set, 1);
     set += 16;
 
+    note("second read of each line of eight high-address misses, sent at the line's last R beat");
+    run_tracker_lines(set);
+    set += 8;
+
     memory.latency = 20;
     flush_check();
+  endtask
+
+  // Fill every tracker with lines whose top address bits are set, and read each line again as its last R beat
+  // arrives, which is before its fill has been written
+  line_addr_t tracker_line_of[8];
+  bit tracker_reread = 0;
+  bit tracker_open[line_addr_t];
+  int tracker_high_ids = 0;
+
+  always @(posedge clk)
+    if (rst_n && tracker_reread) begin
+      if (m_axi_arvalid && m_axi_arready) begin
+        line_addr_t line = m_axi_araddr[41:6];
+        if (tracker_open.exists(line))
+          fail($sformatf("second AR (id %0d) for line %s before its first read was answered", m_axi_arid,
+                         hex_line(line)));
+        tracker_open[line] = 1;
+        tracker_line_of[m_axi_arid] = line;
+        if (line[31])
+          tracker_high_ids |= 1 << m_axi_arid;
+      end
+      if (m_axi_rvalid && m_axi_rready && m_axi_rlast)
+        void'(read(int'(m_axi_rid), {tracker_line_of[m_axi_rid], 2'(m_axi_rid % 4)}));
+    end
+
+  task automatic run_tracker_lines(int first_set);
+    line_addr_t lines[8];
+
+    memory.latency = 100;
+    for (int round = 0; round < 2; round++) begin
+      tracker_open.delete();
+      tracker_high_ids = 0;
+      tracker_reread = 1;
+      for (int index = 0; index < 8; index++) begin
+        logic [25:0] tag = 26'h3E0_0000 | 26'(new_tag()) | 26'(round << 16);
+        lines[index] = line_of(chunk_address(tag, 8'(first_set + index), slice_id, 2'(index % 4)));
+        void'(read(index, {lines[index], 2'(index % 4)}));
+      end
+      wait_idle();
+      tracker_reread = 0;
+      if (tracker_high_ids != 'hFF)
+        fail($sformatf("trackers %08b took no line with address bit 37 set, so the case tested nothing",
+                       ~tracker_high_ids[7:0]));
+      foreach (lines[index])
+        if (memory_reads(lines[index]) != 1)
+          fail($sformatf("line %s read %0d times from memory, expected 1", hex_line(lines[index]),
+                         memory_reads(lines[index])));
+
+      // The same lines with the top bits clear are other lines, with their own data
+      foreach (lines[index])
+        void'(read(index, {lines[index] & ~36'hF_8000_0000, 2'd0}));
+      wait_idle();
+      foreach (lines[index])
+        void'(read(7 - index, {lines[index], 2'd1}));
+      wait_idle();
+      foreach (lines[index])
+        if (memory_reads(lines[index]) != 1)
+          fail($sformatf("line %s missed after its fill", hex_line(lines[index])));
+      note($sformatf("round %0d: eight lines read again at their last R beat, trackers %08b held high lines", round,
+                     tracker_high_ids[7:0]));
+    end
   endtask
 
   // Sweep the arrival of the requests to B, C, D and E around A's second R beat, so that in some rounds
@@ -1092,6 +1249,12 @@ module yasawa_l2_tb;
     memory.beat_gap_percent = 20;
     set += 4;
 
+    note("invalidation queue filled to its four entries while inv_ready is low");
+    memory.latency = 20;
+    memory.latency_spread = 0;
+    run_full_inv_queue(set);
+    set += 24;
+
     note("random traffic with inv_ready stalls and a reordering memory");
     memory.latency = 10;
     memory.latency_spread = 40;
@@ -1107,6 +1270,100 @@ module yasawa_l2_tb;
     memory.gap_percent = 0;
     memory.beat_gap_percent = 0;
     flush_check();
+  endtask
+
+  // Count the invalidations that cross in a window of cycles
+  int crossed_count = 0;
+  longint unsigned crossed_cycles[$];
+  line_addr_t crossed_lines[$];
+
+  always @(posedge clk)
+    if (rst_n && inv_valid && inv_ready && !inv_all) begin
+      crossed_count++;
+      crossed_cycles.push_back(cycle);
+      crossed_lines.push_back(inv_addr);
+    end
+
+  // Four stores to lines that cores 0 and 6 hold, with inv_ready low, and a read of the last line. In odd rounds
+  // inv_ready opens for one cycle only, so the read waits through a full queue, and from round 3 on the read
+  // reaches the port around that cycle.
+  task automatic run_full_inv_queue(int first_set);
+    for (int round = 0; round < 12; round++) begin
+      logic [37:0] lines[4];
+      int count_before[4];
+      int count;
+      int read_tag;
+      int first;
+      int owed_before;
+      longint unsigned opened;
+      bit pulse = round % 2 != 0;
+      bit late = round >= 3 && pulse;
+
+      for (int index = 0; index < 4; index++) begin
+        lines[index] = chunk_at(new_tag(), first_set + 2 * round + index / 2, index);
+        void'(read(0, lines[index]));
+        void'(read(6, lines[index]));
+      end
+      wait_idle();
+      wait_cycles(4);
+      foreach (lines[index])
+        count_before[index] = invalidations(line_of(lines[index]));
+
+      // Queue four invalidations, then the read
+      owed_before = model.owed_count();
+      cores.inv_stall_until = cycle + 400;
+      cores.hold = 1;
+      foreach (lines[index])
+        void'(store(1 + index, lines[index], 16'hFFFF, random.wide()));
+      if (!late)
+        read_tag = read(5, lines[3]);
+      cores.hold = 0;
+      wait_cycles(80);
+      if (model.owed_count() - owed_before != 4)
+        fail($sformatf("%0d invalidations owed with inv_ready low, expected 4", model.owed_count() - owed_before));
+      if (!late && model.first_beat_cycle.exists(read_tag))
+        fail("read of a line with a queued invalidation answered while inv_ready was low");
+
+      // Open the port for one cycle, or for good
+      crossed_cycles.delete();
+      crossed_lines.delete();
+      first = crossed_count;
+      opened = cycle + 1;
+      if (pulse) begin
+        cores.inv_open_at = opened;
+        if (late) begin
+          wait_cycles(round / 2 - 1);
+          read_tag = read(5, lines[3]);
+        end
+        wait_cycles(60);
+        if (crossed_count - first != 1)
+          fail($sformatf("%0d invalidations crossed in a one-cycle opening of inv_ready", crossed_count - first));
+        if (model.first_beat_cycle.exists(read_tag))
+          fail("read answered while its line's invalidation was still queued");
+      end
+      cores.inv_stall_until = cycle + 1;
+      wait_idle();
+      wait_cycles(20);
+      cores.inv_open_at = '1;
+
+      count = crossed_count - first;
+      if (count != 4)
+        fail($sformatf("%0d invalidations crossed after the stall, expected 4", count));
+      else if (!pulse && crossed_cycles[3] != crossed_cycles[0] + 3)
+        fail($sformatf("the four queued invalidations crossed at cycles %0d to %0d, not in one burst",
+                       crossed_cycles[0], crossed_cycles[3]));
+      foreach (crossed_lines[index])
+        if (index < 4 && crossed_lines[index] != line_of(lines[index]))
+          fail($sformatf("invalidation %0d after the stall names line %s, expected %s in store order", index,
+                         hex_line(crossed_lines[index]), hex_line(line_of(lines[index]))));
+      foreach (lines[index])
+        if (invalidations(line_of(lines[index])) != count_before[index] + 1)
+          fail($sformatf("line %0d of the full queue invalidated %0d times, expected once", index,
+                         invalidations(line_of(lines[index])) - count_before[index]));
+      note($sformatf("round %0d: four invalidations crossed from cycle %0d to %0d, the read of the last line answered at %0d",
+                     round, crossed_cycles[0],
+                     crossed_cycles[crossed_cycles.size() - 1], model.first_beat_cycle[read_tag]));
+    end
   endtask
 
   // Miss on a set whose oldest line V is held by cores 0 and 4, then read V from core 5

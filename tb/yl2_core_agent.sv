@@ -57,6 +57,7 @@ module yl2_core_agent
   int gap_percent = 0;
   int inv_ready_percent = 100;
   longint unsigned inv_stall_until = 0;
+  longint unsigned inv_open_at = '1;
   random_source random = new(64'h1);
 
   initial begin
@@ -161,7 +162,7 @@ module yl2_core_agent
       req_valid = offering;
 
       // Invalidation port
-      if (cycle < inv_stall_until)
+      if (cycle < inv_stall_until && cycle != inv_open_at)
         inv_ready = 1'b0;
       else if (inv_ready_percent < 100)
         inv_ready = random.chance(inv_ready_percent);
