@@ -40,7 +40,7 @@ repeated.
      - 95.4
 
 With fewer entries the arbiter has fewer reads to put ahead of a waiting store and fewer stores to pair, so the
-peak run leaves slots empty. ``REQ_DEPTH`` stays at 8, the smallest depth that meets the peak figure. The design
-is therefore about 6,700 cells (14%) over the planned 47,000. The difference lies mostly in the fill buffers
+peak run leaves slots empty. ``REQ_DEPTH`` stays at 8, the smallest depth that meets the peak figure. The last synthesis at 8 (run ci-1 of
+``runs/index.rst``) gave 55,522 cells, so the design is about 8,500 cells (18%) over the planned 47,000. The difference lies mostly in the fill buffers
 (7,300 cells with the store merge), the writeback buffers (4,900) and the trackers, which hold whole requests
 (4,200); the plan's estimate had not counted the merge and selection logic around these buffers.

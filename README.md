@@ -22,15 +22,18 @@ through them is an estimate.
 | peak workload, cycles per fill (40-cycle memory) | 8.0 | 7.994 (8.989 at 60 cycles, reported) | `+test=workload` |
 | store array read to write | 6 cycles | 3 (fixed by design, asserted) | RTL assertion |
 | setup at SS after placement, ideal clocks | -54 ps | -3.5 ps (TNS -25.1 ps) | `make place`, [runs/place-first-rtl.rst](runs/place-first-rtl.rst) |
-| cells | about 47,000 (ceiling 94,000) | 55,522 at synthesis, 14% over | [runs/req_depth.rst](runs/req_depth.rst) |
+| cells | about 47,000 (ceiling 94,000) | 55,522 at synthesis, 18% over | [runs/req_depth.rst](runs/req_depth.rst) |
 | outline | 1.2:1 at 54% | 1.199:1 (288.4 x 240.6 um die), 54.02% | `make targets` |
 | SLVT share | at most 35% | 9.5% of 58,312 placed cells | `make targets` |
 | scan | 24 chains within 5% | 438 to 439 flops, 0.23% apart | `scripts/scan_shift_sim.sh` passes on all chains |
 | RTL coverage | 90% lines and branches | 99.2% lines, 98.6% branches | `signoff run --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 70% (14 of 20) | `signoff run --only mutants` |
+| gate simulation, synthesized netlist | every run passes | 12 of 12 | `signoff run --only gatesim` (final netlist: none yet) |
 | clocks, routing, DRC, LVS, IR drop, power | sign-off | not run | open |
 
 Closed: the specification, the RTL at `REQ_DEPTH` = 8, the testbench (12 runs pass), the three bench figures,
-the four-state reset check, the floorplan, pins, power grid, scan and placement at the slow corner. Open: clock
+coverage and mutants, the four-state reset check, the floorplan, pins, power grid, scan and placement at the slow
+corner. The Murphi models pass (`make model`, [runs/model.rst](runs/model.rst)). Open: clock
 tree, routing, GDS, IR drop and the full sign-off run; the items stand in `signoff/pending`.
 
 ## Using it
