@@ -1,4 +1,4 @@
-# yasawa_l2 stage helpers
+# yasawa_l2 common stage procedures
 
 set flow_dir [file dirname [file normalize [info script]]]
 set build_dir $::env(BUILD_DIR)

@@ -123,7 +123,7 @@ var
   arrived: boolean;
   stepped: boolean;
 
--- Row helpers
+-- Row functions
 
 procedure Touch(var rows: Rows; w: Way);
 var old: Age;

@@ -50,7 +50,7 @@ package yl2_tb_pkg;
     $display("[cycle %0d] %s", cycle, message);
   endfunction
 
-  // Address helpers
+  // Address functions
   function automatic logic [37:0] chunk_address(logic [25:0] tag, logic [7:0] set, logic [1:0] slice,
                                                 logic [1:0] chunk);
     return {tag, set, slice, chunk};
