@@ -8,8 +8,6 @@ background, tracks which cores hold each line, and fills and writes back lines o
 built in ASAP7 at 933 MHz as one flat level, ``yasawa_l2``.
 
 The ports, registers and every rule you can observe at them are in the interface description (``interface.rst``).
-This document gives the internal organization, the clocking, the floorplan and the power grid, with the sizes
-derived.
 
 Organization
 ------------
