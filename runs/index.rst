@@ -90,6 +90,15 @@ flow yet.
      - not run
      - not measured
      - this page; the same figures as place-7
+   * - ci-2
+     - 7_dpl, in ``.ci/run`` on a clean clone of 84184a7
+     - -3.5
+     - -25.1
+     - not run
+     - not run
+     - not run
+     - not measured
+     - this page; the same figures as place-7
 
 Other records
 -------------

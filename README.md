@@ -11,7 +11,9 @@ flat level.
 ## Status
 
 The design is placed, not routed, and not signed off. The figures below come from a CI run of `.ci/run` on a clean
-clone of commit 3d0454b (26.5 minutes); later commits change only the testbench, documents and CI settings.
+clone of commit 84184a7 (26.7 minutes), and the scan and target figures from `make scan-sim` and `make targets` on
+the same placed database of 3d0454b, whose RTL and flow 84184a7 keeps; later commits change only comments and
+documents.
 Bench figures are from `tb/run_bench.sh`; the macros have a typical timing view only, so every timing figure
 through them is an estimate.
 
