@@ -170,3 +170,29 @@ first written, and two errors of their own.
      - none (model)
      - The check accepts it.
      - ``ordering`` coherence check
+
+Layout findings
+---------------
+
+The first pass through the clock tree changed the RTL once. The row names the report that showed the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - ``req_valid`` reached the enables of the request queue's eight payload clock gates and the ``older``
+       registers through four gates. After the clock tree a gate's clock arrives about 80 ps ahead of its
+       registers and the gate needs 83 ps of setup, so the path missed by 187 ps at SS with 375 ps inside the
+       block (``8_cts`` stage, estimated parasitics, before repair), and by 104 ps after repair. It also broke
+       the rule that north inputs are captured straight into flops.
+     - high
+     - The free entry's payload, ``older`` row and column, and ``same_line`` column are written in every cycle
+       that ``req_ready`` is high, whether or not a request comes. They are read only while the entry is valid,
+       so the outcome at the ports is unchanged. The cost is one entry's clock while the queue takes requests.
+     - all 12 runs pass with the same figures (hit latency 7, 2.000 cycles a line, 7.994 cycles a fill)

@@ -111,6 +111,10 @@ module yl2_req_queue
   end
 
   // Write the payload on a gated clock per entry
+  // The free entry is written in every cycle that ready is high, whether or not
+  // a request comes, so that req_valid never reaches a clock gate's enable. A
+  // gate's clock arrives ahead of its registers, and the north budget leaves no
+  // room for the gate's setup behind the port.
   for (genvar entry = 0; entry < REQ_DEPTH; entry++) begin : g_payload
     logic entry_clock;
     logic [ADDR_BITS-1:0] entry_addr;
@@ -122,7 +126,7 @@ module yl2_req_queue
 
     yl2_clock_gate u_gate (
       .clk(clk),
-      .enable(enqueue & allocate[entry]),
+      .enable(req_ready & allocate[entry]),
       .test_enable(scan_en),
       .gated_clk(entry_clock)
     );
@@ -251,15 +255,17 @@ module yl2_req_queue
           end
         end
 
-        // A new entry is younger than every other, and its column is cleared
-        if (enqueue && allocate[entry]) begin
+        // A new entry is younger than every other, and its column is cleared.
+        // Like the payload, the free entry's row and column are written whenever
+        // ready is high, which keeps req_valid off these registers' enables.
+        if (req_ready && allocate[entry]) begin
           older[entry] <= valid;
-        end else if (enqueue) begin
+        end else if (req_ready) begin
           older[entry] <= older[entry] & ~allocate;
         end
         if (newest_entry[entry]) begin
-          same_line[entry] <= line_match & ~({REQ_DEPTH{enqueue}} & allocate);
-        end else if (enqueue) begin
+          same_line[entry] <= line_match & ~({REQ_DEPTH{req_ready}} & allocate);
+        end else if (req_ready) begin
           same_line[entry] <= same_line[entry] & ~allocate;
         end
       end
