@@ -109,15 +109,26 @@ module yasawa_l2_tb;
   bit stopping = 0;
 
   // Toggle cfg_clk at every rising edge of clk, so that its rising edges align with every other one
+  // In shift mode both pins carry the 10 ns scan clock instead.
+  bit scan_clock = 0;
+
   initial begin
     forever begin
-      #(period_ns / 2.0);
+      #((scan_clock ? 10.0 : period_ns) / 2.0);
       clk = 1'b1;
-      cfg_clk = ~cfg_clk;
-      #(period_ns / 2.0);
+      cfg_clk = scan_clock ? 1'b1 : ~cfg_clk;
+      #((scan_clock ? 10.0 : period_ns) / 2.0);
       clk = 1'b0;
+      if (scan_clock)
+        cfg_clk = 1'b0;
     end
   end
+
+  // Hold assertions off until the first reset has acted
+  // Flops and macros start from arbitrary values in a random-start run, so the wrappers'
+  // access checks would fire before rst_n has cleared the test engine and the pipeline.
+  initial
+    $assertoff;
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -375,6 +386,7 @@ module yasawa_l2_tb;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     release_cycle = cycle;
+    $asserton;
     if (check_status) begin
       wait_cycles(100);
       csr_expect(CSR_STATUS, 32'h8, 32'hF, "STATUS during the init walk");
@@ -1031,6 +1043,25 @@ module yasawa_l2_tb;
 
     memory.latency = 20;
     flush_check();
+
+    // Leave one dirty line in the last set that the flush walks, and answer its write late. The flush must not
+    // report done before that write response.
+    note("flush whose last writeback is answered 300 cycles after the walk");
+    begin
+      logic [37:0] address = chunk_at(new_tag(), 'hFF, 3);
+      void'(store(5, address, 16'hFFFF, random.wide()));
+      wait_idle();
+      memory.write_hold[line_of(address)] = 300;
+      csr_write(CSR_FLUSH_CTRL, 32'h1);
+      csr_expect(CSR_STATUS, 32'h4, 32'h5, "STATUS during a flush");
+      poll_register(CSR_STATUS, 32'h4, 32'h0, 20000, 4, "flush with a late write response");
+      if (writebacks(line_of(address)) != 1 || !memory.idle())
+        fail("flush reported done before the write response of its last writeback");
+      memory.write_hold.delete(line_of(address));
+      wait_quiet();
+      if (model.unflushed_lines() != 0)
+        fail($sformatf("%0d lines not written back by the flush", model.unflushed_lines()));
+    end
   endtask
 
   // Fill every tracker with lines whose top address bits are set, and read each line again as its last R beat
@@ -1255,6 +1286,14 @@ module yasawa_l2_tb;
     run_full_inv_queue(set);
     set += 24;
 
+    note("full invalidation queue popped once under a waiting read, at each queue place and cycle parity");
+    run_full_queue_pop(set);
+    set += 40;
+
+    note("read of another line of a set taken right behind a miss that evicts a held line, inv_ready low");
+    run_read_behind_miss(set);
+    set += 6;
+
     note("random traffic with inv_ready stalls and a reordering memory");
     memory.latency = 10;
     memory.latency_spread = 40;
@@ -1366,6 +1405,103 @@ module yasawa_l2_tb;
     end
   endtask
 
+  // One store invalidation that crosses at once, then four stores to lines in four new sets that cores 0 and 6
+  // hold, with inv_ready low, and a read of the last of them. inv_ready then opens for one cycle, and the read
+  // must wait for the last invalidation. Each round moves the queue's ring on by one place, and rounds 4 to 7
+  // open the port on the other cycle parity, so the read's invalidation sits at every place of a full queue when
+  // the one-cycle opening falls in either cycle of a slot.
+  task automatic run_full_queue_pop(int first_set);
+    for (int round = 0; round < 8; round++) begin
+      logic [37:0] lines[5];
+      int read_tag;
+      int owed_before;
+      longint unsigned opened;
+
+      for (int index = 0; index < 5; index++) begin
+        lines[index] = chunk_at(new_tag(), first_set + 5 * round + index, index % 4);
+        void'(read(0, lines[index]));
+        void'(read(6, lines[index]));
+      end
+      wait_idle();
+      void'(store(2, lines[0], 16'hFFFF, random.wide()));
+      wait_idle();
+      wait_cycles(4);
+
+      owed_before = model.owed_count();
+      cores.inv_stall_until = cycle + 400;
+      cores.hold = 1;
+      for (int index = 1; index < 5; index++)
+        void'(store(1 + index, lines[index], 16'hFFFF, random.wide()));
+      read_tag = read(7, lines[4]);
+      cores.hold = 0;
+      wait_cycles(80);
+      if (model.owed_count() - owed_before != 4)
+        fail($sformatf("%0d invalidations owed with inv_ready low, expected 4", model.owed_count() - owed_before));
+
+      opened = cycle + 1;
+      opened += (opened + longint'(round / 4)) % 2;
+      cores.inv_open_at = opened;
+      wait_cycles(60);
+      if (model.first_beat_cycle.exists(read_tag))
+        fail($sformatf("round %0d: read answered at cycle %0d while its line's invalidation was still queued",
+                       round, model.first_beat_cycle[read_tag]));
+      cores.inv_stall_until = cycle + 1;
+      wait_idle();
+      wait_cycles(20);
+      cores.inv_open_at = '1;
+    end
+  endtask
+
+  // Miss on a set whose oldest line V is held by cores 0 and 4, then a read of the set's newest line H, taken
+  // 1 to 6 cycles later. The miss is older and meets no hold, so it is decided first, and the back-invalidation
+  // of V that it queues must cross before any beat of H leaves.
+  task automatic run_read_behind_miss(int first_set);
+    for (int gap = 0; gap < 6; gap++) begin
+      int set = first_set + gap;
+      logic [37:0] lines[4];
+      line_addr_t victim;
+      int count_before;
+      int miss_tag;
+      int hit_tag;
+      longint unsigned crossed;
+
+      // Leave V the oldest line of a full set
+      for (int way = 0; way < 4; way++)
+        lines[way] = chunk_at(new_tag(), set, way);
+      victim = line_of(lines[0]);
+      void'(read(0, lines[0]));
+      void'(read(4, lines[0]));
+      wait_idle();
+      for (int way = 1; way < 4; way++)
+        load(way, lines[way]);
+      wait_cycles(4);
+
+      // Take the miss, then the read of H, with inv_ready low
+      count_before = invalidations(victim);
+      cores.inv_stall_until = cycle + 120;
+      cores.hold = 1;
+      miss_tag = read(2, chunk_at(new_tag(), set, 2));
+      if (gap > 0)
+        cores.push_pause(gap);
+      hit_tag = read(6, lines[3]);
+      cores.hold = 0;
+      wait_idle();
+      wait_cycles(20);
+
+      crossed = invalidated_at.exists(victim) ? invalidated_at[victim] : 0;
+      note($sformatf("gap %0d: miss taken at cycle %0d, read of H at %0d, V invalidated at %0d, H answered at %0d",
+                     gap, model.accept_cycle[miss_tag], model.accept_cycle[hit_tag], crossed,
+                     model.first_beat_cycle[hit_tag]));
+      if (invalidations(victim) != count_before + 1)
+        fail($sformatf("miss in set %02h sent no invalidation of V, so the case tested nothing", set));
+      else if (model.accept_cycle[hit_tag] <= model.accept_cycle[miss_tag])
+        fail("read of H taken before the miss, so the case tested nothing");
+      else if (model.first_beat_cycle[hit_tag] <= crossed)
+        fail($sformatf("read of H in set %02h left at cycle %0d, before the invalidation of V %s%0d", set,
+                       model.first_beat_cycle[hit_tag], "that the older miss queued crossed at cycle ", crossed));
+    end
+  endtask
+
   // Miss on a set whose oldest line V is held by cores 0 and 4, then read V from core 5
   task automatic run_fast_fill(int first_set);
     for (int round = 0; round < 4; round++) begin
@@ -1408,6 +1544,68 @@ module yasawa_l2_tb;
       else if (model.first_beat_cycle[again_tag] <= crossed && !model.last_cores_of[victim][5])
         fail($sformatf("read of V (line %s) to core 5 left at cycle %0d, not after V's invalidation at cycle %0d",
                        hex_line(victim), model.first_beat_cycle[again_tag], crossed));
+    end
+  endtask
+
+  // Record the invalidations that cross while a test listens
+  bit listening = 0;
+  logic [44:0] heard[$];
+
+  always @(posedge clk)
+    if (rst_n && listening && inv_valid && inv_ready)
+      heard.push_back({inv_all, inv_addr, inv_cores});
+
+  // A read that finds an uncorrectable tag word in way 0, taken between two stores whose invalidations wait at a
+  // stalled port. Each round queues three invalidations, so over four rounds the inv_all takes each of the four
+  // queue places, wherever the queue's ring starts. It must cross second, as an inv_all to the two cores that held
+  // the dropped line.
+  task automatic run_queued_inv_all(int first_set);
+    int set = first_set;
+
+    for (int round = 0; round < 4; round++) begin
+      logic [37:0] held = chunk_at(new_tag(), set, 0);
+      logic [37:0] stored[2];
+      logic [44:0] expected[3];
+
+      // Cores 2 and 5 hold a line in way 0 of one set, core 0 the two lines to be stored in the next
+      void'(read(2, held));
+      void'(read(5, held));
+      for (int index = 0; index < 2; index++) begin
+        stored[index] = chunk_at(new_tag(), set + 1, index);
+        void'(read(0, stored[index]));
+      end
+      wait_idle();
+      inject(MACRO_TAG, set, 64'h3);
+      model.drop_line(line_of(held));
+
+      // Queue a store invalidation, the inv_all of the bad set, then another store invalidation
+      heard.delete();
+      listening = 1;
+      cores.inv_stall_until = cycle + 400;
+      void'(store(1, stored[0], 16'hFFFF, random.wide()));
+      wait_cycles(60);
+      void'(read(3, held));
+      wait_cycles(60);
+      void'(store(1, stored[1], 16'hFFFF, random.wide()));
+      wait_cycles(60);
+      cores.inv_stall_until = cycle + 1;
+      wait_idle();
+      wait_cycles(20);
+      listening = 0;
+
+      expected[0] = {1'b0, line_of(stored[0]), 8'h01};
+      expected[1] = {1'b1, 36'h0, 8'h24};
+      expected[2] = {1'b0, line_of(stored[1]), 8'h01};
+      if (heard.size() != 3)
+        fail($sformatf("round %0d: %0d invalidations crossed, expected 3", round, heard.size()));
+      else
+        foreach (expected[index])
+          if (heard[index] != expected[index])
+            fail($sformatf("round %0d: invalidation %0d is all %0b line %s cores %08b, %s %0b line %s cores %08b",
+                           round, index, heard[index][44], hex_line(heard[index][43:8]), heard[index][7:0],
+                           "expected all", expected[index][44], hex_line(expected[index][43:8]),
+                           expected[index][7:0]));
+      set += 2;
     end
   endtask
 
@@ -1602,6 +1800,9 @@ module yasawa_l2_tb;
     end
     set++;
 
+    note("inv_all of an uncorrectable tag word queued behind store invalidations, inv_ready low");
+    run_queued_inv_all('hA0);
+
     note("interrupt enables and clearing");
     csr_write(CSR_IRQ_ENABLE, 32'hF);
     csr_write(CSR_CTRL, 32'h2);
@@ -1716,6 +1917,7 @@ module yasawa_l2_tb;
     logic [37:0] data_line[2];
     logic [37:0] tag_line;
     logic [37:0] sharer_line;
+    logic [37:0] pair_line;
     logic [37:0] targets[4];
     int target_rows[4] = '{640, 768, 896, 1152};
     int marker_rows[4] = '{128, 256, 384, 512};
@@ -1736,6 +1938,8 @@ module yasawa_l2_tb;
     data_line[1] = chunk_at(new_tag(), 'hC0, 1);
     tag_line = chunk_at(new_tag(), 'h33, 0);
     sharer_line = chunk_at(new_tag(), 'h44, 0);
+    pair_line = chunk_at(new_tag(), 'hE4, 0);
+    void'(read(0, pair_line));
     void'(read(4, data_line[0]));
     void'(read(5, data_line[1]));
     void'(read(6, tag_line));
@@ -1768,6 +1972,28 @@ module yasawa_l2_tb;
     void'(read(3, sharer_line));
     wait_idle();
     csr_expect(CSR_ERR_LOG, 32'h0, 32'h8000_0000, "ERR_LOG after reading rows the walk corrected");
+
+    // Plant both errors with the walk stopped, so that one walk read finds them together. Both words must be
+    // corrected soon after the walk reads the row, long before its next pass.
+    note("single errors in two words of one data row");
+    begin
+      int row = data_row(8'hE4, 0, 1);
+      csr_write(CSR_CTRL, 32'h0);
+      clear_errors();
+      inject(1, row, 64'h2);
+      inject(6, row, 64'h400);
+      csr_write(CSR_CTRL, CTRL_RESET);
+      poll_register(CSR_ERR_LOG, 32'h8000_0000, 32'h8000_0000, 6000, 8, "walk reaching a row with two errors");
+      wait_cycles(200);
+      csr_write(CSR_CTRL, 32'h0);
+      csr_expect(CSR_ERR_LOG, log_value(0, 0, 1, row), '1, "ERR_LOG after the walk read a row with two errors");
+      csr_at_least(CSR_ERR_CORRECTED, 32'd2, "ERR_CORRECTED after the walk read a row with two errors");
+      clear_errors();
+      void'(read(1, pair_line));
+      wait_idle();
+      csr_expect(CSR_ERR_LOG, 32'h0, '1, "ERR_LOG after reading the row the walk passed");
+      csr_write(CSR_CTRL, CTRL_RESET);
+    end
 
     note("interval change during a walk");
     start_log_watch();
@@ -1896,6 +2122,51 @@ module yasawa_l2_tb;
     resume_cycle = cycle;
   endtask
 
+  // Enter shift mode for 5,000 cycles while the March elements run
+  // Every macro must stay idle while scan_en is high, so the writes of the window are lost and later reads find
+  // the old pattern in all 13 macros. A netlist run holds scan_en low, and its BIST then passes.
+  task automatic bist_through_shift();
+    int all_before = model.invalidate_all_count;
+    int waited = 0;
+    logic [31:0] value;
+
+    note("BIST with a shift-mode window in its March elements");
+    csr_write(CSR_BIST_CTRL, 32'h1);
+    while (model.invalidate_all_count == all_before) begin
+      @(negedge clk);
+      if (++waited > 20000) begin
+        fail("no inv_all before the memory test");
+        return;
+      end
+    end
+
+    // Enter shift mode, hold it, and leave it in reverse order
+    wait_cycles(3000);
+    test_mode = 1'b1;
+    wait_cycles(2);
+    scan_clock = 1;
+    wait_cycles(2);
+    scan_en = 1'b1;
+    wait_cycles(5000);
+    scan_en = 1'b0;
+    wait_cycles(2);
+    scan_clock = 0;
+    wait_cycles(2);
+    test_mode = 1'b0;
+
+    poll_register(CSR_BIST_RESULT, 32'h3_0000, 32'h1_0000, 40000, 500, "BIST with a shift window done");
+    csr_read(CSR_BIST_RESULT, value);
+    if (value[12:0] == 13'h1FFF)
+      note("BIST reports all 13 macros failing after the shift window");
+    else if (value[12:0] == 13'h0)
+      note("BIST passed: scan_en did not reach the macros, as in a netlist run that holds it low");
+    else
+      fail($sformatf("BIST after a shift window reports macros %013b, expected all or, with scan_en held low, none",
+                     value[12:0]));
+    wait_ready(4000);
+    wait_cycles(2);
+  endtask
+
   task automatic run_bist();
     line_addr_t lines[$];
     longint unsigned resumed;
@@ -1904,6 +2175,7 @@ module yasawa_l2_tb;
     logic [31:0] value;
 
     start_run();
+    bist_through_shift();
 
     note("traffic before BIST");
     spread_lines(lines, 'h30, 8, 3);
@@ -2370,7 +2642,7 @@ module yasawa_l2_tb;
         run_scrub();
       end
       "bist": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 90000;
         run_bist();
       end
       "resets": begin
