@@ -3,6 +3,9 @@
 include = ["signoff/yasawa_l2.limits.toml", "signoff/yasawa_l2.bumps.toml"]
 design = "design.json"
 
+# Flat 60,000 cells: give every tool three times its usual time
+patience = 3
+
 # clk and cfg_clk come from one source, cfg_clk divided by two with rising edges aligned
 related_clocks = [["clk", "cfg_clk"]]
 
@@ -10,6 +13,22 @@ related_clocks = [["clk", "cfg_clk"]]
 synth = "build/yasawa_l2/synth.v"
 odb = "build/yasawa_l2/final.odb"
 gds = "build/yasawa_l2/final.gds"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "yl2_data_scheduler"
+text = ["if (fold_scrub_read && scrub_read_row == scrub_row)"]
+reason = "a forced scrub read advances the walk pointer in the cycle it is taken and reaches the data side a few cycles later, when the pointer has moved on by at least one row and, at one advance a cycle, cannot have wrapped round the 2,048 rows"
+
+[[coverage.exclude]]
+module = "yl2_slice_ctrl"
+text = ["default: begin"]
+reason = "every assignment to state names one of the nine declared states and the state register is reset, so no input leads to an unused state code"
+
+[[coverage.exclude]]
+module = "yl2_status"
+text = ["st_err_corrected <= corrected_sum[32]", "st_err_uncorrected <= uncorrected_sum[32]", "st_axi_errors <= axi_sum[32]"]
+reason = "the 32-bit error counters saturate only after 2^32 counted events, beyond the length of any simulation"
 
 # Modes
 [[mode]]
