@@ -39,6 +39,15 @@ SCAN_INPUTS = $(BUILD)/4_pdn.odb $(COMMON) $(PROJECT)/flow/scan_swap.tcl
 GPL_INPUTS = $(BUILD)/5_scan.odb $(COMMON) $(FUNC_SDC) $(BUILD)/synchronizers.txt \
   $(PROJECT)/flow/global_place.tcl $(PROJECT)/flow/scan_stitch.tcl
 DPL_INPUTS = $(BUILD)/6_gpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/detail_place.tcl $(PROJECT)/flow/place_checks.tcl
+CTS_INPUTS = $(BUILD)/7_dpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/cts.tcl
+GRT_INPUTS = $(BUILD)/8_cts.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/global_route.tcl
+DRT_INPUTS = $(BUILD)/9_grt.odb $(COMMON) $(PROJECT)/flow/detail_route.tcl
+ECO_INPUTS = $(BUILD)/10_drt.odb $(BUILD)/10_drt.spef $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/eco.tcl
+FINAL_INPUTS = $(ROUTED_ODB) $(COMMON) $(PROJECT)/flow/final.tcl
+ROUTED_ODB = $(BUILD)/11_eco.odb
+FINAL_DEF = $(ORFS_RESULTS)/6_final.def
+export FINAL_SOURCE = $(ROUTED_ODB)
+export FINAL_DEF
 
 # Hash a stage's inputs, and touch its stamp only when the hash changes
 define stamp
@@ -57,11 +66,17 @@ define stage
 	@test -f $(BUILD)/$(2).odb
 endef
 
-.PHONY: test synth synth-units floorplan place check-floorplan xcheck scan-sim targets model image clean FORCE
+.PHONY: test synth synth-units floorplan place cts groute route eco final gds libs signoff check-floorplan xcheck scan-sim targets model image clean FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/4_pdn.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/8_cts.odb
+groute: $(BUILD)/9_grt.odb
+route: $(BUILD)/10_drt.odb
+eco: $(BUILD)/11_eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # Testbench on the RTL
 test:
@@ -140,6 +155,68 @@ $(BUILD)/7_dpl.odb: $(BUILD)/stamps/dpl
 $(BUILD)/placed.odb: $(BUILD)/7_dpl.odb
 	@ln -f $< $@
 
+# Clock trees, routing and the final views
+$(BUILD)/stamps/cts: $(BUILD)/7_dpl.odb FORCE
+	$(call stamp,$(CTS_INPUTS))
+$(BUILD)/8_cts.odb: $(BUILD)/stamps/cts
+	$(call stage,cts,8_cts)
+
+$(BUILD)/stamps/grt: $(BUILD)/8_cts.odb FORCE
+	$(call stamp,$(GRT_INPUTS))
+$(BUILD)/9_grt.odb: $(BUILD)/stamps/grt
+	$(call stage,global_route,9_grt)
+
+$(BUILD)/stamps/drt: $(BUILD)/9_grt.odb FORCE
+	$(call stamp,$(DRT_INPUTS))
+$(BUILD)/10_drt.odb: $(BUILD)/stamps/drt
+	$(call stage,detail_route,10_drt)
+
+# Timing ECO on the routed database, with its extracted wires
+$(BUILD)/10_drt.spef: $(BUILD)/10_drt.odb $(PROJECT)/flow/extract.tcl
+	@echo "==> extract: $(notdir $<)"
+	@cd $(PROJECT) && BUILD_DIR=$(BUILD) EXTRACT_ODB=$< EXTRACT_SPEF=$@ \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/extract.tcl > $(BUILD)/logs/10_extract.log 2>&1
+	@test -s $@
+
+$(BUILD)/stamps/eco: $(BUILD)/10_drt.spef FORCE
+	$(call stamp,$(ECO_INPUTS))
+$(BUILD)/11_eco.odb: $(BUILD)/stamps/eco
+	$(call stage,eco,11_eco)
+
+$(BUILD)/stamps/final: $(ROUTED_ODB) FORCE
+	$(call stamp,$(FINAL_INPUTS))
+$(BUILD)/final.odb: $(BUILD)/stamps/final
+	@mkdir -p $(ORFS_RESULTS)
+	$(call stage,final,final)
+
+$(BUILD)/final.v $(FINAL_DEF): $(BUILD)/final.odb
+
+# Stream the GDS with the flow's KLayout set-up. The fakeram macros have no
+# layout in the kit, so they stay empty cells.
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	@echo "==> gds: streaming $(FINAL_DEF)"
+	@rm -f $@ $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
+	@$(ORFS_FLAT) GDS_ALLOW_EMPTY='fakeram.*' do-gds > $(BUILD)/logs/final_gds.log 2>&1 || { tail -n 20 $(BUILD)/logs/final_gds.log; exit 1; }
+	@! grep -E '^\[ERROR\]' $(BUILD)/logs/final_gds.log
+	@cp $(ORFS_RESULTS)/6_final.gds $@
+
+# SRAM Liberty without power tables, for the power figure at the typical corner
+MACRO_NAMES = fakeram7_2048x39 fakeram7_256x34 fakeram_256x64
+libs:
+	@tclsh $(PROJECT)/scripts/strip_macro_power.tcl $(PROJECT)/build/lib $(MACRO_NAMES)
+
+# Rebuild to GDS, then run the sign-off command and the project's own scripts.
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_OUT ?= $(PROJECT)/build/signoff/yasawa_l2
+signoff: $(BUILD)/final.gds libs
+	@failed=""; \
+	cd $(PROJECT) && { signoff run signoff/yasawa_l2.toml -j $(NUM_CORES) || failed="$$failed signoff"; }; \
+	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/final.odb || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory targets TARGET_ODB=$(BUILD)/final.odb || failed="$$failed targets"; \
+	if [ -n "$$failed" ]; then echo "==> make signoff: failed:$$failed"; exit 1; fi; \
+	echo "==> make signoff: every step passed"
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/placed.odb
 	@cd $(PROJECT) && BUILD_DIR=$(BUILD) CHECK_ODB=$(BUILD)/placed.odb \
@@ -150,13 +227,15 @@ xcheck:
 	@cd $(PROJECT) && FLOW_HOME=$(FLOW_HOME) XCHECK_BUILD=$(PROJECT)/build/checks/xcheck scripts/xcheck.sh
 
 # Shift through every chain of the placed netlist
-scan-sim: $(BUILD)/placed.odb
+SCAN_ODB ?= $(BUILD)/placed.odb
+scan-sim: $(SCAN_ODB)
 	@cd $(PROJECT) && BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) SCAN_BUILD=$(PROJECT)/build/checks/scan \
-	  scripts/scan_shift_sim.sh --odb $(BUILD)/placed.odb
+	  scripts/scan_shift_sim.sh --odb $(SCAN_ODB)
 
 # Targets that the sign-off command does not measure
-targets: $(BUILD)/placed.odb
-	@cd $(PROJECT) && BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) FUNC_SDC=$(FUNC_SDC) TARGET_ODB=$(BUILD)/placed.odb \
+TARGET_ODB ?= $(BUILD)/placed.odb
+targets: $(TARGET_ODB)
+	@cd $(PROJECT) && BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) FUNC_SDC=$(FUNC_SDC) TARGET_ODB=$(TARGET_ODB) \
 	  openroad -no_init -threads 3 -exit scripts/measure_targets.tcl
 
 # Murphi models of the protocol and the tag pipeline, outside CI
@@ -164,11 +243,13 @@ model:
 	@$(PROJECT)/model/run.sh
 
 # Layout picture
-image: $(PROJECT)/doc/images/placed.png
+image: $(PROJECT)/doc/images/placed.png $(PROJECT)/doc/images/routed.png
 
-$(PROJECT)/doc/images/placed.png: $(BUILD)/placed.odb $(PROJECT)/flow/image.tcl
+$(PROJECT)/doc/images/placed.png: $(BUILD)/placed.odb
+$(PROJECT)/doc/images/routed.png: $(BUILD)/final.odb
+$(PROJECT)/doc/images/placed.png $(PROJECT)/doc/images/routed.png: $(PROJECT)/flow/image.tcl
 	@mkdir -p $(dir $@)
-	@cd $(PROJECT) && BUILD_DIR=$(BUILD) IMAGE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/xdg-$$USER \
+	@cd $(PROJECT) && IMAGE_ODB=$(filter %.odb,$^) IMAGE=$@ QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/xdg-$$USER \
 	  openroad -no_init -gui -threads $(NUM_CORES) -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
 	@test -s $@
 	@echo "==> wrote $@"

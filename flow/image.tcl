@@ -1,6 +1,6 @@
-# yasawa_l2 placement picture
+# yasawa_l2 layout picture
 
-read_db $::env(BUILD_DIR)/placed.odb
+read_db $::env(IMAGE_ODB)
 gui::fit
 
 # Show cells, macros and pins, without the power grid
