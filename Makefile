@@ -42,9 +42,8 @@ DPL_INPUTS = $(BUILD)/6_gpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/detail_pla
 CTS_INPUTS = $(BUILD)/7_dpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/cts.tcl
 GRT_INPUTS = $(BUILD)/8_cts.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/global_route.tcl
 DRT_INPUTS = $(BUILD)/9_grt.odb $(COMMON) $(PROJECT)/flow/detail_route.tcl
-ECO_INPUTS = $(BUILD)/10_drt.odb $(BUILD)/10_drt.spef $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/eco.tcl
 FINAL_INPUTS = $(ROUTED_ODB) $(COMMON) $(PROJECT)/flow/final.tcl
-ROUTED_ODB = $(BUILD)/11_eco.odb
+ROUTED_ODB = $(BUILD)/10_drt.odb
 FINAL_DEF = $(ORFS_RESULTS)/6_final.def
 export FINAL_SOURCE = $(ROUTED_ODB)
 export FINAL_DEF
@@ -66,7 +65,7 @@ define stage
 	@test -f $(BUILD)/$(2).odb
 endef
 
-.PHONY: test synth synth-units floorplan place cts groute route eco final gds libs signoff check-floorplan xcheck scan-sim targets model image clean FORCE
+.PHONY: test synth synth-units floorplan place cts groute route final gds libs signoff check-floorplan xcheck scan-sim targets model image clean FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/4_pdn.odb
@@ -74,7 +73,6 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/8_cts.odb
 groute: $(BUILD)/9_grt.odb
 route: $(BUILD)/10_drt.odb
-eco: $(BUILD)/11_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -170,18 +168,6 @@ $(BUILD)/stamps/drt: $(BUILD)/9_grt.odb FORCE
 	$(call stamp,$(DRT_INPUTS))
 $(BUILD)/10_drt.odb: $(BUILD)/stamps/drt
 	$(call stage,detail_route,10_drt)
-
-# Timing ECO on the routed database, with its extracted wires
-$(BUILD)/10_drt.spef: $(BUILD)/10_drt.odb $(PROJECT)/flow/extract.tcl
-	@echo "==> extract: $(notdir $<)"
-	@cd $(PROJECT) && BUILD_DIR=$(BUILD) EXTRACT_ODB=$< EXTRACT_SPEF=$@ \
-	  openroad -no_init -threads $(NUM_CORES) -exit flow/extract.tcl > $(BUILD)/logs/10_extract.log 2>&1
-	@test -s $@
-
-$(BUILD)/stamps/eco: $(BUILD)/10_drt.spef FORCE
-	$(call stamp,$(ECO_INPUTS))
-$(BUILD)/11_eco.odb: $(BUILD)/stamps/eco
-	$(call stage,eco,11_eco)
 
 $(BUILD)/stamps/final: $(ROUTED_ODB) FORCE
 	$(call stamp,$(FINAL_INPUTS))
