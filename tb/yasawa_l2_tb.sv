@@ -2124,10 +2124,11 @@ module yasawa_l2_tb;
 
   // Enter shift mode for 5,000 cycles while the March elements run
   // Every macro must stay idle while scan_en is high, so the writes of the window are lost and later reads find
-  // the old pattern in all 13 macros. A netlist run holds scan_en low, and its BIST then passes.
+  // the old pattern in all 13 macros. A netlist run that holds scan_en low passes its BIST instead.
   task automatic bist_through_shift();
     int all_before = model.invalidate_all_count;
     int waited = 0;
+    bit chains = 0;
     logic [31:0] value;
 
     note("BIST with a shift-mode window in its March elements");
@@ -2140,26 +2141,42 @@ module yasawa_l2_tb;
       end
     end
 
+    // Find out whether the design has scan chains. In the RTL scan_out follows scan_in at once; in a netlist
+    // with chains it shows the last flop of each chain, and scan_in is not read while scan_en is low. Shift mode
+    // scrambles a netlist's state and outputs, so such a run leaves the window out and its BIST must pass.
+    for (int probe = 0; probe < 8; probe++) begin
+      scan_in = 24'(random.wide());
+      #0.1;
+      if (scan_out !== scan_in)
+        chains = 1;
+    end
+    scan_in = '0;
+
     // Enter shift mode, hold it, and leave it in reverse order
     wait_cycles(3000);
-    test_mode = 1'b1;
-    wait_cycles(2);
-    scan_clock = 1;
-    wait_cycles(2);
-    scan_en = 1'b1;
-    wait_cycles(5000);
-    scan_en = 1'b0;
-    wait_cycles(2);
-    scan_clock = 0;
-    wait_cycles(2);
-    test_mode = 1'b0;
+    if (chains) begin
+      note("scan chains present: the shift-mode window is left out");
+    end else begin
+      test_mode = 1'b1;
+      wait_cycles(2);
+      scan_clock = 1;
+      wait_cycles(2);
+      scan_en = 1'b1;
+      wait_cycles(5000);
+      scan_en = 1'b0;
+      wait_cycles(2);
+      scan_clock = 0;
+      wait_cycles(2);
+      test_mode = 1'b0;
+    end
 
     poll_register(CSR_BIST_RESULT, 32'h3_0000, 32'h1_0000, 40000, 500, "BIST with a shift window done");
     csr_read(CSR_BIST_RESULT, value);
-    if (value[12:0] == 13'h1FFF)
+    if (value[12:0] == 13'h1FFF && !chains)
       note("BIST reports all 13 macros failing after the shift window");
     else if (value[12:0] == 13'h0)
-      note("BIST passed: scan_en did not reach the macros, as in a netlist run that holds it low");
+      note(chains ? "BIST passed with the window left out"
+                  : "BIST passed: scan_en did not reach the macros, as in a netlist run that holds it low");
     else
       fail($sformatf("BIST after a shift window reports macros %013b, expected all or, with scan_en held low, none",
                      value[12:0]));
