@@ -175,6 +175,8 @@ Layout findings
 ---------------
 
 The first pass through the clock tree changed the RTL once. The row names the report that showed the case.
+The RTL was then frozen at commit d5e9e1f, and coverage runs in CI from there on. A later RTL change needs a
+reason from a report, a review or a failing test, and gets a row here.
 
 .. list-table::
    :header-rows: 1

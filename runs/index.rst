@@ -1,10 +1,9 @@
 Flow runs
 =========
 
-Each row is one run of ``make place`` on the RTL of its time, with setup
-figures at the slow corner (WC) after detailed placement, ideal clocks and
-placement parasitics. Hold, detailed routing and DRC are not reached by this
-flow yet.
+Each row up to ci-2 is one run of ``make place`` on the RTL of its time, with setup figures at the slow corner
+(WC) after detailed placement, ideal clocks and placement parasitics. The pass-1 rows took the RTL of d5e9e1f to a
+routed GDS and through the full sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +98,34 @@ flow yet.
      - not run
      - not measured
      - this page; the same figures as place-7
+
+   * - pass-1, 8_cts
+     - clock trees and repair
+     - -40.9
+     - -7,318
+     - -33.4 ps at BC
+     - not run
+     - not run
+     - not measured
+     - :doc:`first-pass`
+   * - pass-1, 9_grt
+     - global routing and repair
+     - -51.8
+     - -4,483
+     - +4.6 ps at BC
+     - 0
+     - not run
+     - not measured
+     - :doc:`first-pass`
+   * - pass-1, sign-off
+     - routed GDS, full ``signoff run``, extracted wires at SS, TT and FF
+     - -27.0
+     - -364.6
+     - -32.4 ps (shift, SS)
+     - 0
+     - 3 routing markers, 19 M9.W.5
+     - 9,881
+     - :doc:`first-pass`
 
 Other records
 -------------

@@ -1,0 +1,22 @@
+name,figure,value
+yasawa_l2,bench_fill_interval_cycles,7.994
+yasawa_l2,bench_fill_interval_cycles_latency_60,8.989
+yasawa_l2,bench_hit_cycles_per_line,2
+yasawa_l2,bench_hit_latency_cycles,7
+yasawa_l2,bench_macro_busy_pct,95.4
+yasawa_l2,bench_workload_end_ns,5696.1
+yasawa_l2,bench_workload_start_ns,2962.5
+yasawa_l2,cell_area_um2,9880.66
+yasawa_l2,core_area_um2,68374.7
+yasawa_l2,die_area_um2,69513.6
+yasawa_l2,excepted_endpoints,128
+yasawa_l2,exceptions,16
+yasawa_l2,hold_slack_ns,-0.032406
+yasawa_l2,max_delays_ns,1.072
+yasawa_l2,multicycles,3
+yasawa_l2,period_ns,1.072
+yasawa_l2,power_mw,76.8707
+yasawa_l2,setup_slack_ns,-0.026999
+yasawa_l2,synth_cells,55820
+yasawa_l2,timed_endpoints,44923
+yasawa_l2,wire_length_um,696899
