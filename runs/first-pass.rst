@@ -67,8 +67,8 @@ therefore ends on the routed database, and the misses below are unrepaired.
 Sign-off run
 ------------
 
-``signoff run signoff/yasawa_l2.toml -j 12 --record`` on the layout of commit ec749a8 (the same flow and RTL as
-d5e9e1f, streamed at 14:03) took 31 minutes and ended SIGNOFF FAIL: 21 checks pass, 7 miss. Its figures are in
+``signoff run signoff/yasawa_l2.toml -j 12 --record`` on the layout that the flow of commit ec749a8 builds from the
+RTL of d5e9e1f (streamed at 14:03) took 31 minutes and ended SIGNOFF FAIL: 21 checks pass, 7 miss. Its figures are in
 ``runs/signoff.csv``.
 
 .. list-table::
@@ -132,7 +132,9 @@ clocks arrive 42 ps after the reference register of the port budgets, and the 34
    * - gatesim
      - fail, then fixed
      - the ``bist`` run failed on the final netlist from every start: its shift-mode window scrambled the chains'
-       state. The run now detects chains from ``scan_out`` and leaves the window out on a netlist; rerun below
+       state. The run now detects chains from ``scan_out`` and leaves the window out on a netlist. With that
+       bench (commit e558262), ``signoff run --only gatesim -j 12`` passes all 24 items, both netlists from four
+       starts each, in 272 s
    * - routing
      - open
      - 3 M4 spacing markers at the tag macro joints

@@ -6,37 +6,52 @@ coded SRAM macros, squashes silent stores, scrubs its arrays in the background, 
 memory BIST, and fills and writes back lines over a 256-bit AXI4 master. It is built in ASAP7 at 933 MHz as one
 flat level.
 
-<img src="doc/images/placed.png" width="400" alt="placed yasawa_l2: tag column and sharer macro on the west, eight data macros in face-to-face pairs">
+<img src="doc/images/routed.png" width="400" alt="routed yasawa_l2: tag column and sharer macro on the west, eight data macros in face-to-face pairs">
 
 ## Status
 
-The design is placed, not routed, and not signed off. The figures below come from a CI run of `.ci/run` on a clean
-clone of commit 84184a7 (26.7 minutes), and the scan and target figures from `make scan-sim` and `make targets` on
-the same placed database of 3d0454b, whose RTL and flow 84184a7 keeps; later commits change only comments and
-documents.
-Bench figures are from `tb/run_bench.sh`; the macros have a typical timing view only, so every timing figure
-through them is an estimate.
+The design is routed to GDS and **not signed off**: the full sign-off run ends SIGNOFF FAIL, with 21 checks passing
+and the misses below listed in `signoff/pending`. The layout figures come from `signoff run signoff/yasawa_l2.toml
+-j 12 --record` on the layout that the flow of commit ec749a8 builds from the RTL of d5e9e1f, recorded in `runs/signoff.csv` and
+described in [runs/first-pass.rst](runs/first-pass.rst). Bench figures are from `tb/run_bench.sh`. The macros have a
+typical timing view only, so every timing figure through them is an estimate.
+
+The RTL is frozen at commit d5e9e1f. Coverage runs in CI, and a later RTL change needs a reason from a report, a
+review or a failing test, recorded in [doc/design_review.rst](doc/design_review.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit latency, idle slice | 8 edges | 7 | `tb/run_bench.sh`, `+test=hits` |
 | read hits, cycles per line | 2.0 | 2.000 | `+test=hits` |
 | peak workload, cycles per fill (40-cycle memory) | 8.0 | 7.994 (8.989 at 60 cycles, reported) | `+test=workload` |
-| store array read to write | 6 cycles | 3 (fixed by design, asserted) | RTL assertion |
-| setup at SS after placement, ideal clocks | -54 ps | -3.5 ps (TNS -25.1 ps) | `make place`, [runs/place-first-rtl.rst](runs/place-first-rtl.rst) |
-| cells | about 47,000 (ceiling 94,000) | 55,522 at synthesis, 18% over | [runs/req_depth.rst](runs/req_depth.rst) |
-| outline | 1.2:1 at 54% | 1.199:1 (288.4 x 240.6 um die), 54.02% | `make targets` |
-| SLVT share | at most 35% | 9.5% of 58,312 placed cells | `make targets` |
-| scan | 24 chains within 5% | 438 to 439 flops, 0.23% apart | `scripts/scan_shift_sim.sh` passes on all chains |
-| RTL coverage | 90% lines and branches | 99.2% lines, 98.6% branches | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 70% (14 of 20) | `signoff run --only mutants` |
-| gate simulation, synthesized netlist | every run passes | 12 of 12 | `signoff run --only gatesim` (final netlist: none yet) |
-| clocks, routing, DRC, LVS, IR drop, power | sign-off | not run | open |
+| setup, func, at SS / TT / FF | 0 | -27.0 / +81.3 / +115.8 ps | sign-off run, open |
+| hold, func, at SS / TT / FF | 0 | -30.2 / -23.8 / -23.6 ps | sign-off run, open |
+| setup, shift, at SS / TT / FF | 0 | +814.2 / +897.3 / +942.3 ps | sign-off run |
+| hold, shift, at SS / TT / FF | 0 | -32.4 / -22.5 / -23.5 ps | sign-off run, open |
+| clock-pin slew at TT | 60 ps | 173 ps | sign-off run, open |
+| port registers from the mean arrival | 54 ps | 122 ps at SS | sign-off run, open |
+| static IR drop at the workload's power | 2.4% per rail | VDD 1.16% (8.11 mV), VSS 0.93% (6.53 mV) | sign-off run |
+| power, peak workload at TT | none | 76.9 mW (56.2 mW macros) | sign-off run |
+| cells | about 47,000 (ceiling 94,000) | 55,820 at synthesis, 66,883 placed | sign-off run |
+| die | 1.2:1 at 54% | 288.6 x 240.8 um (1.198:1), 54.01% at the floorplan | `make targets` |
+| SLVT share | at most 35% | 9.0% of 66,883 placed cells | `make targets` |
+| scan | 24 chains within 5% | 438 to 439 flops; every bit shifts right through all 24 on the final netlist | `make scan-sim` |
+| RTL coverage | 90% lines and branches | 99.8% lines, 99.3% branches | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 16 of 20 | sign-off run |
+| DRC, routing | no marker | 19 M9.W.5 (bump landings), 3 M4 spacing (tag macro joints) | sign-off run, open |
+| LVS, equivalence, crossings, power grid | pass | pass | sign-off run |
 
-Closed: the specification, the RTL at `REQ_DEPTH` = 8, the testbench (12 runs pass), the three bench figures,
-coverage and mutants, the four-state reset check, the floorplan, pins, power grid, scan and placement at the slow
-corner. The Murphi models pass (`make model`, [runs/model.rst](runs/model.rst)). Open: clock
-tree, routing, GDS, IR drop and the full sign-off run; the items stand in `signoff/pending`.
+Closed: the specification, the RTL at `REQ_DEPTH` = 8, the testbench (12 runs pass on the RTL and on both
+netlists), the three bench figures, coverage and mutants, the four-state reset check, floorplan, pins, power grid
+and IR drop, scan, clock trees, routing to GDS, LVS and equivalence of the synthesized and final netlists. The
+Murphi models pass (`make model`, [runs/model.rst](runs/model.rst)).
+
+Open, each with its figure and cause in `signoff/pending`: setup and hold slack (no timing ECO after routing, since
+the resizer crashes on the routed database), clock slew and port skew (leaf nets clustered across the data
+macros), slew on 34 pins and unbuffered scan ports, the RTL-to-netlist proof (synthesis merges equal registers),
+three routing markers where the tag macros abut, and the M9 width rule at the bump landings. The `bist` run
+failed on the final netlist in the recorded run because its shift-mode window scrambled the chains; the bench now
+leaves the window out on a netlist with chains, and `signoff run --only gatesim` passes all 24 items.
 
 ## Using it
 
@@ -49,15 +64,20 @@ which builds the testbench with Verilator and runs its twelve runs. Other target
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow into `build/yasawa_l2/`, each stage rerun when its inputs change |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make final`, `make gds` | the flow into `build/yasawa_l2/`, each stage rerun when the content of its inputs changes |
+| `make signoff` | rebuilds to GDS, then runs the sign-off command, `make xcheck`, `make scan-sim` and `make targets` on the final database; the BIST run on the final netlist is the sign-off run's gate simulation of `+test=bist` |
+| `make libs` | run-time copies of the macros' Liberty without power tables, for the power and IR figures |
+| `make image` | the placed and routed pictures in `doc/images/` |
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
 | `make xcheck` | four-state reset check in Icarus |
-| `make scan-sim` | shift through all 24 chains of the placed netlist |
-| `make targets` | utilization, outline, Vt mix, chain balance, layers, and clock figures once a tree exists |
+| `make scan-sim` | shift through all 24 chains of the placed netlist (`SCAN_ODB=` another database) |
+| `make targets` | utilization, outline, Vt mix, chain balance, layers, insertion delay and skew (`TARGET_ODB=` another database) |
 | `make model` | Murphi models of the protocol and the tag pipeline (needs Debian's rumur; not run in CI) |
 
-`signoff run signoff/yasawa_l2.toml` runs the sign-off; only SIGNOFF PASS is signed off. The design is one flat
-level, so flat timing across a hierarchy does not apply.
+`signoff run signoff/yasawa_l2.toml` runs the sign-off; only SIGNOFF PASS is signed off. It needs `make libs` and the
+final database and GDS. The design is one flat level, so flat timing across a hierarchy does not apply.
+`scripts/ir_map.py` draws a rail's IR map from the run's voltage listing
+(`doc/images/ir_vdd.png`, `doc/images/ir_vss.png`).
 
 ## Documents
 
@@ -66,3 +86,4 @@ level, so flat timing across a hierarchy does not apply.
 - [doc/integration.rst](doc/integration.rst): what the chip around the block must provide
 - [doc/design_review.rst](doc/design_review.rst): review findings, fixes and the tests that cover them
 - [runs/index.rst](runs/index.rst): flow runs and their records
+- [runs/first-pass.rst](runs/first-pass.rst): clock trees, routing, GDS and the full sign-off run
