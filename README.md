@@ -43,8 +43,8 @@ review or a failing test, recorded in [doc/design_review.rst](doc/design_review.
 
 Closed: the specification, the RTL at `REQ_DEPTH` = 8, the testbench (12 runs pass on the RTL and on both
 netlists), the three bench figures, coverage and mutants, the four-state reset check, floorplan, pins, power grid
-and IR drop, scan, clock trees, routing to GDS, LVS and equivalence of the synthesized and final netlists. The
-Murphi models pass (`make model`, [runs/model.rst](runs/model.rst)).
+and IR drop, scan, LVS, and equivalence of the synthesized and final netlists. The Murphi models pass
+(`make model`, [runs/model.rst](runs/model.rst)).
 
 Open, each with its figure and cause in `signoff/pending`: setup and hold slack (no timing ECO after routing, since
 the resizer crashes on the routed database), clock slew and port skew (leaf nets clustered across the data
@@ -52,6 +52,8 @@ macros), slew on 34 pins and unbuffered scan ports, the RTL-to-netlist proof (sy
 three routing markers where the tag macros abut, and the M9 width rule at the bump landings. The `bist` run
 failed on the final netlist in the recorded run because its shift-mode window scrambled the chains; the bench now
 leaves the window out on a netlist with chains, and `signoff run --only gatesim` passes all 24 items.
+`make signoff` has not been run yet as one command from a clean checkout; its steps ran one by one on the build
+above.
 
 ## Using it
 
