@@ -82,3 +82,8 @@ max = 8
 [[goal]]
 figure = "bench_fill_interval_cycles"
 max = 8.0
+
+# Outline fixed at RTL freeze: 288.6 x 240.8 um, the 54% starting utilization at 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 69600
