@@ -19,17 +19,19 @@ foreach inst [$block getInsts] {
 }
 stage_log [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core for the target utilization and outline
+# Place the fixed core on the site grid
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $site_name]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $target_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is off the site grid"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-stage_log [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \
-  $core_width $core_height $die_width $die_height]
+stage_log [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+  $core_width $core_height $die_width $die_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -66,7 +68,7 @@ stage_log [format "floorplan: north strip %.1f, data row %.1f, south strip %.1f 
 foreach {name size} [list "west band" $west_band "tag pipeline" $tag_pipeline "south strip" $south_strip] {
   if {$size < $min_band} { error [format "floorplan: %s of %.1f um is under %.1f um" $name $size $min_band] }
 }
-if {$north_strip < $sharer_height} {
+if {$north_strip < $sharer_height + $column_gap} {
   error [format "floorplan: north strip of %.1f um cannot hold the sharer macro" $north_strip]
 }
 
@@ -85,14 +87,16 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # Stack the tag column west of the data row, its top level with the row's
 set tag_x [expr {$core_left + $west_band + $macro_halo}]
-set tag_top [expr {$row_bottom + $data_height}]
+set tag_top [expr {$column_grid * floor(($row_bottom + $data_height) / $column_grid + 1e-6)}]
 for {set way 0} {$way < 4} {incr way} {
+  set tag_y [expr {$tag_top - ($way + 1) * $tag_height - $way * $column_gap}]
   place_macro -macro_name [[lindex $tags $way] getName] \
-    -location [list $tag_x [expr {$tag_top - ($way + 1) * $tag_height}]] -orientation $tag_orient
+    -location [list $tag_x $tag_y] -orientation $tag_orient
 }
 
 # Put the sharer macro on top of the tag column
-place_macro -macro_name [$sharer getName] -location [list $tag_x $tag_top] -orientation $sharer_orient
+place_macro -macro_name [$sharer getName] -location [list $tag_x [expr {$tag_top + $column_gap}]] \
+  -orientation $sharer_orient
 
 # Fix the macros and give each its halo
 foreach inst [concat $data $tags [list $sharer]] {

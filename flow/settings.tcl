@@ -1,9 +1,13 @@
 # yasawa_l2 implementation settings
 
 # Floorplan
+# The core was sized at RTL freeze for 54% utilization at 1.2:1 and is now
+# fixed, so a synthesis change moves utilization and not the outline.
 set target_utilization 0.54
 set target_aspect 1.2
 set core_margin 1.08
+set core_width 286.470
+set core_height 238.680
 set site_name asap7sc7p5t
 
 # Bands around the data row, as shares of the space the macros leave
@@ -30,6 +34,13 @@ set data_orient_right MX
 set tag_orient MY
 set sharer_orient MY
 
+# The lowest pin of a tag or sharer macro (rd_out[0], M4) lies 0.048 um above
+# its lower edge, and the macro below is a solid M4 obstruction, which counts
+# as wide metal and needs 0.072 um to any wire. place_macro puts the macros on
+# the 0.048 um grid, so the gap is two grid steps.
+set column_gap 0.096
+set column_grid 0.048
+
 # Routing
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set min_routing_layer M2
@@ -49,3 +60,9 @@ set place_density 0.62
 
 # Threads
 set thread_count 8
+
+# Hold repair at global routing
+# On the first routed layout, extraction took up to 12.8 ps of hold slack at
+# FF from 99% of the endpoints that global routing put within 15 ps of
+# failing (runs/hold-margin.rst). The post-route ECO repairs the rest.
+set hold_margin 15.0
