@@ -103,6 +103,22 @@ proc port_net {name} {
   return $net
 }
 
+# Buffer a scan port next to its pin. The ports were buffered before the
+# chains existed, when scan_in was unread and scan_out tied.
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+proc port_buffer {bterm input_net output_net} {
+  global port_buffer block
+  set inst [odb::dbInst_create $block $port_buffer "scan_port_[string map {[ _ ] ""} [$bterm getName]]"]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # Stitch each chain from scan_in to scan_out, with a lockup latch on the
 # launching clock wherever the domain changes
 set lockup [$db findMaster "${lockup_master}_ASAP7_75t_L"]
@@ -113,7 +129,8 @@ set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
   lappend lengths [llength $members]
-  set previous_net [port_net "scan_in\[$chain\]"]
+  set previous_net [odb::dbNet_create $block "scan_${chain}_in"]
+  port_buffer [$block findBTerm "scan_in\[$chain\]"] [port_net "scan_in\[$chain\]"] $previous_net
   set previous_domain ""
   set previous_inst ""
   set position 0
@@ -145,7 +162,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous_net
+  set out_net [odb::dbNet_create $block "scan_${chain}_out"]
+  $bterm connect $out_net
+  port_buffer $bterm $previous_net $out_net
   if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
     set driver [[lindex [$old_net getITerms] 0] getInst]
     odb::dbInst_destroy $driver
