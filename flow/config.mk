@@ -29,7 +29,12 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # only where the mapper needs speed (about 16% of cells at this size).
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# -nofsm keeps every register in the encoding that the RTL gives it. Yosys
+# takes the tag pipeline's al_kind and dop_kind for state machines and recodes
+# them one-hot, and the sign-off comparison with the RTL then cannot pair them
+# or the registers that they feed.
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/keep_registers.tcl
 export SYNTH_HIERARCHICAL ?= 0
 export TMPDIR = /tmp
 
