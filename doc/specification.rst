@@ -228,10 +228,42 @@ with its rising edges aligned to every other ``clk`` edge, so paths between the 
 synchronous paths, and single-cycle commands cross as toggles. In shift mode one scan clock of 10 ns reaches the
 slice through both clock pins.
 
-One ``clk`` tree drives the flops and the 13 macros from a trunk off the west-edge pin. The macros' clock pins hang
-on the register tree, so the macros are clocked with the flops around them. Port registers must lie within 5% of
-the period (54 ps) of the mean clock arrival. The ``cfg_clk`` tree serves the west band and is balanced with
-``clk`` at the crossing registers.
+Clock trees
+~~~~~~~~~~~
+
+About half of the 10,350 ``clk`` registers sit behind the 53 clock gates of the RTL, and the largest gates
+(request queue payload, trackers, fill buffers) each clock 150 to 300 registers spread over the whole data row.
+Before the tree is built, every gate is therefore copied next to its registers, one copy for each group of at most
+32 registers within 30 um, which gives 370 gates. The copies share their gate's clock and enable, so they are
+logically the same gate.
+
+The tree builder then makes two trees under the west-edge ``clk`` pin and balances them at the root. The register
+tree is an H-tree over sink clusters of at most 16 registers within 30 um, which keeps each leaf net short. The
+second tree reaches the 13 macro clock pins and the 370 gates, so the macros are sinks of the tree and are clocked
+with the registers around them. Branch buffers are kept off the macros. Where a branch then ends far from its
+loads, with more than 50 ps of slew at the slow corner, each load more than 40 um away gets a buffer halfway.
+
+``cfg_clk`` has only 167 registers, so its own tree is about 300 ps shorter than ``clk``'s. It is delayed at its
+pin by a chain of LVT buffers, the same flavour as the tree, until its registers' mean arrival at the slow corner
+is within 10 ps of ``clk``'s. The chain is measured again after routing, at every corner.
+
+The targets of both trees are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Clock-pin slew at TT
+     - 60 ps at most
+   * - Port registers, distance from their clock's mean arrival
+     - 54 ps at most (5% of the period), at every corner
+   * - ``cfg_clk`` mean arrival against ``clk``'s
+     - within 10 ps at the slow corner, and within the port limit at every corner
+   * - Macro clock pins
+     - on the tree, within the spread of the registers around them
+
+The figures reached are in the timing section of the integration notes and in the run records.
 
 Floorplan
 ---------

@@ -1,0 +1,161 @@
+# yasawa_l2 trunks to late corners
+
+# Give each group of late leaf buffers of the register tree a trunk of its own
+# from the clk pin, with a repeater every trunk_step um, and delay the trunk
+# at its start until the group's port registers meet the mean arrival at the
+# slow corner. The H-tree keeps its branch buffers in the channels, so the far
+# corners of the north and south strips hang on long branches and clock their
+# port registers up to 110 ps after the mean.
+set trunk_target 35.0
+set trunk_step 40.0
+set trunk_group_span 60.0
+set trunk_buffer BUFx12_ASAP7_75t_L
+
+# Worst port register arrival at WC below each leaf buffer of the register tree
+proc late_leaves {mean} {
+  global trunk_target trunk_ports
+  set ports $trunk_ports
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set worst {}
+  dict for {pin corners} $latencies {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $ports [string map {\\ ""} [$inst getName]]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]]} continue
+    set time [expr {[dict get $corners WC] * 1e12}]
+    if {![dict exists $worst $driver] || $time > [dict get $worst $driver]} { dict set worst $driver $time }
+  }
+  set late {}
+  dict for {leaf time} $worst {
+    if {$time - $mean > $trunk_target} {
+      lassign [$leaf getLocation] x y
+      lappend late [list $leaf $x $y $time]
+    }
+  }
+  return $late
+}
+
+proc group_worst {group} {
+  global trunk_ports
+  set ports $trunk_ports
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set leaves {}
+  foreach item $group { dict set leaves [[[lindex $item 0] findITerm Y] getNet] 1 }
+  set worst -1e9
+  dict for {pin corners} $latencies {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![dict exists $ports [string map {\\ ""} [$inst getName]]]} continue
+    if {![dict exists $leaves [[$inst findITerm CLK] getNet]]} continue
+    set worst [expr {max($worst, [dict get $corners WC] * 1e12)}]
+  }
+  return $worst
+}
+
+proc trunk_buffer_at {name input_net x y} {
+  global trunk_buffer
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Put count delay buffers at the start of the current trunk, in place of
+# those it has
+proc set_trunk_delays {first count} {
+  upvar delay_insts delay_insts root root root_x root_x root_y root_y trunk_count trunk_count
+  set block [ord::get_db_block]
+  set input [$first findITerm A]
+  $input disconnect
+  foreach inst $delay_insts {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set delay_insts {}
+  set net $root
+  for {set i 1} {$i <= $count} {incr i} {
+    set inst [trunk_buffer_at "clktrunk_${trunk_count}_delay_$i" $net $root_x $root_y]
+    lappend delay_insts $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  $input connect $net
+  estimate_parasitics -placement
+}
+
+set block [ord::get_db_block]
+set root [[$block findBTerm clk] getNet]
+set pin [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set root_x [expr {[um [$core xMin]] + 2.0}]
+set root_y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+set clk_mean [mean_clock_arrival clk WC]
+set trunk_ports [port_registers]
+set late [late_leaves $clk_mean]
+set trunk_count 0
+foreach group [split_by_span $late $trunk_group_span] {
+  incr trunk_count
+  set x 0.0
+  set y 0.0
+  foreach item $group {
+    set x [expr {$x + [um [lindex $item 1]]}]
+    set y [expr {$y + [um [lindex $item 2]]}]
+  }
+  set x [expr {$x / [llength $group]}]
+  set y [expr {$y / [llength $group]}]
+
+  # Repeaters up from the pin along the west band, then across to the group
+  set points {}
+  set length [expr {abs($y - $root_y) + abs($x - $root_x)}]
+  set steps [expr {max(1, int(ceil($length / $trunk_step)))}]
+  for {set index 1} {$index <= $steps} {incr index} {
+    set along [expr {$length * $index / $steps}]
+    if {$along <= abs($y - $root_y)} {
+      lappend points [list $root_x [expr {$root_y + ($y > $root_y ? $along : -$along)}]]
+    } else {
+      set across [expr {$along - abs($y - $root_y)}]
+      lappend points [list [expr {$root_x + ($x > $root_x ? $across : -$across)}] $y]
+    }
+  }
+  set net $root
+  set number 0
+  foreach point $points {
+    incr number
+    set net [[[trunk_buffer_at "clktrunk_${trunk_count}_$number" $net {*}$point] findITerm Y] getNet]
+  }
+  foreach item $group {
+    set input [[lindex $item 0] findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  estimate_parasitics -placement
+
+  # Delay the trunk at its start until the group meets the mean, starting
+  # from about 25 ps a buffer and then from what each change measured
+  set first [$block findInst "clktrunk_${trunk_count}_1"]
+  set delay_insts {}
+  set delays 0
+  set step 25.0
+  set worst [group_worst $group]
+  stage_log [format "cts: trunk %d without delay buffers: port registers %.1f ps from the mean" \
+    $trunk_count [expr {$worst - $clk_mean}]]
+  for {set round 0} {$round < 4 && abs($worst - $clk_mean) > 10.0} {incr round} {
+    set change [expr {int(round(($clk_mean - $worst) / $step))}]
+    if {$change == 0 || $delays + $change < 0} break
+    set_trunk_delays $first [expr {$delays + $change}]
+    set measured [group_worst $group]
+    stage_log [format "cts: trunk %d with %d delay buffers: port registers %.1f ps from the mean" \
+      $trunk_count [expr {$delays + $change}] [expr {$measured - $clk_mean}]]
+    if {abs($measured - $worst) > 5.0} { set step [expr {max(10.0, ($measured - $worst) / $change)}] }
+    incr delays $change
+    set worst $measured
+  }
+  stage_log [format "cts: trunk %d to %d leaf buffers at (%.0f, %.0f), %d repeaters and %d delay buffers, port registers %.1f ps from the mean" \
+    $trunk_count [llength $group] $x $y [llength $points] $delays [expr {$worst - $clk_mean}]]
+}
