@@ -10,6 +10,7 @@ DESIGN_JSON ?= $(PROJECT)/design.json
 FUNC_SDC ?= $(PROJECT)/constraints/func.sdc
 REQ_DEPTH ?= 8
 BUMPS_TOML ?= $(if $(filter $(PROJECT)/build/yasawa_l2,$(BUILD)),$(PROJECT)/signoff/yasawa_l2.bumps.toml,$(BUILD)/signoff.bumps.toml)
+BUMPS_CSV ?= $(if $(filter $(PROJECT)/build/yasawa_l2,$(BUILD)),$(PROJECT)/signoff/yasawa_l2.bumps.csv,$(BUILD)/signoff.bumps.csv)
 override NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
@@ -31,7 +32,8 @@ ORFS_SETTINGS = $(DONT_USE) REQ_DEPTH=$(REQ_DEPTH)
 
 # Stage scripts
 COMMON = $(PROJECT)/flow/common.tcl $(PROJECT)/flow/settings.tcl $(BUILD)/orfs_vars.tcl
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(PROJECT)/flow/config.mk $(PROJECT)/flow/synchronizers.tcl
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(PROJECT)/flow/config.mk $(PROJECT)/flow/synchronizers.tcl \
+  $(PROJECT)/flow/keep_registers.tcl
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.odb $(COMMON) $(PROJECT)/flow/floorplan.tcl
 PINS_INPUTS = $(BUILD)/2_floorplan.odb $(COMMON) $(PROJECT)/flow/pins.tcl
 PDN_INPUTS = $(BUILD)/3_pins.odb $(COMMON) $(PROJECT)/flow/pdn.tcl $(PROJECT)/flow/bumps.tcl
@@ -39,8 +41,9 @@ SCAN_INPUTS = $(BUILD)/4_pdn.odb $(COMMON) $(PROJECT)/flow/scan_swap.tcl
 GPL_INPUTS = $(BUILD)/5_scan.odb $(COMMON) $(FUNC_SDC) $(BUILD)/synchronizers.txt \
   $(PROJECT)/flow/global_place.tcl $(PROJECT)/flow/scan_stitch.tcl
 DPL_INPUTS = $(BUILD)/6_gpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/detail_place.tcl $(PROJECT)/flow/place_checks.tcl
-CTS_INPUTS = $(BUILD)/7_dpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/cts.tcl
-GRT_INPUTS = $(BUILD)/8_cts.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/global_route.tcl
+CTS_INPUTS = $(BUILD)/7_dpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/clock_gates.tcl \
+  $(PROJECT)/flow/clock_wires.tcl $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/clock_report.tcl
+GRT_INPUTS = $(BUILD)/8_cts.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/global_route.tcl $(PROJECT)/flow/clock_report.tcl
 DRT_INPUTS = $(BUILD)/9_grt.odb $(COMMON) $(PROJECT)/flow/detail_route.tcl
 FINAL_INPUTS = $(ROUTED_ODB) $(COMMON) $(PROJECT)/flow/final.tcl
 ROUTED_ODB = $(BUILD)/10_drt.odb
@@ -65,7 +68,7 @@ define stage
 	@test -f $(BUILD)/$(2).odb
 endef
 
-.PHONY: test synth synth-units floorplan place cts groute route final gds libs signoff check-floorplan xcheck scan-sim targets model image clean FORCE
+.PHONY: test synth synth-units floorplan place cts groute route final gds libs signoff check-floorplan xcheck scan-sim targets bist-final model image ir-maps clean FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/4_pdn.odb
@@ -132,6 +135,8 @@ $(BUILD)/4_pdn.odb: $(BUILD)/stamps/pdn
 	$(call stage,pdn,4_pdn)
 	@cmp -s $(BUILD)/yasawa_l2.bumps.toml $(BUMPS_TOML) || \
 	  { cp $(BUILD)/yasawa_l2.bumps.toml $(BUMPS_TOML); echo "==> updated $(BUMPS_TOML)"; }
+	@cmp -s $(BUILD)/yasawa_l2.bumps.csv $(BUMPS_CSV) || \
+	  { cp $(BUILD)/yasawa_l2.bumps.csv $(BUMPS_CSV); echo "==> updated $(BUMPS_CSV)"; }
 
 # Scan swap, placement and stitching
 $(BUILD)/stamps/scan: $(BUILD)/4_pdn.odb FORCE
@@ -199,9 +204,20 @@ signoff: $(BUILD)/final.gds libs
 	cd $(PROJECT) && { signoff run signoff/yasawa_l2.toml -j $(NUM_CORES) || failed="$$failed signoff"; }; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/final.odb || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory bist-final || failed="$$failed bist-final"; \
 	$(MAKE) --no-print-directory targets TARGET_ODB=$(BUILD)/final.odb || failed="$$failed targets"; \
 	if [ -n "$$failed" ]; then echo "==> make signoff: failed:$$failed"; exit 1; fi; \
 	echo "==> make signoff: every step passed"
+
+# IR maps of both rails at 1.25 times the peak workload's power
+ir-maps:
+	@cd $(PROJECT) && $(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) --config signoff/yasawa_l2.toml \
+	  --bumps $(BUMPS_CSV) --outlines $(BUILD)/yasawa_l2.outlines.csv --out $(BUILD)/ir_maps
+
+# Memory BIST on the final netlist, clean and with a planted fault
+bist-final: $(BUILD)/final.v
+	@cd $(PROJECT) && FLOW_HOME=$(FLOW_HOME) BIST_BUILD=$(PROJECT)/build/checks/bist_final BIST_JOBS=$(NUM_CORES) \
+	  scripts/bist_final.sh --netlist $(BUILD)/final.v
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/placed.odb
@@ -239,6 +255,59 @@ $(PROJECT)/doc/images/placed.png $(PROJECT)/doc/images/routed.png: $(PROJECT)/fl
 	  openroad -no_init -gui -threads $(NUM_CORES) -exit flow/image.tcl > $(BUILD)/logs/image.log 2>&1
 	@test -s $@
 	@echo "==> wrote $@"
+
+# Hand-off views from the final database, each openroad session on two threads.
+# make -j2 views runs two sessions at a time.
+VIEWS = $(BUILD)/views
+VIEW_WORK = $(BUILD)/views_work
+VIEW_MODES = func shift
+VIEW_CORNERS = SS TT FF
+VIEW_THREADS = 2
+VIEW_ENV = BUILD_DIR=$(BUILD) VIEWS_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) FLOW_HOME=$(FLOW_HOME)
+VIEW_INPUTS = $(BUILD)/final.odb $(BUILD)/orfs_vars.tcl $(PROJECT)/flow/views_common.tcl
+VIEW_SDC = $(foreach mode,$(VIEW_MODES),$(VIEWS)/yasawa_l2_$(mode).sdc)
+VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/yasawa_l2_$(corner).spef)
+VIEW_LIBERTY = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach side,max min,$(VIEWS)/yasawa_l2_$(mode)_$(corner)_$(side).lib)))
+VIEW_FILES = $(VIEWS)/yasawa_l2.gds $(VIEWS)/yasawa_l2.lef $(VIEWS)/yasawa_l2.v $(VIEWS)/yasawa_l2_physical.v \
+  $(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_SDC)
+
+# Run one view session with its log
+define view_session
+	@echo "==> views: flow/$(1).tcl $(2)"
+	@mkdir -p $(BUILD)/logs
+	@cd $(PROJECT) && $(VIEW_ENV) $(2) openroad -no_init -threads $(VIEW_THREADS) -exit flow/$(1).tcl \
+	  > $(BUILD)/logs/$(3).log 2>&1 || { tail -n 20 $(BUILD)/logs/$(3).log; exit 1; }
+	@grep '^views: wrote' $(BUILD)/logs/$(3).log
+endef
+
+.PHONY: views check-views
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/yasawa_l2.gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	@cp $< $@
+	@echo "views: wrote yasawa_l2.gds"
+
+$(VIEW_SDC): $(VIEWS)/yasawa_l2_%.sdc: $(PROJECT)/constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	@cp $< $@
+	@echo "views: wrote yasawa_l2_$*.sdc"
+
+$(VIEWS)/yasawa_l2.lef $(VIEWS)/yasawa_l2.v $(VIEWS)/yasawa_l2_physical.v &: $(VIEW_INPUTS) $(PROJECT)/flow/views_abstract.tcl
+	$(call view_session,views_abstract,,views_abstract)
+
+$(VIEW_SPEF) &: $(VIEW_INPUTS) $(PROJECT)/flow/views_extract.tcl
+	$(call view_session,views_extract,,views_extract)
+
+$(VIEWS)/yasawa_l2_%_max.lib $(VIEWS)/yasawa_l2_%_min.lib: $(VIEW_INPUTS) $(VIEW_SPEF) $(PROJECT)/flow/views_liberty.tcl \
+  $(foreach mode,$(VIEW_MODES),$(PROJECT)/constraints/$(mode).sdc)
+	$(call view_session,views_liberty,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)),views_liberty_$*)
+
+# Time the views at every corner against the sign-off run of the same database
+check-views: views
+	@cd $(PROJECT) && $(VIEW_ENV) SIGNOFF_OUT=$(SIGNOFF_OUT) CHECK_DIR=$(BUILD)/views_check VIEW_THREADS=$(VIEW_THREADS) \
+	  scripts/check_views.sh
 
 clean:
 	rm -rf $(BUILD)
