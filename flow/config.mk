@@ -34,7 +34,6 @@ export ADDER_MAP_FILE =
 # them one-hot, and the sign-off comparison with the RTL then cannot pair them
 # or the registers that they feed.
 export SYNTH_ARGS = -noabc -nofsm
-export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/keep_registers.tcl
 export SYNTH_HIERARCHICAL ?= 0
 export TMPDIR = /tmp
 

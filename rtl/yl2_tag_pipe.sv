@@ -630,26 +630,31 @@ module yl2_tag_pipe
     end
   end
 
+  logic [TAG_BITS-1:0] al_victim_tag;
+
   always_ff @(posedge clk) begin
     if (slot_first && lookup_valid) begin
       dop_kind <= data_kind;
-      dop_set <= lookup_set;
       dop_way <= hit_way;
       dop_half <= lookup_kind == OP_STORE ? lookup_chunk[1] : lookup_row[0];
-      dop_group <= lookup_chunk[0];
       dop_macro <= lookup_macro[2:0];
       dop_row <= is_request ? {lookup_set, hit_way, lookup_chunk[1] & lookup_kind == OP_STORE} : lookup_row;
       al_kind <= flush_step ? AL_WRITEBACK : (lookup_kind == OP_STORE ? AL_STORE : AL_READ);
-      al_core <= lookup_core;
-      al_id <= lookup_id;
-      al_line <= lookup_line;
-      al_set <= lookup_set;
       al_way <= flush_step ? lookup_way : victim_way;
       al_chunk <= lookup_chunk;
       al_victim_dirty <= flush_step | victim_dirty;
-      al_victim_line <= {set_tag[flush_step ? lookup_way : victim_way], lookup_set, slice_id};
+      al_victim_tag <= set_tag[flush_step ? lookup_way : victim_way];
     end
   end
+
+  // Descriptor fields that the compare stage already holds
+  assign dop_set = compared_set;
+  assign dop_group = al_chunk[0];
+  assign al_core = compared_core;
+  assign al_id = compared_id;
+  assign al_line = compared_line;
+  assign al_set = compared_set;
+  assign al_victim_line = {al_victim_tag, compared_set, slice_id};
 
   // Hold the store bytes for the descriptor and the allocation on a gated clock
   logic payload_clock;
