@@ -32,8 +32,7 @@ ORFS_SETTINGS = $(DONT_USE) REQ_DEPTH=$(REQ_DEPTH)
 
 # Stage scripts
 COMMON = $(PROJECT)/flow/common.tcl $(PROJECT)/flow/settings.tcl $(BUILD)/orfs_vars.tcl
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(PROJECT)/flow/config.mk $(PROJECT)/flow/synchronizers.tcl \
-  $(PROJECT)/flow/keep_registers.tcl
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(PROJECT)/flow/config.mk $(PROJECT)/flow/synchronizers.tcl
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.odb $(COMMON) $(PROJECT)/flow/floorplan.tcl
 PINS_INPUTS = $(BUILD)/2_floorplan.odb $(COMMON) $(PROJECT)/flow/pins.tcl
 PDN_INPUTS = $(BUILD)/3_pins.odb $(COMMON) $(PROJECT)/flow/pdn.tcl $(PROJECT)/flow/bumps.tcl
