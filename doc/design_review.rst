@@ -174,9 +174,10 @@ first written, and two errors of their own.
 Layout findings
 ---------------
 
-The first pass through the clock tree changed the RTL once. The row names the report that showed the case.
+The first pass through the clock tree changed the RTL once (L1). The row names the report that showed the case.
 The RTL was then frozen at commit d5e9e1f, and coverage runs in CI from there on. A later RTL change needs a
-reason from a report, a review or a failing test, and gets a row here.
+reason from a report, a review or a failing test, and gets a row here. The first full sign-off run gave the
+reason for L2, which changes commit 6e3da72.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +199,15 @@ reason from a report, a review or a failing test, and gets a row here.
        that ``req_ready`` is high, whether or not a request comes. They are read only while the entry is valid,
        so the outcome at the ports is unchanged. The cost is one entry's clock while the queue takes requests.
      - all 12 runs pass with the same figures (hit latency 7, 2.000 cycles a line, 7.994 cycles a fill)
+   * - L2
+     - The sign-off comparison of the final netlist with the RTL failed on 2,713 registers. Synthesis had merged
+       68 descriptor registers of the tag pipeline into partners with the same input and enable
+       (``dop_set``, ``al_set``, ``al_line``, ``al_core``, ``al_id``, ``dop_group``, and the set field of
+       ``al_victim_line``), and had recoded ``al_kind`` and ``dop_kind`` one-hot as state machines, so the
+       comparison paired the recoded bits with the wrong RTL bits.
+     - medium
+     - The duplicates are gone: the descriptor takes those fields from the compare stage's registers
+       (``compared_set``, ``compared_line``, ``compared_core``, ``compared_id``) and from ``al_chunk[0]``, and
+       ``al_victim_line`` registers only the tag. Synthesis keeps the RTL's encoding (``-nofsm``).
+     - design and bench checks pass, 16 of 16 items, with the same figures; coverage and mutants are rerun
+       in the closure run
