@@ -66,6 +66,16 @@ proc trunk_buffer_at {name input_net x y} {
   return $inst
 }
 
+# Latest clock arrival at the inputs of a group's leaf buffers
+proc group_input_arrival {group} {
+  set latest -1e9
+  foreach item $group {
+    set pin [get_pins [[lindex $item 0] getName]/A]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
 # Put count delay buffers at the start of the current trunk, in place of
 # those it has
 proc set_trunk_delays {first count} {
@@ -98,6 +108,8 @@ set root_y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
 set clk_mean [mean_clock_arrival clk WC]
 set trunk_ports [port_registers]
 set late [late_leaves $clk_mean]
+stage_log [format "cts: %d leaf buffers clock port registers more than %.0f ps after the mean of %.1f ps" \
+  [llength $late] $trunk_target $clk_mean]
 set trunk_count 0
 foreach group [split_by_span $late $trunk_group_span] {
   incr trunk_count
@@ -137,24 +149,28 @@ foreach group [split_by_span $late $trunk_group_span] {
   estimate_parasitics -placement
 
   # Delay the trunk at its start until the group meets the mean, starting
-  # from about 25 ps a buffer and then from what each change measured
+  # from about 25 ps a buffer and then from what each change measured. The
+  # registers are timed once; later changes are read at the leaf inputs.
   set first [$block findInst "clktrunk_${trunk_count}_1"]
   set delay_insts {}
   set delays 0
   set step 25.0
   set worst [group_worst $group]
+  set input_arrival [group_input_arrival $group]
   stage_log [format "cts: trunk %d without delay buffers: port registers %.1f ps from the mean" \
     $trunk_count [expr {$worst - $clk_mean}]]
   for {set round 0} {$round < 4 && abs($worst - $clk_mean) > 10.0} {incr round} {
     set change [expr {int(round(($clk_mean - $worst) / $step))}]
     if {$change == 0 || $delays + $change < 0} break
     set_trunk_delays $first [expr {$delays + $change}]
-    set measured [group_worst $group]
+    set arrival [group_input_arrival $group]
+    set measured [expr {$worst + $arrival - $input_arrival}]
     stage_log [format "cts: trunk %d with %d delay buffers: port registers %.1f ps from the mean" \
       $trunk_count [expr {$delays + $change}] [expr {$measured - $clk_mean}]]
     if {abs($measured - $worst) > 5.0} { set step [expr {max(10.0, ($measured - $worst) / $change)}] }
     incr delays $change
     set worst $measured
+    set input_arrival $arrival
   }
   stage_log [format "cts: trunk %d to %d leaf buffers at (%.0f, %.0f), %d repeaters and %d delay buffers, port registers %.1f ps from the mean" \
     $trunk_count [llength $group] $x $y [llength $points] $delays [expr {$worst - $clk_mean}]]
