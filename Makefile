@@ -67,7 +67,7 @@ define stage
 	@test -f $(BUILD)/$(2).odb
 endef
 
-.PHONY: test synth synth-units floorplan place cts groute route final gds libs signoff check-floorplan xcheck scan-sim targets bist-final model image ir-maps clean FORCE
+.PHONY: test synth synth-units floorplan global-place place cts groute route final gds libs signoff check-floorplan xcheck scan-sim targets bist-final model image ir-maps clean FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/4_pdn.odb
@@ -218,9 +218,13 @@ bist-final: $(BUILD)/final.v
 	@cd $(PROJECT) && FLOW_HOME=$(FLOW_HOME) BIST_BUILD=$(PROJECT)/build/checks/bist_final BIST_JOBS=$(NUM_CORES) \
 	  scripts/bist_final.sh --netlist $(BUILD)/final.v
 
-# Floorplan and scan targets on the placed design
-check-floorplan: $(BUILD)/placed.odb
-	@cd $(PROJECT) && BUILD_DIR=$(BUILD) CHECK_ODB=$(BUILD)/placed.odb \
+# Flow through global placement and scan stitching, for CI
+global-place: $(BUILD)/6_gpl.odb
+
+# Floorplan, macro, supply and scan targets, by default on the globally placed design
+CHECK_ODB ?= $(BUILD)/6_gpl.odb
+check-floorplan: $(CHECK_ODB)
+	@cd $(PROJECT) && BUILD_DIR=$(BUILD) CHECK_ODB=$(CHECK_ODB) \
 	  openroad -no_init -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check:)|rror'
 
 # Four-state reset check on the RTL
@@ -233,11 +237,12 @@ scan-sim: $(SCAN_ODB)
 	@cd $(PROJECT) && BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) SCAN_BUILD=$(PROJECT)/build/checks/scan \
 	  scripts/scan_shift_sim.sh --odb $(SCAN_ODB)
 
-# Targets that the sign-off command does not measure
+# Targets that the sign-off command does not measure. The clock trees of a
+# routed database are timed with the sign-off run's extraction.
 TARGET_ODB ?= $(BUILD)/placed.odb
 targets: $(TARGET_ODB)
 	@cd $(PROJECT) && BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) FUNC_SDC=$(FUNC_SDC) TARGET_ODB=$(TARGET_ODB) \
-	  openroad -no_init -threads 3 -exit scripts/measure_targets.tcl
+	  TARGET_PARASITICS=$(SIGNOFF_OUT)/parasitics openroad -no_init -threads 3 -exit scripts/measure_targets.tcl
 
 # Murphi models of the protocol and the tag pipeline, outside CI
 model:

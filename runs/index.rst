@@ -132,3 +132,8 @@ Other records
 
 - :doc:`req_depth`: the testbench at ``REQ_DEPTH`` 6, 7 and 8, and the choice of 8.
 - :doc:`model`: the Murphi models of the protocol and the tag pipeline, their findings and what they leave out.
+- :doc:`clock-tree`: the clock tree experiments at CTS on the first layout, and the design the flow now uses.
+- :doc:`hold-margin`: the spread between global-route estimates and extraction, and the hold margin it gives.
+- :doc:`bist-final`: memory BIST on the final netlist, clean and with a planted fault.
+- :doc:`ci-time`: CI split at global placement, with its time by step.
+- :doc:`targets-agreement`: ``make targets`` clock figures against the sign-off run's.

@@ -2,7 +2,7 @@
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 set build_dir $::env(BUILD_DIR)
-set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/7_dpl.odb"}]
+set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$build_dir/6_gpl.odb"}]
 source $project/flow/settings.tcl
 source $build_dir/orfs_vars.tcl
 source $build_dir/floorplan.tcl
@@ -109,6 +109,84 @@ foreach row [$block getRows] {
 }
 if {$short_rows > 0} { lappend bad "$short_rows rows shorter than $row_min_width um" }
 result keep-outs [expr {[llength $bad] == 0}] [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "halo of $macro_halo um on every macro, no row inside, none under $row_min_width um"}]
+
+# Macros inside the core, on the grid, fixed and apart, with pins on their tracks
+set illegal {}
+set grid [$tech getManufacturingGrid]
+set tracks {}
+dict for {inst role} $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "$name lies outside the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid || $y % $grid} { lappend illegal "$name is off the manufacturing grid" }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend illegal "$name is [$inst getPlacementStatus], not fixed" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set layer_name [$layer getName]
+    if {![dict exists $tracks $layer_name]} {
+      set track_grid [$block findTrackGrid $layer]
+      set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+      set positions {}
+      if {$track_grid ne "NULL"} {
+        foreach position [expr {$horizontal ? [$track_grid getGridY] : [$track_grid getGridX]}] { dict set positions $position 1 }
+      }
+      dict set tracks $layer_name [list $horizontal $positions]
+    }
+    lassign [dict get $tracks $layer_name] horizontal positions
+    set pin [$iterm getBBox]
+    set center [expr {$horizontal ? ([$pin yMin] + [$pin yMax]) / 2 : ([$pin xMin] + [$pin xMax]) / 2}]
+    if {![dict exists $positions $center]} { lappend illegal "pin [[$iterm getMTerm] getName] of $name is off the $layer_name tracks" }
+  }
+}
+set placed [dict keys $macros]
+for {set i 0} {$i < [llength $placed]} {incr i} {
+  set box [[lindex $placed $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $placed]} {incr j} {
+    set other [[lindex $placed $j] getBBox]
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      lappend illegal "[[lindex $placed $i] getName] overlaps [[lindex $placed $j] getName]"
+    }
+  }
+}
+result "macro legality" [expr {[llength $illegal] == 0}] \
+  [expr {[llength $illegal] ? [join [lrange $illegal 0 4] "; "] : "[dict size $macros] macros fixed inside the core, on the grid, apart, pins on their tracks"}]
+
+# Supply pins on their nets, and each supply net in one piece from its ports.
+# Cells are not legalized before detailed placement, so the grid is checked
+# with its fixed instances only.
+set open_pins {}
+set open_count 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr open_count
+      if {[llength $open_pins] < 5} { lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+  }
+}
+set supply_faults {}
+if {$open_count > 0} { lappend supply_faults "$open_count supply pins off their supply net, such as [join $open_pins {, }]" }
+file mkdir $build_dir/reports
+set supplies {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  lappend supplies [$net getName]
+  if {[llength [$net getBTerms]] == 0} { lappend supply_faults "[$net getName] has no port" }
+  set report $build_dir/reports/check_grid_[$net getName].rpt
+  if {[catch {check_power_grid -net [$net getName] -floorplanning -error_file $report} message]} {
+    lappend supply_faults "[$net getName] is not in one piece from its ports ($message, see $report)"
+  }
+}
+if {[llength $supplies] < 2} { lappend supply_faults "supply nets: [join $supplies {, }]" }
+result supplies [expr {[llength $supply_faults] == 0}] \
+  [expr {[llength $supply_faults] ? [join $supply_faults "; "] : "every supply pin on [join $supplies { or }], each net in one piece from its ports"}]
 
 # Pins on their planned sides and layers, data words at their channels
 set die [$block getDieArea]

@@ -5,7 +5,129 @@ set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$proj
 set odb_file [expr {[info exists ::env(TARGET_ODB)] ? $::env(TARGET_ODB) : "$build_dir/placed.odb"}]
 set settings_file [expr {[info exists ::env(TARGET_SETTINGS)] ? $::env(TARGET_SETTINGS) : "$project/flow/settings.tcl"}]
 set sdc_file [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "$project/constraints/func.sdc"}]
+set parasitics_dir [expr {[info exists ::env(TARGET_PARASITICS)] ? $::env(TARGET_PARASITICS) : "$project/build/signoff/yasawa_l2/parasitics"}]
+set script [file normalize [info script]]
 if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
+
+# Clock trees at one corner, in a session of its own.
+# The corners' Liberty views differ in some arcs, so each session loads one
+# corner, as the sign-off run does.
+if {[info exists ::env(TARGET_CORNER)]} {
+  set corner $::env(TARGET_CORNER)
+  source $build_dir/orfs_vars.tcl
+  source $::env(PLATFORM_TCL)
+
+  # Read the corner's views, the database, the constraints and the extraction
+  set libraries $::env([dict get {SS WC_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_LIB_FILES} $corner])
+  foreach lib $::env(WC_LIB_FILES) {
+    if {[string match fakeram* [file tail $lib]] && $lib ni $libraries} { lappend libraries $lib }
+  }
+  foreach lib $libraries { read_liberty $lib }
+  read_db $odb_file
+  read_sdc $sdc_file
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
+  }
+  read_spef $parasitics_dir/$corner.spef
+
+  # Check that every driver with a load has its parasitics
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    puts "targets: $corner: cannot read report_parasitic_annotation"
+    exit 1
+  }
+  set block [ord::get_db_block]
+  set bare {}
+  set listing 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated} $line]} { set listing 1; continue }
+    if {[regexp {^Found} $line]} { set listing 0; continue }
+    if {!$listing || [string trim $line] eq ""} continue
+    set driver [string trim $line]
+    set term [expr {[string first / $driver] < 0 ? [$block findBTerm $driver] : [$block findITerm $driver]}]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      set net [$term getNet]
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    }
+    lappend bare $driver
+  }
+  if {[llength $bare] > 0} {
+    puts "targets: $corner: [llength $bare] loaded drivers without parasitics in [file tail $parasitics_dir/$corner.spef], such as [lrange $bare 0 2]"
+    exit 1
+  }
+
+  # Registers in the fan-out of the inputs and the fan-in of the outputs,
+  # clocks and ports held by case analysis aside
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[sta::pin_case_logic_value [sta::get_port_pin $port]] ni {0 1}} { lappend inputs $port }
+  }
+  set port_side {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {![$pin is_top_level_port]} { dict set port_side [get_full_name [$pin instance]] 1 }
+  }
+
+  # Arrival at each register's clock pin.
+  # A register's arrival is the mean of its early and late arrival of the
+  # active edge, less the time of the clock edge that launched it, which is
+  # what the port budgets count from. Macros and clock gates are no sinks.
+  set active {}
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_virtual]} continue
+    set name [get_property $clock name]
+    set arrivals {}
+    set unreached 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set inst [$pin instance]
+      if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+      set cell [[$inst liberty_cell] name]
+      if {![dict exists $active $cell]} {
+        dict set active $cell ""
+        foreach arcs [[$inst liberty_cell] timing_arc_sets] {
+          if {[$arcs role] in {"Reg Clk to Q" "Latch En to Q"}} { dict set active $cell [[lindex [$arcs timing_arcs] 0] from_edge_name] }
+        }
+      }
+      set edge [dict get $active $cell]
+      if {$edge eq ""} continue
+      set other [expr {$edge eq "rise" ? "fall" : "rise"}]
+      set early [get_property $pin arrival_min_$edge]
+      set late [get_property $pin arrival_max_$edge]
+      set opposite [get_property $pin arrival_max_$other]
+      if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+        incr unreached
+        continue
+      }
+      set source [expr {[string is double -strict $opposite] && $opposite < $late ? "fall" : "rise"}]
+      set edge_time [sta::time_sta_ui [$clock time $source]]
+      dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2.0 - $edge_time}]
+    }
+    if {[dict size $arrivals] == 0 || $unreached > 0} {
+      puts "targets: $corner: clock $name reaches $unreached of [expr {$unreached + [dict size $arrivals]}] registers without an arrival"
+      exit 1
+    }
+
+    # Mean, range and the port registers' spread from the mean
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set port_registers 0
+    set spread 0.0
+    set farthest none
+    dict for {pin arrival} $arrivals {
+      regexp {^(.*)/[^/]+$} $pin -> inst
+      if {![dict exists $port_side $inst]} continue
+      incr port_registers
+      if {abs($arrival - $mean) > $spread} {
+        set spread [expr {abs($arrival - $mean)}]
+        set farthest $pin
+      }
+    }
+    puts [format "clock %s %s %d %.4f %.4f %.4f %d %.4f %s" $corner $name [llength $values] $mean \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $port_registers $spread $farthest]
+  }
+  exit 0
+}
 
 # Targets of the specification
 set target_utilization 0.54
@@ -296,48 +418,53 @@ foreach port {clk cfg_clk} {
   }
 }
 
-# Insertion delay and skew per clock.
-# Each sink's figure is the latest arrival of the rising edge at its clock pin,
-# propagated through the tree at the slow corner with the constraints' derates
-# and parasitics estimated from placement. Insertion delay is the mean of these
-# arrivals over the clock's sinks, and skew is the latest less the earliest.
+# Insertion delay, skew and port-register spread of each clock at each corner.
+# Wires estimated from placement read the trees short, so the routed database
+# is timed with the sign-off run's extraction, which must be newer than it.
 if {$tree_cells == 0} {
   note "insertion delay" "not measured: no clock tree"
   note "skew" "not measured: no clock tree"
+} elseif {$routed_nets == 0} {
+  result "tree timing" 0 "$tree_cells tree buffers, but no routed nets to extract" "routed database with extracted parasitics"
 } else {
-  puts "targets: $tree_cells buffers and inverters on the clock nets, timing at the slow corner"
-  source $::env(PLATFORM_TCL)
-  foreach lib $::env(WC_LIB_FILES) { read_liberty $lib }
-  read_sdc $sdc_file
-  source $::env(SET_RC_TCL)
-  estimate_parasitics -placement
-  set_propagated_clock [all_clocks]
-  foreach clock {clk cfg_clk} {
-    if {[llength [get_clocks -quiet $clock]] == 0} {
-      result "tree $clock" 0 "no clock $clock in $sdc_file" "clk and cfg_clk constrained"
-      continue
+  set missing {}
+  set older {}
+  foreach corner {SS TT FF} {
+    set spef $parasitics_dir/$corner.spef
+    if {![file exists $spef]} {
+      lappend missing $corner.spef
+    } elseif {[file mtime $spef] < [file mtime $odb_file]} {
+      lappend older $corner.spef
     }
-    set arrivals {}
-    set unreached 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      set arrival [get_property $pin arrival_max_rise]
-      if {[string is double -strict $arrival]} {
-        lappend arrivals $arrival
-      } else {
-        incr unreached
+  }
+  if {[llength $missing] + [llength $older] > 0} {
+    set reasons {}
+    if {[llength $missing]} { lappend reasons "no [join $missing {, }] in $parasitics_dir" }
+    if {[llength $older]} { lappend reasons "[join $older {, }] in $parasitics_dir older than [file tail $odb_file]" }
+    result "tree timing" 0 "[join $reasons {; }], so run make signoff first" "extraction of this database at SS, TT and FF"
+  } else {
+    puts "targets: $tree_cells buffers and inverters on the clock nets"
+    foreach corner {SS TT FF} {
+      puts "targets: timing the clock trees at $corner with $parasitics_dir/$corner.spef"
+      set ::env(TARGET_CORNER) $corner
+      set failed [catch {exec openroad -no_init -threads [thread_count] -exit $script 2>@1} output]
+      unset ::env(TARGET_CORNER)
+      set figures [regexp -all -inline -line {^clock .*$} $output]
+      if {$failed || [llength $figures] == 0} {
+        set reasons [lmap line [regexp -all -inline -line {^(?:targets: |Error|\[ERROR).*$} $output] { regsub {^targets: } $line "" }]
+        result "tree timing $corner" 0 [expr {[llength $reasons] ? [join $reasons "; "] : [lindex [split [string trim $output] "\n"] end]}] \
+          "every register reached through the tree, every loaded net extracted"
+        continue
+      }
+      foreach line $figures {
+        regexp {^clock \S+ (\S+) (\d+) (\S+) (\S+) (\S+) (\d+) (\S+) (.*)$} $line -> clock sinks mean earliest latest port_registers spread farthest
+        note "insertion delay" [format "%s %s: %.1f ps mean over %d sinks, %.1f to %.1f ps (no limit in the specification)" \
+          $corner $clock $mean $sinks $earliest $latest]
+        note "skew" [format "%s %s: %.1f ps" $corner $clock [expr {$latest - $earliest}]]
+        note "port spread" [format "%s %s: %.1f ps from the mean over %d port registers, most at %s" \
+          $corner $clock $spread $port_registers $farthest]
       }
     }
-    if {[llength $arrivals] == 0 || $unreached > 0} {
-      result "tree $clock" 0 "$unreached of [expr {$unreached + [llength $arrivals]}] sinks without an arrival" \
-        "every sink reached through the tree"
-      continue
-    }
-    set earliest [tcl::mathfunc::min {*}$arrivals]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set mean [expr {[tcl::mathfunc::double [expr [join $arrivals +]]] / [llength $arrivals]}]
-    note "insertion delay" [format "%s: %.1f ps mean, %.1f to %.1f ps over %d sinks (no limit in the specification)" \
-      $clock $mean $earliest $latest [llength $arrivals]]
-    note "skew" [format "%s: %.1f ps (no limit in the specification)" $clock [expr {$latest - $earliest}]]
   }
 }
 
