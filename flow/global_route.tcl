@@ -9,6 +9,12 @@ load_timing
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
+# Delay the clocks of early port registers
+source $flow_dir/clock_report.tcl
+estimate_parasitics -placement
+source $flow_dir/clock_early.tcl
+detailed_placement
+
 # Route
 stage_log "grt: global routing"
 pin_access
@@ -52,7 +58,6 @@ foreach corner {WC BC} {
 }
 puts $report "hold repair: $hold_cells cells at a margin of $hold_margin ps"
 close $report
-source $flow_dir/clock_report.tcl
 report_clock_figures $build_dir/reports/9_grt_clocks.rpt
 report_checks -path_delay max -corner WC -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded > $build_dir/reports/9_grt_setup.rpt
