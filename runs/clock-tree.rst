@@ -100,3 +100,27 @@ spread costs setup and hold slack that repair recovers, while a port register be
 
 The flow uses the e12 tree with the trunks (``flow/cts.tcl``, ``clock_gates.tcl``, ``clock_wires.tcl``,
 ``clock_trunk.tcl``). Its figures on the new layout are in the closure run record.
+
+On the new layout
+-----------------
+
+The closure build (flow of d2cec2e, RTL of 6e3da72) ran the tree at CTS with these results, from
+``reports/8_cts.rpt`` and ``8_cts_clocks.rpt`` after setup repair (estimates at WC and BC)::
+
+    clock gate copies: 395; long-wire buffers: 116; corner trunks: 7
+    clk at WC: 10343 registers, mean 515.5 ps, min 415.1, 5% 477.9, 95% 566.9, max 619.4; 2605 port registers within 73.7 ps of the mean
+    clk at BC: 10343 registers, mean 310.0 ps, min 252.7, 5% 284.8, 95% 343.6, max 378.3; 2605 port registers within 42.9 ps of the mean
+    cfg_clk at WC: 167 registers, mean 511.8 ps ... 165 port registers within 6.7 ps of the mean
+    clock-pin slew at WC: max 48.3 ps, 95% 28.0 ps
+
+The trunks brought the late corners in, but 23 port registers were now early: the request queue's payload
+registers behind the copies of ``g_payload[1]``'s gate, next to the north pins, at 70 to 74 ps before the mean.
+The first step of global routing therefore delays the clock input of each driver whose port registers arrive
+more than 35 ps early, by one BUFx12 for about 20 ps of gap (``flow/clock_early.tcl``). Tried on ``8_cts.odb``,
+it placed 15 buffers and took the port spread to 48.1 ps at WC and 32.5 ps at BC.
+
+The trunks bring a cost in hold. A trunk's leaf now clocks at the mean while its neighbours in the same corner
+stay late, and at BC, where the trunk's lightly loaded delay buffers are faster than the loaded tree, a trunk
+leaf came 114 ps ahead of the next leaf: the scan path from ``u_status.data_row_seen[44]`` to
+``data_row_seen[11]`` missed hold by 98 ps at BC before repair. Hold repair at global routing pays for these
+paths with delay cells; the count is in the closure run record.

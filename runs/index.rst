@@ -137,3 +137,4 @@ Other records
 - :doc:`bist-final`: memory BIST on the final netlist, clean and with a planted fault.
 - :doc:`ci-time`: CI split at global placement, with its time by step.
 - :doc:`targets-agreement`: ``make targets`` clock figures against the sign-off run's.
+- :doc:`views`: the hand-off views and their check against the sign-off run.

@@ -1,0 +1,144 @@
+# yasawa_l2 timing model of one mode and corner
+
+source [file dirname [info script]]/views_common.tcl
+set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
+set spef $views_dir/yasawa_l2_$corner.spef
+set name yasawa_l2_${mode}_$corner
+
+# Split the constraints
+# write_timing_model leaves the derates out, so copies of the libraries and of
+# the parasitics carry them instead. The driving cells stay out as well,
+# because write_timing_model adds the clock port's driver to every arc and the
+# chip level adds its own drivers.
+set in [open constraints/$mode.sdc]
+set lines [split [read $in] \n]
+close $in
+set kept {}
+set derates {}
+set net_derates {early 1.0 late 1.0}
+set drivers 0
+foreach line $lines {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    incr drivers
+  } elseif {[regexp {^\s*set_timing_derate\s} $line]} {
+    if {![regexp {^\s*set_timing_derate\s+-(early|late)(\s+-cell_delay)?\s+([0-9.]+)(\s+\[get_lib_cells\s+([^\]\s]+)\])?\s*$} $line -> side cells_only factor - pattern]} {
+      error "cannot carry this derate into the libraries: $line"
+    }
+    lappend derates $side $pattern $factor
+    if {$cells_only eq "" && $pattern eq ""} { dict set net_derates $side $factor }
+  } else {
+    lappend kept $line
+  }
+}
+if {![llength $derates]} { error "constraints/$mode.sdc sets no derate" }
+set model_sdc $work_dir/${name}_model.sdc
+set out [open $model_sdc w]
+puts -nonewline $out [join $kept \n]
+close $out
+view_log "$name: $drivers set_driving_cell lines left out, cell derates $derates, net derates $net_derates"
+
+# Copy the parasitics with every resistance scaled by a net derate
+# A wire's delay follows its resistance, while the load on its driver stays.
+proc scaled_spef {source target factor} {
+  set in [open $source]
+  set out [open $target.[pid] w]
+  set section ""
+  while {[gets $in line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      set section [lindex [split $line] 0]
+    } elseif {$section eq "*RES" && [llength [set fields [regexp -all -inline {\S+} $line]]] == 4} {
+      lset fields 3 [format %.6g [expr {[lindex $fields 3] * $factor}]]
+      set line [join $fields]
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  file rename -force $target.[pid] $target
+}
+
+read_corner_libraries $corner $derates
+read_db $build_dir/final.odb
+read_mode $model_sdc
+foreach {side analysis} {late -max early -min} {
+  set side_spef $work_dir/${name}_$side.spef
+  scaled_spef $spef $side_spef [dict get $net_derates $side]
+  read_spef $analysis $side_spef
+  file delete $side_spef
+}
+view_log "$name: read the routed database, the constraints and $spef"
+
+# Measure the early clock-to-output of each output against the late one
+# write_timing_model keeps only the late clock-to-output, which would read hold
+# at the chip level too well. The model for min analysis shifts each output's
+# delay tables by this spread, taken at the constraints' output load once the
+# design is timed.
+sta::worst_slack_cmd max
+set spread {}
+foreach port [all_outputs] {
+  set vertex [lindex [[sta::find_pin [get_full_name $port]] vertices] 0]
+  foreach edge {rise fall} {
+    set late [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+    set early [sta::vertex_worst_arrival_path_rf $vertex $edge min]
+    if {$late eq "NULL" || $early eq "NULL"} continue
+    dict set spread [get_full_name $port] $edge [expr {[sta::time_sta_ui [$early arrival]] - [sta::time_sta_ui [$late arrival]]}]
+  }
+}
+set spreads [join [lmap edges [dict values $spread] { dict values $edges }]]
+view_log "$name: [dict size $spread] outputs, early clock-to-output [format %.1f [tcl::mathfunc::max {*}$spreads]] to [format %.1f [tcl::mathfunc::min {*}$spreads]] ps from the late one"
+
+# Write the model
+write_timing_model -library_name $name -cell_name yasawa_l2 $work_dir/$name.lib
+
+# Declare the supplies as supply pins
+# write_timing_model lists VDD and VSS as data inputs of no capacitance.
+set in [open $work_dir/$name.lib]
+set text [read $in]
+close $in
+if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> voltage]} { error "$name.lib has no nom_voltage" }
+set maps {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} || ![llength [$net getBTerms]]} continue
+  set type [expr {[$net getSigType] eq "POWER" ? "primary_power" : "primary_ground"}]
+  set supply [$net getName]
+  set pattern "pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+  set group "pg_pin(\"$supply\") {\n      voltage_name : \"$supply\";\n      pg_type : $type;\n    }"
+  if {![regsub $pattern $text $group text]} { error "$name.lib has no pin $supply" }
+  lappend maps "  voltage_map ($supply, [expr {$type eq "primary_power" ? $voltage : 0}]);"
+}
+regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1[join $maps \n]\n" text
+
+# Mark the model as an estimate
+set note "estimate: the SRAM macros have a typical timing view only"
+if {![regsub {comment\s*:\s*"";} $text "comment : \"$note\";" text]} { error "$name.lib has no comment attribute" }
+
+# Write the models for max and min analysis
+foreach side {max min} {
+  set lines {}
+  set pin ""
+  set table ""
+  foreach line [split [string map [list "library ($name)" "library (${name}_$side)"] $text] \n] {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+      set table $edge
+    } elseif {[regexp {^\s*\}} $line]} {
+      set table ""
+    }
+    if {$side eq "min" && $table ne "" && [dict exists $spread $pin $table] && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+      set shift [dict get $spread $pin $table]
+      set line $head[join [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }] ,]$tail
+    }
+    lappend lines $line
+  }
+  set out [open $views_dir/${name}_$side.lib w]
+  puts $out "/* yasawa_l2 timing model for $side analysis, mode $mode, corner $corner"
+  puts $out "   Generated by flow/views_liberty.tcl with write_timing_model from the routed database"
+  puts $out "   and its extracted parasitics, with the constraints' derates on cell and wire delays."
+  puts $out "   The SRAM macros have a typical timing view only, so every figure of a path through"
+  puts $out "   them is an estimate. Read ${name}_max.lib with read_liberty -max and ${name}_min.lib"
+  puts $out "   with -min, and give the instance no derate of its own. */"
+  puts -nonewline $out [join $lines \n]
+  close $out
+  view_log "wrote ${name}_$side.lib"
+}

@@ -1,0 +1,211 @@
+Hand-off views
+==============
+
+Chip integration takes yasawa_l2 as a hardened block. ``make views`` writes every view of it from the flow's final
+database (``final.odb``) and its GDS into ``views/`` of the build folder, and ``make check-views`` times the views
+at each sign-off corner against the sign-off run of the same database. Each openroad session runs on two threads,
+and ``make -j2 views`` runs two of them at a time. The views are not committed.
+
+The figures below come from the database of the first pass to GDS and its full sign-off run, copied to a build
+folder of their own. The flow is being rebuilt, so the record is to be redone on the new database.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``views/``
+     - Written by
+   * - Layout
+     - ``yasawa_l2.gds``
+     - a copy of ``final.gds``, the GDS that sign-off judged
+   * - Abstract
+     - ``yasawa_l2.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - Netlist
+     - ``yasawa_l2.v``
+     - ``write_verilog``, without fill, decap and tap cells
+   * - Netlist with physical cells
+     - ``yasawa_l2_physical.v``
+     - ``write_verilog -include_pwr_gnd``, every cell
+   * - Parasitics
+     - ``yasawa_l2_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - OpenRCX, as the sign-off run extracts
+   * - Timing models
+     - ``yasawa_l2_<mode>_<corner>_max.lib`` and ``_min.lib``
+     - ``write_timing_model``, one session for each mode and corner
+   * - Constraints
+     - ``yasawa_l2_func.sdc``, ``yasawa_l2_shift.sdc``
+     - copies of ``constraints/func.sdc`` and ``constraints/shift.sdc``
+
+The abstract is 288.63 by 240.84 um. It holds 1,351 signal pins, 561 inputs and 790 outputs. Of these, 595 lie on
+M5 and 593 on M7 along the north and south edges, and 163 on M6 along the west edge. VDD and VSS each have 15 pins
+on M9, the 16 um squares under the bumps. Every layer from M1 to M9, and each implant layer, is one obstruction
+over the block. The script checks that each supply has a pin on the top layer of its grid. A supply without one
+gets a pin on every stripe of that layer. That fallback was run once on a copy of the database whose supply pins
+had been removed, and it gave VDD 112 and VSS 114 pins on the M9 stripes.
+
+The netlist without physical cells leaves out every master of type ``CORE_SPACER`` or ``CORE_WELLTAP`` (22
+masters). On this database it is identical to the flow's own ``final.v``.
+
+Parasitics
+----------
+
+Sign-off extracts once with the platform's OpenRCX rules, after giving the cut layers the platform's via
+resistances (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9), and serves that one
+SPEF to every corner, because ASAP7 has a single rule set. The views run the same extraction and write the same
+file under the three corner names. On this database the SPEF equalled sign-off's ``SS.spef`` byte for byte apart
+from its date line. The extraction takes about one minute, and ``make -j2 views`` took 14 minutes in all, most of
+it in the six model sessions.
+
+Timing models
+-------------
+
+Each mode and corner gets its own openroad session, because with several corners loaded the fast view takes the
+slow clock-to-output. The session reads the corner's libraries as sign-off does (SS with the slow libraries, TT
+with the typical and FF with the fast ones, and the SRAM macros' typical view at every corner), with the condition
+on the enabled clock arc of each ICG dropped, and the routed database with the extracted parasitics. It reads the
+mode's constraints from a copy without ``set_driving_cell``, because ``write_timing_model`` counts the clock
+port's driver into every arc and the chip level adds its own drivers.
+
+``write_timing_model`` leaves out every ``set_timing_derate``. Models written with the constraints' derates and
+with twice those derates were identical, and such a model read the setup of the ``req_be`` inputs 38 ps better
+than sign-off at SS. The derates are therefore carried by copies of the inputs. Each library copy for the late
+side has its cell delay tables scaled by 1.05 (1.10 on the SRAM macros) and is read with ``read_liberty -max``,
+and the early copy by 0.95 (0.90) with ``-min``. The SPEF copies have every wire resistance scaled by 1.05 and
+0.95 and are read with ``read_spef -max`` and ``-min``.
+
+``write_timing_model`` also keeps only the late clock-to-output of each output. At SS the early one lies 67 to 182
+ps below it, so a single model would read hold at the chip level that much too well. At ``scan_out[7]`` the timing
+reports of the top with such a model gave about 70 ps more hold slack than sign-off. The ``_max`` model is the
+tool's own, and the ``_min`` model has every output's delay tables shifted by the early arrival less the late one
+at that output, measured at the constraints' 5 fF load.
+
+At the chip level, read ``_max.lib`` with ``read_liberty -max`` and ``_min.lib`` with ``-min``, and give the
+instance no derate of its own, because the models carry the block's on-chip variation. Both models turn ``VDD``
+and ``VSS`` into supply pins. The SRAM macros have a typical timing view only, so every figure through them is an
+estimate, and each model says so in its header and in its ``comment`` attribute.
+
+Note that ``rst_n``, ``cfg_rst_n`` and ``slice_id`` are bounded by ``set_max_delay -ignore_clock_latency``. A
+model turns such a bound into a setup arc against the clock pin that includes the insertion delay, so at the chip
+level these inputs read about 415 ps too well at SS. Time them against the 1,072 ps bound from the pins, or with
+the netlist.
+
+Constraints
+-----------
+
+The SDC views are copies of the mode constraints that sign-off judged, so every exception keeps its written
+reason. Their port budgets count from the mean clock arrival at the block's registers, which the sign-off tool's
+SDC helper finds at run time on the netlist. ``write_sdc`` would instead fix the budgets to one register's clock
+pin, which differs between corners, and drop the reasons. With the timing models, the chip level adds that
+register's clock arrival to each input budget and takes it from each output budget. The check below writes the
+constraints so moved as ``views_check/<mode>_<corner>_top.sdc`` in the build folder.
+
+Consistency check
+-----------------
+
+``make check-views`` first compares the hashes of ``final.odb``, ``final.gds`` and ``views/yasawa_l2.gds`` with
+the inputs in the sign-off run's ``report.json``, and fails when they differ. For each mode and corner it then
+runs two sessions.
+
+- The netlist session reads ``yasawa_l2.v``, the corner's SPEF and the mode's SDC with the sign-off set-up,
+  and compares the worst setup and hold slack with ``report.json``.
+- The abstract session puts one instance of the LEF and the two models under a top whose ports carry the
+  same names, and reads the constraints that the netlist session moved to the top. There each port delay
+  that counts from a register's clock pin inside the block takes that pin's clock arrival as a number (the
+  late one for ``-max``, the early one for ``-min``), and the derates stay out.
+
+Both sessions compare the worst port-path setup and hold slack, and those of sign-off's two worst inputs and two
+worst outputs on each side, with sign-off's endpoint table in ``timing/``. Every figure must lie within 2% of the
+1,072 ps period, that is 21.4 ps, or the check fails. So does a session that does not finish, a missing figure or
+a hash that differs. The ports bounded by ``set_max_delay -ignore_clock_latency`` stay out, for the reason given
+above.
+
+``make check-views`` on that database took 7 minutes and passed. Every one of the 132 figures lies within the
+limit. The netlist reproduced sign-off's figures to 0.1 ps. The table gives the worst figures of each session and
+the largest difference among the abstract's port figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup / hold, sign-off (ps)
+     - Netlist (ps)
+     - Worst port setup / hold, sign-off (ps)
+     - Abstract (ps)
+     - Largest abstract difference (ps)
+   * - func
+     - SS
+     - -27.0 / -30.2
+     - -27.0 / -30.2
+     - -18.3 / -30.2
+     - -14.7 / -31.5
+     - -8.7, setup at ``inv_all``
+   * - func
+     - TT
+     - 81.3 / -23.8
+     - 81.3 / -23.8
+     - 81.3 / -23.8
+     - 78.4 / -25.0
+     - -6.8, setup at ``inv_all``
+   * - func
+     - FF
+     - 115.8 / -23.6
+     - 115.8 / -23.6
+     - 115.8 / -23.6
+     - 112.9 / -23.6
+     - -6.2, setup at ``rsp_data[254]``
+   * - shift
+     - SS
+     - 814.2 / -32.4
+     - 814.2 / -32.4
+     - 4,202.0 / -32.4
+     - 4,202.9 / -32.1
+     - -15.3, hold at ``scan_out[7]``
+   * - shift
+     - TT
+     - 897.3 / -22.5
+     - 897.3 / -22.5
+     - 4,439.2 / -22.5
+     - 4,440.2 / -23.7
+     - -16.8, setup at ``m_axi_wready``
+   * - shift
+     - FF
+     - 942.3 / -23.5
+     - 942.3 / -23.5
+     - 4,568.6 / -23.5
+     - 4,569.6 / -23.5
+     - -13.0, setup at ``m_axi_wready``
+
+Shift mode's worst setup is the 1,072 ps bound on ``slice_id``, which the port figures leave out. The models were
+not always this close. Before the derates were carried into the copies, the abstract read the ``req_be`` inputs 38
+ps better than sign-off at SS. With the cell derates alone, the hold of ``scan_in[7]`` in shift mode at SS lay
+20.0 ps off, and 14.6 ps once the wires took theirs.
+
+The check was seen to fail on a timing model of the wrong corner. With the FF models of func mode renamed into the
+place of the SS ones, the abstract session at func SS failed on 8 of its 10 figures::
+
+    check_views: func_SS abstract: worst port setup sign-off -18.3 ps, view -64.5 ps, -46.2 ps, FAIL
+    check_views: func_SS abstract: setup at inv_all sign-off 31.9 ps, view 329.8 ps, +298.0 ps, FAIL
+    check_views: func_SS abstract: hold at scan_out[7] sign-off 73.0 ps, view -117.5 ps, -190.5 ps, FAIL
+    check_views: func_SS abstract: FAIL
+
+The summary of that folder failed too, on the failed rows and on the sessions that had not run. On the copy of the
+database without supply pins, the hash comparison failed::
+
+    check_views: FAIL: .../final.odb differs from the build/yasawa_l2/final.odb that sign-off judged
+
+What is not checked
+-------------------
+
+- The abstract is timed only at its ports, so its worst slack is that of the port paths, not of the block.
+- An input's figure in sign-off's endpoint table belongs to the worst path at each endpoint. An input path
+  that is not the worst at any endpoint does not appear there, so the input figures compared are those of
+  inputs that appear.
+- The ``_min`` model's shift is one figure for each output and edge, taken at 5 fF. Where an output is
+  launched by two clocks, both arcs take the same shift.
+- The models scale wire delay through resistance alone, so the wires' slew degradation keeps no derate.
+- The views' LEF, netlist and GDS were not read by a chip-level flow, and LVS was not run on them.
