@@ -265,6 +265,157 @@ The targets of both trees are these.
 
 The figures reached are in the timing section of the integration notes and in the run records.
 
+Planned size
+------------
+
+The slice is planned at 55,660 standard cells with 7,607 um2 of cell area, at ``REQ_DEPTH`` 8. These are the
+figures of the flat synthesis in the closure build, after review finding L2 removed 68 duplicate registers
+(``reports/synth_stat.txt``); the first pass to GDS synthesized 55,820 cells and 7,631 um2 (run record "First
+pass to GDS"). The unit counts below come from the first pass's RTL. Depth 8 is the smallest that gives a fill every eighth cycle in the peak run (run record
+"Request queue depth"). The 13 macros add 28,981 um2 of Liberty area.
+
+The yasawa-l2 architecture plan (section "Floorplan, first cut") estimated 47,000 cells and 6,400 um2 of cells
+for the whole slice. The synthesized design is 8,660 cells (18%) and 1,207 um2 (19%) larger. The plan gives no
+estimate per unit, so the table shows where the cells lie and the notes below it explain the largest units.
+
+The counts by unit come from a hierarchical synthesis of the same RTL (``make synth-units``), which keeps every
+unit boundary. Its units add up to 62,028 cells, because synthesis does not absorb inverters or share logic across
+a kept boundary. It has 3,348 more inverters than the flat synthesis, so read each unit's count as its share of
+the total. Every flop is a DFFHQNx1, whose output is inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 8 44
+
+   * - unit
+     - cells
+     - flops
+     - share
+     - main storage
+   * - tag pipeline
+     - 9,616
+     - 1,481
+     - 15.5%
+     - tags, sharers and ages of all four ways in five stages (144 bits a stage), coded row writes
+   * - data lanes (8)
+     - 8,572
+     - 792
+     - 13.8%
+     - pending code word, corrected word and rows of each lane (99 bits a lane)
+   * - fill buffers (2)
+     - 7,418
+     - 1,132
+     - 12.0%
+     - two whole lines (1,024 bits) and a copy of each request
+   * - request queue
+     - 5,979
+     - 1,739
+     - 9.6%
+     - 8 whole requests (190 bits each), age and same-line matrices (8 x 8 each)
+   * - background scheduler
+     - 5,134
+     - 237
+     - 8.3%
+     - pending victim and fill work of each lane, two scrub retry rows
+   * - writeback buffers and table
+     - 4,976
+     - 1,319
+     - 8.0%
+     - two whole lines (1,024 bits), 8 lines awaiting their write response (272 bits)
+   * - fill trackers (8)
+     - 4,130
+     - 1,552
+     - 6.7%
+     - 8 whole primary requests (192 bits each)
+   * - arbiter
+     - 3,037
+     - 192
+     - 4.9%
+     - chosen request, issue registers, store waits
+   * - control registers, error counters and log
+     - 2,723
+     - 457
+     - 4.4%
+     - CSRs, four 32-bit counters, error log, rows seen with errors
+   * - AXI4 master
+     - 2,092
+     - 621
+     - 3.4%
+     - port registers, among them W and R data (256 bits each)
+   * - response path, beat registers
+     - 2,034
+     - 267
+     - 3.3%
+     - ``rsp_data`` (256 bits)
+   * - macro wrappers (13)
+     - 1,486
+     - 0
+     - 2.4%
+     - none (test, init and shift-mode multiplexers)
+   * - data side, shared registers
+     - 1,254
+     - 277
+     - 2.0%
+     - store chunk, injection mask, write row and lanes
+   * - invalidation queue
+     - 1,232
+     - 233
+     - 2.0%
+     - 4 entries of line, set and cores
+   * - memory test
+     - 925
+     - 40
+     - 1.5%
+     - March C- step, address and fail bits
+   * - scrubber
+     - 559
+     - 58
+     - 0.9%
+     - interval timer, walk row and set
+   * - acknowledgement queue
+     - 543
+     - 94
+     - 0.9%
+     - 8 entries of core, ID and order
+   * - slice control
+     - 218
+     - 30
+     - 0.4%
+     - state, flush step
+   * - reset synchronizers and top level
+     - 100
+     - 8
+     - 0.2%
+     - synchronizer stages
+   * - total
+     - 62,028
+     - 10,529
+     - 100%
+     -
+
+Four units hold whole lines or whole requests, and they carry 5,742 of the 10,529 flops. The largest units are
+large for these reasons:
+
+- The tag pipeline carries every way's tag, sharers and age from the correction to the row write, so that a
+  compare and a decision can take the changes of the three operations ahead. It decodes four (34,27) tag words
+  and four (16,11) sharer words in each slot and encodes the rows it writes.
+- Each data lane has its own (39,32) corrector and encoder, the store merge and silent compare, the pending-write
+  register with forwarding, and the scrub row match. Eight lanes repeat this logic.
+- The fill buffers hold two lines. The store merge reads the beat's tracker through an eight-way selection by read
+  ID (128 data bits, 16 byte enables and the line), merges the bytes into the beat and compares them for a silent
+  fill. Two 256-bit selections present a buffer's halves to the response path, which answers a read miss from
+  them.
+- The request queue holds each request whole, store data included, until the tag pipeline's compare reads the
+  store bytes through an eight-way selection. A new request's line is compared with all 8 entries.
+- The background scheduler is almost all logic. Each lane picks its own work by age among two victim jobs, two
+  fill jobs and the scrub reads, and selects its fill word from four buffered halves or the arriving beat and its
+  row from five sources.
+- The writeback buffers hold two lines in 32 gated words. Each lookup compares a line with all 8 table entries,
+  and the W channel selects one of four 256-bit halves.
+- Each fill tracker holds its whole primary request, 128 bits of store data included, because the fill merges
+  the store and answers the read without a replay. Each lookup compares a line with all 8 trackers. An inverter
+  follows nearly every flop here (1,566 inverters for 1,552 flops).
+
 Floorplan
 ---------
 
