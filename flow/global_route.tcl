@@ -15,6 +15,10 @@ estimate_parasitics -placement
 source $flow_dir/clock_early.tcl
 detailed_placement
 
+# Repair hold on the scan inputs
+source $flow_dir/scan_hold.tcl
+detailed_placement
+
 # Route
 stage_log "grt: global routing"
 pin_access
