@@ -43,7 +43,7 @@ DPL_INPUTS = $(BUILD)/6_gpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/detail_pla
 CTS_INPUTS = $(BUILD)/7_dpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/clock_gates.tcl \
   $(PROJECT)/flow/clock_wires.tcl $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/clock_report.tcl
 GRT_INPUTS = $(BUILD)/8_cts.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/global_route.tcl $(PROJECT)/flow/clock_report.tcl \
-  $(PROJECT)/flow/clock_early.tcl $(PROJECT)/flow/scan_hold.tcl
+  $(PROJECT)/flow/clock_early.tcl $(PROJECT)/flow/hold_cells.tcl
 DRT_INPUTS = $(BUILD)/9_grt.odb $(COMMON) $(PROJECT)/flow/detail_route.tcl
 FINAL_INPUTS = $(ROUTED_ODB) $(COMMON) $(PROJECT)/flow/final.tcl
 ROUTED_ODB = $(BUILD)/10_drt.odb

@@ -15,8 +15,8 @@ estimate_parasitics -placement
 source $flow_dir/clock_early.tcl
 detailed_placement
 
-# Repair hold on the scan inputs
-source $flow_dir/scan_hold.tcl
+# Repair hold with delay cells at the register inputs
+source $flow_dir/hold_cells.tcl
 detailed_placement
 
 # Route
@@ -36,15 +36,17 @@ estimate_parasitics -global_routing
 stage_log "grt: repairing setup"
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
-# Repair hold at every corner with the margin that extraction takes away from
-# the global-route estimate. The platform bars the HB delay cells with every
-# xp cell; buffers alone took over 14,000 cells here without closing hold.
-# Setup must not suffer, since delay cells slow down about three times as much
-# at SS as at FF.
-stage_log "grt: repairing hold with a margin of $hold_margin ps"
+# Repair what hold the delay cells left, at every corner with the margin
+# that extraction takes away from the global-route estimate. The resizer is
+# slow on thousands of endpoints, so it runs only on a few hundred.
+set hold_left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin]]
+stage_log "grt: $hold_left endpoints short of $hold_margin ps of hold"
 set cells_before [llength [$block getInsts]]
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+if {$hold_left <= 500} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+} else {
+  stage_log "grt: hold repair left to the post-route ECO"
+}
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 global_route -start_incremental
 detailed_placement
@@ -60,7 +62,7 @@ foreach corner {WC BC} {
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
-puts $report "hold repair: $hold_cells cells at a margin of $hold_margin ps"
+puts $report "hold: $hold_cell_count delay cells at register inputs, then $hold_cells cells from the resizer on $hold_left endpoints, at a margin of $hold_margin ps"
 close $report
 report_clock_figures $build_dir/reports/9_grt_clocks.rpt
 report_checks -path_delay max -corner WC -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \

@@ -1,0 +1,40 @@
+# yasawa_l2 hold cells
+
+# Put delay cells in front of every register input that is short of hold,
+# one cell a round, sized by what the pin still needs. Chains are stitched by
+# location across subtrees of the clock, so a flop's QN often reaches the next
+# SI 60 to 150 ps before a late capture clock, and the resizer did not finish
+# on the 6,660 scan inputs and 3,260 other inputs in over half an hour. Scan
+# inputs carry no functional data and have 10 ns of setup in shift mode, so
+# they take a cell whatever their setup slack. Any other input takes one only
+# while its setup slack at WC covers three times the need, since the delay
+# cells are about three times slower at SS than at FF.
+set hold_cell_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_cell_step 6.0
+
+unset_dont_use [get_lib_cells $hold_cell_cells]
+estimate_parasitics -placement
+set hold_cell_count 0
+for {set round 1} {$round <= 8} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set pin [$path pin]
+    set need [expr {$hold_margin - [$path slack] * 1e12}]
+    if {![string match */SI [get_full_name $pin]]} {
+      if {[get_property $pin direction] ne "input" || [get_property $pin slack_max] < 3.0 * $need + 10.0} continue
+    }
+    lappend short [list $pin $need]
+  }
+  if {![llength $short]} break
+  foreach item $short {
+    lassign $item pin need
+    set cell [lindex $hold_cell_cells [expr {min(3, int($need / $hold_cell_step))}]]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    insert_buffer -load_pins $pin -buffer_cell $cell -location $location -buffer_name hold_cell -net_name hold_cell_net
+    incr hold_cell_count
+  }
+  estimate_parasitics -placement
+  stage_log "grt: hold round $round, [llength $short] register inputs short of $hold_margin ps"
+}
+stage_log "grt: $hold_cell_count delay cells on register inputs"
