@@ -45,8 +45,9 @@ CTS_INPUTS = $(BUILD)/7_dpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/cts.tcl $(
 GRT_INPUTS = $(BUILD)/8_cts.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/global_route.tcl $(PROJECT)/flow/clock_report.tcl \
   $(PROJECT)/flow/clock_early.tcl $(PROJECT)/flow/hold_cells.tcl
 DRT_INPUTS = $(BUILD)/9_grt.odb $(COMMON) $(PROJECT)/flow/detail_route.tcl
+ECO_INPUTS = $(BUILD)/10_drt.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/eco.tcl
 FINAL_INPUTS = $(ROUTED_ODB) $(COMMON) $(PROJECT)/flow/final.tcl
-ROUTED_ODB = $(BUILD)/10_drt.odb
+ROUTED_ODB = $(BUILD)/11_eco.odb
 FINAL_DEF = $(ORFS_RESULTS)/6_final.def
 export FINAL_SOURCE = $(ROUTED_ODB)
 export FINAL_DEF
@@ -68,7 +69,7 @@ define stage
 	@test -f $(BUILD)/$(2).odb
 endef
 
-.PHONY: test synth synth-units floorplan global-place place cts groute route final gds libs signoff check-floorplan xcheck scan-sim targets bist-final model image ir-maps clean FORCE
+.PHONY: test synth synth-units floorplan global-place place cts groute route eco final gds libs signoff check-floorplan xcheck scan-sim targets bist-final model image ir-maps clean FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/4_pdn.odb
@@ -76,6 +77,7 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/8_cts.odb
 groute: $(BUILD)/9_grt.odb
 route: $(BUILD)/10_drt.odb
+eco: $(BUILD)/11_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -173,6 +175,12 @@ $(BUILD)/stamps/drt: $(BUILD)/9_grt.odb FORCE
 	$(call stamp,$(DRT_INPUTS))
 $(BUILD)/10_drt.odb: $(BUILD)/stamps/drt
 	$(call stage,detail_route,10_drt)
+
+# Timing ECO on the routed database, with its wires extracted
+$(BUILD)/stamps/eco: $(BUILD)/10_drt.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+$(BUILD)/11_eco.odb: $(BUILD)/stamps/eco
+	$(call stage,eco,11_eco)
 
 $(BUILD)/stamps/final: $(ROUTED_ODB) FORCE
 	$(call stamp,$(FINAL_INPUTS))
