@@ -20,8 +20,8 @@ for {set round 1} {$round <= 8} {incr round} {
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
     set pin [$path pin]
     set need [expr {$hold_margin - [$path slack] * 1e12}]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "" || $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    if {[string first / [get_full_name $pin]] < 0} continue
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
     if {![string match */SI [get_full_name $pin]]} {
       if {[get_property $pin direction] ne "input" || [get_property $pin slack_max] < 3.0 * $need + 10.0} continue
     }
