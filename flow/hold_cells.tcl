@@ -16,14 +16,18 @@ unset_dont_use [get_lib_cells $hold_cell_cells]
 estimate_parasitics -placement
 set hold_cell_count 0
 for {set round 1} {$round <= 8} {incr round} {
+  set setup_slack {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e6] {
+    dict set setup_slack [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]
+  }
   set short {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
     set pin [$path pin]
     set need [expr {$hold_margin - [$path slack] * 1e12}]
-    if {[string first / [get_full_name $pin]] < 0} continue
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-    if {![string match */SI [get_full_name $pin]]} {
-      if {[get_property $pin direction] ne "input" || [get_property $pin slack_max] < 3.0 * $need + 10.0} continue
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0 || [string match *u_macro/* $name]} continue
+    if {![string match */SI $name]} {
+      if {![dict exists $setup_slack $name] || [dict get $setup_slack $name] < 3.0 * $need + 10.0} continue
     }
     lappend short [list $pin $need]
   }
