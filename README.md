@@ -66,14 +66,18 @@ which builds the testbench with Verilator and runs its twelve runs. Other target
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make groute`, `make route`, `make final`, `make gds` | the flow into `build/yasawa_l2/`, each stage rerun when the content of its inputs changes |
-| `make signoff` | rebuilds to GDS, then runs the sign-off command, `make xcheck`, `make scan-sim` and `make targets` on the final database; the BIST run on the final netlist is the sign-off run's gate simulation of `+test=bist` |
+| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | the flow into `build/yasawa_l2/`, each stage rerun when the content of its inputs changes |
+| `make signoff` | rebuilds to GDS through the timing ECO, then runs the sign-off command, `make xcheck`, `make scan-sim`, `make bist-final` and `make targets` on the final database |
+| `make views` | the hand-off views in `build/yasawa_l2/views/`: GDS, abstract LEF, Liberty at SS, TT and FF for `func` and `shift`, netlists with and without physical cells, SPEF at each corner, SDC |
+| `make check-views` | times the LEF and Liberty under a one-instance top, and the netlist with its SPEF and SDC, against the sign-off run |
+| `make bist-final` | memory BIST on the final netlist, clean and with a planted fault |
+| `make ir-maps` | IR maps of both rails at 1.25 times the peak power, from the sign-off run |
 | `make libs` | run-time copies of the macros' Liberty without power tables, for the power and IR figures |
 | `make image` | the placed and routed pictures in `doc/images/` |
-| `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan targets |
+| `make check-floorplan` | macro legality, supplies, floorplan and scan targets, on the globally placed design by default (`CHECK_ODB=` another) |
 | `make xcheck` | four-state reset check in Icarus |
 | `make scan-sim` | shift through all 24 chains of the placed netlist (`SCAN_ODB=` another database) |
-| `make targets` | utilization, outline, Vt mix, chain balance, layers, insertion delay and skew (`TARGET_ODB=` another database) |
+| `make targets` | utilization, outline, Vt mix, chain balance, layers, and clock insertion, skew and port spread at SS, TT and FF from the sign-off run's extraction (`TARGET_ODB=` another database) |
 | `make model` | Murphi models of the protocol and the tag pipeline (needs Debian's rumur; not run in CI) |
 
 `signoff run signoff/yasawa_l2.toml` runs the sign-off; only SIGNOFF PASS is signed off. It needs `make libs` and the
