@@ -138,3 +138,4 @@ Other records
 - :doc:`ci-time`: CI split at global placement, with its time by step.
 - :doc:`targets-agreement`: ``make targets`` clock figures against the sign-off run's.
 - :doc:`views`: the hand-off views and their check against the sign-off run.
+- :doc:`closure`: the closure build, stage by stage.

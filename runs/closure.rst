@@ -1,0 +1,72 @@
+Closure build
+=============
+
+This build takes the RTL of 6e3da72 (review finding L2) through the flow with every fix of the first pass's
+findings: the fixed outline, the gap in the tag column, the strap bump landings, buffered scan ports, synthesis
+with ``-nofsm``, the redesigned clock trees, early port registers delayed, and hold cells before global routing.
+It ran as ``make groute`` and ``make route`` in the working tree, with every stage rebuilt because its inputs had
+changed; it did not start from an empty build folder. Figures are the flow's own reports, on estimated wires
+unless a line says otherwise.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis
+     - 55,660 cells, 36,587 um2 with macros, 10,509 flops (first pass: 55,820 and 10,516)
+   * - floorplan
+     - core 286.470 x 238.680 um, die 288.630 x 240.840 um (69,513 um2), utilization 53.97%; tag macros 0.096 um
+       apart
+   * - global placement and scan
+     - 24 chains of 437 to 438 flops, 1 lockup latch, 48 scan port buffers
+   * - detailed placement
+     - setup at WC -5.8 ps, TNS -57.8 ps (ideal clocks)
+   * - clock trees
+     - 395 gate copies, 116 long-wire buffers, 7 corner trunks, 16 delay buffers on ``cfg_clk``; after setup
+       repair: setup -85.7 ps at WC, hold -135.1 ps at WC and -98.1 ps at BC, port registers within 73.7 ps of the
+       mean at WC
+   * - global routing
+     - early port registers delayed (24 buffers), 10,270 hold cells at register inputs, no overflow (17.0% of
+       resources), setup -79.5 ps at WC, hold -56.8 ps at WC and -77.6 ps at BC, 1,630 endpoints short of the
+       15 ps hold margin
+   * - detailed routing
+     - running
+
+Clock trees at global routing
+-----------------------------
+
+From ``reports/9_grt_clocks.rpt``, on global-route estimates::
+
+    clk at WC: 10343 registers, mean 527.9 ps, min 417.2, 5% 488.8, 95% 573.2, max 659.3; 2605 port registers within 42.5 ps of the mean
+    clk at BC: 10343 registers, mean 315.5 ps, min 250.8, 5% 291.4, 95% 343.9, max 405.8; 2605 port registers within 27.2 ps of the mean
+    cfg_clk at WC: 167 registers, mean 519.8 ps ... 165 port registers within 6.8 ps of the mean
+    clock-pin slew at WC: max 55.1 ps, 95% 30.5 ps
+
+The port registers and the slew are within their limits on these estimates, and ``cfg_clk``'s mean is 8 ps
+from ``clk``'s. The register spread is still about 85 ps from 5% to 95% at WC, and 240 ps from the earliest to
+the latest register.
+
+Hold
+----
+
+The resizer ran for over half an hour on the 9,615 endpoints that were short of the 15 ps margin after the tree
+and had not finished its first report, so that run was stopped. 6,660 of the endpoints were scan inputs: chains
+are stitched by location across subtrees of the clock, so a flop's QN often reaches the next scan input 60 to
+150 ps ahead of a late capture clock. The worst functional case was a tracker register on a gate copy (271 ps at
+BC) feeding a store data register of the register tree (372 ps at BC, behind three long-wire buffers).
+``flow/hold_cells.tcl`` now puts delay cells at the register inputs, sized by need, in rounds: 10,270 cells in
+five rounds, scan inputs freely and other inputs only where setup has three times the need. That many hold cells
+says that the tree's spread is still too wide: the gate copies hang on the macro tree, the registers on the
+register tree, and the two are balanced at the root at one corner only.
+
+Setup
+-----
+
+The worst setup paths start at ``inv_ready``. Its 697 ps outside budget leaves 224 ps at WC inside the block,
+and the path to the invalidation credits and the acknowledgement queue takes about 310 ps (a BUFx6f on the
+input's fanout alone takes 82 ps). The path is too long for its budget by structure, and needs a change at its
+cause, a register on ``inv_ready`` or less logic behind it. That change is not made here.
