@@ -126,6 +126,24 @@ routed GDS and through the full sign-off run.
      - 3 routing markers, 19 M9.W.5
      - 9,881
      - :doc:`first-pass`
+   * - closure, 8_cts
+     - redesigned clock trees and setup repair
+     - -85.7
+     - -4,597
+     - -135.1 ps at WC
+     - not run
+     - not run
+     - not measured
+     - :doc:`closure`
+   * - closure, 9_grt
+     - hold cells, global routing and setup repair
+     - -79.5
+     - -4,234
+     - -77.6 ps at BC
+     - 0
+     - not run
+     - not measured
+     - :doc:`closure`
 
 Other records
 -------------
