@@ -207,9 +207,11 @@ libs:
 # Rebuild to GDS, then run the sign-off command and the project's own scripts.
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_OUT ?= $(PROJECT)/build/signoff/yasawa_l2
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: $(BUILD)/final.gds libs
 	@failed=""; \
-	cd $(PROJECT) && { signoff run signoff/yasawa_l2.toml -j $(NUM_CORES) || failed="$$failed signoff"; }; \
+	cd $(PROJECT) && { signoff run signoff/yasawa_l2.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; }; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/final.odb || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory bist-final || failed="$$failed bist-final"; \
