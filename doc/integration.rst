@@ -56,10 +56,348 @@ Test
   even number of times; the chain file of the release gives the count.
 - The memory BIST runs from the control registers in functional mode.
 
-Power
------
+Bumps and power grid
+--------------------
 
-Supply enters only at the package bumps. VDD and VSS bumps alternate on a 50 um grid starting 25 um in from the
-block's lower-left corner, and each lands on a 16 um square of M9. M8 and M9 carry only power; signals use M1 to
-M7. The static drop inside the block stays within 3% of VDD per rail at 1.25 times its peak workload's power, and
-a chip-level budget must add the drop of the package and the chip grid to it.
+Supply enters the block only at its package bumps. You must connect each bump to the rail named below, and your
+package bump must land inside the landing rectangle that the bump list gives for it.
+
+Bump grid
+~~~~~~~~~
+
+The bumps sit on a 50 um grid in x and y. The first bump is centred 25 um in from the lower-left corner of the die
+in both directions, so the die of 288.63 x 240.84 um carries 6 columns and 5 rows. Rows are lettered from A at the
+south edge and columns are numbered from 1 at the west edge. VDD and VSS alternate in a checkerboard, with VDD on
+A1.
+
+.. list-table:: Rail of each bump
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Row (centre y)
+     - 1 (x 25 um)
+     - 2 (x 75 um)
+     - 3 (x 125 um)
+     - 4 (x 175 um)
+     - 5 (x 225 um)
+     - 6 (x 275 um)
+   * - E (225 um)
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - D (175 um)
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - C (125 um)
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - B (75 um)
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - A (25 um)
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+.. list-table:: Bump count
+   :header-rows: 1
+
+   * - Rail
+     - Bumps
+   * - VDD
+     - 15
+   * - VSS
+     - 15
+   * - Total
+     - 30
+
+Bump landings
+~~~~~~~~~~~~~
+
+Each bump lands on M9, which is the top metal of the block. The kit allows no M9 shape wider than 2 um, so a
+landing is not a solid pad. It is a run of six straps of the M9 grid, all tied to the bump's rail. Three of them
+are straps of that rail, which run on through the landing. The other three belong to the other rail elsewhere.
+Under the landing they are cut 1.2 um above and below it and taken over by the bump's rail, and each is tied to
+every M8 strap of the bump's rail that crosses the landing. The block's pin for a bump is these six rectangles.
+
+.. list-table:: Landing geometry
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Layer
+     - M9
+   * - Straps
+     - 6, each 1.6 um wide and 16 um long
+   * - Strap pitch and gap
+     - 2.7 um and 1.1 um
+   * - Landing size (x by y)
+     - 15.1 by 16 um
+   * - Centre in y
+     - on the bump centre
+   * - Centre in x
+     - the run of six grid straps centred nearest the bump, within 1.35 um of the bump centre
+   * - Ties to M8
+     - 2 or 3 M8 straps of the rail, each through 196 V8 cuts
+
+Because the grid pitch does not divide the bump pitch, the landing of a bump can sit up to 1.35 um east or west
+of the bump centre. The bump list in ``signoff/yasawa_l2.bumps.csv`` gives the exact landing of every bump. The
+power grid stage writes it and it has one line per bump:
+
+.. list-table:: Bump list columns
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``name``
+     - row letter and column number, for example ``C4``
+   * - ``net``
+     - ``VDD`` or ``VSS``
+   * - ``x_um``, ``y_um``
+     - bump centre from the lower-left corner of the die
+   * - ``layer``
+     - landing layer, ``M9``
+   * - ``landing_x_low_um``, ``landing_y_low_um``
+     - lower-left corner of the landing
+   * - ``landing_width_um``, ``landing_height_um``
+     - landing size in x and y
+   * - ``straps``, ``strap_width_um``, ``strap_pitch_um``
+     - the straps that make up the landing
+
+The IR analysis feeds each rail at 18 points of every landing of that rail, on the centre line of each strap at the
+bump's y and 5 um above and below it.
+
+Power grid
+~~~~~~~~~~
+
+M8 and M9 form a mesh that spreads the current from the bumps. M5 to M7 carry it down across the block at a
+lower density, because they are also the signal layers of the north-edge buses. M1 and M2 rails run along the
+standard-cell rows. Each SRAM macro has its supply pins on M4, and extra M5 straps over the macro tie them to
+the grid.
+
+.. list-table:: Straps (every pitch is from one strap of a rail to the next strap of the same rail)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - VDD to VSS gap (um)
+     - Pitch (um)
+     - Where
+   * - M1
+     - horizontal
+     - 0.018
+     - 0.252
+     - 0.54
+     - on the cell row boundaries
+   * - M2
+     - horizontal
+     - 0.018
+     - 0.252
+     - 0.54
+     - over the M1 rails
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - whole core
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 2.7
+     - over each SRAM macro and its 0.9 um halo
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 10.8
+     - whole core
+   * - M7
+     - vertical
+     - 0.544
+     - 0.096
+     - 16.2
+     - whole core
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.1
+     - 5.4
+     - whole core
+   * - M9
+     - vertical
+     - 1.6
+     - 1.1
+     - 5.4
+     - whole core, and the bump landings
+
+The layers are tied at every crossing of two straps of one rail. The V6, V7 and V8 arrays use wider cut pitches
+than the kit's via rules generate by default, so that the cuts meet the spacing rules of the kit's rule deck.
+
+.. list-table:: Via stacks
+   :header-rows: 1
+
+   * - Between
+     - Cut layers
+     - Cuts at each crossing
+     - Cut size (um)
+     - Cut pitch (um)
+   * - M1 and M2
+     - V1
+     - one row along the whole rail
+     - 0.018
+     - 0.036
+   * - M2 and M5
+     - V2, V3, V4 stacked
+     - 3, 2 and 2
+     - 0.018, 0.018 by 0.024, and 0.024
+     - 0.036, 0.052 and 0.058
+   * - M4 and M5 (macro pins)
+     - V4
+     - 2, or 1 at 209 VDD pin crossings
+     - 0.024
+     - 0.058
+   * - M5 and M6
+     - V5
+     - 2 bars
+     - 0.024 by 0.288
+     - 0.058
+   * - M6 and M7
+     - V6
+     - 28 (4 by 7)
+     - 0.032
+     - 0.078
+   * - M7 and M8
+     - V7
+     - 140 (7 by 20)
+     - 0.032
+     - 0.080
+   * - M8 and M9
+     - V8
+     - 196 (14 by 14)
+     - 0.040
+     - 0.114
+
+Signal tracks on M5 to M7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7, and the north-edge pins sit on M5 and M7. A signal wire of minimum width must keep
+0.072 um from a power strap, which is the kit's spacing to wide metal on these layers. A VDD and VSS pair of
+straps therefore closes its own width, plus that spacing and half a wire on each side, to signal tracks:
+
+.. list-table:: Strap budget
+   :header-rows: 1
+
+   * - Layer
+     - Track pitch (um)
+     - Closed width of a pair (um)
+     - Tracks closed in one strap pitch
+     - Share of the tracks
+   * - M5
+     - 0.048
+     - 0.48
+     - 9 or 10 of 112.5
+     - 8.0 to 8.9%
+   * - M6
+     - 0.064
+     - 0.848
+     - 13 or 14 of 168.75
+     - 7.7 to 8.3%
+   * - M7
+     - 0.064
+     - 1.36
+     - 21 or 22 of 253.1
+     - 8.3 to 8.7%
+
+Counted across the whole die on the power grid database of the first-pass floorplan, the grid leaves these
+signal tracks. The M5 and M7 figures are taken along the north edge (y = 238 um), the M6 figures along any
+north-south line of the core.
+
+.. list-table:: Signal tracks left by the grid
+   :header-rows: 1
+
+   * - Layer
+     - Tracks across the die
+     - Strap pairs
+     - Tracks closed
+     - Tracks left
+   * - M5
+     - 6,013
+     - 53
+     - 504 (8.4%)
+     - 5,509
+   * - M6
+     - 3,763
+     - 23
+     - 305 (8.1%)
+     - 3,458
+   * - M7
+     - 4,510
+     - 18
+     - 380 (8.4%)
+     - 4,130
+
+Over the SRAM macros the M5 straps come twice as often, and a line across the data macros (y = 100 um) finds
+818 of the 6,013 M5 tracks closed (13.6%).
+
+Static drop
+~~~~~~~~~~~
+
+The static drop inside the block stays within 3% of VDD per rail at 1.25 times the power of the peak workload.
+Your chip-level budget must add the drop of the package and of the chip grid to it. The IR maps of both rails show
+the drop of the sign-off run scaled by 1.25, since static drop is linear in the load current. The figures below
+come from the first-pass sign-off run at TT, with the sustained workload at 76.9 mW. That layout still had solid
+landings, and the SRAM macros are abstract views that draw their specified power at their pins, so every figure
+is an estimate.
+
+.. list-table:: Worst static drop at 1.25 times the workload's power (96.1 mW)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Location (x, y)
+     - Margin to 3% (21 mV)
+   * - VDD
+     - 10.14 mV (1.45%)
+     - 162.1, 24.6 um
+     - 10.86 mV
+   * - VSS
+     - 8.17 mV (1.17%)
+     - 59.5, 140.4 um
+     - 12.83 mV
+
+OpenROAD's static analysis of the same routed layout, with the same instance power and each rail fed over its
+bump pins, gives these worst drops at the workload's own power before and after the change to strap landings:
+
+.. list-table:: Landing change, worst drop at 76.9 mW
+   :header-rows: 1
+
+   * - Rail
+     - Solid landings
+     - Strap landings
+   * - VDD
+     - 8.04 mV
+     - 7.98 mV
+   * - VSS
+     - 6.34 mV
+     - 6.57 mV
