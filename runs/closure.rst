@@ -34,7 +34,15 @@ Stages
        resources), setup -79.5 ps at WC, hold -56.8 ps at WC and -77.6 ps at BC, 1,630 endpoints short of the
        15 ps hold margin
    * - detailed routing
-     - running
+     - 59 minutes on 8 threads (21:55 to 22:54); 19,214 violations after the first iteration, 2,259, 74, then 0 in
+       the fourth; none left
+   * - timing on extracted wires
+     - the ECO stage's own extraction and timing, before any repair: setup -63.0 ps at WC (TNS -4,426 ps), hold
+       -49.7 ps at WC and -77.7 ps at BC (TNS -9,959 ps at BC)
+   * - timing ECO
+     - ``flow/eco.tcl`` stopped in the resizer with RSZ-0074 at its setup repair (``make eco``, 23:00); a copy
+       without the resizer calls put 545 delay cells by pin and then stopped in detailed routing with DRT-0218
+       (see below), so the final database is the detailed-routed one, without an ECO
 
 Clock trees at global routing
 -----------------------------
@@ -70,3 +78,22 @@ The worst setup paths start at ``inv_ready``. Its 697 ps outside budget leaves 2
 and the path to the invalidation credits and the acknowledgement queue takes about 310 ps (a BUFx6f on the
 input's fanout alone takes 82 ps). The path is too long for its budget by structure, and needs a change at its
 cause, a register on ``inv_ready`` or less logic behind it. That change is not made here.
+
+Timing ECO
+----------
+
+``make eco`` ran ``flow/eco.tcl`` on ``10_drt.odb``. Its own extraction timed the layout as the sign-off run
+does (setup -63.0 ps at WC, hold -77.7 ps at BC), and the resizer then stopped::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place13828/Y' and net 'net13827'
+    at grid (95475, 207195): found route to 1 pins, expected 5
+
+This is the fault recorded in :doc:`eco-crash`, and ``-skip_buffering`` did not avoid it on this database. A copy
+of the script with both ``repair_timing`` calls taken out placed 545 delay cells by pin in two rounds and left 135
+endpoints short of its margin, because they lack the setup slack for a cell. Its incremental detailed routing of
+995 nets ran 18 minutes, and the second attempt, after a DRT-1231 stop, ended with::
+
+    [ERROR DRT-0218] Guide is not connected to design for net _08974_
+
+So no repair after routing reached the final database in this build, and ``make signoff`` was run with
+``ROUTED_ODB`` set to ``10_drt.odb``.
