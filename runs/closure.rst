@@ -97,3 +97,61 @@ endpoints short of its margin, because they lack the setup slack for a cell. Its
 
 So no repair after routing reached the final database in this build, and ``make signoff`` was run with
 ``ROUTED_ODB`` set to ``10_drt.odb``.
+
+Sign-off run
+------------
+
+``make signoff ROUTED_ODB=build/yasawa_l2/10_drt.odb SIGNOFF_FLAGS=--record`` in the working tree at commit
+3929b89, started at 22:56. ``signoff run -j 8 --record`` took 47 minutes and ended SIGNOFF FAIL: 22 checks pass,
+slack, clocks and electrical are open, and rtl, routing and drc fail only because their pending rows had nothing
+left under them (the rows are removed). Its figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First sign-off run
+     - Closure build
+   * - setup, func, SS / TT / FF (ps)
+     - -27.0 / +81.3 / +115.8
+     - -62.4 / +34.0 / +83.4
+   * - hold, func, SS / TT / FF (ps)
+     - -30.2 / -23.8 / -23.6
+     - -49.7 / -66.7 / -77.7
+   * - clock-pin slew at TT
+     - 173 ps, 650 pins over 60
+     - 42.8 ps, none over
+   * - port registers from the mean (SS / TT / FF)
+     - 122 / 105 / 95 ps
+     - 55.1 / 42.6 / 35.8 ps (1 register over 53.6 at SS)
+   * - clk insertion (mean arrival) at SS / TT / FF
+     - 439 / 332 / 272 ps
+     - 511 / 382 / 309 ps
+   * - cfg_clk mean arrival at SS / TT / FF
+     - 450 / 333 / 264 ps
+     - 496 / 367 / 290 ps
+   * - slew over the 320 ps limit
+     - 34 pins
+     - 408 pins (the clock gate copies' SE net)
+   * - RTL to final netlist (rtl)
+     - 2,713 registers unpaired
+     - proved, 4 of 33,001 points on random runs
+   * - routing markers, DRC (M9.W.5)
+     - 3, 19
+     - 0, 0
+   * - IR drop at 79.1 mW (VDD / VSS)
+     - 1.16% / 0.93% at 76.9 mW
+     - 2.18% (15.3 mV) / 1.02% (7.1 mV)
+   * - cells at synthesis / placed, cell area
+     - 55,820 / 66,883, 9,881 um2
+     - 55,647 / 71,597, 10,281 um2
+   * - wire length
+     - 696,899 um
+     - 709,424 um
+
+The clock limits are met but for one port register at SS, 1.5 ps over. Slack is worse: the setup miss is the
+structural ``inv_ready`` path, and the hold misses are the data lanes' pending words into the data macros'
+``wd_in``, which ``flow/hold_cells.tcl`` leaves to the resizer (macro pins are skipped) and the resizer never got,
+since the ECO stopped. The slew misses come from copying the clock gates: every copy's SE pin hangs on the one test
+enable net, which nothing buffers after the copies are made. The worst VDD drop moved to a long-wire clock buffer
+under data macro 3, and grew with the clock power (8.8 mW).
