@@ -10,43 +10,50 @@ flat level.
 
 ## Status
 
-The design is **not signed off**. The last full sign-off run (`signoff run signoff/yasawa_l2.toml -j 12 --record`)
-covers the first routed layout, built by the flow of commit ec749a8 from the RTL of d5e9e1f, and ended SIGNOFF FAIL
-with 21 checks passing; its figures are in `runs/signoff.csv` and [runs/first-pass.rst](runs/first-pass.rst). Every
-class it missed has had a fix at its cause since, and a closure build with all of them is under way
-([runs/closure.rst](runs/closure.rst)). `make signoff` has not yet run as one command from a clean checkout.
+The design is routed to GDS and **not signed off**. The latest sign-off run covers the closure build: the RTL of
+6e3da72 taken through the flow of e4a38c5 to the detailed-routed database, then `make signoff
+ROUTED_ODB=build/yasawa_l2/10_drt.odb SIGNOFF_FLAGS=--record` at 3929b89, in the working tree (not from an empty
+build folder). The timing ECO stage stopped on this database, so the final database has no repair after routing.
+The run ended SIGNOFF FAIL with 22 checks passing and slack, clocks and electrical open; its figures are in
+`runs/signoff.csv` and [runs/closure.rst](runs/closure.rst), and each miss is in `signoff/pending`. `make signoff`
+has not yet run as one command from a clean checkout. The macros have a typical timing view only, so every timing
+figure through them is an estimate.
 
-The RTL was frozen at commit d5e9e1f and changed once since, at 6e3da72, to drop 68 duplicate registers that synthesis
-merged (review finding L2 in [doc/design_review.rst](doc/design_review.rst)). On that RTL the design, bench,
-coverage and mutant checks pass with the same figures (`signoff run --only design,bench,coverage,mutants`).
+The RTL was frozen at d5e9e1f and changed once since, at 6e3da72, to drop 68 duplicate registers that synthesis
+merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit latency, idle slice | 8 edges | 7 | sign-off bench, `+test=hits` |
 | read hits, cycles per line | 2.0 | 2.000 | `+test=hits` |
 | peak workload, cycles per fill (40-cycle memory) | 8.0 | 7.994 (8.989 at 60 cycles, reported) | `+test=workload` |
-| setup, func, at SS / TT / FF | 0 | -27.0 / +81.3 / +115.8 ps | first sign-off run, open |
-| hold, func, at SS / TT / FF | 0 | -30.2 / -23.8 / -23.6 ps | first sign-off run, open |
-| clock-pin slew at TT | 60 ps | 173 ps; closure build 55 ps at WC, estimated | first sign-off run, open |
-| port registers from the mean arrival | 54 ps | 122 ps at SS; closure build 42.5 ps at WC, estimated | first sign-off run, open |
-| static IR drop at the workload's power | 2.4% per rail | VDD 1.16% (8.11 mV), VSS 0.93% (6.53 mV) | first sign-off run |
-| cells | about 47,000 planned, corrected to 55,660 (ceiling 94,000) | 55,660 at synthesis | closure build |
-| die | at most 69,600 um2 | 288.63 x 240.84 um (69,513 um2), 53.97% at the floorplan | closure build |
-| RTL coverage | 90% lines and branches | 99.8% lines, 99.3% branches | `signoff run --only coverage` on 6e3da72 |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 16 of 20 | `signoff run --only mutants` on 6e3da72 |
-| DRC, routing | no marker | 19 M9.W.5, 3 M4 spacing in the first run; both fixed in the flow, not yet checked on a GDS | first sign-off run, open |
-| LVS, equivalence, crossings, power grid | pass | pass | first sign-off run |
+| setup, func, at SS / TT / FF | 0 | -62.4 / +34.0 / +83.4 ps | sign-off run, open |
+| hold, func and shift, at SS / TT / FF | 0 | -49.7 / -66.7 / -77.7 ps | sign-off run, open |
+| setup, shift, at SS / TT / FF | 0 | +696.6 / +814.1 / +876.4 ps | sign-off run |
+| clock-pin slew at TT | 60 ps | 42.8 ps | sign-off run |
+| port registers from the mean arrival | 54 ps (53.6) | 55.1 / 42.6 / 35.8 ps at SS / TT / FF | sign-off run, open at SS |
+| slew, capacitance, fanout | Liberty and SDC limits | 408 pins over 320 ps of slew (clock gate copies' SE net) | sign-off run, open |
+| static IR drop at the workload's power | 2.4% per rail | VDD 2.18% (15.3 mV), VSS 1.02% (7.1 mV) | sign-off run |
+| power, peak workload at TT | none | 79.1 mW (56.2 mW macros, 8.8 mW clock) | sign-off run |
+| cells | about 47,000 planned, corrected to 55,660 (ceiling 94,000) | 55,647 at synthesis, 71,597 placed | sign-off run |
+| die | at most 69,600 um2 | 288.63 x 240.84 um (69,514 um2) | sign-off run |
+| RTL coverage | 90% lines and branches | 100% lines and branches of the listed points | sign-off run |
+| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 16 of 20 | sign-off run |
+| RTL to final netlist | proved | proved, 4 of 33,001 points on random runs | sign-off run |
+| DRC, routing markers | no marker | 0, 0 | sign-off run |
+| LVS, equivalence, crossings, power grid | pass | pass | sign-off run |
 
 Closed: the specification (with the clock tree plan and the corrected planned size), the RTL at `REQ_DEPTH` = 8,
-the testbench, the three bench figures, coverage and mutants, the four-state reset check, the CI split at global
-placement, the hand-off views and their check (on the first layout, [runs/views.rst](runs/views.rst)), BIST on
-the final netlist with a planted fault (on the first layout, [runs/bist-final.rst](runs/bist-final.rst)), and the
-bump list and IR maps.
+the testbench, the three bench figures, coverage and mutants, the four-state reset check, the RTL-to-netlist proof,
+routing and DRC (the tag column gap and the strap bump landings), clock-pin slew, the CI split at global placement,
+the bump list, and the hand-off views and BIST scripts (their records are on the first layout:
+[runs/views.rst](runs/views.rst), [runs/bist-final.rst](runs/bist-final.rst)).
 
-Open, each in `signoff/pending` with its figure and the state of its fix: slack, clocks, electrical, the
-RTL-to-netlist proof, routing and DRC. The setup path from `inv_ready` is too long for its budget by structure
-(310 ps of logic in 224 ps) and needs a change at its cause that is not made. The closure build needs 10,270 hold
-cells, which says that the clock tree's spread is still too wide.
+Open, each in `signoff/pending`: setup (the `inv_ready` path is too long for its budget by structure and needs an
+RTL change that is not made), hold (the data lanes into the data macros, and no working post-route ECO: the
+resizer stops with RSZ-0074 and an ECO without it stops in detailed routing with DRT-0218), one port register
+1.5 ps over at SS, and slew on the clock gate copies' test enable net. The closure build needed 10,270 hold cells,
+which says that the clock tree's spread (243 ps of skew at SS) is still too wide.
 
 ## Using it
 
