@@ -37,7 +37,7 @@ merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
 | power, peak workload at TT | none | 79.1 mW (56.2 mW macros, 8.8 mW clock) | sign-off run |
 | cells | about 47,000 planned, corrected to 55,660 (ceiling 94,000) | 55,647 at synthesis, 71,597 placed | sign-off run |
 | die | at most 69,600 um2 | 288.63 x 240.84 um (69,514 um2) | sign-off run |
-| RTL coverage | 90% lines and branches | 100% lines and branches of the listed points | sign-off run |
+| RTL coverage | 90% lines and branches | 100% lines, 100% branches (three listed exclusions) | sign-off run |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 16 of 20 | sign-off run |
 | RTL to final netlist | proved | proved, 4 of 33,001 points on random runs | sign-off run |
 | DRC, routing markers | no marker | 0, 0 | sign-off run |
