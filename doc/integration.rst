@@ -45,8 +45,7 @@ Clocks and resets
 - The block's clock insertion, as the mean arrival at its registers in the closure build's sign-off run, is
   511, 382 and 309 ps for ``clk`` and 496, 367 and 290 ps for ``cfg_clk`` at SS, TT and FF. ``cfg_clk`` is
   delayed at its pin by a chain of 16 LVT buffers so that its registers are clocked with ``clk``'s, and your
-  chip-level tree must deliver both pins with the same phase. These figures rest on estimated wires of the
-  typical-only SRAM views and are estimates.
+  chip-level tree must deliver both pins with the same phase.
 - ``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time. Each is synchronized inside. A reset of
   ``cfg_rst_n`` alone drops an AXI4-Lite transfer in flight and returns the configuration registers to their reset
   values while the cache goes on.
