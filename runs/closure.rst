@@ -155,3 +155,10 @@ structural ``inv_ready`` path, and the hold misses are the data lanes' pending w
 since the ECO stopped. The slew misses come from copying the clock gates: every copy's SE pin hangs on the one test
 enable net, which nothing buffers after the copies are made. The worst VDD drop moved to a long-wire clock buffer
 under data macro 3, and grew with the clock power (8.8 mW).
+
+The project's own scripts ran in the same ``make signoff`` on the final database: ``make xcheck`` XCHECK PASS,
+``make scan-sim`` SCAN PASS (all 24 chains, 285 s), ``make bist-final`` BIST FINAL PASS (13 macros, fault
+reported), and ``make targets`` TARGETS PASS (utilization 53.97% at the floorplan, outline 1.198:1, SLVT 9.7% of
+71,597 cells, chains 437 to 438 flops, signals on M1 to M7). ``make targets`` read clk at SS as 511.1 ps mean
+insertion, 242.7 ps skew and 55.1 ps port spread, the sign-off run's figures. ``make signoff`` ended with
+"failed: signoff". The picture ``doc/images/routed.png`` is this final database.
