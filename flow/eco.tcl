@@ -7,8 +7,9 @@ set_thread_count $threads
 set input_odb $build_dir/10_drt.odb
 file mkdir $build_dir/reports
 
-# Routing took up to 12 ps of setup from paths that met 5 ps on placement estimates
-set setup_margin 20.0
+set setup_margin 5.0
+# Routing took up to 12 ps of setup from hold cells that met 5 ps on placement estimates
+set hold_setup_margin 20.0
 set hold_margin 5.0
 set route_iterations 8
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -90,14 +91,14 @@ foreach net [$block getNets] {
 }
 
 # Repair setup at WC, then hold at both corners without giving setup back.
-# Rebuffering is left out: it builds its trees from the global router's routes
-# whenever the router holds any, and stops with RSZ-0074 on this database.
+# Keep the setup margin small: at 20 ps the resizer took up moves that build
+# their trees from the global router's routes, and stopped with RSZ-0074.
 global_route -start_incremental
 stage_log "eco: repairing setup"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 stage_log "eco: repairing hold"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin
 
 # Endpoints short of the hold margin at either corner
 proc hold_misses {margin} {
@@ -117,7 +118,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set inserted {}
   foreach name [hold_misses $hold_margin] {
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin slack_max] < $setup_margin + 60.0} continue
+    if {$pin eq "" || [get_property $pin slack_max] < $hold_setup_margin + 60.0} continue
     set need [expr {$hold_margin - [get_property $pin slack_min]}]
     set cell [lindex $delay_cells [expr {min(3, int($need / 6.0))}]]
     set box [[sta::sta_to_db_pin $pin] getBBox]
@@ -130,7 +131,7 @@ for {set round 1} {$round <= 4} {incr round} {
   incr delay_count [llength $inserted]
   foreach name $inserted {
     set index [lsearch $delay_cells [get_property [get_cells $name] ref_name]]
-    while {$index > 0 && [get_property [get_pins $name/Y] slack_max] < $setup_margin} {
+    while {$index > 0 && [get_property [get_pins $name/Y] slack_max] < $hold_setup_margin} {
       incr index -1
       replace_cell $name [lindex $delay_cells $index]
     }

@@ -96,7 +96,9 @@ endpoints short of its margin, because they lack the setup slack for a cell. Its
     [ERROR DRT-0218] Guide is not connected to design for net _08974_
 
 So no repair after routing reached the final database in this build, and ``make signoff`` was run with
-``ROUTED_ODB`` set to ``10_drt.odb``.
+``ROUTED_ODB`` set to ``10_drt.odb``. The ECO stage as committed after this run keeps the setup margin of its
+setup repair at 5 ps, where four runs on the first layout met no RSZ-0074, and gives hold repair a separate setup
+margin of 20 ps; that version has not run on the closure build.
 
 Sign-off run
 ------------

@@ -157,3 +157,4 @@ Other records
 - :doc:`targets-agreement`: ``make targets`` clock figures against the sign-off run's.
 - :doc:`views`: the hand-off views and their check against the sign-off run.
 - :doc:`closure`: the closure build, stage by stage.
+- :doc:`eco-crash`: why the resizer stopped on the routed database, and the ECO stage built round it.
