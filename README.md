@@ -46,8 +46,11 @@ merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
 Closed: the specification (with the clock tree plan and the corrected planned size), the RTL at `REQ_DEPTH` = 8,
 the testbench, the three bench figures, coverage and mutants, the four-state reset check, the RTL-to-netlist proof,
 routing and DRC (the tag column gap and the strap bump landings), clock-pin slew, the CI split at global placement,
-the bump list, and the hand-off views and BIST scripts (their records are on the first layout:
-[runs/views.rst](runs/views.rst), [runs/bist-final.rst](runs/bist-final.rst)).
+the bump list, BIST on the final netlist with a planted fault ([runs/bist-final.rst](runs/bist-final.rst)), and the
+project's own scripts on the final database (`make xcheck`, `make scan-sim`, `make bist-final` and `make targets`
+all pass in the same `make signoff`). The hand-off views and their check are built and recorded on the first
+layout only ([runs/views.rst](runs/views.rst)); `make views` has not run on the closure build, and the release
+has not been made.
 
 Open, each in `signoff/pending`: setup (the `inv_ready` path is too long for its budget by structure and needs an
 RTL change that is not made), hold (the data lanes into the data macros, and no working post-route ECO: the
