@@ -169,13 +169,10 @@ stage_log "eco: $added cells added, $resized resized, $removed removed"
 
 # Take the wires off every net whose pins were added, removed, resized or moved
 set touched {}
-set cell_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
-  set box [$inst getBBox]
-  lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
@@ -206,73 +203,33 @@ stage_log "eco: [dict size $touched] nets touched"
 # rip up and route the whole die again (over half an hour on 4 threads). It
 # reads no regular wire of a special net and destroys it on writing, so each
 # wire is detached and kept, and the net gets its shapes as special boxes,
-# which the router keeps clear of. Its global route is kept aside, since the
+# which the router keeps clear of. Its global route is deleted, since the
 # router stops with DRT-0218 on the global route of a special net, and the
 # stored access points are cleared, since it stops with DRT-0300 on writing
 # back a held pin's. The held nets keep no global route or access point.
-# A net with M1 or V1 shapes over a new, moved or resized cell is not held but
-# routed again, because the router could not clear it otherwise.
-proc hold_routed_nets {cell_boxes} {
-  set bin 2000
-  set bins {}
-  foreach box $cell_boxes {
-    lassign $box x1 y1 x2 y2
-    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
-      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} { dict lappend bins $bx,$by $box }
-    }
-  }
+proc hold_routed_nets {} {
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   set held {}
-  set crossing 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set wire [$net getWire]
-    set shapes {}
-    set crosses 0
+    set special [odb::dbSWire_create $net ROUTED]
     $paths begin $wire
-    while {!$crosses && [$paths getNextPath $path]} {
+    while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $path_shape]} {
         set shape [odb::dbWirePathShape_shape_get $path_shape]
         if {[$shape isVia]} {
           lassign [$shape getViaXY] x y
           set via [$shape getTechVia]
           if {$via eq "NULL"} { set via [$shape getVia] }
-          lappend shapes [list $via $x $y]
-          set layer [[$via getBottomLayer] getName]
+          odb::dbSBox_create $special $via $x $y NONE
         } else {
-          set layer [[$shape getTechLayer] getName]
-          lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
-        if {$layer ne "M1"} continue
-        set x1 [$shape xMin]; set y1 [$shape yMin]; set x2 [$shape xMax]; set y2 [$shape yMax]
-        for {set bx [expr {$x1 / $bin}]} {!$crosses && $bx <= $x2 / $bin} {incr bx} {
-          for {set by [expr {$y1 / $bin}]} {!$crosses && $by <= $y2 / $bin} {incr by} {
-            if {![dict exists $bins $bx,$by]} continue
-            foreach box [dict get $bins $bx,$by] {
-              lassign $box bx1 by1 bx2 by2
-              if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} { set crosses 1; break }
-            }
-          }
-        }
-        if {$crosses} break
       }
     }
-    if {$crosses} {
-      odb::dbWire_destroy $wire
-      incr crossing
-      continue
-    }
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach item $shapes { odb::dbSBox_create $special {*}$item NONE }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    set ::held_guides([$net getName]) $guides
     $wire detach
     $net setSpecial
     $net clearGuides
@@ -281,20 +238,7 @@ proc hold_routed_nets {cell_boxes} {
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
   }
-  stage_log "eco: [llength $held] nets held, $crossing crossing a changed cell to be routed again"
   return $held
-}
-
-# Give a net that was held its global route back, to route it again
-proc restore_guides {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL" || [llength [$net getGuides]] || ![info exists ::held_guides($name)]} return
-  foreach item $::held_guides($name) {
-    lassign $item layer via_layer x1 y1 x2 y2 congested to_term jumper
-    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-    $guide setIsConnectedToTerm $to_term
-    $guide setIsJumper $jumper
-  }
 }
 
 proc release_held_nets {held} {
@@ -307,54 +251,21 @@ proc release_held_nets {held} {
   }
 }
 
-# Route the touched nets. DRT-1231 (a pin without access point) can stop the
-# router, and a held net can leave a violation that the router cannot clear:
-# take the wires off the nets that either names and run again.
-set violations_file $build_dir/reports/11_eco_violations.rpt
-set named_nets 0
-for {set attempt 1} {1} {incr attempt} {
-  set held [hold_routed_nets $cell_boxes]
-  set to_route 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr to_route }
-  }
-  if {$attempt == 1} { set first_to_route $to_route }
-  stage_log "eco: detailed routing of $to_route nets, attempt $attempt"
-  file delete $violations_file
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $violations_file -or_seed 42 -verbose 1 -droute_end_iter $route_iterations
-  } message]
-  set route_log [utl::teeStringEnd]
-  release_held_nets $held
-  set blocked {}
-  if {$failed} {
-    if {![string match *DRT-1231* $route_log]} { error "eco: detailed routing failed: $message" }
-    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
-      foreach word [regexp -all -inline {[^\s,'"]+} $line] {
-        set word [string trimright $word .]
-        if {[$block findNet $word] ne "NULL"} {
-          dict set blocked $word 1
-        } elseif {[regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-          set inst [$block findInst $inst_name]
-          if {$inst eq "NULL"} continue
-          set iterm [$inst findITerm $pin_name]
-          if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set blocked [[$iterm getNet] getName] 1 }
-        }
-      }
-    }
-    if {![dict size $blocked]} { error "eco: DRT-1231 names no net: $message" }
-  } elseif {[detailed_route_num_drvs] > 0 && [file exists $violations_file]} {
-    foreach {-> name} [regexp -all -inline {net:(\S+)} [exec cat $violations_file]] { dict set blocked $name 1 }
-  }
-  if {![dict size $blocked] || $attempt >= 3} {
-    if {$failed} { error "eco: detailed routing failed: $message" }
-    break
-  }
-  foreach name [dict keys $blocked] { restore_guides $name }
-  incr named_nets [dict size $blocked]
-  stage_log "eco: [dict size $blocked] nets named by the router, [unroute [dict keys $blocked]] wires removed"
+# Route the touched nets. No held pin is accessed, so DRT-1231 (a pin without
+# access point) can only name a touched net, and no retry can clear it.
+set held [hold_routed_nets]
+set to_route 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr to_route }
 }
+stage_log "eco: detailed routing of $to_route nets, [llength $held] nets held"
+set failed [catch {
+  detailed_route -output_drc $build_dir/reports/11_eco_violations.rpt -or_seed 42 -verbose 1 \
+    -droute_end_iter $route_iterations
+} message]
+release_held_nets $held
+if {$failed} { error "eco: detailed routing failed: $message" }
+
 # The router checks the nets it routes against everything, and the held nets
 # not against each other, so its count is that of new violations
 set violations [detailed_route_num_drvs]
@@ -386,7 +297,7 @@ puts $report ""
 puts $report "Cells added: $added ($delay_count delay cells placed by pin)"
 puts $report "Cells resized: $resized"
 puts $report "Cells removed: $removed"
-puts $report "Nets routed again: $first_to_route, and $named_nets named by the router after that"
+puts $report "Nets routed again: $to_route"
 puts $report "Endpoints short of hold by the margin before routing: [llength $hold_left]"
 foreach name $hold_left { puts $report "  $name" }
 puts $report "Detailed routing violations: $violations new, $input_violations in the input"

@@ -98,7 +98,8 @@ endpoints short of its margin, because they lack the setup slack for a cell. Its
 So no repair after routing reached the final database in this build, and ``make signoff`` was run with
 ``ROUTED_ODB`` set to ``10_drt.odb``. The ECO stage as committed after this run keeps the setup margin of its
 setup repair at 5 ps, where four runs on the first layout met no RSZ-0074, and gives hold repair a separate setup
-margin of 20 ps; that version has not run on the closure build.
+margin of 20 ps, and drops the second routing pass that stopped with DRT-0218. Only its hold, route and release
+section has run, on the first layout; the whole stage has not run on the closure build.
 
 Sign-off run
 ------------

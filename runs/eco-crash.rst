@@ -88,15 +88,15 @@ every routed net while the changed nets are routed. Each of these was tried and 
      - signal 11 in ``odb::dbITerm::setAccessPoint``
 
 What works: each held wire is detached and kept, the net gets its shapes as special boxes, its global route is
-kept aside and the stored access points are cleared. After routing, the boxes are deleted and the wires attached
+deleted and the stored access points are cleared. After routing, the boxes are deleted and the wires attached
 again. Rerouting every net that crosses a changed cell on M1 or M2 as well (1,120 nets) made it worse (3,798
 violations after the first iteration), and on M1 alone no net crosses.
 
 Results
 -------
 
-Run 4 (setup margin 5 ps) took 48.6 minutes: 3 minutes to extract and read, 2 minutes of repair, 39 minutes of
-detailed routing (7 of them pin access) and 3 minutes to extract the result.
+Run 4 (setup margin 5 ps for both repairs) took 48.6 minutes: 4 minutes to extract and read, 3 minutes of repair,
+39 minutes of detailed routing (7 of them pin access) and 3 minutes to extract the result.
 
 .. list-table:: Timing on extracted wires (ps)
    :header-rows: 1
@@ -142,12 +142,22 @@ estimates::
         158.25 1334.06 v hold23930/Y (HB4xp67_ASAP7_75t_R)
         -6.80   slack (VIOLATED)
 
-The stage now gives hold repair a setup margin of 20 ps, and routes again the nets that the router names in a
-violation.
+Hold repair therefore keeps a setup margin of 20 ps. In run 7 it added 698 cells (84 delay cells placed by pin),
+left one endpoint within the 5 ps hold margin, and routing of 1,415 nets ended at 14 new violations after its 8
+iterations (708 after the first) in 45 minutes. That run then tried to route again the 28 nets named in the
+violations, with their stored global routes, and stopped::
+
+    [WARNING DRT-0215] Pin _76095_/A2 not covered by guide.
+    [ERROR DRT-0218] Guide is not connected to design for net _03524_
+
+The global routes stored in a detail-routed database do not cover every pin, as GRT-0304 showed above, so that
+second pass was taken out again, and run 7 wrote no database and no timing after the ECO.
 
 Not checked
 -----------
 
-Only the functional mode is repaired. Shift mode, which the sign-off run times as well, is not loaded by the
-stage. The retry on DRT-1231 has not run, since no run met it. The time stays above the 25 minutes aimed at,
-because the router's pin access and its first two iterations sweep the whole die even with the other nets held.
+``flow/eco.tcl`` as it stands (run 7 without the second pass) has not completed a run, so its timing after the
+ECO is not measured, and no sign-off run has read an ECO result. Only the functional mode is repaired. Shift mode,
+which the sign-off run times as well, is not loaded by the stage. The time stays about twice the 25 minutes aimed
+at, because the router's pin access and its first iterations sweep the whole die even with the other nets held.
+The new violations that the router leaves (11 and 14 in runs 4 and 7) are reported and not repaired.
