@@ -211,3 +211,15 @@ reason for L2, which changes commit 6e3da72.
        ``al_victim_line`` registers only the tag. Synthesis keeps the RTL's encoding (``-nofsm``).
      - design and bench checks pass, 16 of 16 items, with the same figures; coverage and mutants are rerun
        in the closure run
+   * - L3
+     - The closure build's sign-off run missed setup at SS by 62.4 ps from ``inv_ready`` into the invalidation
+       credits of the arbiter, the acknowledgement queue's ``ahead`` counts and the invalidation port registers.
+       The plan put the ``inv_*`` pins at the east end of the north edge, over the last data macro, while
+       placement put the invalidation queue, the acknowledgement queue and the arbiter at x = 84 to 102 um, next
+       to the request queue and the tag pipeline that feed them. ``inv_ready`` crossed 180 um of the north strip
+       (about 100 ps at SS) before five levels of logic.
+     - high
+     - A change of the floorplan, not of the RTL: the ``inv_*`` pins lie on the north edge over the second and
+       third data macros (x = 99 to 136 um), between the response words of the first two channels. The
+       requests stay west, the response words over their channels.
+     - sign-off setup of the clean-checkout run that follows this change (runs/signoff.csv)

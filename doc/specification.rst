@@ -422,13 +422,19 @@ Floorplan
 The outline is a rectangle of about 1.2:1, width to height, sized so that cells and macros fill 54% of the core.
 The macros cover 8 x 20.33 x 166.6 + 4 x 8.93 x 42.0 + 16.72 x 42.0 = 29,300 um2. With the first estimate of
 6,400 um2 of cells, the core is (29,300 + 6,400) / 0.54 = 66,100 um2, 282 x 235 um. The synthesized cell area
-replaces the estimate; the flow computes the outline from it.
+replaced the estimate for the first layout. Since the RTL froze, the outline is fixed at 288.63 x 240.84 um
+(69,514 um2, within the limit of 69,600 um2), and the floorplan takes it from the flow's settings, so that a change
+of synthesis or RTL moves the utilization and not the die.
+
+The ``inv_*`` pins lie over the second and third data macros (x = 99 to 136 um), above the invalidation queue, the
+acknowledgement queue and the arbiter's credits, which placement puts next to the request queue and the tag
+pipeline (design review, L3).
 
 ::
 
-               north: req_* (west) | rsp_data word w over macro w's channel | inv_* (east)
+         north: req_* (west) | rsp_data word w over macro w's channel | inv_* over D1 and D2
      +----+------------------------------------------------------------------------+
-     |    | [shr] request queue | response registers, ack queue | invalidation queue |
+     |    | [shr] request queue, invalidation and ack queues | response registers  |
      | W  +------------------------------------------------------------------------+
      | E  |T0| tag |D0 ch D1|D2 ch D3|D4 ch D5|D6 ch D7|                            |
      | S  |T1| pipe|  R180 | MX pairs, 16 um channels, two data lanes each          |

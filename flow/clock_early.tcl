@@ -4,7 +4,8 @@
 # than early_target ps before the mean arrival at the slow corner. The clock
 # gates of the request queue sit on the macro tree next to the north pins, and
 # their registers arrive up to 74 ps before the mean.
-set early_target 35.0
+# Five ps under the first target of 35 ps, for the same reason as the trunks' target.
+set early_target 30.0
 set early_buffer BUFx12_ASAP7_75t_L
 
 proc early_drivers {mean ports} {

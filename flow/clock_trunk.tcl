@@ -6,7 +6,9 @@
 # slow corner. The H-tree keeps its branch buffers in the channels, so the far
 # corners of the north and south strips hang on long branches and clock their
 # port registers up to 110 ps after the mean.
-set trunk_target 35.0
+# The target leaves 5 ps under the 35 ps at which the closure build's
+# sign-off run, with extracted wires at SS, read 55 ps against its 53.6 limit.
+set trunk_target 30.0
 set trunk_step 40.0
 set trunk_group_span 60.0
 set trunk_buffer BUFx12_ASAP7_75t_L

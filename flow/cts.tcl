@@ -12,6 +12,17 @@ set block [ord::get_db_block]
 source $flow_dir/clock_gates.tcl
 detailed_placement
 
+# Buffer the test enable of the gate copies. Every copy shares its gate's SE
+# net (test_mode or scan_en), which now reaches up to 280 gates across the
+# die; the SDC holds both ports constant, so the resizer sees no slew on
+# those nets until the case analysis is lifted for this repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+stage_log "cts: buffering the test enables of the clock gate copies"
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
 # Build the trees
 # Registers are clustered by 16 within 30 um, so that each leaf net stays short
 # enough for 60 ps of slew at TT. The macros and the clock gates form a tree of

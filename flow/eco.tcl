@@ -70,6 +70,13 @@ proc log_slacks {label slacks} {
   }
 }
 
+# Route every net globally first. The global router keeps no routes in the
+# database, so on a database read from disk its incremental mode held partial
+# routes only, and the resizer stopped with RSZ-0074 on a net whose route
+# reached one of its five pins. The detailed wires are not touched.
+stage_log "eco: global routing, to give the incremental router a route for every net"
+global_route -congestion_iterations 50 -allow_congestion
+
 read_parasitics $input_spef
 set slacks_before [corner_slacks]
 log_slacks "before" $slacks_before
@@ -94,11 +101,20 @@ foreach net [$block getNets] {
 # Keep the setup margin small: at 20 ps the resizer took up moves that build
 # their trees from the global router's routes, and stopped with RSZ-0074.
 global_route -start_incremental
+# If the resizer still stops, the stage goes on with the moves it made and
+# the delay cells below, and the report says so.
+set resizer_stops {}
 stage_log "eco: repairing setup"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]} {
+  lappend resizer_stops "setup: $message"
+  stage_log "eco: the setup repair stopped: $message"
+}
 stage_log "eco: repairing hold"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin
+if {[catch {repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin} message]} {
+  lappend resizer_stops "hold: $message"
+  stage_log "eco: the hold repair stopped: $message"
+}
 
 # Endpoints short of the hold margin at either corner
 proc hold_misses {margin} {
@@ -301,6 +317,11 @@ puts $report "Nets routed again: $to_route"
 puts $report "Endpoints short of hold by the margin before routing: [llength $hold_left]"
 foreach name $hold_left { puts $report "  $name" }
 puts $report "Detailed routing violations: $violations new, $input_violations in the input"
+if {[llength $resizer_stops]} {
+  foreach stop $resizer_stops { puts $report "Resizer stopped in the $stop" }
+} else {
+  puts $report "Resizer: setup and hold repairs ran to their end"
+}
 close $report
 report_checks -path_delay max -corner WC -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded > $build_dir/reports/11_eco_setup.rpt

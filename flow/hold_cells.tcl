@@ -8,7 +8,9 @@
 # inputs carry no functional data and have 10 ns of setup in shift mode, so
 # they take a cell whatever their setup slack. Any other input takes one only
 # while its setup slack at WC covers three times the need, since the delay
-# cells are about three times slower at SS than at FF.
+# cells are about three times slower at SS than at FF. The data macros' inputs
+# take them under the same rule: the macros need 50 ps of hold, and their
+# clock pins sit up to 100 ps after the lane registers that feed them.
 set hold_cell_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_cell_step 6.0
 
@@ -25,7 +27,7 @@ for {set round 1} {$round <= 8} {incr round} {
     set pin [$path pin]
     set need [expr {$hold_margin - [$path slack] * 1e12}]
     set name [get_full_name $pin]
-    if {[string first / $name] < 0 || [string match *u_macro/* $name]} continue
+    if {[string first / $name] < 0} continue
     if {![string match */SI $name]} {
       if {![dict exists $setup_slack $name] || [dict get $setup_slack $name] < 3.0 * $need + 10.0} continue
     }

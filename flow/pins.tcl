@@ -69,7 +69,12 @@ set row_left [um [[[lindex $data 0] getBBox] xMin]]
 set row_right [um [[[lindex $data 7] getBBox] xMax]]
 set east_start [lindex $channels 3 1]
 
-# Place the north edge: requests west, response words over their channels, invalidations east
+# Place the north edge: requests west, response words over their channels,
+# invalidations over the second and third data macros. The invalidation queue,
+# the acknowledgement queue and the arbiter's invalidation credits sit west of
+# the middle of the north strip, next to the request queue and the tag
+# pipeline that feed them; with the pins at the east end, inv_ready crossed
+# 180 um to reach them and missed setup by 62 ps at SS.
 set request [ports_matching {req_.*}]
 set response_control [ports_matching {rsp_(valid|ack|core.*|id.*|beat|error)}]
 spread_pins [concat $request $response_control] north [expr {$core_margin + 1.0}] $row_left $pin_layers_vertical
@@ -81,7 +86,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   }
   spread_pins $names north $from $to $pin_layers_vertical
 }
-spread_pins [ports_matching {inv_.*}] north $east_start $row_right $pin_layers_vertical
+spread_pins [ports_matching {inv_.*}] north [expr {[lindex $channels 0 1] + 2.0}] [expr {[lindex $channels 1 0] - 2.0}] $pin_layers_vertical
 
 # Place the south edge: read and write data words under their channels, AXI control east
 for {set pair 0} {$pair < 4} {incr pair} {
