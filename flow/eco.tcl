@@ -70,13 +70,6 @@ proc log_slacks {label slacks} {
   }
 }
 
-# Route every net globally first. The global router keeps no routes in the
-# database, so on a database read from disk its incremental mode held partial
-# routes only, and the resizer stopped with RSZ-0074 on a net whose route
-# reached one of its five pins. The detailed wires are not touched.
-stage_log "eco: global routing, to give the incremental router a route for every net"
-global_route -congestion_iterations 50 -allow_congestion
-
 read_parasitics $input_spef
 set slacks_before [corner_slacks]
 log_slacks "before" $slacks_before
@@ -98,16 +91,22 @@ foreach net [$block getNets] {
 }
 
 # Repair setup at WC, then hold at both corners without giving setup back.
-# Keep the setup margin small: at 20 ps the resizer took up moves that build
-# their trees from the global router's routes, and stopped with RSZ-0074.
-global_route -start_incremental
-# If the resizer still stops, the stage goes on with the moves it made and
-# the delay cells below, and the report says so.
+# The repair runs outside the global router's incremental mode, so that the
+# resizer estimates the nets it changes from placement. Inside it, the resizer
+# built its buffer trees from the router's routes and stopped with RSZ-0074
+# ("found route to 1 pins, expected 5") on the closure build, with a full
+# global route run first as well. The changed nets are routed globally
+# after the repair. If the resizer stops all the same, setup is repaired again
+# by sizing and threshold-voltage swaps alone, and the report says so.
 set resizer_stops {}
 stage_log "eco: repairing setup"
 if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]} {
   lappend resizer_stops "setup: $message"
-  stage_log "eco: the setup repair stopped: $message"
+  stage_log "eco: the setup repair stopped: $message; repairing setup by sizing alone"
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning} message]} {
+    lappend resizer_stops "setup by sizing: $message"
+    stage_log "eco: the setup repair by sizing stopped: $message"
+  }
 }
 stage_log "eco: repairing hold"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
@@ -210,7 +209,8 @@ proc unroute {names} {
   return $count
 }
 unroute [dict keys $touched]
-global_route -end_incremental -congestion_report_file $build_dir/reports/11_eco_congestion.rpt
+# Guides for the nets without wires; those of the held nets are cleared below
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build_dir/reports/11_eco_congestion.rpt
 global_connect
 stage_log "eco: [dict size $touched] nets touched"
 

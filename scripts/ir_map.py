@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """IR drop maps of VDD and VSS at the margined peak."""
 
+import os
 import argparse
 import base64
 import csv
@@ -246,7 +247,7 @@ def draw_rail(rail, points, figures, die, macros, bumps, args, path):
         text(left, 30, f"{rail} static IR drop at {args.margin:g} x peak power: {args.margin * power_mw:.1f} mW "
              f"({args.margin:g} x {power_mw:.1f} mW)", size=18, weight="bold"),
         text(left, 54, f"Corner {figures['corner']}, workload {figures['workload']}, supply {supply:g} V, "
-             f"sign-off run {args.run}"),
+             f"sign-off run {os.path.relpath(args.run)}"),
         text(left, 76, f"Drop of the sign-off run's static analysis scaled by {args.margin:g}: "
              f"static drop is linear in load current."),
         f'<image x="{left}" y="{title_height}" width="{width}" height="{height}" image-rendering="pixelated" '
