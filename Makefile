@@ -45,7 +45,8 @@ CTS_INPUTS = $(BUILD)/7_dpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/cts.tcl $(
 GRT_INPUTS = $(BUILD)/8_cts.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/global_route.tcl $(PROJECT)/flow/clock_report.tcl \
   $(PROJECT)/flow/clock_early.tcl $(PROJECT)/flow/hold_cells.tcl
 DRT_INPUTS = $(BUILD)/9_grt.odb $(COMMON) $(PROJECT)/flow/detail_route.tcl
-ECO_INPUTS = $(BUILD)/10_drt.odb $(BUILD)/reports/10_drt_violations.rpt $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/eco.tcl
+ECO_INPUTS = $(BUILD)/10_drt.odb $(BUILD)/reports/10_drt_violations.rpt $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/eco.tcl \
+  $(PROJECT)/flow/eco_route.tcl $(PROJECT)/flow/eco_reroute.tcl
 FINAL_INPUTS = $(ROUTED_ODB) $(COMMON) $(PROJECT)/flow/final.tcl
 ROUTED_ODB = $(BUILD)/11_eco.odb
 FINAL_DEF = $(ORFS_RESULTS)/6_final.def
@@ -69,7 +70,7 @@ define stage
 	@test -f $(BUILD)/$(2).odb
 endef
 
-.PHONY: test synth synth-units floorplan global-place place cts groute route eco final gds libs signoff check-floorplan xcheck scan-sim targets bist-final model image ir-maps clean FORCE
+.PHONY: port-timing test synth synth-units floorplan global-place place cts groute route eco final gds libs signoff check-floorplan xcheck scan-sim targets bist-final model image ir-maps clean FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/4_pdn.odb
@@ -209,9 +210,11 @@ libs:
 SIGNOFF_OUT ?= $(PROJECT)/build/signoff/yasawa_l2
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
+# The sign-off run comes after the flow, so it may take every core but one
+SIGNOFF_JOBS ?= 14
 signoff: $(BUILD)/final.gds libs
 	@failed=""; \
-	cd $(PROJECT) && { signoff run signoff/yasawa_l2.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; }; \
+	cd $(PROJECT) && { signoff run signoff/yasawa_l2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; }; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/final.odb || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory bist-final || failed="$$failed bist-final"; \
@@ -254,6 +257,13 @@ TARGET_ODB ?= $(BUILD)/placed.odb
 targets: $(TARGET_ODB)
 	@cd $(PROJECT) && BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) FUNC_SDC=$(FUNC_SDC) TARGET_ODB=$(TARGET_ODB) \
 	  TARGET_PARASITICS=$(SIGNOFF_OUT)/parasitics openroad -no_init -threads 3 -exit scripts/measure_targets.tcl
+
+# Port timing of each edge against its budget, at each corner, on the sign-off run's extraction
+port-timing:
+	@cd $(PROJECT) && for corner in SS TT FF; do \
+	  BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) PORT_ODB=$(BUILD)/final.odb PORT_PARASITICS=$(SIGNOFF_OUT)/parasitics \
+	  PORT_CORNER=$$corner openroad -no_init -threads 3 -exit scripts/port_timing.tcl 2>&1 | grep '^port_timing:' \
+	  || exit 1; done
 
 # Murphi models of the protocol and the tag pipeline, outside CI
 model:

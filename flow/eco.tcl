@@ -3,6 +3,7 @@
 # Keep the thread count of the command line, which settings.tcl would override
 set threads [ord::thread_count]
 source [file dirname [info script]]/common.tcl
+source $flow_dir/eco_route.tcl
 set_thread_count $threads
 set input_odb $build_dir/10_drt.odb
 file mkdir $build_dir/reports
@@ -198,74 +199,11 @@ foreach net [$block getNets] {
   set name [$net getName]
   if {![dict exists $wired $name] || [dict get $wired $name] ne [net_pins $net]} { dict set touched $name 1 }
 }
-proc unroute {names} {
-  set count 0
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr count }
-  }
-  return $count
-}
 unroute [dict keys $touched]
 # Guides for the nets without wires; those of the held nets are cleared below
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build_dir/reports/11_eco_congestion.rpt
 global_connect
 stage_log "eco: [dict size $touched] nets touched"
-
-# Hold every routed net as special wiring while the touched nets are routed.
-# The router then works on the unrouted nets alone, where it would otherwise
-# rip up and route the whole die again (over half an hour on 4 threads). It
-# reads no regular wire of a special net and destroys it on writing, so each
-# wire is detached and kept, and the net gets its shapes as special boxes,
-# which the router keeps clear of. Its global route is deleted, since the
-# router stops with DRT-0218 on the global route of a special net, and the
-# stored access points are cleared, since it stops with DRT-0300 on writing
-# back a held pin's. The held nets keep no global route or access point.
-proc hold_routed_nets {} {
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set wire [$net getWire]
-    set special [odb::dbSWire_create $net ROUTED]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[$shape isVia]} {
-          lassign [$shape getViaXY] x y
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          odb::dbSBox_create $special $via $x $y NONE
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-    $wire detach
-    $net setSpecial
-    $net clearGuides
-    lappend held [list $net $wire]
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
-  }
-  return $held
-}
-
-proc release_held_nets {held} {
-  foreach item $held {
-    lassign $item net wire
-    foreach special [$net getSWires] { odb::dbSWire_destroy $special }
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    $wire attach $net
-    $net clearSpecial
-  }
-}
 
 # Route the touched nets. No held pin is accessed, so DRT-1231 (a pin without
 # access point) can only name a touched net, and no retry can clear it.
@@ -329,6 +267,37 @@ foreach corner {WC BC} {
   report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     -format full_clock_expanded > $build_dir/reports/11_eco_hold_$corner.rpt
 }
+
+# Route the nets of any new violation again, in a session of its own, and keep
+# the result only if it routed every net and left fewer violations. The
+# timing above is that of the first pass, which differs from the kept
+# database in these nets' wires alone.
 if {$violations > 0} {
-  stage_log "eco: WARNING: detailed routing left $violations new violations, listed in 11_eco_violations.rpt"
+  stage_log "eco: detailed routing left $violations new violations; routing their nets again"
+  set reroute_odb $build_dir/11_eco_reroute.odb
+  set reroute_report $build_dir/reports/11_eco_reroute_violations.rpt
+  file delete $reroute_odb $reroute_report
+  set failed [catch {
+    exec env REROUTE_INPUT=$build_dir/11_eco.odb REROUTE_OUTPUT=$reroute_odb \
+      REROUTE_VIOLATIONS=$build_dir/reports/11_eco_violations.rpt REROUTE_REPORT=$reroute_report \
+      openroad -no_init -no_splash -threads $threads -exit $flow_dir/eco_reroute.tcl >@ stdout 2>@ stderr
+  } message]
+  set report [open $build_dir/reports/11_eco.rpt a]
+  if {$failed || ![file exists $reroute_odb] || ![file exists $reroute_report]} {
+    puts $report "Second routing pass: failed ($message); the first pass's database is kept"
+    stage_log "eco: WARNING: the second routing pass failed: $message"
+  } else {
+    set left [regexp -all -line {^violation type:} [exec cat $reroute_report]]
+    if {$left < $violations} {
+      file rename -force $reroute_odb $build_dir/11_eco.odb
+      puts $report "Second routing pass: $left violations left of $violations; its database is kept"
+      set violations $left
+    } else {
+      puts $report "Second routing pass: $left violations left of $violations; the first pass's database is kept"
+    }
+  }
+  close $report
+}
+if {$violations > 0} {
+  stage_log "eco: WARNING: detailed routing left $violations new violations"
 }
