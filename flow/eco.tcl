@@ -71,6 +71,15 @@ proc log_slacks {label slacks} {
   }
 }
 
+# Route every net globally first, so that the incremental router below holds
+# a route for every net. The resizer estimates some moves from the router's
+# routes whatever parasitics it was given: with no global route in the session
+# it stopped with signal 11 in grt::GlobalRouter::getPinGridPositions
+# (UnbufferMove, through makeBufferedNetGroute), and with only the routes
+# stored in the database, with RSZ-0074. The detailed wires are not touched.
+stage_log "eco: global routing, so that the router holds a route for every net"
+global_route -congestion_iterations 50 -allow_congestion
+
 read_parasitics $input_spef
 set slacks_before [corner_slacks]
 log_slacks "before" $slacks_before
@@ -91,20 +100,20 @@ foreach net [$block getNets] {
   dict set wired [$net getName] [net_pins $net]
 }
 
-# Repair setup at WC, then hold at both corners without giving setup back.
-# The repair runs outside the global router's incremental mode, so that the
-# resizer estimates the nets it changes from placement. Inside it, the resizer
-# built its buffer trees from the router's routes and stopped with RSZ-0074
-# ("found route to 1 pins, expected 5") on the closure build, with a full
-# global route run first as well. The changed nets are routed globally
-# after the repair. If the resizer stops all the same, setup is repaired again
-# by sizing and threshold-voltage swaps alone, and the report says so.
+# Repair setup at WC, then hold at both corners without giving setup back,
+# inside the global router's incremental mode. On the closure build the setup
+# repair stopped with RSZ-0074 ("found route to 1 pins, expected 5") when its
+# first move, a buffer removal, estimated a net from the router's route, while
+# the hold repair ran to its end. If setup repair stops, it is run again
+# without buffer removal, buffering and cloning (sizing, threshold-voltage and
+# pin swaps), and the report says so.
+global_route -start_incremental
 set resizer_stops {}
 stage_log "eco: repairing setup"
 if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]} {
   lappend resizer_stops "setup: $message"
   stage_log "eco: the setup repair stopped: $message; repairing setup by sizing alone"
-  if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning} message]} {
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering -skip_gate_cloning} message]} {
     lappend resizer_stops "setup by sizing: $message"
     stage_log "eco: the setup repair by sizing stopped: $message"
   }
@@ -200,8 +209,7 @@ foreach net [$block getNets] {
   if {![dict exists $wired $name] || [dict get $wired $name] ne [net_pins $net]} { dict set touched $name 1 }
 }
 unroute [dict keys $touched]
-# Guides for the nets without wires; those of the held nets are cleared below
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build_dir/reports/11_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/11_eco_congestion.rpt
 global_connect
 stage_log "eco: [dict size $touched] nets touched"
 
