@@ -153,11 +153,96 @@ violations, with their stored global routes, and stopped::
 The global routes stored in a detail-routed database do not cover every pin, as GRT-0304 showed above, so that
 second pass was taken out again, and run 7 wrote no database and no timing after the ECO.
 
+On the closure build
+--------------------
+
+The stage was then run on the closure build's detailed-routed database (the same ``10_drt.odb`` that its sign-off
+run judged), as a session of its own on 8 and then 6 threads, with OpenROAD 26Q2. It stopped three times before it
+ran through.
+
+1. Run 8, as committed after run 7 (``estimate_parasitics -placement`` before the SPEF, repairs inside ``global_route
+   -start_incremental``), setup repair stopped at once, on the ``inv_ready`` fanout buffer::
+
+       [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place13828/Y' and net 'net13827'
+       at grid (95475, 207195): found route to 1 pins, expected 5
+
+2. Run 9, with a full ``global_route`` before the incremental mode, so that the router holds a route for every net,
+   the same stop came on the same net. The stage now catches it, and the run went on to hold repair and routing.
+   That run's figures are not used here, because the stage's script was edited while it ran.
+3. Run 10, with the repairs outside the incremental mode, the resizer's first move, a buffer removal, estimated the net
+   from a router that held no routes and ended the session::
+
+       Signal 11 received
+        2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*)
+        3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*)
+        7# rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+   A signal cannot be caught, so this form was dropped.
+
+The form that ran through (run 11, 6 threads): a full global route, then the repairs inside the incremental mode. Setup
+repair stops with RSZ-0074 as in 1, is caught, and runs again without buffer removal, buffering and cloning::
+
+    [INFO RSZ-0100] Repair move sequence: VTSwapSpeed SizeUpMove SwapPinsMove
+         0* | ... |  -60.421 |    -4380.7 |    -4118.1 |    294 | u_arbiter.inv_credit\[2\]$_SDFF_PP1_/D
+      final | ... |  -59.726 |    -4232.0 |    -2613.7 |     75 | u_arbiter.inv_credit\[2\]$_SDFF_PP1_/D
+    [INFO RSZ-0051] Resized 30 instances: 13 up, 0 up match, 0 down, 17 VT
+
+Sizing took the violating endpoints from 294 to 75, those of ``inv_ready``, whose path is too long by structure
+(design review, L3). Hold repair and the delay cells added 656 cells (95 delay cells placed by pin), and 1,396 nets
+were routed again with the rest held, leaving 2 new M2 shorts::
+
+    violation type: Short
+        srcs: net:_08435_ net:net346
+        bbox = (141.4750, 218.3400) - (141.5750, 218.3580) on Layer M2
+
+The new second routing pass (``flow/eco_reroute.tcl``, a session of its own) took the wires off the 4 nets that
+the shorts name, routed them globally and in detail with every other net held, and left 0 violations in 2
+minutes. The stage keeps that database because it routed every net with fewer violations. The run took 54
+minutes on 6 threads, 23 of them in the first routing pass.
+
+.. list-table:: Run 11, timing on extracted wires (ps), before the second routing pass
+   :header-rows: 1
+
+   * - Corner
+     - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Hold TNS
+   * - WC
+     - input
+     - -63.0
+     - -4,425.8
+     - -49.7
+     - -1,203.1
+   * - WC
+     - after
+     - -59.3
+     - -2,967.4
+     - +9.3
+     - 0.0
+   * - BC
+     - input
+     - +83.2
+     - 0.0
+     - -77.7
+     - -9,959.1
+   * - BC
+     - after
+     - +84.9
+     - 0.0
+     - -7.7
+     - -13.2
+
+The hold left at BC lies at the data macros' ``wd_in`` pins (``g_data_ram[0]``, -7.7 ps), where the repair at the
+5 ps margin on estimated wires fell short once the new wires were extracted. The flow's hold cells at global
+routing now take the data macros' inputs as well, so that the ECO starts with them repaired.
+
 Not checked
 -----------
 
-``flow/eco.tcl`` as it stands (run 7 without the second pass) has not completed a run, so its timing after the
-ECO is not measured, and no sign-off run has read an ECO result. Only the functional mode is repaired. Shift mode,
-which the sign-off run times as well, is not loaded by the stage. The time stays about twice the 25 minutes aimed
-at, because the router's pin access and its first iterations sweep the whole die even with the other nets held.
-The new violations that the router leaves (11 and 14 in runs 4 and 7) are reported and not repaired.
+Run 11's result was not read by a sign-off run; the clean-checkout sign-off run reads the stage on its own build.
+Only the functional mode is repaired. Shift mode, which the sign-off run times as well, is not loaded by the
+stage. Setup is repaired by sizing alone whenever the resizer stops, which it did on every run of the closure
+build. The stage's time stays about twice the 25 minutes aimed at, because the router's pin access and its first
+iterations sweep the whole die even with the other nets held.
