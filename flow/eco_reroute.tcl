@@ -1,12 +1,4 @@
-# yasawa_l2 second routing pass of the ECO
-#
-# The ECO routes its changed nets with every other net held, and the router
-# can leave a few shorts between a rerouted net and a held one, which it may
-# not move (2 M2 shorts on the closure build). This pass, in a session of its
-# own, reads the ECO's database, takes the wires off every net that a listed
-# violation names, routes them globally and then in detail with all other
-# nets held, and writes the result beside the input. The ECO keeps it only if
-# every net is routed and fewer violations are left.
+# yasawa_l2 ECO second routing pass
 
 source [file dirname [info script]]/common.tcl
 source $flow_dir/eco_route.tcl
@@ -20,7 +12,9 @@ load_timing
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
-# Nets that the violations name, supplies aside
+# Take the wires off the nets that the violations name
+# The first pass may leave shorts between a rerouted net and a held one, which
+# it may not move, so both nets are routed again here with the rest held.
 set names {}
 foreach {- name} [regexp -all -inline {net:(\S+)} [exec cat $violations_file]] {
   set net [$block findNet $name]
@@ -31,6 +25,7 @@ if {![dict size $names]} { error "eco_reroute: no signal net in $violations_file
 set count [unroute [dict keys $names]]
 stage_log "eco_reroute: wires taken off $count of [dict size $names] nets named in the violations"
 
+# Route them with every other net held
 global_route -congestion_iterations 50 -allow_congestion
 set held [hold_routed_nets]
 set failed [catch {

@@ -144,6 +144,24 @@ routed GDS and through the full sign-off run.
      - not run
      - not measured
      - :doc:`closure`
+   * - eco-8 to eco-10, closure build
+     - ECO on ``10_drt.odb``, stopped (RSZ-0074 twice, then signal 11)
+     - -63.0 at WC, before
+     - -4,426
+     - -77.7 ps at BC, before
+     - not run
+     - not run
+     - not measured
+     - :doc:`eco-crash`
+   * - eco-11, closure build
+     - ECO on ``10_drt.odb`` with the second routing pass
+     - -59.3
+     - -2,967
+     - -7.7 ps at BC
+     - not measured
+     - 2 new, 0 after the second pass
+     - not measured
+     - :doc:`eco-crash`
 
 Other records
 -------------

@@ -1,10 +1,4 @@
-# yasawa_l2 port timing against the budgets, at one corner a session
-#
-# Reads the final database, the functional SDC and the sign-off run's SPEF of
-# the corner given in PORT_CORNER, and prints, for the ports of each edge, the
-# worst setup and hold slack of the paths that start at its inputs and of
-# those that end at its outputs. The budgets are the SDC's: the slack says how
-# much of the block's share of each cycle is left. Run by 'make port-timing'.
+# yasawa_l2 port timing
 
 set project [file dirname [file dirname [file normalize [info script]]]]
 set build_dir $::env(BUILD_DIR)
@@ -16,7 +10,7 @@ if {![file exists $spef]} { puts "port_timing: FAIL: $spef is missing"; exit 1 }
 source $build_dir/orfs_vars.tcl
 source $::env(PLATFORM_TCL)
 
-# One corner's views, as the sign-off run loads them
+# Read one corner's views, as the sign-off run does
 set libraries $::env([dict get {SS WC_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_LIB_FILES} $corner])
 foreach lib $::env(WC_LIB_FILES) {
   if {[string match fakeram* [file tail $lib]] && $lib ni $libraries} { lappend libraries $lib }
@@ -32,7 +26,7 @@ read_spef $spef
 # when it is sourced: read it again now that the wires are in
 read_sdc $project/constraints/func.sdc
 
-# Ports by edge, clocks and ports held by case analysis aside
+# Report the worst port paths of each edge against the SDC's budgets
 set groups {
   north {^(req_|rsp_|inv_)}
   south {^m_axi_}
