@@ -9,7 +9,9 @@ Crossbar
 
 - The crossbar launches and captures the north-edge ports unregistered. It may use 697 ps of each 1,072 ps
   cycle outside the block, and the block keeps the other 375 ps: inputs go straight into flops and outputs come
-  straight from flops.
+  straight from flops. The one exception is ``inv_ready``, which enables the invalidation port registers and
+  returns a queue credit in the same cycle, through about five levels of logic. Its pins therefore lie over the
+  second and third data macros, above that logic, rather than at the east end of the edge.
 - The response port has no ready. The crossbar must accept a beat or acknowledgement in every cycle.
 - Invalidations and responses from one slice must reach each core in the order in which they crossed the
   slice's ports. The slice relies on this for coherence. Responses and invalidations of different slices need no
@@ -55,10 +57,54 @@ Test
 
 - ``test_mode`` and ``scan_en`` are low in functional operation.
 - In shift mode the chip's clock controller switches ``clk`` and ``cfg_clk`` to the 100 MHz scan clock, and
-  ``scan_en`` and ``test_mode`` are high. The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``,
-  balanced within 5%. The chains shift through inverting scan flops, so each chain inverts its data an odd or
-  even number of times; the chain file of the release gives the count.
+  ``scan_en`` and ``test_mode`` are high. The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, of
+  437 or 438 flops each (10,509 flops in all). Chains are stitched by location, and one lockup latch (DLLx1)
+  sits where a chain passes from the ``cfg_clk`` tree to the ``clk`` tree. Every scan flop (SDFHx1) inverts and
+  the latch does not, so a chain of an odd length inverts its data. The flow writes the order of every chain,
+  with each flop's clock, to ``scan_chains.txt`` in the build folder, and ``make scan-sim`` shifts a pattern
+  through all 24 chains of the final netlist.
 - The memory BIST runs from the control registers in functional mode.
+
+Hand-off views
+--------------
+
+``make views`` builds every view of the block from the flow's final database into ``build/yasawa_l2/views/``;
+``make check-views`` then checks that they belong together (the method is in the run record of the views). None
+is committed, since each is rebuilt from the committed flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - Layout
+     - ``yasawa_l2.gds``
+     - the GDS that the sign-off run judged; merge it at the chip level
+   * - Abstract
+     - ``yasawa_l2.lef``
+     - place and route at the chip level: outline, pins with layers and positions, every layer from M1 to M9
+       as one obstruction, VDD and VSS pins on the M9 landings under the bumps
+   * - Timing models
+     - ``yasawa_l2_<mode>_<corner>_max.lib`` and ``_min.lib``, modes ``func`` and ``shift``, corners SS, TT and FF
+     - read ``_max`` with ``read_liberty -max`` and ``_min`` with ``-min``; the models carry the block's on-chip
+       variation, so give the instance no derate of its own
+   * - Netlists
+     - ``yasawa_l2.v`` (without fill, decap and tap cells) and ``yasawa_l2_physical.v`` (every cell)
+     - flat timing and LVS at the chip level
+   * - Parasitics
+     - ``yasawa_l2_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - with the netlist, for flat timing; the kit has one extraction rule set, so the three files hold the same
+       extraction
+   * - Constraints
+     - ``yasawa_l2_func.sdc``, ``yasawa_l2_shift.sdc``
+     - the block's own constraints, with the reason of every exception; their port budgets count from the mean
+       clock arrival at the block's registers
+
+The timing models rest on the SRAM macros' typical-only views, so every arc through a macro is an estimate at SS
+and FF; the header of each model says so. The inputs bounded by ``set_max_delay -ignore_clock_latency``
+(``rst_n``, ``cfg_rst_n``, ``slice_id``) read about 415 ps too well in a model at SS, because the model turns the
+bound into a setup arc against the clock pin; time them against the bound from the pins, or with the netlist.
 
 Bumps and power grid
 --------------------
