@@ -209,7 +209,10 @@ foreach net [$block getNets] {
   if {![dict exists $wired $name] || [dict get $wired $name] ne [net_pins $net]} { dict set touched $name 1 }
 }
 unroute [dict keys $touched]
-global_route -end_incremental -congestion_report_file $build_dir/reports/11_eco_congestion.rpt
+# The full global route above leaves the overflow of the routed design, which
+# the incremental mode would report as an error (GRT-0116); the detailed router
+# works from the guides either way
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/11_eco_congestion.rpt
 global_connect
 stage_log "eco: [dict size $touched] nets touched"
 
