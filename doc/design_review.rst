@@ -222,4 +222,5 @@ reason for L2, which changes commit 6e3da72.
      - A change of the floorplan, not of the RTL: the ``inv_*`` pins lie on the north edge over the second and
        third data macros (x = 99 to 136 um), between the response words of the first two channels. The
        requests stay west, the response words over their channels.
-     - sign-off setup of the clean-checkout run that follows this change (runs/signoff.csv)
+     - the clean-checkout sign-off run: the ``inv_ready`` paths went from -62.4 ps to about -2 ps at SS, at one
+       credit register, and meet at TT and FF

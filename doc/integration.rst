@@ -44,10 +44,11 @@ Clocks and resets
   aligned, and drives the AXI4-Lite port, the configuration registers and ``irq``. The clock skew between the two
   pins at the block edge must stay within the insertion delay budget of the block's own trees, because the slice
   times paths between the domains as synchronous.
-- The block's clock insertion, as the mean arrival at its registers in the closure build's sign-off run, is
-  511, 382 and 309 ps for ``clk`` and 496, 367 and 290 ps for ``cfg_clk`` at SS, TT and FF. ``cfg_clk`` is
-  delayed at its pin by a chain of 16 LVT buffers so that its registers are clocked with ``clk``'s, and your
-  chip-level tree must deliver both pins with the same phase.
+- The block's clock insertion, as the mean arrival at its registers in the clean-checkout sign-off run, is
+  460, 343 and 278 ps for ``clk`` and 468, 347 and 275 ps for ``cfg_clk`` at SS, TT and FF. ``cfg_clk`` is
+  delayed at its pin by a chain of 15 LVT buffers so that its registers are clocked with ``clk``'s, and your
+  chip-level tree must deliver both pins with the same phase. The port budgets count from these mean arrivals,
+  so a chip-level run that times the block by its models or its netlist must propagate the block's own tree.
 - ``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time. Each is synchronized inside. A reset of
   ``cfg_rst_n`` alone drops an AXI4-Lite transfer in flight and returns the configuration registers to their reset
   values while the cache goes on.
@@ -413,14 +414,14 @@ Over the SRAM macros the M5 straps come twice as often, and a line across the da
 Static drop
 ~~~~~~~~~~~
 
-The static drop inside the block stays within 3% of VDD per rail at 1.25 times the power of the peak workload.
-Your chip-level budget must add the drop of the package and of the chip grid to it. The IR maps of both rails show
-the drop of the sign-off run scaled by 1.25, since static drop is linear in the load current. The figures below
-come from the first-pass sign-off run at TT, with the sustained workload at 76.9 mW. That layout still had solid
-landings, and the SRAM macros are abstract views that draw their specified power at their pins, so every figure
+The static drop inside the block must stay within 3% of VDD per rail at 1.25 times the power of the peak workload.
+Your chip-level budget must add the drop of the package and of the chip grid to it. The IR maps of both rails
+(``doc/images/ir_vdd.svg`` and ``ir_vss.svg``, drawn by ``make ir-maps``) show the drop of the clean-checkout
+sign-off run at TT, with the sustained workload at 78.7 mW, scaled by 1.25, since static drop is linear in the
+load current. The SRAM macros are abstract views that draw their specified power at their pins, so every figure
 is an estimate.
 
-.. list-table:: Worst static drop at 1.25 times the workload's power (96.1 mW)
+.. list-table:: Worst static drop at 1.25 times the workload's power (98.4 mW)
    :header-rows: 1
 
    * - Rail
@@ -428,16 +429,20 @@ is an estimate.
      - Location (x, y)
      - Margin to 3% (21 mV)
    * - VDD
-     - 10.14 mV (1.45%)
-     - 162.1, 24.6 um
-     - 10.86 mV
+     - 34.26 mV (4.89%)
+     - 231.4, 24.6 um
+     - -13.26 mV, over the limit
    * - VSS
-     - 8.17 mV (1.17%)
-     - 59.5, 140.4 um
-     - 12.83 mV
+     - 8.95 mV (1.28%)
+     - 59.6, 38.3 um
+     - 12.05 mV
 
-OpenROAD's static analysis of the same routed layout, with the same instance power and each rail fed over its
-bump pins, gives these worst drops at the workload's own power before and after the change to strap landings:
+The VDD drop misses the target. Its worst point lies in the south strip at the bottom edge of data macros D5 and
+D6, under a chain of five clock balancing buffers, and the same row held the worst point of the earlier layouts
+(2.18% at the workload's power in the closure build). This is an open item of the block.
+
+The first-pass layout, with solid 16 um landings, gave these worst drops in OpenROAD's own static analysis, with the
+same instance power and each rail fed over its bump pins, before and after the change to strap landings:
 
 .. list-table:: Landing change, worst drop at 76.9 mW
    :header-rows: 1
@@ -451,3 +456,65 @@ bump pins, gives these worst drops at the workload's own power before and after 
    * - VSS
      - 6.34 mV
      - 6.57 mV
+
+Port timing
+-----------
+
+The table gives the worst slack of the paths that start at each edge's inputs and end at its outputs, against the
+budgets of the functional constraints, on the clean-checkout sign-off run's extraction (``make port-timing``). A
+positive figure is time left inside the block's share of the cycle. The macros' typical-only views make every
+figure through them an estimate.
+
+.. list-table:: Worst setup / hold slack (ps)
+   :header-rows: 1
+
+   * - Ports
+     - SS
+     - TT
+     - FF
+   * - north inputs (``req_*``, ``inv_ready``)
+     - -2.3 / 11.5
+     - 88.8 / 7.1
+     - 135.3 / 2.7
+   * - north outputs (``rsp_*``, ``inv_*``, ``req_ready``)
+     - 134.2 / 67.9
+     - 201.6 / 41.4
+     - 240.2 / 24.7
+   * - south inputs (``m_axi_*``)
+     - 20.2 / 22.3
+     - 153.2 / 14.1
+     - 220.6 / 5.8
+   * - south outputs (``m_axi_*``)
+     - 204.7 / 63.5
+     - 321.2 / 40.5
+     - 380.8 / 25.7
+   * - west inputs (``s_axil_*``)
+     - 307.2 / 56.1
+     - 526.6 / 31.9
+     - 648.4 / 12.2
+   * - west outputs (``s_axil_*``, ``irq``)
+     - 772.7 / 96.7
+     - 852.2 / 63.4
+     - 897.5 / 44.2
+
+The north inputs miss setup at SS by 2.3 ps, on ``inv_ready`` into an invalidation credit. That miss is one of the
+block's open items.
+
+Power
+-----
+
+At the peak workload (``+test=workload`` of the testbench) the block draws 78.7 mW at TT: 56.2 mW in the SRAM
+macros at their specified figures, 8.5 mW in the clock tree and 0.14 mW of leakage. The sign-off run reports
+power at TT only, so leakage at SS was not measured. The macro figures are the
+specification's, not the kit's, because the kit's fakeram views are not real memories.
+
+Known limitations
+-----------------
+
+- The block is not signed off. ``signoff/pending`` lists what the latest sign-off run missed: setup at SS by
+  9.6 ps on three endpoints, one port register 65.8 ps from the mean clock arrival at SS (limit 53.6), 15 pins
+  over the slew limit by up to 40 ps, 142 routing and 68 DRC markers where the timing ECO routed nets again, and
+  the VDD drop above. Take the views as those of a block still in closure.
+- The SRAM macros have a typical timing view only, and no layout. Timing through them, their power and the
+  drop they cause are estimates, and LVS takes them as their LEF pins.
+- Only the functional mode is repaired after routing; shift mode meets its own setup and hold in the sign-off run.

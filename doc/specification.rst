@@ -514,3 +514,79 @@ slot was tried and left the slot after each pair of stores empty (8.14 cycles a 
 
 In the peak run every slot of the measured window is used (two reads, a store and a fill for each fill), so the
 figure sits at the limit by construction: a mix with more stores for each fill gives fewer fills per cycle.
+
+As built
+--------
+
+The figures below come from the clean-checkout sign-off run (run record "Clean-checkout sign-off run"), which is
+not signed off. Figures through the SRAM macros rest on their typical-only timing views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - As built
+   * - Die and core
+     - 288.63 x 240.84 um (69,514 um2), core 286.47 x 238.68 um, 53.97% utilization at the floorplan
+   * - Cells
+     - 55,660 at synthesis; 72,391 in the final layout with 10,319 um2 (58.4% of the core with the macros),
+       of which 11,068 are hold cells placed at global routing and 317 came from the ECO
+   * - Macros
+     - four tag macros (MY) in a column at x = 28.7 um, 0.096 um apart, the sharer macro above them, and eight data
+       macros in face-to-face pairs (R180, MX) from x = 60.9 um at y = 25.5 um, as in the floorplan above
+   * - Pins
+     - 1,351 signal pins on M5 and M7 (north and south) and M6 (west); ``inv_*`` over D1 and D2
+   * - Clock gates
+     - 53 in the RTL, 308 after copying next to their registers
+   * - Scan
+     - 24 chains of 437 or 438 flops, one lockup latch
+   * - Power grid
+     - 30 bumps on a 50 um grid, 15 a rail, each landing built from 1.6 um M9 straps, with the straps and via
+       stacks of the integration notes
+   * - Wire
+     - 688,939 um on M2 to M7
+   * - Power
+     - 78.7 mW at TT in the peak workload, 8.5 mW of it in the clock tree
+
+.. list-table:: Clock trees as built
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Target
+   * - ``clk`` mean arrival at the registers
+     - 460 ps
+     - 343 ps
+     - 278 ps
+     - none
+   * - ``cfg_clk`` mean arrival at the registers
+     - 468 ps
+     - 347 ps
+     - 275 ps
+     - with ``clk``'s
+   * - ``clk`` port registers, farthest from the mean
+     - 65.8 ps
+     - 46.6 ps
+     - 36.5 ps
+     - 53.6 ps, missed at SS by one register
+   * - ``cfg_clk`` port registers, farthest from the mean
+     - 4.1 ps
+     - 3.4 ps
+     - 3.0 ps
+     - 107 ps
+   * - clock-pin slew
+     -
+     - 27.5 ps
+     -
+     - 60 ps at TT
+   * - skew, the sign-off run's one figure
+     - 197 ps
+     -
+     -
+     - none
+
+The ``clk`` tree has 308 gate copies, 164 buffers on long wires, 9 trunks to late groups of port registers and
+2,023 buffers and inverters on the clock nets of both trees; ``cfg_clk`` is delayed by 15 buffers at its pin.

@@ -165,8 +165,9 @@ faults have nothing to judge.
    * - Static IR drop
      - VDD 8.11 mV (1.16%), VSS 6.53 mV (0.93%), limit 2.4%
 
-The IR maps of both rails are ``doc/images/ir_vdd.png`` and ``doc/images/ir_vss.png``, drawn by
-``scripts/ir_map.py`` from the run's voltage listings, blue for no drop and red for the worst.
+The IR maps of both rails were drawn by ``scripts/ir_map.py`` from the run's voltage listings, blue for no drop
+and red for the worst. The committed maps in ``doc/images/`` have since been redrawn from the clean-checkout
+sign-off run.
 
 The project's own scripts ran on the same final database: ``make scan-sim SCAN_ODB=build/yasawa_l2/final.odb``
 shifted through all 24 chains with every bit right (241 s), ``make targets TARGET_ODB=build/yasawa_l2/final.odb``

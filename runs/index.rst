@@ -162,6 +162,24 @@ routed GDS and through the full sign-off run.
      - 2 new, 0 after the second pass
      - not measured
      - :doc:`eco-crash`
+   * - clean-checkout, 9_grt
+     - hold cells, global routing and setup repair
+     - -15.0
+     - -52.6
+     - -65.6 ps at WC, 1,040 endpoints left to the ECO
+     - not measured
+     - not run
+     - not measured
+     - :doc:`clean-signoff`
+   * - clean-checkout, sign-off
+     - ECO, GDS and the full sign-off run, SIGNOFF FAIL
+     - -9.6 at SS
+     - -14.4
+     - +2.7 ps at FF
+     - not measured
+     - 142 routing, 68 deck markers
+     - 10,319
+     - :doc:`clean-signoff`
 
 Other records
 -------------
@@ -176,3 +194,4 @@ Other records
 - :doc:`views`: the hand-off views and their check against the sign-off run.
 - :doc:`closure`: the closure build, stage by stage.
 - :doc:`eco-crash`: why the resizer stopped on the routed database, and the ECO stage built round it.
+- :doc:`clean-signoff`: the clean-checkout sign-off run, its two commands and its open classes.

@@ -6,8 +6,9 @@ database (``final.odb``) and its GDS into ``views/`` of the build folder, and ``
 at each sign-off corner against the sign-off run of the same database. Each openroad session runs on two threads,
 and ``make -j2 views`` runs two of them at a time. The views are not committed.
 
-The figures below come from the database of the first pass to GDS and its full sign-off run, copied to a build
-folder of their own. The flow is being rebuilt, so the record is to be redone on the new database.
+The sections below describe the views and the check as built on the database of the first pass to GDS. The last
+section gives the check on the final database of the clean-checkout sign-off run, from which the views of the
+hand-off are built.
 
 Views
 -----
@@ -209,3 +210,64 @@ What is not checked
   launched by two clocks, both arcs take the same shift.
 - The models scale wire delay through resistance alone, so the wires' slew degradation keeps no derate.
 - The views' LEF, netlist and GDS were not read by a chip-level flow, and LVS was not run on them.
+
+On the clean-checkout run
+-------------------------
+
+``make -j2 views`` ran on the final database of the clean-checkout sign-off run (:doc:`clean-signoff`) while its
+sign-off run went on, and took 17 minutes. ``make check-views VIEW_THREADS=2`` then ran against that sign-off run
+and failed on 4 of its 132 figures::
+
+    shift  SS  abstract  hold at m_axi_wdata[11]                 63.4      28.2   -35.2  FAIL
+    shift  SS  abstract  hold at m_axi_wdata[53]                 63.6      28.3   -35.3  FAIL
+    shift  TT  abstract  setup at m_axi_arready                4511.1    4477.3   -33.9  FAIL
+    shift  FF  abstract  setup at m_axi_arready                4579.1    4555.0   -24.1  FAIL
+    check_views: FAIL
+
+The hash comparison passed, and every netlist figure, in both modes and at every corner, equalled sign-off's
+within 0.1 ps. The functional mode's abstract figures all passed, the largest difference being 5.2 ps (worst port
+setup at TT). In shift mode the models read these four port paths 24 to 35 ps worse than sign-off, which is on
+the safe side but outside the 21.4 ps that the check allows, so the check stays failed and the shift-mode models
+are not shown to belong to the netlist at those ports. The cause was not found in the time of this run. The
+shift-mode ``_min`` shift of each output is one figure taken at 5 fF, and ``m_axi_wdata`` and ``m_axi_arready``
+are ports whose registers the scan clock reaches through clock gate copies, so the early and late arrivals at
+those outputs may differ more than the one shift allows; that was not checked.
+
+.. list-table:: Clean-checkout run, worst figures of each session (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup / hold, sign-off and netlist
+     - Worst port setup / hold, sign-off
+     - Abstract
+   * - func
+     - SS
+     - -9.6 / 7.3
+     - -2.3 / 11.5
+     - -0.5 / 14.2
+   * - func
+     - TT
+     - 88.8 / 7.1
+     - 88.8 / 7.1
+     - 93.9 / 4.9
+   * - func
+     - FF
+     - 135.3 / 2.7
+     - 135.3 / 2.7
+     - 140.4 / -0.2
+   * - shift
+     - SS
+     - 715.9 / 6.9
+     - 4,239.1 / 6.9
+     - 4,240.2 / -2.0
+   * - shift
+     - TT
+     - 803.1 / 7.1
+     - 4,455.7 / 7.1
+     - 4,456.0 / -5.0
+   * - shift
+     - FF
+     - 854.2 / 3.1
+     - 4,571.9 / 3.1
+     - 4,555.0 / -8.4

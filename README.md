@@ -10,53 +10,59 @@ flat level.
 
 ## Status
 
-The design is routed to GDS and **not signed off**. The latest sign-off run covers the closure build: the RTL of
-6e3da72 taken through the flow of e4a38c5 to the detailed-routed database, then `make signoff
-ROUTED_ODB=build/yasawa_l2/10_drt.odb SIGNOFF_FLAGS=--record` at 3929b89, in the working tree (not from an empty
-build folder). The timing ECO stage stopped on this database, so the final database has no repair after routing.
-The run ended SIGNOFF FAIL with 22 checks passing and slack, clocks and electrical open; its figures are in
-`runs/signoff.csv` and [runs/closure.rst](runs/closure.rst), and each miss is in `signoff/pending`. `make signoff`
-has not yet run as one command from a clean checkout. The macros have a typical timing view only, so every timing
-figure through them is an estimate.
+The design is routed to GDS and **not signed off**. The latest sign-off run is the clean-checkout run of the
+closure flow ([runs/clean-signoff.rst](runs/clean-signoff.rst)): `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of commit f6b8b23 with an empty build folder ran through detailed routing and stopped in the ECO stage with
+GRT-0116; the clone was moved to commit f469983, which changes only the ECO stage, and the same command then
+finished the ECO, the GDS, the sign-off run and the project's own scripts in the same build folder. The run ended
+SIGNOFF FAIL with 22 checks passing, slack, clocks and electrical open, and routing, drc and ir failed. Every
+figure below comes from that run, and each miss is in `signoff/pending`. The macros have a typical timing view
+only, so every timing figure through them is an estimate.
+
+Release 1.0 has not been made, because the release bars allow nothing open. The hand-off views build from this
+run's final database with `make views` and check against its sign-off run with `make check-views`
+([runs/views.rst](runs/views.rst)); that database is the best routed one, but it is not signed off.
 
 The RTL was frozen at d5e9e1f and changed once since, at 6e3da72, to drop 68 duplicate registers that synthesis
-merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
+merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)). The `inv_*` pins moved over the second and
+third data macros for the `inv_ready` setup path (finding L3).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit latency, idle slice | 8 edges | 7 | sign-off bench, `+test=hits` |
 | read hits, cycles per line | 2.0 | 2.000 | `+test=hits` |
 | peak workload, cycles per fill (40-cycle memory) | 8.0 | 7.994 (8.989 at 60 cycles, reported) | `+test=workload` |
-| setup, func, at SS / TT / FF | 0 | -62.4 / +34.0 / +83.4 ps | sign-off run, open |
-| hold, func and shift, at SS / TT / FF | 0 | -49.7 / -66.7 / -77.7 ps | sign-off run, open |
-| setup, shift, at SS / TT / FF | 0 | +696.6 / +814.1 / +876.4 ps | sign-off run |
-| clock-pin slew at TT | 60 ps | 42.8 ps | sign-off run |
-| port registers from the mean arrival | 54 ps (53.6) | 55.1 / 42.6 / 35.8 ps at SS / TT / FF | sign-off run, open at SS |
-| slew, capacitance, fanout | Liberty and SDC limits | 408 pins over 320 ps of slew (clock gate copies' SE net) | sign-off run, open |
-| static IR drop at the workload's power | 2.4% per rail | VDD 2.18% (15.3 mV), VSS 1.02% (7.1 mV) | sign-off run |
-| power, peak workload at TT | none | 79.1 mW (56.2 mW macros, 8.8 mW clock) | sign-off run |
-| cells | about 47,000 planned, corrected to 55,660 (ceiling 94,000) | 55,647 at synthesis, 71,597 placed | sign-off run |
+| setup, func, at SS / TT / FF | 0 | -9.6 / +88.8 / +135.3 ps (3 endpoints at SS) | sign-off run, open |
+| hold, func, at SS / TT / FF | 0 | +7.3 / +7.1 / +2.7 ps | sign-off run |
+| setup / hold, shift, at SS | 0 | +715.9 / +6.9 ps | sign-off run |
+| clock-pin slew at TT | 60 ps | 27.5 ps | sign-off run |
+| port registers from the mean arrival | 54 ps (53.6) | 65.8 / 46.6 / 36.5 ps at SS / TT / FF | sign-off run, open at SS (1 of 2,605) |
+| clock insertion, `clk` / `cfg_clk`, SS / TT / FF | none | 460 / 343 / 278 ps and 468 / 347 / 275 ps | sign-off run |
+| slew, capacitance, fanout | Liberty and SDC limits | 15 pins over 320 ps of slew, worst 360 ps | sign-off run, open |
+| static IR drop at the workload's power | 2.4% per rail | VDD 3.92% (27.4 mV), VSS 1.02% (7.2 mV) | sign-off run, failed |
+| static IR drop at 1.25 times that power | 3% per rail | VDD 4.89% (34.3 mV), VSS 1.28% (9.0 mV) | `make ir-maps` |
+| power, peak workload at TT | none | 78.7 mW (56.2 mW macros, 8.5 mW clock, 0.14 mW leakage) | sign-off run |
+| cells | about 47,000 planned, corrected to 55,660 (ceiling 94,000) | 55,647 at synthesis, 72,391 placed | sign-off run |
 | die | at most 69,600 um2 | 288.63 x 240.84 um (69,514 um2) | sign-off run |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches (three listed exclusions) | sign-off run |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 16 of 20 | sign-off run |
-| RTL to final netlist | proved | proved, 4 of 33,001 points on random runs | sign-off run |
-| DRC, routing markers | no marker | 0, 0 | sign-off run |
+| RTL to final netlist | proved | proved | sign-off run |
+| routing markers, DRC | no marker | 142, 68 (from the ECO's rerouted nets) | sign-off run, failed |
 | LVS, equivalence, crossings, power grid | pass | pass | sign-off run |
 
-Closed: the specification (with the clock tree plan and the corrected planned size), the RTL at `REQ_DEPTH` = 8,
-the testbench, the three bench figures, coverage and mutants, the four-state reset check, the RTL-to-netlist proof,
-routing and DRC (the tag column gap and the strap bump landings), clock-pin slew, the CI split at global placement,
-the bump list, BIST on the final netlist with a planted fault ([runs/bist-final.rst](runs/bist-final.rst)), and the
-project's own scripts on the final database (`make xcheck`, `make scan-sim`, `make bist-final` and `make targets`
-all pass in the same `make signoff`). The hand-off views and their check are built and recorded on the first
-layout only ([runs/views.rst](runs/views.rst)); `make views` has not run on the closure build, and the release
-has not been made.
+Closed: the specification (with the clock tree plan, the corrected planned size and the design as built), the RTL
+at `REQ_DEPTH` = 8, the testbench, the three bench figures, coverage and mutants, the four-state reset check, the
+RTL-to-netlist proof, hold in both modes at every corner, clock-pin slew, the test enables
+of the clock gate copies, a timing ECO stage that runs through on the routed database, the CI split at global
+placement, the bump list and grid tables, BIST on the final netlist with a planted fault, the hand-off views and
+their check, and the IR maps at 1.25 times the peak power.
 
-Open, each in `signoff/pending`: setup (the `inv_ready` path is too long for its budget by structure and needs an
-RTL change that is not made), hold (the data lanes into the data macros, and no working post-route ECO: the
-resizer stops with RSZ-0074 and an ECO without it stops in detailed routing with DRT-0218), one port register
-1.5 ps over at SS, and slew on the clock gate copies' test enable net. The closure build needed 10,270 hold cells,
-which says that the clock tree's spread (243 ps of skew at SS) is still too wide.
+Open, each in `signoff/pending` with its cause: setup at SS on two data macro inputs (-9.6 ps) and one
+invalidation credit behind `inv_ready` (about -2 ps), one fill buffer
+register 65.8 ps from the mean clock arrival at SS, 15 pins over the slew limit, 142 routing and 68 DRC markers
+where the ECO routed nets again beside held wiring, and the VDD drop under a balancing chain of the clock tree in
+the south strip. The run record lists the cure that follows from each; none has been run. `make signoff` has not
+run as one command from a clean checkout to its end.
 
 ## Using it
 
@@ -75,6 +81,7 @@ which builds the testbench with Verilator and runs its twelve runs. Other target
 | `make check-views` | times the LEF and Liberty under a one-instance top, and the netlist with its SPEF and SDC, against the sign-off run |
 | `make bist-final` | memory BIST on the final netlist, clean and with a planted fault |
 | `make ir-maps` | IR maps of both rails at 1.25 times the peak power, from the sign-off run |
+| `make port-timing` | worst setup and hold slack of each edge's ports at SS, TT and FF, from the sign-off run's extraction |
 | `make libs` | run-time copies of the macros' Liberty without power tables, for the power and IR figures |
 | `make image` | the placed and routed pictures in `doc/images/` |
 | `make check-floorplan` | macro legality, supplies, floorplan and scan targets, on the globally placed design by default (`CHECK_ODB=` another) |
@@ -86,7 +93,7 @@ which builds the testbench with Verilator and runs its twelve runs. Other target
 `signoff run signoff/yasawa_l2.toml` runs the sign-off; only SIGNOFF PASS is signed off. It needs `make libs` and the
 final database and GDS. The design is one flat level, so flat timing across a hierarchy does not apply.
 `scripts/ir_map.py` draws a rail's IR map from the run's voltage listing
-(`doc/images/ir_vdd.png`, `doc/images/ir_vss.png`).
+(`doc/images/ir_vdd.svg`, `doc/images/ir_vss.svg`).
 
 ## Documents
 
@@ -98,3 +105,4 @@ final database and GDS. The design is one flat level, so flat timing across a hi
 - [runs/first-pass.rst](runs/first-pass.rst): clock trees, routing, GDS and the full sign-off run
 - [runs/clock-tree.rst](runs/clock-tree.rst): the clock tree design and its experiments
 - [runs/closure.rst](runs/closure.rst): the closure build
+- [runs/clean-signoff.rst](runs/clean-signoff.rst): the clean-checkout sign-off run
