@@ -582,10 +582,10 @@ not signed off. Figures through the SRAM macros rest on their typical-only timin
      - 27.5 ps
      -
      - 60 ps at TT
-   * - skew, the sign-off run's one figure
+   * - ``clk`` skew, earliest to latest register
      - 197 ps
-     -
-     -
+     - 144 ps
+     - 116 ps
      - none
 
 The ``clk`` tree has 308 gate copies, 164 buffers on long wires, 9 trunks to late groups of port registers and

@@ -13,12 +13,12 @@ ended with 0 violations. The ECO stage then stopped::
     Error: eco.tcl, 212 GRT-0116
 
 The stage routes the whole design globally before the repair, with the routed design's overflow allowed, and
-``global_route -end_incremental`` then reported that overflow as an error. Commit f469983 allows it there too and
-changes nothing else that the flow reads. The clone was moved to that commit (``git pull``) and the same command was
+``global_route -end_incremental`` then reported that overflow as an error. Commit f469983 allows it there too. Between
+the two commits the flow's other files changed only in comments of the ECO's second routing pass. The clone was moved to that commit (``git pull``) and the same command was
 run again in the same build folder. Every stage before the ECO kept its result, because its inputs' content had
 not changed, so the second command ran the ECO stage, the final database, the GDS, the sign-off run and the
 project's own scripts. The run is therefore two commands, not one, from a clean checkout. Three earlier starts
-from commits 1584878, bffa736 and a71ef16 were stopped by hand in synthesis or placement, each after a change to
+from commits 1584878, bffa736 and a71ef16 were stopped by hand in synthesis or in the clock tree stage, each after a change to
 the ECO stage, and none reached it.
 
 Changes since the closure build
@@ -95,8 +95,9 @@ Stages
      - 30
      - SIGNOFF FAIL, 22 checks pass
    * - own scripts
-     - @OWN@
-     - @OWNRESULT@
+     - 15
+     - XCHECK PASS, SCAN PASS (all 24 chains of the final netlist), BIST FINAL PASS (:doc:`bist-final`) and
+       TARGETS PASS (utilization 53.97%, 1.198:1, SLVT 9.9%, chains 0.23% apart, signals on M2 to M7)
 
 The ECO's own timing on extracted wires::
 
@@ -111,6 +112,9 @@ Sign-off
 ::
 
     SIGNOFF FAIL yasawa_l2 (not signed off): 22 passed; failed: routing, ir, drc; open: slack, clocks, electrical
+    ==> make signoff: failed: signoff
+
+The second command took 70 minutes.
 
 .. list-table:: Classes, closure build against this run
    :header-rows: 1
