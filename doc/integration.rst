@@ -518,3 +518,7 @@ Known limitations
 - The SRAM macros have a typical timing view only, and no layout. Timing through them, their power and the
   drop they cause are estimates, and LVS takes them as their LEF pins.
 - Only the functional mode is repaired after routing; shift mode meets its own setup and hold in the sign-off run.
+- ``make check-views`` passes every netlist figure and every functional-mode model figure, and misses four
+  shift-mode port figures of the models (``m_axi_wdata`` hold at SS, ``m_axi_arready`` setup at TT and FF), which
+  the models read 24 to 35 ps worse than sign-off. Time shift mode at the chip level with the netlist if those
+  ports matter to you.
