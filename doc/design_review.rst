@@ -224,3 +224,16 @@ reason for L2, which changes commit 6e3da72.
        requests stay west, the response words over their channels.
      - the clean-checkout sign-off run: the ``inv_ready`` paths went from -62.4 ps to about -2 ps at SS, at one
        credit register, and meet at TT and FF
+   * - L4
+     - The clean-checkout sign-off run read 3.92% of VDD drop (27.4 mV, limit 2.4% at the workload's power) on the
+       rail at y = 24.57 um, the top edge of the south strip's rows, under data macros D5 and D6; the rows just
+       below it read 1.6 to 2.0 mV. The rows stop 0.9 um from a macro, and the core grid stopped at the same
+       0.9 um, so that rail lay on the grid's boundary: under the macros the M5 straps ended below it, and at
+       the north strip's lower edge the M2 to M5 vias on it were removed (PDN-0195, 30 warnings). It was fed
+       only along its 18 nm M1 and M2 rails from the channels, 20 to 36 um away.
+     - high
+     - A change of the grid, not of the floorplan: the core grid stops 0.5 um from a macro, so that every M5
+       strap reaches the edge rails with a via stack. The rows keep their 0.9 um.
+     - the power grid stage on the clean-checkout run's pin database: a via stack on the rail at (212.2, 24.57)
+       and at (109.6, 193.05) um, where there was none, and no PDN-0195 warning; the drop is read by the next
+       sign-off run

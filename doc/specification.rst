@@ -464,6 +464,8 @@ the die in x and y. A die of about 300 x 250 um carries 6 x 5 = 30 bumps, 15 for
 The grid has M1 and M2 rails under the cells, M5 and M7 straps north to south, M6 straps east to west, and a dense
 M8 and M9 mesh that carries current from the bumps. The M5 to M7 straps take at most about 10% of their tracks,
 so that the 1,200 north-south signal pins and their buses can route. Each macro's M4 supply pins are strapped on M5.
+The core grid stops 0.5 um from a macro, nearer than the rows' 0.9 um, so that the rail on the edge of the rows
+next to a macro gets its M2 to M5 via stack under every M5 strap (design review, L4).
 
 The static drop limit is 3% of VDD per rail at 1.25 times the peak workload's power, which is 2.4% at the power of
 the workload itself, because static drop scales with current. The macros count 6 mW for each data macro, 1.5 mW for

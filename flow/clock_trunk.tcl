@@ -6,6 +6,10 @@
 # slow corner. The H-tree keeps its branch buffers in the channels, so the far
 # corners of the north and south strips hang on long branches and clock their
 # port registers up to 110 ps after the mean.
+# A register behind a clock gate hangs on the gate's own small tree, so a late
+# gate is moved onto a trunk as a leaf buffer is. The clean-checkout run's
+# fill buffer register at 65.8 ps from the mean at SS sat two buffers below a
+# gate copy that the builder had put behind a balancing delay buffer.
 # The target leaves 5 ps under the 35 ps at which the closure build's
 # sign-off run, with extracted wires at SS, read 55 ps against its 53.6 limit.
 set trunk_target 30.0
@@ -13,7 +17,31 @@ set trunk_step 40.0
 set trunk_group_span 60.0
 set trunk_buffer BUFx12_ASAP7_75t_L
 
-# Worst port register arrival at WC below each leaf buffer of the register tree
+# Clock input and output pins of a leaf buffer or a clock gate copy
+proc leaf_pins {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} { return {CLK GCLK} }
+  return {A Y}
+}
+
+# The leaf buffer of the register tree or the clock gate above a register's
+# clock pin, through at most three buffers of a gate's tree; "" if neither
+proc trunk_leaf {driver} {
+  for {set level 0} {$level < 4} {incr level} {
+    if {[string match clkbuf_leaf_* [$driver getName]]} { return $driver }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+    if {![string match clkbuf_* [$driver getName]]} { return "" }
+    set next ""
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set next [$iterm getInst] }
+    }
+    if {$next eq ""} { return "" }
+    set driver $next
+  }
+  return ""
+}
+
+# Worst port register arrival at WC below each leaf buffer of the register
+# tree and each clock gate
 proc late_leaves {mean} {
   global trunk_target trunk_ports
   set ports $trunk_ports
@@ -25,7 +53,9 @@ proc late_leaves {mean} {
     set net [[$inst findITerm CLK] getNet]
     set driver ""
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]]} continue
+    if {$driver eq ""} continue
+    set driver [trunk_leaf $driver]
+    if {$driver eq ""} continue
     set time [expr {[dict get $corners WC] * 1e12}]
     if {![dict exists $worst $driver] || $time > [dict get $worst $driver]} { dict set worst $driver $time }
   }
@@ -44,15 +74,52 @@ proc group_worst {group} {
   set ports $trunk_ports
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
   set leaves {}
-  foreach item $group { dict set leaves [[[lindex $item 0] findITerm Y] getNet] 1 }
+  foreach item $group { dict set leaves [[lindex $item 0] getName] 1 }
   set worst -1e9
   dict for {pin corners} $latencies {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {![dict exists $ports [string map {\\ ""} [$inst getName]]]} continue
-    if {![dict exists $leaves [[$inst findITerm CLK] getNet]]} continue
+    set driver ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+    set leaf [trunk_leaf $driver]
+    if {$leaf eq "" || ![dict exists $leaves [$leaf getName]]} continue
     set worst [expr {max($worst, [dict get $corners WC] * 1e12)}]
   }
+  if {$worst < -1e8} { error "clock_trunk: no port register found below the group's leaves" }
   return $worst
+}
+
+# Split a group into groups whose leaves have about the same delay from
+# their clock input to their latest port register. One trunk delay serves a
+# whole group, so a gate with two buffer levels below it and a leaf buffer
+# on one trunk differ by that delay: the first such trunk clocked the leaf's
+# port registers 63.6 ps before the mean at WC.
+set trunk_delay_spread 15.0
+proc split_by_delay {group} {
+  global trunk_delay_spread
+  set items {}
+  foreach item $group {
+    set leaf [lindex $item 0]
+    set input [get_pins [$leaf getName]/[lindex [leaf_pins $leaf] 0]]
+    lappend items [list [expr {[lindex $item 3] - [get_property $input arrival_max_rise]}] $item]
+  }
+  set groups {}
+  set current {}
+  set first 0.0
+  foreach pair [lsort -real -index 0 $items] {
+    lassign $pair below item
+    if {[llength $current] && $below - $first > $trunk_delay_spread} {
+      lappend groups $current
+      set current {}
+    }
+    if {![llength $current]} { set first $below }
+    lappend current $item
+  }
+  lappend groups $current
+  return $groups
 }
 
 proc trunk_buffer_at {name input_net x y} {
@@ -72,7 +139,8 @@ proc trunk_buffer_at {name input_net x y} {
 proc group_input_arrival {group} {
   set latest -1e9
   foreach item $group {
-    set pin [get_pins [[lindex $item 0] getName]/A]
+    set leaf [lindex $item 0]
+    set pin [get_pins [$leaf getName]/[lindex [leaf_pins $leaf] 0]]
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
   return $latest
@@ -113,7 +181,9 @@ set late [late_leaves $clk_mean]
 stage_log [format "cts: %d leaf buffers clock port registers more than %.0f ps after the mean of %.1f ps" \
   [llength $late] $trunk_target $clk_mean]
 set trunk_count 0
-foreach group [split_by_span $late $trunk_group_span] {
+set groups {}
+foreach group [split_by_span $late $trunk_group_span] { lappend groups {*}[split_by_delay $group] }
+foreach group $groups {
   incr trunk_count
   set x 0.0
   set y 0.0
@@ -144,7 +214,8 @@ foreach group [split_by_span $late $trunk_group_span] {
     set net [[[trunk_buffer_at "clktrunk_${trunk_count}_$number" $net {*}$point] findITerm Y] getNet]
   }
   foreach item $group {
-    set input [[lindex $item 0] findITerm A]
+    set leaf [lindex $item 0]
+    set input [$leaf findITerm [lindex [leaf_pins $leaf] 0]]
     $input disconnect
     $input connect $net
   }

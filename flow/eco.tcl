@@ -9,10 +9,12 @@ set input_odb $build_dir/10_drt.odb
 file mkdir $build_dir/reports
 
 set setup_margin 5.0
+set slew_margin 5
 # Routing took up to 12 ps of setup from hold cells that met 5 ps on placement estimates
 set hold_setup_margin 20.0
-set hold_margin 5.0
-set route_iterations 8
+# The ECO routes every net again, which moves the slack of paths it did not
+# repair too, so hold is repaired to 10 ps rather than the 5 ps of earlier runs
+set hold_margin 10.0
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Count the violations that detailed routing left in the input
@@ -109,6 +111,15 @@ foreach net [$block getNets] {
 # pin swaps), and the report says so.
 global_route -start_incremental
 set resizer_stops {}
+
+# Repair slew on the extracted wires, with a margin for the wires that the
+# ECO routes again. The flow's repair at global routing works on estimates,
+# and the clean-checkout run's sign-off read 15 pins over the limit.
+stage_log "eco: repairing design rules with a slew margin of $slew_margin%"
+if {[catch {repair_design -slew_margin $slew_margin} message]} {
+  lappend resizer_stops "design rule repair: $message"
+  stage_log "eco: the design rule repair stopped: $message"
+}
 stage_log "eco: repairing setup"
 if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]} {
   lappend resizer_stops "setup: $message"
@@ -216,25 +227,36 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 global_connect
 stage_log "eco: [dict size $touched] nets touched"
 
-# Route the touched nets. No held pin is accessed, so DRT-1231 (a pin without
-# access point) can only name a touched net, and no retry can clear it.
-set held [hold_routed_nets]
+# Route the whole design again in detail from the global routes, as the
+# flow's detailed routing stage does. An earlier form routed only the touched
+# nets with every other net held as special wiring, which the router does not
+# check for corner spacing and end-of-line rules: the clean-checkout run's
+# sign-off found 142 such markers at the nets that its ECO had routed. Two
+# other forms were tried on that run's database. With the other nets kept as
+# regular wiring without global routes, the router's first iteration took 14
+# minutes for 198 nets, and its second, which rips up every net of a window,
+# went at the pace of a whole design. Its later iterations alone, which rip
+# up only the nets of a violation (-single_step_dr), did nothing in a new
+# session, which holds no violations yet. Wires move, so the hold repair above
+# keeps a margin for it, and the timing below is read after this routing.
 set to_route 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr to_route }
 }
-stage_log "eco: detailed routing of $to_route nets, [llength $held] nets held"
-set failed [catch {
-  detailed_route -output_drc $build_dir/reports/11_eco_violations.rpt -or_seed 42 -verbose 1 \
-    -droute_end_iter $route_iterations
-} message]
-release_held_nets $held
-if {$failed} { error "eco: detailed routing failed: $message" }
-
-# The router checks the nets it routes against everything, and the held nets
-# not against each other, so its count is that of new violations
+stage_log "eco: detailed routing of the design, $to_route nets without wires"
+if {[catch {
+  detailed_route -output_drc $build_dir/reports/11_eco_violations.rpt -or_seed 42 -verbose 1
+} message]} {
+  # A pin that has lost its access points to an old wire stops the router
+  # (DRT-1231). Route again from the global routes alone.
+  stage_log "eco: detailed routing stopped: $message; routing again with every wire taken off"
+  set names {}
+  foreach net [$block getNets] { if {![$net isSpecial]} { lappend names [$net getName] } }
+  unroute $names
+  detailed_route -output_drc $build_dir/reports/11_eco_violations.rpt -or_seed 42 -verbose 1
+}
 set violations [detailed_route_num_drvs]
-stage_log "eco: $violations new violations, $input_violations in the input"
+stage_log "eco: $violations violations after routing, $input_violations in the input"
 if {![design_is_routed -verbose]} { error "eco: some nets are not routed" }
 
 write_stage 11_eco
@@ -262,10 +284,10 @@ puts $report ""
 puts $report "Cells added: $added ($delay_count delay cells placed by pin)"
 puts $report "Cells resized: $resized"
 puts $report "Cells removed: $removed"
-puts $report "Nets routed again: $to_route"
+puts $report "Nets without wires before routing: $to_route"
 puts $report "Endpoints short of hold by the margin before routing: [llength $hold_left]"
 foreach name $hold_left { puts $report "  $name" }
-puts $report "Detailed routing violations: $violations new, $input_violations in the input"
+puts $report "Detailed routing violations: $violations after the ECO's routing, $input_violations in the input"
 if {[llength $resizer_stops]} {
   foreach stop $resizer_stops { puts $report "Resizer stopped in the $stop" }
 } else {

@@ -24,10 +24,13 @@ stage_log "grt: global routing"
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/9_grt_congestion.rpt -verbose
 
-# Repair on global-route parasitics, rerouting what moved
+# Repair on global-route parasitics, rerouting what moved. The slew limit is
+# met with a margin of 15%: the clean-checkout run's extracted wires read up
+# to 360 ps at pins that this repair had left under the 320 ps limit (12.5%).
+set slew_margin 15
 estimate_parasitics -global_routing
-stage_log "grt: repairing design rules"
-repair_design
+stage_log "grt: repairing design rules with a slew margin of $slew_margin%"
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_grt_congestion_design.rpt

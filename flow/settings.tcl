@@ -19,6 +19,10 @@ set min_band 14.0
 # Rows stop 0.9 um from a macro, so a 16 um channel keeps rows of 14 um and
 # more after snapping to sites. Shorter rows would get no taps.
 set macro_halo 0.9
+# The core grid stops 0.5 um from a macro. At the rows' 0.9 um, the rail on
+# the edge of the rows next to a data macro lay on the grid's boundary and got
+# no M2 to M5 via, so it was fed only from the channels, 20 to 36 um away.
+set pdn_macro_halo 0.5
 set row_min_width 14.0
 set tap_distance 25
 
