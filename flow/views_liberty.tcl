@@ -11,6 +11,11 @@ set name yasawa_l2_${mode}_$corner
 # the parasitics carry them instead. The driving cells stay out as well,
 # because write_timing_model adds the clock port's driver to every arc and the
 # chip level adds its own drivers.
+# A clock on several ports becomes one clock for each port, because
+# write_timing_model relates every port arc of a clock to each of its source
+# pins. With scan_clk on both clk and cfg_clk, the ports of the clk registers
+# got copies of their arcs on cfg_clk, whose small load gives it an earlier
+# arrival at the chip level, so their hold and setup read up to 35 ps too low.
 set in [open constraints/$mode.sdc]
 set lines [split [read $in] \n]
 close $in
@@ -18,9 +23,24 @@ set kept {}
 set derates {}
 set net_derates {early 1.0 late 1.0}
 set drivers 0
+set split_clocks {}
 foreach line $lines {
   if {[regexp {^\s*set_driving_cell\s} $line]} {
     incr drivers
+  } elseif {[regexp {^\s*create_clock\s} $line]} {
+    if {![regexp {^\s*create_clock\s+-name\s+(\S+)\s+([^\[\]]*)\[get_ports\s+(\{[^\}]*\}|[^\s\[\]]+)\]\s*$} $line -> clock options ports]} {
+      error "cannot split this clock by port: $line"
+    }
+    set ports [lindex $ports 0]
+    if {[llength $ports] == 1} {
+      lappend kept $line
+      continue
+    }
+    foreach port $ports {
+      set port_clock [expr {$port eq [lindex $ports 0] ? $clock : "${clock}_$port"}]
+      lappend kept "create_clock -name $port_clock $options\[get_ports $port\]"
+      lappend split_clocks $port_clock
+    }
   } elseif {[regexp {^\s*set_timing_derate\s} $line]} {
     if {![regexp {^\s*set_timing_derate\s+-(early|late)(\s+-cell_delay)?\s+([0-9.]+)(\s+\[get_lib_cells\s+([^\]\s]+)\])?\s*$} $line -> side cells_only factor - pattern]} {
       error "cannot carry this derate into the libraries: $line"
@@ -36,7 +56,8 @@ set model_sdc $work_dir/${name}_model.sdc
 set out [open $model_sdc w]
 puts -nonewline $out [join $kept \n]
 close $out
-view_log "$name: $drivers set_driving_cell lines left out, cell derates $derates, net derates $net_derates"
+view_log "$name: $drivers set_driving_cell lines left out, clocks split by port: [expr {[llength $split_clocks] ? $split_clocks : "none"}]"
+view_log "$name: cell derates $derates, net derates $net_derates"
 
 # Copy the parasitics with every resistance scaled by a net derate
 # A wire's delay follows its resistance, while the load on its driver stays.
@@ -73,20 +94,38 @@ view_log "$name: read the routed database, the constraints and $spef"
 # write_timing_model keeps only the late clock-to-output, which would read hold
 # at the chip level too well. The model for min analysis shifts each output's
 # delay tables by this spread, taken at the constraints' output load once the
-# design is timed.
+# design is timed. Each clock pin gets its own spread, read from the clock
+# source in the tags of the paths that reach the output.
 sta::worst_slack_cmd max
-set spread {}
+set arrivals {}
 foreach port [all_outputs] {
   set vertex [lindex [[sta::find_pin [get_full_name $port]] vertices] 0]
   foreach edge {rise fall} {
-    set late [sta::vertex_worst_arrival_path_rf $vertex $edge max]
-    set early [sta::vertex_worst_arrival_path_rf $vertex $edge min]
-    if {$late eq "NULL" || $early eq "NULL"} continue
-    dict set spread [get_full_name $port] $edge [expr {[sta::time_sta_ui [$early arrival]] - [sta::time_sta_ui [$late arrival]]}]
+    foreach side {min max} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {\mclk_src (\S+)} [$path tag] -> source]} continue
+        set key [list [get_full_name $port] $source $edge $side]
+        set time [sta::time_sta_ui [$path arrival]]
+        if {[dict exists $arrivals $key]} { set time [tcl::mathfunc::$side $time [dict get $arrivals $key]] }
+        dict set arrivals $key $time
+      }
+      $paths finish
+    }
   }
 }
-set spreads [join [lmap edges [dict values $spread] { dict values $edges }]]
-view_log "$name: [dict size $spread] outputs, early clock-to-output [format %.1f [tcl::mathfunc::max {*}$spreads]] to [format %.1f [tcl::mathfunc::min {*}$spreads]] ps from the late one"
+set spread {}
+dict for {key late} $arrivals {
+  lassign $key pin source edge side
+  if {$side ne "max" || ![dict exists $arrivals [list $pin $source $edge min]]} continue
+  dict set spread $pin $source $edge [expr {[dict get $arrivals [list $pin $source $edge min]] - $late}]
+}
+set spreads {}
+dict for {pin sources} $spread {
+  dict for {source edges} $sources { lappend spreads {*}[dict values $edges] }
+}
+view_log "$name: [dict size $spread] outputs, [llength $spreads] arcs and edges, early clock-to-output [format %.1f [tcl::mathfunc::max {*}$spreads]] to [format %.1f [tcl::mathfunc::min {*}$spreads]] ps from the late one"
 
 # Write the model
 write_timing_model -library_name $name -cell_name yasawa_l2 $work_dir/$name.lib
@@ -117,16 +156,23 @@ if {![regsub {comment\s*:\s*"";} $text "comment : \"$note\";" text]} { error "$n
 foreach side {max min} {
   set lines {}
   set pin ""
+  set related ""
+  set timing_type ""
   set table ""
   foreach line [split [string map [list "library ($name)" "library (${name}_$side)"] $text] \n] {
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    regexp {^\s*related_pin : "([^"]+)";} $line -> related
+    regexp {^\s*timing_type : (\w+);} $line -> timing_type
     if {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
       set table $edge
+      if {$timing_type in {rising_edge falling_edge} && ![dict exists $spread $pin $related $table]} {
+        error "no early clock-to-output measured for the $related to $pin arc, $table"
+      }
     } elseif {[regexp {^\s*\}} $line]} {
       set table ""
     }
-    if {$side eq "min" && $table ne "" && [dict exists $spread $pin $table] && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
-      set shift [dict get $spread $pin $table]
+    if {$side eq "min" && $table ne "" && [dict exists $spread $pin $related $table] && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+      set shift [dict get $spread $pin $related $table]
       set line $head[join [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }] ,]$tail
     }
     lappend lines $line
