@@ -82,7 +82,12 @@ and the early copy by 0.95 (0.90) with ``-min``. The SPEF copies have every wire
 ps below it, so a single model would read hold at the chip level that much too well. At ``scan_out[7]`` the timing
 reports of the top with such a model gave about 70 ps more hold slack than sign-off. The ``_max`` model is the
 tool's own, and the ``_min`` model has every output's delay tables shifted by the early arrival less the late one
-at that output, measured at the constraints' 5 fF load.
+at that output and clock pin, measured at the constraints' 5 fF load.
+
+``write_timing_model`` relates every port arc of a clock to each of the clock's source pins. Shift mode defines
+``scan_clk`` on both ``clk`` and ``cfg_clk``, so the model session gives each of those ports a clock of its own
+(``scan_clk`` and ``scan_clk_cfg_clk``). Without that, the ports of the ``clk`` registers also got arcs on
+``cfg_clk``, 1,824 of them, which no path of the netlist supports.
 
 At the chip level, read ``_max.lib`` with ``read_liberty -max`` and ``_min.lib`` with ``-min``, and give the
 instance no derate of its own, because the models carry the block's on-chip variation. Both models turn ``VDD``
@@ -206,8 +211,9 @@ What is not checked
 - An input's figure in sign-off's endpoint table belongs to the worst path at each endpoint. An input path
   that is not the worst at any endpoint does not appear there, so the input figures compared are those of
   inputs that appear.
-- The ``_min`` model's shift is one figure for each output and edge, taken at 5 fF. Where an output is
-  launched by two clocks, both arcs take the same shift.
+- The ``_min`` model's shift is one figure for each output, clock pin and output edge, taken at 5 fF.
+- The clock split handles a one-line ``create_clock`` on ``get_ports`` and stops on any other form.
+- The clock-tree path arcs of ``cfg_clk`` in the shift models, which now give its own insertion, are not compared.
 - The models scale wire delay through resistance alone, so the wires' slew degradation keeps no derate.
 - The views' LEF, netlist and GDS were not read by a chip-level flow, and LVS was not run on them.
 
@@ -227,11 +233,50 @@ and failed on 4 of its 132 figures::
 The hash comparison passed, and every netlist figure, in both modes and at every corner, equalled sign-off's
 within 0.1 ps. The functional mode's abstract figures all passed, the largest difference being 5.2 ps (worst port
 setup at TT). In shift mode the models read these four port paths 24 to 35 ps worse than sign-off, which is on
-the safe side but outside the 21.4 ps that the check allows, so the check stays failed and the shift-mode models
-are not shown to belong to the netlist at those ports. The cause was not found in the time of this run. The
-shift-mode ``_min`` shift of each output is one figure taken at 5 fF, and ``m_axi_wdata`` and ``m_axi_arready``
-are ports whose registers the scan clock reaches through clock gate copies, so the early and late arrivals at
-those outputs may differ more than the one shift allows; that was not checked.
+the safe side but outside the 21.4 ps that the check allows, so the check failed.
+
+The paths showed the cause. In the netlist both run through the ``clk`` tree alone, while the models launched
+``m_axi_wdata[11]`` from ``cfg_clk`` (``^ cfg_clk (in) 1.0``) and captured ``m_axi_arready`` on ``cfg_clk``
+(``^ cfg_clk (in) 0.7``). At the one-instance top the lightly loaded ``cfg_clk`` port arrives about 45 ps before
+``clk`` at SS, so these extra arcs, written because shift mode puts ``scan_clk`` on both ports, read the
+figures low. With each port's own clock in the model session and the ``_min`` shift measured for each clock pin
+(commit 9a8de29), the six models were written again from the same database and the check's script passed 132 of
+132 figures, the hash comparison included. The functional models came out byte for byte as before, and every arc
+that the shift models kept is unchanged.
+
+.. list-table:: The four figures, same database (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Figure
+     - Sign-off
+     - Models before
+     - Models after
+   * - shift, SS
+     - hold at ``m_axi_wdata[11]``
+     - 63.4
+     - 28.2
+     - 73.9
+   * - shift, SS
+     - hold at ``m_axi_wdata[53]``
+     - 63.6
+     - 28.3
+     - 74.0
+   * - shift, TT
+     - setup at ``m_axi_arready``
+     - 4,511.1
+     - 4,477.3
+     - 4,508.2
+   * - shift, FF
+     - setup at ``m_axi_arready``
+     - 4,579.1
+     - 4,555.0
+     - 4,577.8
+
+The largest model difference left is +11.6 ps, the hold at ``m_axi_wdata[11]`` at TT in both modes. The split was
+seen to stop the session on a ``create_clock`` written with ``[list ...]``, and the shift check to stop it when a
+clock is defined so that the split misses it (``no early clock-to-output measured for the cfg_clk to inv_all
+arc``).
 
 .. list-table:: Clean-checkout run, worst figures of each session (ps)
    :header-rows: 1
