@@ -41,7 +41,7 @@ GPL_INPUTS = $(BUILD)/5_scan.odb $(COMMON) $(FUNC_SDC) $(BUILD)/synchronizers.tx
   $(PROJECT)/flow/global_place.tcl $(PROJECT)/flow/scan_stitch.tcl
 DPL_INPUTS = $(BUILD)/6_gpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/detail_place.tcl $(PROJECT)/flow/place_checks.tcl
 CTS_INPUTS = $(BUILD)/7_dpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/clock_gates.tcl \
-  $(PROJECT)/flow/clock_wires.tcl $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/clock_report.tcl
+  $(PROJECT)/flow/clock_wires.tcl $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/clock_report.tcl $(PROJECT)/flow/clock_macros.tcl
 GRT_INPUTS = $(BUILD)/8_cts.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/global_route.tcl $(PROJECT)/flow/clock_report.tcl \
   $(PROJECT)/flow/clock_early.tcl $(PROJECT)/flow/hold_cells.tcl
 DRT_INPUTS = $(BUILD)/9_grt.odb $(COMMON) $(PROJECT)/flow/detail_route.tcl

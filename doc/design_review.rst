@@ -237,3 +237,14 @@ reason for L2, which changes commit 6e3da72.
      - the power grid stage on the clean-checkout run's pin database: a via stack on the rail at (212.2, 24.57)
        and at (109.6, 193.05) um, where there was none, and no PDN-0195 warning; the drop is read by the next
        sign-off run
+   * - L5
+     - The second clean-checkout run missed setup into data macro D2's ``wd_in`` and ``addr_in`` by 30.9 ps at
+       WC at global routing and by 51.7 ps on extracted wires. The macro's clock arrived about 120 ps before the
+       registers' mean and the launching fill buffer register 118 ps after it; the macro's reads had 228 ps of
+       setup to spare. The tree builder balances the macro tree against the register tree at the root only.
+     - high
+     - The clock tree stage delays each data macro's clock pin towards the arrival at which its read and write
+       setup slack are equal, no later than the registers' 95th percentile (``flow/clock_macros.tcl``).
+     - a trial on that run's databases: setup at global routing -16.2 ps and -32.1 ps TNS at WC, against -30.9
+       and -648.2, no data macro path among the ten worst (run record "Data macro clock delay"); not yet run to
+       GDS

@@ -105,7 +105,9 @@ if {$clk_mean - $cfg_mean > $cfg_balance_ps} {
 }
 stage_log [format "cts: %d delay buffers on cfg_clk; mean arrival at WC: clk %.1f ps, cfg_clk %.1f ps" \
   $delay_count $clk_mean $cfg_mean]
-# The buffers were placed on top of their drivers; legalize them
+# Delay the clock pins of data macros whose writes are short of setup
+source $flow_dir/clock_macros.tcl
+# The buffers were placed on top of their drivers and pins; legalize them
 detailed_placement
 
 # Repair design rules and setup at the slow corner. Hold waits for global
@@ -129,6 +131,7 @@ foreach corner {WC BC} {
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
 puts $report "cfg_clk delay buffers: $delay_count"
+puts $report "data macro clock delay buffers: $macro_delay_count"
 puts $report "clock gate copies: $clone_count; long-wire buffers: $wire_buffers; corner trunks: $trunk_count"
 close $report
 report_checks -path_delay max -corner WC -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \

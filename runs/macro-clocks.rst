@@ -1,0 +1,146 @@
+Data macro clock delay
+======================
+
+The second clean-checkout run (:doc:`release-signoff`) missed setup at WC by 30.9 ps at global routing and by
+51.7 ps on its extracted wires before the ECO, into ``wd_in`` and ``addr_in`` of data macro D2. This record reads
+the cause from that run's reports and tries a fix on its databases, outside the flow, on 8 threads for the clock
+tree and global routing and 6 for detailed routing. The fix is ``flow/clock_macros.tcl``, called by the clock tree
+stage. No clean-checkout run has taken it to GDS yet.
+
+Cause
+-----
+
+The worst path of the run's global routing report (``reports/9_grt_setup.rpt``, WC, estimated wires) starts at a
+fill buffer register on the register tree and ends at the data macro, which sits on the tree builder's second tree
+(the macros and the clock gates)::
+
+    Startpoint: u_data_side.u_fill_buffers.buffer_busy[0]$_SDFF_PP0_
+    Endpoint: g_data_ram[2].u_ram.u_macro
+      0.98  648.63 ^ u_data_side.u_fill_buffers.buffer_busy[0]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+     11.52 1430.63 ^ g_data_ram[2].u_ram.u_macro/wd_in[36] (fakeram7_2048x39)
+     14.01 1481.71 ^ g_data_ram[2].u_ram.u_macro/clk (fakeram7_2048x39)
+    -50.00 1399.71   library setup time
+            -30.92   slack (VIOLATED)
+
+The register's clock arrives at 648.6 ps, near the latest of all registers (645.7 ps in the stage's clock
+figures, mean 530.3 ps), and the macro's at 1481.7 - 1072 = 409.7 ps, about 120 ps before the mean: 239 ps of
+skew against a path of 782 ps. With both clocks at the mean the path would have about 200 ps to spare. The stage
+report gave the clock arrival of each data macro at WC from 439.2 ps (D2) to 556.6 ps (D3), so D2 was also
+outside the specification's target for macro clock pins (within the spread of the registers around them; the
+registers' 5th percentile was 492.2 ps).
+
+A script that reads each macro's worst setup slack into its inputs and out of its outputs on the run's
+``8_cts.odb`` (placement parasitics, after the stage's setup repair) showed room on the read side of every data
+macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - D0
+     - D1
+     - D2
+     - D3
+     - D4
+     - D5
+     - D6
+     - D7
+   * - write setup (ps)
+     - -12.1
+     - -14.0
+     - -12.2
+     - 4.3
+     - -1.0
+     - -5.7
+     - -12.4
+     - -10.3
+   * - read setup (ps)
+     - 148.0
+     - 148.1
+     - 228.5
+     - 96.5
+     - 28.4
+     - 132.9
+     - 163.0
+     - 171.9
+
+The tag and sharer macros had more slack on their inputs (222 to 309 ps) than on their outputs (41 to 180 ps),
+so the step leaves them alone.
+
+Fix
+---
+
+After the ``cfg_clk`` balancing, the clock tree stage delays each data macro's clock pin with BUFx4 buffers at the
+pin, towards the arrival at which its read and write setup slack at WC are equal, but no later than the
+registers' 95th percentile. The stage's setup repair then runs as before. Hold at the macro inputs is left to
+the repairs at global routing and in the ECO, as before.
+
+Trial
+-----
+
+The clock tree stage ran with the fix on the run's ``7_dpl.odb``. The trees, trunks and ``cfg_clk`` chain came
+out as in the run (the same log lines up to the new step). The new step's lines, before the setup repair::
+
+    cts: macro g_data_ram[0].u_ram.u_macro: clock 496.6 ps at WC, write setup -113.9 ps, read setup 148.0 ps; 2 delay buffers; clock 564.4 ps, write -49.7 ps, read 76.6 ps
+    cts: macro g_data_ram[1].u_ram.u_macro: clock 458.6 ps at WC, write setup -173.6 ps, read setup 148.1 ps; 3 delay buffers; clock 550.1 ps, write -87.0 ps, read 51.5 ps
+    cts: macro g_data_ram[2].u_ram.u_macro: clock 426.1 ps at WC, write setup -203.4 ps, read setup 228.5 ps; 4 delay buffers; clock 538.3 ps, write -97.5 ps, read 110.0 ps
+    cts: macro g_data_ram[3].u_ram.u_macro: clock 541.8 ps at WC, write setup -55.0 ps, read setup 96.5 ps; 1 delay buffers; clock 583.5 ps, write -15.4 ps, read 52.6 ps
+    cts: macro g_data_ram[4].u_ram.u_macro: clock 522.3 ps at WC, write setup -91.3 ps, read setup 28.4 ps; 1 delay buffers; clock 566.8 ps, write -49.1 ps, read -18.4 ps
+    cts: macro g_data_ram[5].u_ram.u_macro: clock 488.6 ps at WC, write setup -156.7 ps, read setup 132.9 ps; 2 delay buffers; clock 555.9 ps, write -93.1 ps, read 62.0 ps
+    cts: macro g_data_ram[6].u_ram.u_macro: clock 531.1 ps at WC, write setup -129.2 ps, read setup 163.0 ps; 1 delay buffers; clock 575.6 ps, write -87.0 ps, read 116.2 ps
+    cts: macro g_data_ram[7].u_ram.u_macro: clock 502.0 ps at WC, write setup -127.2 ps, read setup 171.9 ps; 1 delay buffers; clock 546.1 ps, write -85.4 ps, read 125.5 ps
+    cts: 15 delay buffers on data macro clock pins, registers' 95th percentile 567.7 ps at WC
+
+One buffer adds 34 to 46 ps, so D3 ended 15.8 ps past the 95th percentile, and D4's read side went below zero
+before the repair. The global routing stage then ran unchanged on the trial's ``8_cts.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, WC
+     - run, clock trees
+     - trial, clock trees
+     - run, global routing
+     - trial, global routing
+   * - setup WNS (ps)
+     - -26.6
+     - -26.6
+     - -30.9
+     - -16.2
+   * - setup TNS (ps)
+     - -1428.5
+     - -576.8
+     - -648.2
+     - -32.1
+   * - setup repair (minutes)
+     - 22
+     - 23
+     - 26
+     - 4.5
+   * - hold cells at register inputs
+     - not placed yet
+     - not placed yet
+     - 11,005
+     - 11,071
+   * - hold endpoints left to the ECO
+     - not counted yet
+     - not counted yet
+     - 1,355
+     - 1,476
+   * - port registers from the mean (ps)
+     - 95.7
+     - 95.7
+     - 38.3
+     - 38.1
+
+At global routing the data macros' clocks arrived at 554 to 601 ps at WC (mean of the registers 529.8 ps), and
+no data macro path remained among the ten worst. The worst is now ``inv_ready`` into the invalidation credits
+(``u_arbiter.inv_credit[1]``, -16.2 ps), an input port path whose capture register is clocked 84 ps before the
+port's reference register; it was also the worst path of both runs at the clock tree stage (-26.6 ps). The
+other paths under zero are a tag pipeline register into the arbiter (-1.3 ps), ``inv_ready`` into the ack queue
+(-1.2 ps) and the AXI read ID into D3 (-0.8 ps).
+
+Not yet run
+-----------
+
+DETAIL_ROUTE_AND_ECO
