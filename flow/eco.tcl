@@ -129,6 +129,32 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} me
     stage_log "eco: the setup repair by sizing stopped: $message"
   }
 }
+# A resizer that stops in the middle of a move can leave the cell it was
+# adding with no net on any signal pin: the second clean-checkout run kept
+# such a buffer (rebuffer17328, BUFx3) after GRT-0703, and the sign-off
+# structure check found its input undriven. Remove every new cell that is
+# connected to nothing.
+proc orphan_cells {placed} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $placed [$inst getName]]} continue
+    set signals 0
+    set connected 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      incr signals
+      if {[$iterm getNet] ne "NULL"} { set connected 1; break }
+    }
+    if {$signals && !$connected} { lappend found $inst }
+  }
+  return $found
+}
+set orphans [orphan_cells $placed]
+foreach inst $orphans {
+  stage_log "eco: removing [$inst getName] ([[$inst getMaster] getName]), which the stopped resizer left unconnected"
+  odb::dbInst_destroy $inst
+}
+stage_log "eco: [llength $orphans] unconnected cells removed"
 stage_log "eco: repairing hold"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 if {[catch {repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin} message]} {
