@@ -114,3 +114,23 @@ flops, 2 latches, 361 clock gates and the 13 macros. Its lines::
 
 All 13 macros are tested and pass on that netlist, and the planted fault is reported for its macro only. The
 items under "Not checked" above apply to this run too, apart from the last.
+
+Second clean-checkout sign-off run
+----------------------------------
+
+``make bist-final`` ran again as a step of ``make signoff`` on the final netlist of the second clean-checkout
+sign-off run (:doc:`release-signoff`), with 8 build jobs: build 317 s, both simulations 381 s. The netlist
+flattens to 21,018 flops, 2 latches, 364 clock gates and the 13 macros. Its lines::
+
+    bist: clean run: 2 BIST runs, BIST_RESULT failing 0000000000000 0000000000000
+    bist: data   bit  0  g_data_ram[0].u_ram.u_macro    2048x39  tested: 2 March C- walks, 20480 reads, 20480 cycles a walk  passed
+    ...                  (bits 1 to 7 alike)
+    bist: tag    bit  8  g_tag_ram[0].u_ram.u_macro     256x34  tested: 2 March C- walks, 2560 reads, 18688 cycles a walk  passed
+    ...                  (bits 9 to 11 alike)
+    bist: sharer bit 12  u_sharer_ram.u_macro           256x64  tested: 2 March C- walks, 2560 reads, 18688 cycles a walk  passed
+    bist: fault  bit  5  g_data_ram[5].u_ram.u_macro    row 1234 bit 17 stuck at 0: 2 reads hit it, BIST_RESULT failing 0000000100000  reported
+    bist: 13 macros in the netlist, 0 problems
+    BIST FINAL PASS
+
+All 13 macros are tested and pass on that netlist, and the planted fault is reported for its macro only. The
+items under "Not checked" above apply to this run too, apart from the last.

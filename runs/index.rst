@@ -180,6 +180,78 @@ routed GDS and through the full sign-off run.
      - 142 routing, 68 deck markers
      - 10,319
      - :doc:`clean-signoff`
+   * - trial grid, first clean-checkout pins
+     - power grid stage with the core grid 0.5 um from the macros
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`release-signoff`
+   * - trial trunks-1, first clean-checkout ``7_dpl``
+     - clock trees, gates on trunks grouped by span: port registers within 63.6 ps at WC
+     - -29.4
+     - -116.3
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`release-signoff`
+   * - trial trunks-2, first clean-checkout ``7_dpl``
+     - clock trees, groups split by delay: port registers within 39.9 ps at WC
+     - -31.1
+     - -113.2
+     - not run
+     - not run
+     - not run
+     - not measured
+     - :doc:`release-signoff`
+   * - trial ECO routing 1 to 3, first clean-checkout ``11_eco``
+     - three forms of routing 198 nets again, each stopped or without effect
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19 after one iteration (form 1)
+     - not measured
+     - :doc:`release-signoff`
+   * - second clean-checkout, 9_grt
+     - hold cells, global routing and setup repair
+     - -30.9
+     - -648.2
+     - -79.2 ps at WC, 1,355 endpoints left to the ECO
+     - not measured
+     - not run
+     - not measured
+     - :doc:`release-signoff`
+   * - second clean-checkout, sign-off
+     - ECO, GDS and the full sign-off run, SIGNOFF FAIL
+     - -38.0 at SS
+     - -533.6
+     - +4.1 ps at FF
+     - not measured
+     - 0 routing, deck passed
+     - 10,409
+     - :doc:`release-signoff`
+   * - trial macro clocks, second clean-checkout ``7_dpl``
+     - global routing, data macro clock pins delayed at the clock tree stage
+     - -16.2
+     - -32.1
+     - 1,476 endpoints left to the ECO
+     - not run
+     - not run
+     - not measured
+     - :doc:`macro-clocks`
+   * - trial macro clocks, to the ECO
+     - detailed routing and ECO of the trial above, 6 threads
+     - -21.8
+     - -375.6
+     - -7.3 ps at BC
+     - not measured
+     - 0 routing violations
+     - not measured
+     - :doc:`macro-clocks`
 
 Other records
 -------------
@@ -195,3 +267,5 @@ Other records
 - :doc:`closure`: the closure build, stage by stage.
 - :doc:`eco-crash`: why the resizer stopped on the routed database, and the ECO stage built round it.
 - :doc:`clean-signoff`: the clean-checkout sign-off run, its two commands and its open classes.
+- :doc:`release-signoff`: the second clean-checkout sign-off run, as one command, and the trials before it.
+- :doc:`macro-clocks`: the data macro clock delay, its cause and its trial through the ECO.

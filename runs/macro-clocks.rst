@@ -4,8 +4,8 @@ Data macro clock delay
 The second clean-checkout run (:doc:`release-signoff`) missed setup at WC by 30.9 ps at global routing and by
 51.7 ps on its extracted wires before the ECO, into ``wd_in`` and ``addr_in`` of data macro D2. This record reads
 the cause from that run's reports and tries a fix on its databases, outside the flow, on 8 threads for the clock
-tree and global routing and 6 for detailed routing. The fix is ``flow/clock_macros.tcl``, called by the clock tree
-stage. No clean-checkout run has taken it to GDS yet.
+tree and global routing and 6 for detailed routing and the ECO. The fix is ``flow/clock_macros.tcl``, called by the clock tree
+stage. No clean-checkout run has taken it to GDS yet, and the trial shows that its delay needs a bound from hold.
 
 Cause
 -----
@@ -140,7 +140,57 @@ port's reference register; it was also the worst path of both runs at the clock 
 other paths under zero are a tag pipeline register into the arbiter (-1.3 ps), ``inv_ready`` into the ack queue
 (-1.2 ps) and the AXI read ID into D3 (-0.8 ps).
 
-Not yet run
------------
+Detailed routing and ECO
+------------------------
 
-DETAIL_ROUTE_AND_ECO
+The trial's global routing result was routed in detail (``flow/detail_route.tcl``, 6 threads, 58 minutes, 0
+violations) and went through the ECO stage of the run (``flow/eco.tcl`` as of commit e560f4d, 6 threads). The
+ECO's setup repair stopped on GRT-0703 here too, and it repaired by sizing alone. Its report against the run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - run, before the ECO
+     - trial, before the ECO
+     - run, after the ECO
+     - trial, after the ECO
+   * - setup WNS / TNS at WC
+     - -51.7 / -3486.7
+     - -31.0 / -1117.5
+     - -38.0 / -549.8
+     - -21.8 / -375.6
+   * - hold WNS / TNS at WC
+     - -77.5 / -16307.4
+     - -83.0 / -18560.6
+     - +8.7 / 0
+     - +10.8 / 0
+   * - hold WNS / TNS at BC
+     - -86.2 / -13604.3
+     - -87.6 / -19231.8
+     - +4.1 / 0
+     - -7.3 / -29.6
+
+The trial's ECO added 922 cells (51 of them delay cells placed by pin) against the run's 689, and left 28
+endpoints short of its 10 ps hold margin before routing, where the run left none. Nineteen of them are ``wd_in``
+pins of data macros D0, D3 and D4, and the others are the arbiter's ``chosen_addr`` and ``chosen_id`` registers:
+pins where setup had no room for a delay cell. After routing, hold at BC missed by up to 7.3 ps, at ``wd_in`` of
+D0 (from a fill buffer register) and D6, and at ``chosen_addr[35]`` and ``chosen_id[0]``. The worst setup paths
+after the trial's ECO no longer end at a data macro's inputs, apart from D2 at -13.0 ps: they run from the data
+scheduler's ``fill_pending[2]`` into the arbiter's ``issue_line`` (-21.8 ps) and into a lane's scrub match
+register (-18.1 ps), from the tag pipeline's ``al_set[4]`` into ``chosen_addr[1]`` (-19.4 ps), and from
+``inv_ready`` (-14.6 ps).
+
+So the delay takes 16.2 ps off the worst setup miss after the ECO and 174 ps off its total, and it costs hold at
+the data macros' inputs at BC, because a later macro clock needs more delay on the short ``wd_in`` paths while the
+long ones, through the same pins, have no room for it. The step's target weighs read against write setup only;
+the write side's hold at BC bounds it too, and the next form of the step should stop at the delay that leaves
+each macro's ``wd_in`` hold at BC the flow's margin. The remaining setup misses run between registers, from
+registers that the tree clocks late (``fill_pending``, ``buffer_busy``) into registers that it clocks early.
+
+What the trial does not show
+----------------------------
+
+The trial ran outside the flow, on 6 threads for detailed routing and the ECO against the flow's 8, so a clean
+run of the same commit will not repeat its figures exactly. It was not taken to the final database, and no
+sign-off run read it.

@@ -316,3 +316,40 @@ arc``).
      - 854.2 / 3.1
      - 4,571.9 / 3.1
      - 4,555.0 / -8.4
+
+On the second clean-checkout run
+--------------------------------
+
+``make -j2 views`` and ``make check-views`` ran on the final database of the second clean-checkout sign-off run
+(:doc:`release-signoff`), with the scripts of commit e560f4d, from a second checkout with ``BUILD`` and
+``SIGNOFF_OUT`` set to that run's folders. The check found the database and both GDS files to be the ones that
+sign-off judged, and passed all 132 figures. Every netlist figure equalled sign-off's to the 0.1 ps that the check
+prints. The largest
+model differences were these; each is under the check's 21.4 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Figure
+     - Sign-off (ps)
+     - Model (ps)
+     - Difference (ps)
+   * - func and shift, SS
+     - hold at ``req_be[14]``
+     - 23.8 (func), 24.5 (shift)
+     - 39.5, 40.2
+     - +15.7
+   * - func and shift, TT
+     - hold at ``rsp_data[43]`` and ``rsp_data[22]``
+     - 44.4 to 44.6
+     - 57.3 to 57.6
+     - +13.0
+   * - func and shift, FF
+     - hold at ``rsp_data[43]``
+     - 26.5 (func), 27.8 (shift)
+     - 38.5, 39.9
+     - +12.1
+
+Here the models read hold up to 15.7 ps better than sign-off, so a chip-level hold check on the models should keep
+that much margin at these ports.
