@@ -235,8 +235,8 @@ reason for L2, which changes commit 6e3da72.
      - A change of the grid, not of the floorplan: the core grid stops 0.5 um from a macro, so that every M5
        strap reaches the edge rails with a via stack. The rows keep their 0.9 um.
      - the power grid stage on the clean-checkout run's pin database: a via stack on the rail at (212.2, 24.57)
-       and at (109.6, 193.05) um, where there was none, and no PDN-0195 warning; the drop is read by the next
-       sign-off run
+       and at (109.6, 193.05) um, where there was none, and no PDN-0195 warning; the second clean-checkout
+       sign-off run read 1.13% on VDD and 1.25% on VSS
    * - L5
      - The second clean-checkout run missed setup into data macro D2's ``wd_in`` and ``addr_in`` by 30.9 ps at
        WC at global routing and by 51.7 ps on extracted wires. The macro's clock arrived about 120 ps before the
@@ -246,5 +246,5 @@ reason for L2, which changes commit 6e3da72.
      - The clock tree stage delays each data macro's clock pin towards the arrival at which its read and write
        setup slack are equal, no later than the registers' 95th percentile (``flow/clock_macros.tcl``).
      - a trial on that run's databases: setup at global routing -16.2 ps and -32.1 ps TNS at WC, against -30.9
-       and -648.2, no data macro path among the ten worst (run record "Data macro clock delay"); not yet run to
-       GDS
+       and -648.2; after the ECO -21.8 ps against -38.0, but hold at BC -7.3 ps at data macro inputs, so the
+       delay needs a bound from that hold (run record "Data macro clock delay"); open

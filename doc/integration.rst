@@ -44,9 +44,9 @@ Clocks and resets
   aligned, and drives the AXI4-Lite port, the configuration registers and ``irq``. The clock skew between the two
   pins at the block edge must stay within the insertion delay budget of the block's own trees, because the slice
   times paths between the domains as synchronous.
-- The block's clock insertion, as the mean arrival at its registers in the clean-checkout sign-off run, is
-  460, 343 and 278 ps for ``clk`` and 468, 347 and 275 ps for ``cfg_clk`` at SS, TT and FF. ``cfg_clk`` is
-  delayed at its pin by a chain of 15 LVT buffers so that its registers are clocked with ``clk``'s, and your
+- The block's clock insertion, as the mean arrival at its registers in the second clean-checkout sign-off run,
+  is 498, 370 and 299 ps for ``clk`` and 496, 367 and 291 ps for ``cfg_clk`` at SS, TT and FF. ``cfg_clk`` is
+  delayed at its pin by a chain of 16 LVT buffers so that its registers are clocked with ``clk``'s, and your
   chip-level tree must deliver both pins with the same phase. The port budgets count from these mean arrivals,
   so a chip-level run that times the block by its models or its netlist must propagate the block's own tree.
 - ``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time. Each is synchronized inside. A reset of
@@ -416,12 +416,12 @@ Static drop
 
 The static drop inside the block must stay within 3% of VDD per rail at 1.25 times the power of the peak workload.
 Your chip-level budget must add the drop of the package and of the chip grid to it. The IR maps of both rails
-(``doc/images/ir_vdd.svg`` and ``ir_vss.svg``, drawn by ``make ir-maps``) show the drop of the clean-checkout
-sign-off run at TT, with the sustained workload at 78.7 mW, scaled by 1.25, since static drop is linear in the
+(``doc/images/ir_vdd.svg`` and ``ir_vss.svg``, drawn by ``make ir-maps``) show the drop of the second
+clean-checkout sign-off run at TT, with the sustained workload at 79.35 mW, scaled by 1.25, since static drop is linear in the
 load current. The SRAM macros are abstract views that draw their specified power at their pins, so every figure
 is an estimate.
 
-.. list-table:: Worst static drop at 1.25 times the workload's power (98.4 mW)
+.. list-table:: Worst static drop at 1.25 times the workload's power (99.2 mW)
    :header-rows: 1
 
    * - Rail
@@ -429,17 +429,18 @@ is an estimate.
      - Location (x, y)
      - Margin to 3% (21 mV)
    * - VDD
-     - 34.26 mV (4.89%)
-     - 231.4, 24.6 um
-     - -13.26 mV, over the limit
+     - 9.91 mV (1.42%)
+     - 4.4, 118.5 um
+     - 11.09 mV
    * - VSS
-     - 8.95 mV (1.28%)
-     - 59.6, 38.3 um
-     - 12.05 mV
+     - 10.96 mV (1.57%)
+     - 4.4, 118.8 um
+     - 10.04 mV
 
-The VDD drop misses the target. Its worst point lies in the south strip at the bottom edge of data macros D5 and
-D6, under a chain of five clock balancing buffers, and the same row held the worst point of the earlier layouts
-(2.18% at the workload's power in the closure build). This is an open item of the block.
+Both worst points lie at a delay buffer of a clock trunk on the west band, next to the ``clk`` pin. At the
+workload's power itself the sign-off run read 1.13% on VDD and 1.25% on VSS, against its 2.4%. The first
+clean-checkout run read 3.92% on VDD, on the rail at the top edge of the south strip's rows, which the core grid
+did not reach with vias; the grid now stops 0.5 um from a macro, so that every strap reaches that rail.
 
 The first-pass layout, with solid 16 um landings, gave these worst drops in OpenROAD's own static analysis, with the
 same instance power and each rail fed over its bump pins, before and after the change to strap landings:
@@ -461,7 +462,8 @@ Port timing
 -----------
 
 The table gives the worst slack of the paths that start at each edge's inputs and end at its outputs, against the
-budgets of the functional constraints, on the clean-checkout sign-off run's extraction (``make port-timing``). A
+budgets of the functional constraints, on the second clean-checkout sign-off run's extraction (``make
+port-timing``). A
 positive figure is time left inside the block's share of the cycle. The macros' typical-only views make every
 figure through them an estimate.
 
@@ -473,38 +475,40 @@ figure through them an estimate.
      - TT
      - FF
    * - north inputs (``req_*``, ``inv_ready``)
-     - -2.3 / 11.5
-     - 88.8 / 7.1
-     - 135.3 / 2.7
+     - -16.8 / 23.8
+     - 76.7 / 15.9
+     - 128.6 / 10.8
    * - north outputs (``rsp_*``, ``inv_*``, ``req_ready``)
-     - 134.2 / 67.9
-     - 201.6 / 41.4
-     - 240.2 / 24.7
+     - 99.8 / 70.9
+     - 182.4 / 44.4
+     - 226.6 / 26.5
    * - south inputs (``m_axi_*``)
-     - 20.2 / 22.3
-     - 153.2 / 14.1
-     - 220.6 / 5.8
+     - -4.1 / 24.3
+     - 166.7 / 17.5
+     - 235.9 / 11.6
    * - south outputs (``m_axi_*``)
-     - 204.7 / 63.5
-     - 321.2 / 40.5
-     - 380.8 / 25.7
+     - 222.1 / 81.4
+     - 336.8 / 53.3
+     - 397.5 / 30.4
    * - west inputs (``s_axil_*``)
-     - 307.2 / 56.1
-     - 526.6 / 31.9
-     - 648.4 / 12.2
+     - 318.9 / 52.9
+     - 540.4 / 29.7
+     - 662.9 / 15.1
    * - west outputs (``s_axil_*``, ``irq``)
-     - 772.7 / 96.7
-     - 852.2 / 63.4
-     - 897.5 / 44.2
+     - 771.7 / 94.8
+     - 851.6 / 62.4
+     - 897.4 / 43.5
 
-The north inputs miss setup at SS by 2.3 ps, on ``inv_ready`` into an invalidation credit. That miss is one of the
-block's open items.
+The north and south inputs miss setup at SS: by 16.8 ps on ``inv_ready`` into an invalidation credit, by up to
+6.4 ps on ``req_*`` into the request queue, and by 4.1 ps on ``m_axi_wready``. These misses are part of the
+block's open setup item.
 
 Power
 -----
 
-At the peak workload (``+test=workload`` of the testbench) the block draws 78.7 mW at TT: 56.2 mW in the SRAM
-macros at their specified figures, 8.5 mW in the clock tree and 0.14 mW of leakage. The sign-off run reports
+At the peak workload (``+test=workload`` of the testbench) the block draws 79.35 mW at TT in the second
+clean-checkout sign-off run: 56.24 mW in the SRAM macros at their specified figures, 9.05 mW in the clock tree and
+0.15 mW of leakage. The sign-off run reports
 power at TT only, so leakage at SS was not measured. The macro figures are the
 specification's, not the kit's, because the kit's fakeram views are not real memories.
 
@@ -512,13 +516,12 @@ Known limitations
 -----------------
 
 - The block is not signed off. ``signoff/pending`` lists what the latest sign-off run missed: setup at SS by
-  9.6 ps on three endpoints, one port register 65.8 ps from the mean clock arrival at SS (limit 53.6), 15 pins
-  over the slew limit by up to 40 ps, 142 routing and 68 DRC markers where the timing ECO routed nets again, and
-  the VDD drop above. Take the views as those of a block still in closure.
+  38.0 ps on 76 endpoints, and one buffer that the timing ECO left with no net on either pin (its input is
+  undriven). Take the views as those of a block still in closure.
 - The SRAM macros have a typical timing view only, and no layout. Timing through them, their power and the
   drop they cause are estimates, and LVS takes them as their LEF pins.
 - Only the functional mode is repaired after routing; shift mode meets its own setup and hold in the sign-off run.
-- ``make check-views`` passes every netlist figure and every functional-mode model figure, and misses four
-  shift-mode port figures of the models (``m_axi_wdata`` hold at SS, ``m_axi_arready`` setup at TT and FF), which
-  the models read 24 to 35 ps worse than sign-off. Time shift mode at the chip level with the netlist if those
-  ports matter to you.
+- The timing models differ from sign-off by up to 15.7 ps at a port (``req_be[14]`` hold at SS, where the model
+  reads 39.5 ps against sign-off's 23.8 ps). In shift
+  mode ``clk`` and ``cfg_clk`` carry separate clocks in the models, so give both ports the scan clock at the chip
+  level.

@@ -253,7 +253,9 @@ setup while its reads had 200 ps to spare (run record "Data macro clock delay").
 clock tree stage therefore delays each data macro's clock pin with buffers at the pin, towards the arrival at
 which the macro's read and write setup slack at the slow corner are equal, to the nearest whole buffer, and no later than
 about the registers' 95th percentile. The tag and sharer macros, whose reads have less slack than their writes, are not delayed. This step
-was added after the release build and has been run to global routing only.
+was added after the release build. A trial on that build's databases through the ECO took 16 ps off the worst
+setup miss and left hold at the data macros' inputs 7.3 ps short at the fast corner, so the delay still needs a
+bound from that hold.
 
 The targets of both trees are these.
 
@@ -528,8 +530,9 @@ figure sits at the limit by construction: a mix with more stores for each fill g
 As built
 --------
 
-The figures below come from the clean-checkout sign-off run (run record "Clean-checkout sign-off run"), which is
-not signed off. Figures through the SRAM macros rest on their typical-only timing views and are estimates.
+The figures below come from the second clean-checkout sign-off run (run record "Second clean-checkout sign-off
+run"), of the flow of commit 64a1a14, which is not signed off. Figures through the SRAM macros rest on their
+typical-only timing views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -540,24 +543,26 @@ not signed off. Figures through the SRAM macros rest on their typical-only timin
    * - Die and core
      - 288.63 x 240.84 um (69,514 um2), core 286.47 x 238.68 um, 53.97% utilization at the floorplan
    * - Cells
-     - 55,660 at synthesis; 72,391 in the final layout with 10,319 um2 (58.4% of the core with the macros),
-       of which 11,068 are hold cells placed at global routing and 317 came from the ECO
+     - 55,660 at synthesis; 72,937 in the final layout with 10,409 um2 (58.5% of the core with the macros),
+       of which 11,005 are hold cells placed at global routing and 689 came from the ECO
    * - Macros
      - four tag macros (MY) in a column at x = 28.7 um, 0.096 um apart, the sharer macro above them, and eight data
        macros in face-to-face pairs (R180, MX) from x = 60.9 um at y = 25.5 um, as in the floorplan above
    * - Pins
      - 1,351 signal pins on M5 and M7 (north and south) and M6 (west); ``inv_*`` over D1 and D2
    * - Clock gates
-     - 53 in the RTL, 308 after copying next to their registers
+     - 53 in the RTL, 311 after copying next to their registers
    * - Scan
      - 24 chains of 437 or 438 flops, one lockup latch
    * - Power grid
      - 30 bumps on a 50 um grid, 15 a rail, each landing built from 1.6 um M9 straps, with the straps and via
-       stacks of the integration notes
+       stacks of the integration notes; the core grid stops 0.5 um from a macro
    * - Wire
-     - 688,939 um on M2 to M7
+     - 691,464 um on M2 to M7
    * - Power
-     - 78.7 mW at TT in the peak workload, 8.5 mW of it in the clock tree
+     - 79.35 mW at TT in the peak workload, 9.05 mW of it in the clock tree
+   * - Static drop
+     - 1.13% of VDD and 1.25% on VSS at the workload's power, 1.42% and 1.57% at 1.25 times it
 
 .. list-table:: Clock trees as built
    :header-rows: 1
@@ -568,35 +573,43 @@ not signed off. Figures through the SRAM macros rest on their typical-only timin
      - FF
      - Target
    * - ``clk`` mean arrival at the registers
-     - 460 ps
-     - 343 ps
-     - 278 ps
+     - 498 ps
+     - 370 ps
+     - 299 ps
      - none
    * - ``cfg_clk`` mean arrival at the registers
-     - 468 ps
-     - 347 ps
-     - 275 ps
+     - 496 ps
+     - 367 ps
+     - 291 ps
      - with ``clk``'s
    * - ``clk`` port registers, farthest from the mean
-     - 65.8 ps
-     - 46.6 ps
-     - 36.5 ps
-     - 53.6 ps, missed at SS by one register
+     - 42.1 ps
+     - 36.0 ps
+     - 32.8 ps
+     - 53.6 ps
    * - ``cfg_clk`` port registers, farthest from the mean
-     - 4.1 ps
+     - 5.0 ps
+     - 3.9 ps
      - 3.4 ps
-     - 3.0 ps
      - 107 ps
    * - clock-pin slew
      -
-     - 27.5 ps
+     - 30.5 ps
      -
      - 60 ps at TT
    * - ``clk`` skew, earliest to latest register
-     - 197 ps
-     - 144 ps
-     - 116 ps
+     - 238 ps
+     - not measured
+     - not measured
      - none
+   * - data macro clock pins at WC, at global routing
+     - 439 to 557 ps
+     -
+     -
+     - within the spread of the registers around them; D2 at 439 ps lies below the registers' 5th percentile
+       (492 ps), missed
 
-The ``clk`` tree has 308 gate copies, 164 buffers on long wires, 9 trunks to late groups of port registers and
-2,023 buffers and inverters on the clock nets of both trees; ``cfg_clk`` is delayed by 15 buffers at its pin.
+The sign-off run gives the skew at SS only; ``make targets``, which times the trees at every corner, stopped on
+this database (run record "Second clean-checkout sign-off run"). The ``clk`` tree has 311 gate copies, 179
+buffers on long wires, 12 trunks to late groups of port registers and 2,139 buffers and inverters on the clock
+nets of both trees; ``cfg_clk`` is delayed by 16 buffers at its pin.

@@ -10,67 +10,72 @@ flat level.
 
 ## Status
 
-**Release 1.0, not signed off.** Release 1.0 is the flow of commit f469983 as built by the clean-checkout sign-off
-run ([runs/clean-signoff.rst](runs/clean-signoff.rst)), and the documents of later commits describe that build.
-Its sign-off run ended SIGNOFF FAIL with 22 checks passing: slack, clocks and electrical stay open after three
-runs of the flow, and routing, drc and ir, which the closure build met, are broken by this run's ECO and clock tree.
-Each miss is in `signoff/pending` with its figure and cause. `signoff run --release` was not run, because its bars
-allow nothing open. The release goes on from this run's final database, the best routed one, whose timing is
-closest to the targets but whose ECO left 142 routing and 68 DRC markers: take it as a block still in closure.
+**Release 1.0, not signed off.** Release 1.0 is the flow of commit 64a1a14 as built by the second clean-checkout
+sign-off run ([runs/release-signoff.rst](runs/release-signoff.rst)): `make signoff SIGNOFF_FLAGS=--record`, as one
+command, in a fresh clone of commit e560f4d (whose flow is that of 64a1a14) with an empty build folder. Every
+figure below comes from that run unless the table says otherwise. The macros have a typical timing view only, so
+every timing figure through them is an estimate.
 
-The run was `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit f6b8b23 with an empty build folder. It
-ran through detailed routing and stopped in the ECO stage with GRT-0116; the clone was moved to commit f469983,
-which changes only the ECO stage, and the same command then finished the ECO, the GDS, the sign-off run and the
-project's own scripts in the same build folder. Every figure below comes from that run. The macros have a typical
-timing view only, so every timing figure through them is an estimate.
+Its sign-off run ended SIGNOFF FAIL. Two classes miss: setup at SS by 38.0 ps on 76 endpoints, after four runs of
+the flow, and one buffer that the timing ECO left unconnected (`structure`). Five more checks (routing, drc, ir,
+clocks, electrical) failed only because `signoff/pending` still held rows for misses of the first clean-checkout
+run that this run no longer has; every other item of them passed, and the rows are gone. `make targets` missed its
+clock tree timing on the same unconnected buffer; `make xcheck`, `make scan-sim` and `make bist-final` passed.
+`signoff run --release` was not run, because its bars allow nothing open. Each open item is in `signoff/pending`
+with its figure and cause.
+
+Two fixes were committed after the run and have not been through a clean-checkout run: the clock tree stage
+delays the data macros' clock pins (review finding L5), which took a trial on this run's databases from -38.0 to
+-21.8 ps of setup after the ECO but left hold at the fast corner 7.3 ps short at data macro inputs, so that its
+delay still needs a bound from hold ([runs/macro-clocks.rst](runs/macro-clocks.rst)); and the ECO removes cells
+that a stopped resizer leaves unconnected. `make signoff` at the current commit therefore builds a different
+layout from the one described here.
 
 The hand-off views build from the final database with `make views` (GDS, abstract LEF, Liberty models at SS, TT and
 FF in both modes, netlists with and without physical cells, SPEF at each corner, SDC), and `make check-views`
-checks them against the sign-off run; on this build the netlist matches sign-off at every corner, and the shift-mode
-models miss the check's 21.4 ps on four port figures ([runs/views.rst](runs/views.rst)). The integration notes say
-how to use them.
+checks them against the sign-off run: on this run's database it passed all 132 figures, the largest difference
+15.7 ps against its 21.4 ps ([runs/views.rst](runs/views.rst)). The integration notes say how to use them.
 
 The RTL was frozen at d5e9e1f and changed once since, at 6e3da72, to drop 68 duplicate registers that synthesis
-merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)). The `inv_*` pins moved over the second and
-third data macros for the `inv_ready` setup path (finding L3).
+merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit latency, idle slice | 8 edges | 7 | sign-off bench, `+test=hits` |
 | read hits, cycles per line | 2.0 | 2.000 | `+test=hits` |
 | peak workload, cycles per fill (40-cycle memory) | 8.0 | 7.994 (8.989 at 60 cycles, reported) | `+test=workload` |
-| setup, func, at SS / TT / FF | 0 | -9.6 / +88.8 / +135.3 ps (3 endpoints at SS) | sign-off run, open |
-| hold, func, at SS / TT / FF | 0 | +7.3 / +7.1 / +2.7 ps | sign-off run |
-| setup / hold, shift, at SS | 0 | +715.9 / +6.9 ps | sign-off run |
-| clock-pin slew at TT | 60 ps | 27.5 ps | sign-off run |
-| port registers from the mean arrival | 54 ps (53.6) | 65.8 / 46.6 / 36.5 ps at SS / TT / FF | sign-off run, open at SS (1 of 2,605) |
-| clock insertion, `clk` / `cfg_clk`, SS / TT / FF | none | 460 / 343 / 278 ps and 468 / 347 / 275 ps | sign-off run |
-| slew, capacitance, fanout | Liberty and SDC limits | 15 pins over 320 ps of slew, worst 360 ps | sign-off run, open |
-| static IR drop at the workload's power | 2.4% per rail | VDD 3.92% (27.4 mV), VSS 1.02% (7.2 mV) | sign-off run, failed |
-| static IR drop at 1.25 times that power | 3% per rail | VDD 4.89% (34.3 mV), VSS 1.28% (9.0 mV) | `make ir-maps` |
-| power, peak workload at TT | none | 78.7 mW (56.2 mW macros, 8.5 mW clock, 0.14 mW leakage) | sign-off run |
-| cells | about 47,000 planned, corrected to 55,660 (ceiling 94,000) | 55,647 at synthesis, 72,391 placed | sign-off run |
+| setup, func, at SS / TT / FF | 0 | -38.0 / +76.7 / +128.6 ps (76 endpoints at SS) | sign-off run, open |
+| hold, func, at SS / TT / FF | 0 | +8.7 / +8.9 / +4.1 ps | sign-off run |
+| setup / hold, shift, at SS | 0 | +704.9 / +8.7 ps | sign-off run |
+| clock-pin slew at TT | 60 ps | 30.5 ps | sign-off run |
+| port registers from the mean arrival | 54 ps (53.6) | 42.1 / 36.0 / 32.8 ps at SS / TT / FF | sign-off run |
+| clock insertion, `clk` / `cfg_clk`, SS / TT / FF | none | 498 / 370 / 299 ps and 496 / 367 / 291 ps | sign-off run |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 295.9 ps at SS (limit 320) | sign-off run |
+| static IR drop at the workload's power | 2.4% per rail | VDD 1.13% (7.93 mV), VSS 1.25% (8.77 mV) | sign-off run |
+| static IR drop at 1.25 times that power | 3% per rail | VDD 1.42% (9.91 mV), VSS 1.57% (10.96 mV) | `make ir-maps` |
+| power, peak workload at TT | none | 79.35 mW (56.24 mW macros, 9.05 mW clock, 0.15 mW leakage) | sign-off run |
+| cells | about 47,000 planned, corrected to 55,660 (ceiling 94,000) | 55,647 at synthesis, 72,937 placed | sign-off run |
 | die | at most 69,600 um2 | 288.63 x 240.84 um (69,514 um2) | sign-off run |
+| utilization, Vt mix, chains | 54% +/- 1, SLVT at most 35%, within 5% | 53.97%, SLVT 11.4%, 0.23% | `make targets` |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches (three listed exclusions) | sign-off run |
 | mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 16 of 20 | sign-off run |
 | RTL to final netlist | proved | proved | sign-off run |
-| routing markers, DRC | no marker | 142, 68 (from the ECO's rerouted nets) | sign-off run, failed |
+| netlist structure | no undriven pin | one (`rebuffer17328.A`, left by the ECO) | sign-off run, open |
+| routing markers, DRC | no marker | 0, pass | sign-off run |
 | LVS, equivalence, crossings, power grid | pass | pass | sign-off run |
+| scan chains, BIST on the final netlist | all 24 chains, all 13 macros | pass, pass (planted fault caught) | `make scan-sim`, `make bist-final` |
 
 Closed: the specification (with the clock tree plan, the corrected planned size and the design as built), the RTL
 at `REQ_DEPTH` = 8, the testbench, the three bench figures, coverage and mutants, the four-state reset check, the
-RTL-to-netlist proof, hold in both modes at every corner, clock-pin slew, the test enables
-of the clock gate copies, a timing ECO stage that runs through on the routed database, the CI split at global
-placement, the bump list and grid tables, BIST on the final netlist with a planted fault, the hand-off views,
-and the IR maps at 1.25 times the peak power.
+RTL-to-netlist proof, hold in both modes at every corner, the clock trees (port registers, clock-pin slew,
+`cfg_clk` balance), slew and capacitance, routing and DRC, the static drop of both rails, a timing ECO stage
+that runs through on the routed database, the CI split at global placement, the bump list and grid tables, BIST
+and scan on the final netlist, the hand-off views and their check, and the IR maps at 1.25 times the peak power.
 
-Open, each in `signoff/pending` with its cause: setup at SS on two data macro inputs (-9.6 ps) and one
-invalidation credit behind `inv_ready` (about -2 ps), one fill buffer
-register 65.8 ps from the mean clock arrival at SS, 15 pins over the slew limit, 142 routing and 68 DRC markers
-where the ECO routed nets again beside held wiring, and the VDD drop under a balancing chain of the clock tree in
-the south strip. The views' check misses four shift-mode port figures of the timing models by 24 to 35 ps, on
-the safe side. The run record lists the cure that follows from each miss; none has been run. `make signoff` has
-not run as one command from a clean checkout to its end.
+Open, each in `signoff/pending` with its cause: setup at SS (-38.0 ps; best of four runs -9.6 ps), whose worst
+paths run into data macros clocked up to 120 ps before the registers' mean and from a fill buffer register
+clocked late; and the unconnected buffer. `make targets` misses its clock tree timing on that buffer. The fix of
+the buffer is committed and waits for the next clean-checkout run; the macro clock delay needs its hold bound first.
 
 ## Using it
 
@@ -113,4 +118,6 @@ final database and GDS. The design is one flat level, so flat timing across a hi
 - [runs/first-pass.rst](runs/first-pass.rst): clock trees, routing, GDS and the full sign-off run
 - [runs/clock-tree.rst](runs/clock-tree.rst): the clock tree design and its experiments
 - [runs/closure.rst](runs/closure.rst): the closure build
-- [runs/clean-signoff.rst](runs/clean-signoff.rst): the clean-checkout sign-off run
+- [runs/clean-signoff.rst](runs/clean-signoff.rst): the first clean-checkout sign-off run
+- [runs/release-signoff.rst](runs/release-signoff.rst): the second clean-checkout sign-off run, release 1.0
+- [runs/macro-clocks.rst](runs/macro-clocks.rst): the data macro clock delay and its trial
