@@ -29,9 +29,9 @@ report gave the clock arrival of each data macro at WC from 439.2 ps (D2) to 556
 outside the specification's target for macro clock pins (within the spread of the registers around them; the
 registers' 5th percentile was 492.2 ps).
 
-A script that reads each macro's worst setup slack into its inputs and out of its outputs on the run's
-``8_cts.odb`` (placement parasitics, after the stage's setup repair) showed room on the read side of every data
-macro:
+``scripts/macro_slack.tcl``, which reads each macro's worst setup slack into its inputs and out of its outputs,
+showed room on the read side of every data macro on the run's ``8_cts.odb`` (placement parasitics, after the
+stage's setup repair; the same figures came out of a second run of the script on 4 threads):
 
 .. list-table::
    :header-rows: 1
