@@ -22,9 +22,11 @@ clocks, electrical) failed only because `signoff/pending` still held rows for mi
 run that this run no longer has; every other item of them passed, and the rows are gone. `make targets` missed its
 clock tree timing on the same unconnected buffer; `make xcheck`, `make scan-sim` and `make bist-final` passed.
 `signoff run --release` was not run, because its bars allow nothing open. Each open item is in `signoff/pending`
-with its figure and cause.
+with its figure and cause. The release goes on from this run's database as the best routed one: the first
+clean-checkout run missed setup by less (-9.6 ps), but its layout also failed routing, DRC, IR drop, port register
+skew and slew, which this one meets.
 
-Two fixes were committed after the run and have not been through a clean-checkout run: the clock tree stage
+Two changes were committed after the run and have not been through a clean-checkout run: the clock tree stage
 delays the data macros' clock pins (review finding L5), which took a trial on this run's databases from -38.0 to
 -21.8 ps of setup after the ECO but left hold at the fast corner 7.3 ps short at data macro inputs, so that its
 delay still needs a bound from hold ([runs/macro-clocks.rst](runs/macro-clocks.rst)); and the ECO removes cells
