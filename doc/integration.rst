@@ -417,9 +417,9 @@ Static drop
 The static drop inside the block must stay within 3% of VDD per rail at 1.25 times the power of the peak workload.
 Your chip-level budget must add the drop of the package and of the chip grid to it. The IR maps of both rails
 (``doc/images/ir_vdd.svg`` and ``ir_vss.svg``, drawn by ``make ir-maps``) show the drop of the second
-clean-checkout sign-off run at TT, with the sustained workload at 79.35 mW, scaled by 1.25, since static drop is linear in the
-load current. The SRAM macros are abstract views that draw their specified power at their pins, so every figure
-is an estimate.
+clean-checkout sign-off run at TT, with the sustained workload at 79.35 mW, scaled by 1.25, since static drop is
+linear in the load current. The SRAM macros are abstract views that draw their specified power at their pins, so
+every figure is an estimate.
 
 .. list-table:: Worst static drop at 1.25 times the workload's power (99.2 mW)
    :header-rows: 1

@@ -1,11 +1,12 @@
 Data macro clock delay
 ======================
 
-The second clean-checkout run (:doc:`release-signoff`) missed setup at WC by 30.9 ps at global routing and by
-51.7 ps on its extracted wires before the ECO, into ``wd_in`` and ``addr_in`` of data macro D2. This record reads
-the cause from that run's reports and tries a fix on its databases, outside the flow, on 8 threads for the clock
-tree and global routing and 6 for detailed routing and the ECO. The fix is ``flow/clock_macros.tcl``, called by the clock tree
-stage. No clean-checkout run has taken it to GDS yet, and the trial shows that its delay needs a bound from hold.
+The second clean-checkout run (:doc:`release-signoff`) missed setup at WC by 30.9 ps at global routing and by 51.7
+ps on its extracted wires before the ECO, into ``wd_in`` and ``addr_in`` of data macro D2. This record reads the
+cause from that run's reports and tries a fix on its databases, outside the flow, on 8 threads for the clock tree
+and global routing and 6 for detailed routing and the ECO. The fix is ``flow/clock_macros.tcl``, called by the
+clock tree stage. No clean-checkout run has taken it to GDS yet, and the trial shows that its delay needs a bound
+from hold.
 
 Cause
 -----

@@ -288,4 +288,5 @@ Setup at SS (-38.0 ps) and the unconnected buffer. The changes for both were com
 5f9c36f and cabe348) and have not been through a clean-checkout run. The data macro clock delay was tried through
 the ECO on this run's databases (:doc:`macro-clocks`): -21.8 ps of setup after the ECO against -38.0, with hold at
 BC 7.3 ps short at data macro inputs, so it needs a bound from that hold before the next run. The removal of
-unconnected cells was tried on this run's final database. ``signoff run --release`` was not run, because the run did not pass.
+unconnected cells was tried on this run's final database. ``signoff run --release`` was not run, because the run
+did not pass.
