@@ -204,3 +204,32 @@ The time on 15 cores was not measured, and neither was ``make place`` on 9290744
 bad database, because its checks belong to the sign-off command. What it catches is taken from ``signoff help
 early`` and ``signoff help timing``. The bad databases for ``make check-floorplan`` were made from the first pass,
 not from 9290744.
+
+At commit 41ad0b8
+-----------------
+
+``.ci/run`` ran in a fresh clone of commit 41ad0b8 with an empty ``HOME`` and an empty build folder, on the
+15-core machine of the second clean-checkout sign-off run, with no other run on it. It passed in 1,200 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Seconds
+   * - packages, tools, libs
+     - 4
+   * - test (in parallel with flow and bench)
+     - 458
+   * - xcheck
+     - 2
+   * - bench: lock, design, bench, coverage, mutants (in parallel)
+     - 407
+   * - flow: synthesis to global placement (in parallel)
+     - 1,077
+   * - early check on ``6_gpl.odb`` (in parallel with floorplan)
+     - 119
+   * - floorplan check
+     - 18
+
+An earlier run of the same steps on commit e560f4d, at the lowest priority while the sign-off run's synthesis and
+placement used 8 cores, passed in 1,317 s.
