@@ -209,7 +209,8 @@ At commit 41ad0b8
 -----------------
 
 ``.ci/run`` ran in a fresh clone of commit 41ad0b8 with an empty ``HOME`` and an empty build folder, on the
-15-core machine of the second clean-checkout sign-off run, with no other run on it. It passed in 1,200 s:
+15-core machine of the second clean-checkout sign-off run, with only a two-minute timing script on 4 threads beside
+it. It passed in 1,200 s:
 
 .. list-table::
    :header-rows: 1
