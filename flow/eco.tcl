@@ -173,15 +173,19 @@ proc hold_misses {margin} {
 
 # Put a delay cell in front of each pin that is still short of hold.
 # repair_timing leaves the request queue's payload inputs, which share one input
-# buffer for all eight entries. A cell is only placed where setup has room for
-# the largest one at WC, and is stepped down until its setup slack is kept.
+# buffer for all eight entries. A cell is only placed where setup at WC has
+# room for three times the hold it needs (the rate of flow/hold_cells.tcl),
+# and is stepped down until its setup slack is kept. The data macro clock
+# trial, which asked for 60 ps of room whatever the need, left 28 endpoints
+# short of hold, 19 of them data macro inputs.
 set delay_count 0
 for {set round 1} {$round <= 4} {incr round} {
   set inserted {}
   foreach name [hold_misses $hold_margin] {
     set pin [get_pins -quiet $name]
-    if {$pin eq "" || [get_property $pin slack_max] < $hold_setup_margin + 60.0} continue
+    if {$pin eq ""} continue
     set need [expr {$hold_margin - [get_property $pin slack_min]}]
+    if {[get_property $pin slack_max] < $hold_setup_margin + 3.0 * $need} continue
     set cell [lindex $delay_cells [expr {min(3, int($need / 6.0))}]]
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]

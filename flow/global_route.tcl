@@ -35,9 +35,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/9_grt_congestion_design.rpt
 
+# Setup is repaired with a margin for the slack that detailed routing and
+# extraction take from the global-route estimate: the worst path lost 20.8 ps
+# between the two in the second clean-checkout run (-30.9 to -51.7 ps) and
+# 14.8 ps in the data macro clock trial (-16.2 to -31.0 ps), while the ECO's
+# setup repair on the routed design can only size cells (GRT-0703).
+set grt_setup_margin 15.0
 estimate_parasitics -global_routing
-stage_log "grt: repairing setup"
-repair_timing -setup -setup_margin 0 -repair_tns 100
+stage_log "grt: repairing setup with a margin of $grt_setup_margin ps"
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 
 # Repair what hold the delay cells left, at every corner with the margin
 # that extraction takes away from the global-route estimate. The resizer is
