@@ -250,12 +250,15 @@ is within 10 ps of ``clk``'s. The chain is measured again after routing, at ever
 The tree builder balances the macro tree against the register tree at the root only, and in the second
 clean-checkout run it clocked one data macro about 120 ps before the registers' mean, which made its writes miss
 setup while its reads had 200 ps to spare (run record "Data macro clock delay"). After the ``cfg_clk`` chain, the
-clock tree stage therefore delays each data macro's clock pin with buffers at the pin, towards the arrival at which
-the macro's read and write setup slack at the slow corner are equal, to the nearest whole buffer, and no later than
-about the registers' 95th percentile. The tag and sharer macros, whose reads have less slack than their writes, are
-not delayed. This step was added after the release build. A trial on that build's databases through the ECO took 16
-ps off the worst setup miss and left hold at the data macros' inputs 7.3 ps short at the fast corner, so the delay
-still needs a bound from that hold.
+clock tree stage therefore delays each data macro's clock pin with whole buffers at the pin, no later than about
+the registers' 95th percentile. A later macro clock gives its writes setup slack and takes it from its reads, and
+it takes hold slack from its inputs at the fast corner. The step measures one buffer's delay at the slow and fast
+corners on each macro and keeps the count with the largest smallest margin, where the read side's margin is its
+worst setup slack less the delay, and each input's is its setup slack plus the delay, less three times the hold that
+the delay adds below the flow's hold margin at the fast corner (the rate at which the hold repair trades setup for
+hold). A first form, which weighed read against write setup alone, took 16 ps off the worst setup miss in a trial
+through the ECO but left hold at the data macros' inputs 7.3 ps short at the fast corner. The tag and sharer
+macros, whose reads have less slack than their writes, are not delayed.
 
 The targets of both trees are these.
 

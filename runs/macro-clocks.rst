@@ -189,6 +189,35 @@ the write side's hold at BC bounds it too, and the next form of the step should 
 each macro's ``wd_in`` hold at BC the flow's margin. The remaining setup misses run between registers, from
 registers that the tree clocks late (``fill_pending``, ``buffer_busy``) into registers that it clocks early.
 
+The bound from hold
+-------------------
+
+Before the trial, ``scripts/macro_slack.tcl``'s figures were read per input pin on the run's ``8_cts.odb`` (a
+script outside the flow, same database, placement parasitics, no macro delay). The worst write pins of D0, D3 and
+D4 were already short of hold at BC before any hold repair (D0 ``wd_in[37]``: setup -12.1 ps at WC, hold -25.9 ps;
+D3 ``wd_in[32]``: 4.3 and -42.4 ps; D4 ``wd_in[4]``: 37.3 and -50.4 ps), and the run's repairs had met that hold
+upstream of the pins. D2's worst write pins had 29 to 49 ps of hold to spare (``wd_in[36]``: setup -12.2 ps,
+hold 45.8 ps). One BUFx4 at a data macro's clock pin measured 39.7 to 44.5 ps at WC and 15.3 to 23.2 ps at BC. At
+the hold repair's rate of three times the hold in setup (``flow/hold_cells.tcl``), a buffer on a pin that is
+already short of hold costs about 20 ps more setup than it gives, so the trial's delays on D0, D3 and D4 traded
+their write setup for hold that had no room.
+
+Commit 0e59d2c therefore keeps, for each macro, the buffer count with the largest smallest margin, where the read
+side's margin is its worst setup slack less the delay at WC, and each input's is its setup slack plus the delay at
+WC, less three times the hold that the delay adds below the flow's 15 ps margin at BC. The step, run outside the
+flow on the same ``8_cts.odb`` (slacks after that run's setup repair, not before it as in the flow), chose::
+
+    cts: macro g_data_ram[0].u_ram.u_macro: clock 496.6 ps at WC, 306.2 at BC; margin -12.1 ps (read 148.0, inputs -12.1); one buffer 43.7 ps at WC, 22.4 at BC, at most 2; 0 delay buffers, margin -12.1 ps expected; ...
+    cts: macro g_data_ram[2].u_ram.u_macro: clock 426.1 ps at WC, 267.1 at BC; margin -12.2 ps (read 228.5, inputs -12.2); one buffer 39.7 ps at WC, 15.3 at BC, at most 4; 2 delay buffers, margin 30.0 ps expected; clock 490.1 ps at WC, 296.6 at BC, margin 48.2 ps (read 161.0, inputs 48.2)
+    cts: macro g_data_ram[6].u_ram.u_macro: clock 531.1 ps at WC, 325.0 at BC; margin -12.4 ps (read 163.0, inputs -12.4); one buffer 44.5 ps at WC, 23.2 at BC, at most 1; 1 delay buffers, margin -8.1 ps expected; clock 575.6 ps at WC, 348.3 at BC, margin 29.8 ps (read 116.2, inputs 29.8)
+    cts: 3 delay buffers on data macro clock pins, registers' 95th percentile 567.7 ps at WC
+
+and none on the other five macros. The same commit lets the ECO place a delay cell at any pin whose setup at WC
+covers three times the hold it needs (it asked for 60 ps of room whatever the need), and repairs setup at global
+routing with a margin of 15 ps, the loss of the worst path from global routing to extraction in the run (20.8 ps)
+and in the trial (14.8 ps). These changes were not tried through routing before the clean-checkout run that
+follows; that run is their test.
+
 What the trial does not show
 ----------------------------
 
