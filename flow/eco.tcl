@@ -173,11 +173,15 @@ proc hold_misses {margin} {
 
 # Put a delay cell in front of each pin that is still short of hold.
 # repair_timing leaves the request queue's payload inputs, which share one input
-# buffer for all eight entries. A cell is only placed where setup at WC has
-# room for three times the hold it needs (the rate of flow/hold_cells.tcl),
-# and is stepped down until its setup slack is kept. The data macro clock
-# trial, which asked for 60 ps of room whatever the need, left 28 endpoints
-# short of hold, 19 of them data macro inputs.
+# buffer for all eight entries. A cell is placed where setup at WC has 60 ps
+# of room, or room for three times the hold the pin needs (the rate of
+# flow/hold_cells.tcl) if that is less, and is stepped down until its setup
+# slack is kept. The data macro clock trial, which asked for 60 ps whatever
+# the need, left 28 endpoints short of hold, 19 of them data macro inputs.
+# The third clean-checkout run asked for three times the need alone: it
+# skipped five of the request queue's payload inputs, whose setup slack was
+# less than three times their need, and they ended 59.6 ps short of hold at
+# WC after routing.
 set delay_count 0
 for {set round 1} {$round <= 4} {incr round} {
   set inserted {}
@@ -185,7 +189,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
     set need [expr {$hold_margin - [get_property $pin slack_min]}]
-    if {[get_property $pin slack_max] < $hold_setup_margin + 3.0 * $need} continue
+    if {[get_property $pin slack_max] < $hold_setup_margin + min(60.0, 3.0 * $need)} continue
     set cell [lindex $delay_cells [expr {min(3, int($need / 6.0))}]]
     set box [[sta::sta_to_db_pin $pin] getBBox]
     set location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
