@@ -243,8 +243,32 @@ reason for L2, which changes commit 6e3da72.
        registers' mean and the launching fill buffer register 118 ps after it; the macro's reads had 228 ps of
        setup to spare. The tree builder balances the macro tree against the register tree at the root only.
      - high
-     - The clock tree stage delays each data macro's clock pin towards the arrival at which its read and write
-       setup slack are equal, no later than the registers' 95th percentile (``flow/clock_macros.tcl``).
-     - a trial on that run's databases: setup at global routing -16.2 ps and -32.1 ps TNS at WC, against -30.9
-       and -648.2; after the ECO -21.8 ps against -38.0, but hold at BC -7.3 ps at data macro inputs, so the
-       delay needs a bound from that hold (run record "Data macro clock delay"); open
+     - The clock tree stage delays each data macro's clock pin by whole buffers, no later than the registers'
+       95th percentile (``flow/clock_macros.tcl``). Its first form aimed at equal read and write setup slack; a
+       trial on that run's databases gave setup at global routing -16.2 ps and -32.1 ps TNS at WC, against
+       -30.9 and -648.2, and after the ECO -21.8 ps against -38.0, but hold at BC -7.3 ps at data macro inputs.
+       Its second form (commit 0e59d2c) keeps the count with the largest smallest margin of read setup and of
+       each input's write setup less three times the hold that the delay adds at BC (run record "Data macro
+       clock delay").
+     - the third clean-checkout run delayed D2 by two buffers and no other data macro; setup at WC at global
+       routing -22.2 ps against -30.9, and at SS in sign-off -26.2 ps against -38.0, with no data macro pin among
+       the 92 missing endpoints; its hold miss came from another change of the same commit (run record "Third
+       clean-checkout sign-off run"); setup stays open, so L5 stays open
+   * - L6
+     - The third clean-checkout run missed hold by 56.1 ps at SS at five request queue inputs (``req_data`` into
+       entry 2). Commit 0e59d2c had changed the ECO's rule for delay cells placed by pin from 60 ps of setup room
+       to three times the pin's hold need, which asked these pins for more room than they had.
+     - high
+     - The rule asks for 60 ps or three times the need, whichever is less, so that it places a cell wherever the
+       earlier rule did (commit 39909a2).
+     - not run through routing; open
+   * - L7
+     - The third clean-checkout run's ECO routing stopped on DRT-1231, routed everything again and left 85
+       violations; its second pass, which routes the named nets with every other net held as special wiring,
+       cleared them in the router's count, and sign-off read 27 routing and 16 deck markers (corner spacing, end
+       of line); the markers were not traced net by net to that pass.
+     - high
+     - none yet; the second pass needs the other nets as regular wiring, or the first pass's own later
+       iterations in the same session
+     - open
+

@@ -252,6 +252,15 @@ routed GDS and through the full sign-off run.
      - 0 routing violations
      - not measured
      - :doc:`macro-clocks`
+   * - clean-3, flow of 0e59d2c
+     - sign-off run, SIGNOFF FAIL (24 pass; slack open; structure on a stale row, routing, drc)
+     - -26.2 (SS, sign-off)
+     - -767.2
+     - -56.1 ps at SS, -43.1 ps at FF
+     - 0 at global routing
+     - 27 routing markers, 16 deck markers
+     - 10,419
+     - :doc:`third-signoff`
 
 Other records
 -------------
@@ -269,3 +278,4 @@ Other records
 - :doc:`clean-signoff`: the clean-checkout sign-off run, its two commands and its open classes.
 - :doc:`release-signoff`: the second clean-checkout sign-off run, as one command, and the trials before it.
 - :doc:`macro-clocks`: the data macro clock delay, its cause and its trial through the ECO.
+- :doc:`third-signoff`: the third clean-checkout sign-off run, with the data macro clock delay bounded by hold.

@@ -26,12 +26,17 @@ with its figure and cause. The release goes on from this run's database as the b
 clean-checkout run missed setup by less (-9.6 ps), but its layout also failed routing, DRC, IR drop, port register
 skew and slew, which this one meets.
 
-Two changes were committed after the run and have not been through a clean-checkout run: the clock tree stage
-delays the data macros' clock pins (review finding L5), which took a trial on this run's databases from -38.0 to
--21.8 ps of setup after the ECO but left hold at the fast corner 7.3 ps short at data macro inputs, so that its
-delay still needs a bound from hold ([runs/macro-clocks.rst](runs/macro-clocks.rst)); and the ECO removes cells
-that a stopped resizer leaves unconnected. `make signoff` at the current commit therefore builds a different
-layout from the one described here.
+A third clean-checkout sign-off run ([runs/third-signoff.rst](runs/third-signoff.rst)) took the flow of commit
+0e59d2c to GDS with the changes made after the release run: the clock tree stage delays data macro D2's clock pin by
+two buffers, a count bounded by the hold that the delay adds at the fast corner (review finding L5,
+[runs/macro-clocks.rst](runs/macro-clocks.rst)); setup is repaired at global routing with a 15 ps margin; and the
+ECO removes cells that a stopped resizer leaves unconnected. Its sign-off run read setup at SS 26.2 ps short (92
+endpoints) against the release run's 38.0 ps, and no unconnected cell, but hold 56.1 ps short at SS at five request
+queue inputs, which the same commit's narrower ECO rule for delay cells placed by pin had skipped, and 43.1 ps short
+at FF on 38 endpoints. Its database is therefore not the release one. Commit 39909a2 widens that rule back to
+include the earlier one; no run has taken it through routing, so `make signoff` at the current commit builds a
+layout that no record describes. On the third run's database `make xcheck`, `make scan-sim`, `make bist-final` and
+`make targets` passed. `runs/signoff.csv` holds the third run's recorded figures.
 
 The hand-off views build from the final database with `make views` (GDS, abstract LEF, Liberty models at SS, TT and
 FF in both modes, netlists with and without physical cells, SPEF at each corner, SDC), and `make check-views`
@@ -74,10 +79,10 @@ RTL-to-netlist proof, hold in both modes at every corner, the clock trees (port 
 that runs through on the routed database, the CI split at global placement, the bump list and grid tables, BIST
 and scan on the final netlist, the hand-off views and their check, and the IR maps at 1.25 times the peak power.
 
-Open, each in `signoff/pending` with its cause: setup at SS (-38.0 ps; best of four runs -9.6 ps), whose worst
-paths run into data macros clocked up to 120 ps before the registers' mean and from a fill buffer register
-clocked late; and the unconnected buffer. `make targets` misses its clock tree timing on that buffer. The fix of
-the buffer is committed and waits for the next clean-checkout run; the macro clock delay needs its hold bound first.
+Open, each in `signoff/pending` with its cause: setup at SS (-38.0 ps in the release run; -26.2 ps in the third
+run, -9.6 ps in the first, after five runs of the flow), whose worst paths start at registers clocked late at the
+end of long clock wires or at `inv_ready`, and end at registers clocked early; and the unconnected buffer of the
+release run, which the ECO now removes. `make targets` misses its clock tree timing on that buffer.
 
 ## Using it
 
@@ -123,3 +128,4 @@ final database and GDS. The design is one flat level, so flat timing across a hi
 - [runs/clean-signoff.rst](runs/clean-signoff.rst): the first clean-checkout sign-off run
 - [runs/release-signoff.rst](runs/release-signoff.rst): the second clean-checkout sign-off run, release 1.0
 - [runs/macro-clocks.rst](runs/macro-clocks.rst): the data macro clock delay and its trial
+- [runs/third-signoff.rst](runs/third-signoff.rst): the third clean-checkout sign-off run
