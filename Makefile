@@ -11,7 +11,8 @@ FUNC_SDC ?= $(PROJECT)/constraints/func.sdc
 REQ_DEPTH ?= 8
 BUMPS_TOML ?= $(if $(filter $(PROJECT)/build/yasawa_l2,$(BUILD)),$(PROJECT)/signoff/yasawa_l2.bumps.toml,$(BUILD)/signoff.bumps.toml)
 BUMPS_CSV ?= $(if $(filter $(PROJECT)/build/yasawa_l2,$(BUILD)),$(PROJECT)/signoff/yasawa_l2.bumps.csv,$(BUILD)/signoff.bumps.csv)
-override NUM_CORES := 8
+# Threads of each flow stage; CI passes 8 on the command line, beside its other jobs
+NUM_CORES := 12
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 

@@ -46,16 +46,19 @@ stage_log "grt: repairing setup with a margin of $grt_setup_margin ps"
 repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 
 # Repair what hold the delay cells left, at every corner with the margin
-# that extraction takes away from the global-route estimate. The resizer is
-# slow on thousands of endpoints, so it runs only on a few hundred.
+# that extraction takes away from the global-route estimate, and keep the
+# setup margin of the repair above. This once ran only on a few hundred
+# endpoints, since the resizer had not finished on the 9,900 inputs that
+# were short before the delay cells existed. In the third clean-checkout run
+# 1,389 endpoints were left here, and the ECO's resizer repaired 1,253 of
+# them on the routed design in 77 s; but it added some 700 cells between
+# routed wires, and the ECO's detailed routing then stopped at 85 violations,
+# some at the new cells' nets. They are repaired here instead, before
+# detailed routing lays out any wire.
 set hold_left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin]]
 stage_log "grt: $hold_left endpoints short of $hold_margin ps of hold"
 set cells_before [llength [$block getInsts]]
-if {$hold_left <= 500} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-} else {
-  stage_log "grt: hold repair left to the post-route ECO"
-}
+repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -max_buffer_percent 40
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 global_route -start_incremental
 detailed_placement
