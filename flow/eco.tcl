@@ -278,17 +278,45 @@ foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr to_route }
 }
 stage_log "eco: detailed routing of the design, $to_route nets without wires"
-if {[catch {
+# A pin that has lost its access points to an old wire stops the router
+# (DRT-1231), on a net that the ECO may not have touched. The third
+# clean-checkout run then took every wire off and routed the whole design
+# again, which took an hour and stopped at 85 violations. Instead, take the
+# wires off the signal nets of that pin's cell (its clock net stays) and
+# route again, up to eight times, before taking every wire off.
+proc route_eco {} {
+  global build_dir
   detailed_route -output_drc $build_dir/reports/11_eco_violations.rpt -or_seed 42 -verbose 1
-} message]} {
-  # A pin that has lost its access points to an old wire stops the router
-  # (DRT-1231). Route again from the global routes alone.
-  stage_log "eco: detailed routing stopped: $message; routing again with every wire taken off"
+}
+set route_stops 0
+while {[catch {tee -variable route_output route_eco} message]} {
+  incr route_stops
+  set pin ""
+  regexp {Pin (\S+) does not have access point} $route_output -> pin
+  set inst NULL
+  if {$pin ne ""} {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+  }
+  if {$route_stops <= 8 && $inst ne "NULL"} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} { lappend names [$net getName] }
+    }
+    stage_log "eco: detailed routing stopped: $message at $pin; taking the wires off the [llength $names] nets of [$inst getName] and routing again"
+    unroute $names
+    continue
+  }
+  stage_log "eco: detailed routing stopped: $message ($route_stops stops, pin '$pin'); routing again with every wire taken off"
   set names {}
   foreach net [$block getNets] { if {![$net isSpecial]} { lappend names [$net getName] } }
   unroute $names
-  detailed_route -output_drc $build_dir/reports/11_eco_violations.rpt -or_seed 42 -verbose 1
+  route_eco
+  break
 }
+unset -nocomplain route_output
 set violations [detailed_route_num_drvs]
 stage_log "eco: $violations violations after routing, $input_violations in the input"
 if {![design_is_routed -verbose]} { error "eco: some nets are not routed" }
