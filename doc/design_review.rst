@@ -268,7 +268,18 @@ reason for L2, which changes commit 6e3da72.
        cleared them in the router's count, and sign-off read 27 routing and 16 deck markers (corner spacing, end
        of line); the markers were not traced net by net to that pass.
      - high
-     - none yet; the second pass needs the other nets as regular wiring, or the first pass's own later
-       iterations in the same session
-     - open
+     - The ECO reads the pin that DRT-1231 names, takes the wires off the signal nets of that pin's cell and
+       routes again, up to eight times, before it takes every wire off (commit 6cfd1ef); the form follows the
+       sign-off tool's closing notes, where 40 hold buffers then routed clean. On the third clean-checkout run's
+       ECO database the parse found the cell of the named pin and its nets; the retry itself has not run.
+     - open; the fourth clean-checkout run takes it through routing
+   * - L8
+     - The third clean-checkout run left 1,389 endpoints short of the hold margin at global routing to the ECO,
+       since the hold repair there ran only below 500 endpoints. The ECO's resizer repaired 1,253 of them on the
+       routed design in 77 s, but added some 700 cells between routed wires, and the ECO's routing then
+       stopped at 85 violations, some at the new cells' nets (run record "Third clean-checkout sign-off run").
+     - high
+     - Hold is repaired at global routing on every endpoint left short, with the setup margin of the repair
+       before it, before detailed routing lays out any wire (commit 85a0d59).
+     - open; the fourth clean-checkout run takes it through routing
 
