@@ -132,12 +132,15 @@ if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} me
 # A resizer that stops in the middle of a move can leave the cell it was
 # adding with no net on any signal pin: the second clean-checkout run kept
 # such a buffer (rebuffer17328, BUFx3) after GRT-0703, and the sign-off
-# structure check found its input undriven. Remove every new cell that is
-# connected to nothing.
-proc orphan_cells {placed} {
+# structure check found its input undriven. A buffer removal that stops
+# leaves an old cell bare in the same way: in the fourth clean-checkout run
+# the setup repair stopped on GRT-0703 after it had taken hold28944, a hold
+# buffer from global routing, out of its net, and the cell stayed with no
+# net on A or Y. Remove every cell, new or old, that has signal pins and is
+# connected to nothing; such a cell drives nothing and is driven by nothing.
+proc orphan_cells {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $placed [$inst getName]]} continue
     set signals 0
     set connected 0
     foreach iterm [$inst getITerms] {
@@ -149,7 +152,7 @@ proc orphan_cells {placed} {
   }
   return $found
 }
-set orphans [orphan_cells $placed]
+set orphans [orphan_cells]
 foreach inst $orphans {
   stage_log "eco: removing [$inst getName] ([[$inst getMaster] getName]), which the stopped resizer left unconnected"
   odb::dbInst_destroy $inst
