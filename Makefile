@@ -11,7 +11,9 @@ FUNC_SDC ?= $(PROJECT)/constraints/func.sdc
 REQ_DEPTH ?= 8
 BUMPS_TOML ?= $(if $(filter $(PROJECT)/build/yasawa_l2,$(BUILD)),$(PROJECT)/signoff/yasawa_l2.bumps.toml,$(BUILD)/signoff.bumps.toml)
 BUMPS_CSV ?= $(if $(filter $(PROJECT)/build/yasawa_l2,$(BUILD)),$(PROJECT)/signoff/yasawa_l2.bumps.csv,$(BUILD)/signoff.bumps.csv)
-# Threads of each flow stage; CI passes 8 on the command line, beside its other jobs
+# Threads of the BIST build, the views and the image. Each flow stage sets its
+# own count from flow/settings.tcl (8), so that its results repeat exactly.
+# CI passes 8 on the command line, beside its other jobs.
 NUM_CORES := 12
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
