@@ -261,6 +261,15 @@ routed GDS and through the full sign-off run.
      - 27 routing markers, 16 deck markers
      - 10,419
      - :doc:`third-signoff`
+   * - clean-4, flow of 6cfd1ef
+     - sign-off run, SIGNOFF OPEN on stale rows (26 pass; slack, structure)
+     - -27.1 (SS, sign-off)
+     - -1542.1
+     - met: +15.7 ps at SS, +0.4 ps at FF
+     - 0 at global routing
+     - 0 routing markers, 0 deck markers
+     - 10,530
+     - :doc:`fourth-signoff`
 
 Other records
 -------------
@@ -279,3 +288,4 @@ Other records
 - :doc:`release-signoff`: the second clean-checkout sign-off run, as one command, and the trials before it.
 - :doc:`macro-clocks`: the data macro clock delay, its cause and its trial through the ECO.
 - :doc:`third-signoff`: the third clean-checkout sign-off run, with the data macro clock delay bounded by hold.
+- :doc:`fourth-signoff`: the fourth clean-checkout sign-off run, with hold repaired at global routing.
