@@ -261,7 +261,9 @@ reason for L2, which changes commit 6e3da72.
      - high
      - The rule asks for 60 ps or three times the need, whichever is less, so that it places a cell wherever the
        earlier rule did (commit 39909a2).
-     - not run through routing; open
+     - the fourth clean-checkout run met hold at every corner and mode (+0.4 ps at FF), with hold repaired at
+       global routing (L8) and no endpoint left for a delay cell placed by pin, so the rule itself was not
+       exercised (run record "Fourth clean-checkout sign-off run")
    * - L7
      - The third clean-checkout run's ECO routing stopped on DRT-1231, routed everything again and left 85
        violations; its second pass, which routes the named nets with every other net held as special wiring,
@@ -272,7 +274,8 @@ reason for L2, which changes commit 6e3da72.
        routes again, up to eight times, before it takes every wire off (commit 6cfd1ef); the form follows the
        sign-off tool's closing notes, where 40 hold buffers then routed clean. On the third clean-checkout run's
        ECO database the parse found the cell of the named pin and its nets; the retry itself has not run.
-     - open; the fourth clean-checkout run takes it through routing
+     - the fourth clean-checkout run's ECO routing ended clean in its first pass with no DRT-1231, so the
+       retry was not exercised; routing and DRC clean in sign-off
    * - L8
      - The third clean-checkout run left 1,389 endpoints short of the hold margin at global routing to the ECO,
        since the hold repair there ran only below 500 endpoints. The ECO's resizer repaired 1,253 of them on the
@@ -281,5 +284,14 @@ reason for L2, which changes commit 6e3da72.
      - high
      - Hold is repaired at global routing on every endpoint left short, with the setup margin of the repair
        before it, before detailed routing lays out any wire (commit 85a0d59).
-     - open; the fourth clean-checkout run takes it through routing
+     - the fourth clean-checkout run: 1,402 cells on 1,389 endpoints in 7 minutes, setup at global routing
+       -22.3 ps against -22.2, nothing left for the ECO's hold repair, routing and DRC clean in sign-off
+   * - L9
+     - The fourth clean-checkout run's ECO setup repair stopped on GRT-0703 in a buffer removal and left
+       ``hold28944``, a hold buffer from global routing, with no net on either pin; the ECO removed only new cells
+       left so. Sign-off read its input as undriven and ``make targets`` stopped its tree timing on it.
+     - high
+     - The ECO removes every cell, old or new, with signal pins and no net on any (commit 8ccab5b). On that run's
+       ECO database the search finds that cell alone, on its routed input none.
+     - open until a run takes it to GDS
 
