@@ -203,3 +203,48 @@ What the run shows
   undriven cell; the ECO now removes it.
 - Setup at SS is 0.9 ps worse than the third run's, at the same places: input and register paths into the
   arbiter and the invalidation queues, whose leaves are clocked 40 to 50 ps before the mean.
+
+Trials on this run's databases
+------------------------------
+
+Both trials start from this run's ``8_cts.odb``, with copies of the flow.
+
+- **Early port registers to 10 ps.** The global routing stage, run in full with the early-register target of
+  ``flow/clock_early.tcl`` at 10 ps instead of 30, put 223 delay buffers before leaves instead of 64. Setup at WC
+  at the end of the stage was -38.5 ps, TNS -1,764.9 ps, against this run's -22.3 and -469.2 ps, and hold at BC
+  3.0 ps short of zero; 2,019 endpoints were left short of the hold margin for the resizer (this run 1,389). The
+  worst paths now ran from the AXI master's ``r_id[0]``, a port register whose leaf had been delayed, into the
+  ``wd_in`` pins of the data macros. A clean-checkout run of that change (commit 6ac0580, on a branch) was stopped
+  in its placement once the trial had shown this, and the change was not taken.
+- **Delays bounded by the launch slack.** The stage's first steps alone (the early-register delay and then
+  ``flow/clock_skew.tcl``), timed on placement estimates at WC, compared with the same steps of this run's flow:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Form
+       - Buffers
+       - Setup WNS (ps)
+       - Setup TNS (ps)
+       - Hold TNS at BC (ns)
+     * - this run's flow (30 ps target)
+       - 64
+       - -21.0
+       - -822.2
+       - -104.2
+     * - 10 ps target, unbounded
+       - 223
+       - -28.8
+       - -1,490.4
+       - -112.3
+     * - 10 ps target bounded by launch slack, then register paths (``flow/clock_skew.tcl`` of commit 8c30771)
+       - 64 + 111 + 61
+       - -21.0
+       - -133.4
+       - -107.9
+
+  The register-path step delayed 47 leaves whose registers captured paths with less than 15 ps of slack; the
+  worst, leaf 74 under the arbiter's ``issue_set``, went from -18.3 to +23.9 ps of capture slack with two buffers
+  while its launch slack went from 102.1 to 58.2 ps. The worst slack at -21.0 ps did not move on these estimates.
+  The step went into the global routing stage in commit 8c30771 and out again in commit 2d52053, after the sixth
+  clean-checkout run (run record "Sixth clean-checkout sign-off run").
