@@ -274,8 +274,9 @@ reason for L2, which changes commit 6e3da72.
        routes again, up to eight times, before it takes every wire off (commit 6cfd1ef); the form follows the
        sign-off tool's closing notes, where 40 hold buffers then routed clean. On the third clean-checkout run's
        ECO database the parse found the cell of the named pin and its nets; the retry itself has not run.
-     - the fourth clean-checkout run's ECO routing ended clean in its first pass with no DRT-1231, so the
-       retry was not exercised; routing and DRC clean in sign-off
+     - the fourth and fifth clean-checkout runs' ECO routing ended clean in its first pass with no DRT-1231; in
+       the sixth, after a larger edit, the retry ran once and left 44 violations, and the second pass left 24
+       routing and 19 deck markers in sign-off; open
    * - L8
      - The third clean-checkout run left 1,389 endpoints short of the hold margin at global routing to the ECO,
        since the hold repair there ran only below 500 endpoints. The ECO's resizer repaired 1,253 of them on the
@@ -293,5 +294,5 @@ reason for L2, which changes commit 6e3da72.
      - high
      - The ECO removes every cell, old or new, with signal pins and no net on any (commit 8ccab5b). On that run's
        ECO database the search finds that cell alone, on its routed input none.
-     - open until a run takes it to GDS
+     - the fifth clean-checkout run: the ECO removed ``hold28944``, and sign-off found no undriven pin
 

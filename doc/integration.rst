@@ -44,8 +44,8 @@ Clocks and resets
   aligned, and drives the AXI4-Lite port, the configuration registers and ``irq``. The clock skew between the two
   pins at the block edge must stay within the insertion delay budget of the block's own trees, because the slice
   times paths between the domains as synchronous.
-- The block's clock insertion, as the mean arrival at its registers in the second clean-checkout sign-off run,
-  is 498, 370 and 299 ps for ``clk`` and 496, 367 and 291 ps for ``cfg_clk`` at SS, TT and FF. ``cfg_clk`` is
+- The block's clock insertion, as the mean arrival at its registers in the fifth clean-checkout sign-off run,
+  is 527, 395 and 321 ps for ``clk`` and 496, 367 and 291 ps for ``cfg_clk`` at SS, TT and FF. ``cfg_clk`` is
   delayed at its pin by a chain of 16 LVT buffers so that its registers are clocked with ``clk``'s, and your
   chip-level tree must deliver both pins with the same phase. The port budgets count from these mean arrivals,
   so a chip-level run that times the block by its models or its netlist must propagate the block's own tree.
@@ -462,7 +462,7 @@ Port timing
 -----------
 
 The table gives the worst slack of the paths that start at each edge's inputs and end at its outputs, against the
-budgets of the functional constraints, on the second clean-checkout sign-off run's extraction (``make
+budgets of the functional constraints, on the fifth clean-checkout sign-off run's extraction (``make
 port-timing``). A
 positive figure is time left inside the block's share of the cycle. The macros' typical-only views make every
 figure through them an estimate.
@@ -475,49 +475,49 @@ figure through them an estimate.
      - TT
      - FF
    * - north inputs (``req_*``, ``inv_ready``)
-     - -16.8 / 23.8
-     - 76.7 / 15.9
-     - 128.6 / 10.8
+     - -27.1 / 37.2
+     - 66.3 / 20.7
+     - 114.5 / 9.7
    * - north outputs (``rsp_*``, ``inv_*``, ``req_ready``)
-     - 99.8 / 70.9
-     - 182.4 / 44.4
-     - 226.6 / 26.5
+     - 112.5 / 58.9
+     - 193.9 / 32.7
+     - 238.7 / 15.9
    * - south inputs (``m_axi_*``)
-     - -4.1 / 24.3
-     - 166.7 / 17.5
-     - 235.9 / 11.6
+     - 33.2 / 35.4
+     - 165.8 / 19.3
+     - 224.9 / 8.9
    * - south outputs (``m_axi_*``)
-     - 222.1 / 81.4
-     - 336.8 / 53.3
-     - 397.5 / 30.4
+     - 196.7 / 63.8
+     - 331.8 / 31.5
+     - 402.1 / 11.4
    * - west inputs (``s_axil_*``)
-     - 318.9 / 52.9
-     - 540.4 / 29.7
-     - 662.9 / 15.1
+     - 319.8 / 52.7
+     - 539.5 / 29.6
+     - 662.4 / 14.8
    * - west outputs (``s_axil_*``, ``irq``)
-     - 771.7 / 94.8
-     - 851.6 / 62.4
-     - 897.4 / 43.5
+     - 771.6 / 95.2
+     - 851.4 / 62.5
+     - 897.2 / 43.6
 
-The north and south inputs miss setup at SS: by 16.8 ps on ``inv_ready`` into an invalidation credit, by up to
-6.4 ps on ``req_*`` into the request queue, and by 4.1 ps on ``m_axi_wready``. These misses are part of the
-block's open setup item.
+The north inputs miss setup at SS, by 27.1 ps on ``inv_ready`` into an invalidation credit. This miss is part of
+the block's open setup item.
 
 Power
 -----
 
-At the peak workload (``+test=workload`` of the testbench) the block draws 79.35 mW at TT in the second
-clean-checkout sign-off run: 56.24 mW in the SRAM macros at their specified figures, 9.05 mW in the clock tree and
-0.15 mW of leakage. The sign-off run reports
+At the peak workload (``+test=workload`` of the testbench) the block draws 79.47 mW at TT in the fifth
+clean-checkout sign-off run: 56.24 mW in the SRAM macros at their specified figures, 9.07 mW in the clock tree and
+0.16 mW of leakage. The sign-off run reports
 power at TT only, so leakage at SS was not measured. The macro figures are the
 specification's, not the kit's, because the kit's fakeram views are not real memories.
 
 Known limitations
 -----------------
 
-- The block is not signed off. ``signoff/pending`` lists what the latest sign-off run missed: setup at SS by
-  38.0 ps on 76 endpoints, and one buffer that the timing ECO left with no net on either pin (its input is
-  undriven). Take the views as those of a block still in closure.
+- The block is not signed off. ``signoff/pending`` lists what the release's sign-off run missed: setup at SS by
+  27.1 ps on 125 endpoints. ``make check-views`` reads the Liberty model's hold at ``rsp_data[43]`` and
+  ``rsp_data[22]`` at SS 23.4 ps above the sign-off run, over its 21.4 ps allowance. Take the views as those of a
+  block still in closure.
 - The SRAM macros have a typical timing view only, and no layout. Timing through them, their power and the
   drop they cause are estimates, and LVS takes them as their LEF pins.
 - Only the functional mode is repaired after routing; shift mode meets its own setup and hold in the sign-off run.

@@ -533,8 +533,8 @@ figure sits at the limit by construction: a mix with more stores for each fill g
 As built
 --------
 
-The figures below come from the second clean-checkout sign-off run (run record "Second clean-checkout sign-off
-run"), of the flow of commit 64a1a14, which is not signed off. Figures through the SRAM macros rest on their
+The figures below come from the fifth clean-checkout sign-off run (run record "Fifth clean-checkout sign-off
+run"), of the flow of commit 4dafe4e, release 1.1, which is not signed off. Figures through the SRAM macros rest on their
 typical-only timing views and are estimates.
 
 .. list-table::
@@ -546,8 +546,9 @@ typical-only timing views and are estimates.
    * - Die and core
      - 288.63 x 240.84 um (69,514 um2), core 286.47 x 238.68 um, 53.97% utilization at the floorplan
    * - Cells
-     - 55,660 at synthesis; 72,937 in the final layout with 10,409 um2 (58.5% of the core with the macros),
-       of which 11,005 are hold cells placed at global routing and 689 came from the ECO
+     - 55,660 at synthesis; 74,514 in the final layout with 10,530 um2 of cells, of which 10,999 are delay cells
+       placed at register inputs and 1,402 hold cells from the resizer, both at global routing, and 851 came from
+       the ECO
    * - Macros
      - four tag macros (MY) in a column at x = 28.7 um, 0.096 um apart, the sharer macro above them, and eight data
        macros in face-to-face pairs (R180, MX) from x = 60.9 um at y = 25.5 um, as in the floorplan above
@@ -561,11 +562,11 @@ typical-only timing views and are estimates.
      - 30 bumps on a 50 um grid, 15 a rail, each landing built from 1.6 um M9 straps, with the straps and via
        stacks of the integration notes; the core grid stops 0.5 um from a macro
    * - Wire
-     - 691,464 um on M2 to M7
+     - 695,280 um on M2 to M7
    * - Power
-     - 79.35 mW at TT in the peak workload, 9.05 mW of it in the clock tree
+     - 79.47 mW at TT in the peak workload, 9.07 mW of it in the clock tree
    * - Static drop
-     - 1.13% of VDD and 1.25% on VSS at the workload's power, 1.42% and 1.57% at 1.25 times it
+     - 1.14% of VDD and 1.27% on VSS at the workload's power, 1.43% and 1.58% at 1.25 times it
 
 .. list-table:: Clock trees as built
    :header-rows: 1
@@ -576,9 +577,9 @@ typical-only timing views and are estimates.
      - FF
      - Target
    * - ``clk`` mean arrival at the registers
-     - 498 ps
-     - 370 ps
-     - 299 ps
+     - 527 ps
+     - 395 ps
+     - 321 ps
      - none
    * - ``cfg_clk`` mean arrival at the registers
      - 496 ps
@@ -586,33 +587,32 @@ typical-only timing views and are estimates.
      - 291 ps
      - with ``clk``'s
    * - ``clk`` port registers, farthest from the mean
-     - 42.1 ps
-     - 36.0 ps
-     - 32.8 ps
+     - 49.7 ps
+     - 48.3 ps
+     - 46.7 ps
      - 53.6 ps
    * - ``cfg_clk`` port registers, farthest from the mean
-     - 5.0 ps
-     - 3.9 ps
-     - 3.4 ps
+     - 5.2 ps
+     - 4.1 ps
+     - 3.5 ps
      - 107 ps
    * - clock-pin slew
      -
-     - 30.5 ps
+     - 31.2 ps
      -
      - 60 ps at TT
    * - ``clk`` skew, earliest to latest register
-     - 238 ps
-     - not measured
-     - not measured
+     - 215.8 ps
+     - 160.9 ps
+     - 130.4 ps
      - none
    * - data macro clock pins at WC, at global routing
-     - 439 to 557 ps
+     - 464 to 557 ps
      -
      -
-     - within the spread of the registers around them; D2 at 439 ps lies below the registers' 5th percentile
-       (492 ps), missed
+     - within the spread of the registers around them
 
-The sign-off run gives the skew at SS only; ``make targets``, which times the trees at every corner, stopped on
-this database (run record "Second clean-checkout sign-off run"). The ``clk`` tree has 311 gate copies, 179
-buffers on long wires, 12 trunks to late groups of port registers and 2,139 buffers and inverters on the clock
-nets of both trees; ``cfg_clk`` is delayed by 16 buffers at its pin.
+The skew figures come from ``make targets`` on the same database, the others from the sign-off run. The ``clk``
+tree has 311 gate copies, 179 buffers on long wires, 12 trunks to late groups of port registers, 64 delay buffers
+before early leaves and 2,141 buffers and inverters on the clock nets of both trees; ``cfg_clk`` is delayed by 16
+buffers at its pin.

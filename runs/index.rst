@@ -270,6 +270,25 @@ routed GDS and through the full sign-off run.
      - 0 routing markers, 0 deck markers
      - 10,530
      - :doc:`fourth-signoff`
+   * - clean-5, flow of 4dafe4e
+     - sign-off run, SIGNOFF FAIL on stale rows (26 pass; slack open); run again with true rows: SIGNOFF OPEN
+       (27 pass; slack open); release 1.1
+     - -27.1 (SS, sign-off)
+     - -1542.1
+     - met: +15.7 ps at SS, +0.4 ps at FF
+     - 0 at global routing
+     - 0 routing markers, 0 deck markers
+     - 10,529.9
+     - :doc:`fifth-signoff`
+   * - clean-6, flow of 8c30771
+     - sign-off run, SIGNOFF FAIL (23 pass; structure on a stale row, routing, drc, electrical; slack open)
+     - -4.7 (SS, sign-off)
+     - -15.2
+     - met: +16.7 ps at SS, +1.8 ps at FF
+     - 0 at global routing
+     - 24 routing markers, 19 deck markers
+     - not read
+     - :doc:`sixth-signoff`
 
 Other records
 -------------
@@ -289,3 +308,5 @@ Other records
 - :doc:`macro-clocks`: the data macro clock delay, its cause and its trial through the ECO.
 - :doc:`third-signoff`: the third clean-checkout sign-off run, with the data macro clock delay bounded by hold.
 - :doc:`fourth-signoff`: the fourth clean-checkout sign-off run, with hold repaired at global routing.
+- :doc:`fifth-signoff`: the fifth clean-checkout sign-off run, release 1.1.
+- :doc:`sixth-signoff`: the sixth clean-checkout sign-off run, with useful skew at the leaves.

@@ -10,38 +10,36 @@ flat level.
 
 ## Status
 
-**Release 1.0, not signed off.** Release 1.0 is the flow of commit 64a1a14 as built by the second clean-checkout
-sign-off run ([runs/release-signoff.rst](runs/release-signoff.rst)): `make signoff SIGNOFF_FLAGS=--record`, as one
-command, in a fresh clone of commit e560f4d (whose flow is that of 64a1a14) with an empty build folder. Every
-figure below comes from that run unless the table says otherwise. The macros have a typical timing view only, so
-every timing figure through them is an estimate.
+**Release 1.1, not signed off.** Release 1.1 is the layout that the fifth clean-checkout sign-off run built
+([runs/fifth-signoff.rst](runs/fifth-signoff.rst)): `make signoff SIGNOFF_FLAGS=--record`, as one command, in a
+fresh clone of commit 4dafe4e with an empty build folder. The flow, constraints and RTL of the current commit are
+those of 4dafe4e, so `make signoff` here rebuilds that layout. Every figure below comes from that run unless the
+table says otherwise; the run's sign-off command was run again on the same database at commit 9c9fdf2, whose only
+changes are documents and the pending rows, and gave the same figures. The macros have a typical timing view only,
+so every timing figure through them is an estimate.
 
-Its sign-off run ended SIGNOFF FAIL. Two classes miss: setup at SS by 38.0 ps on 76 endpoints, after four runs of
-the flow, and one buffer that the timing ECO left unconnected (`structure`). Five more checks (routing, drc, ir,
-clocks, electrical) failed only because `signoff/pending` still held rows for misses of the first clean-checkout
-run that this run no longer has; every other item of them passed, and the rows are gone. `make targets` missed its
-clock tree timing on the same unconnected buffer; `make xcheck`, `make scan-sim` and `make bist-final` passed.
-`signoff run --release` was not run, because its bars allow nothing open. Each open item is in `signoff/pending`
-with its figure and cause. The release goes on from this run's database as the best routed one: the first
-clean-checkout run missed setup by less (-9.6 ps), but its layout also failed routing, DRC, IR drop, port register
-skew and slew, which this one meets.
+The run's sign-off ended SIGNOFF FAIL on stale pending rows: `structure` passed every item (no undriven pin,
+after the ECO removed the one cell that its stopped resizer left bare) but failed on its pending row, which no
+longer described a miss, and `slack` failed on its one item, setup at SS, under a row that still described an
+older run. The rows now say what this run misses. Run again with them, the sign-off ends SIGNOFF OPEN: slack is
+open, every other check passes or has nothing to judge. `make xcheck`, `make scan-sim`, `make bist-final` and
+`make targets` passed on the same database. `signoff run --release` was not run, because its bars allow nothing
+open.
 
-A third clean-checkout sign-off run ([runs/third-signoff.rst](runs/third-signoff.rst)) took the flow of commit
-0e59d2c to GDS with the changes made after the release run: the clock tree stage delays data macro D2's clock pin by
-two buffers, a count bounded by the hold that the delay adds at the fast corner (review finding L5,
-[runs/macro-clocks.rst](runs/macro-clocks.rst)); setup is repaired at global routing with a 15 ps margin; and the
-ECO removes cells that a stopped resizer leaves unconnected. Its sign-off run read setup at SS 26.2 ps short (92
-endpoints) against the release run's 38.0 ps, and no unconnected cell, but hold 56.1 ps short at SS at five request
-queue inputs, which the same commit's narrower ECO rule for delay cells placed by pin had skipped, and 43.1 ps short
-at FF on 38 endpoints. Its database is therefore not the release one. Commit 39909a2 widens that rule back to
-include the earlier one; no run has taken it through routing, so `make signoff` at the current commit builds a
-layout that no record describes. On the third run's database `make xcheck`, `make scan-sim`, `make bist-final` and
-`make targets` passed. `runs/signoff.csv` holds the third run's recorded figures.
+Setup at SS misses by 27.1 ps on 125 endpoints, after every run of the flow: input paths from `inv_ready` and
+register paths from the fill logic, ending at registers of the arbiter and the invalidation queues whose leaves
+clock them 40 to 50 ps before the clock's mean on the extracted wires. The sixth clean-checkout run
+([runs/sixth-signoff.rst](runs/sixth-signoff.rst)) tried useful skew at those leaves, bounded by the slack of the
+paths their registers launch: setup at SS went from -27.1 ps on 125 endpoints to -4.7 ps on 8, with hold met, but
+its ECO's routing stopped on DRT-1231 and its repair passes left 24 routing and 19 deck markers, and 20 pins went
+over the slew limit at FF, so its flow was taken out again and its database is not the release one.
 
 The hand-off views build from the final database with `make views` (GDS, abstract LEF, Liberty models at SS, TT and
 FF in both modes, netlists with and without physical cells, SPEF at each corner, SDC), and `make check-views`
-checks them against the sign-off run: on this run's database it passed all 132 figures, the largest difference
-15.7 ps against its 21.4 ps ([runs/views.rst](runs/views.rst)). The integration notes say how to use them.
+checks them against the sign-off run. On this database it missed: the Liberty model at SS reads the hold of
+`rsp_data[43]` and `rsp_data[22]` 23.4 ps above the sign-off run, over its allowance of 21.4 ps (2% of the period);
+the other figures passed ([runs/fifth-signoff.rst](runs/fifth-signoff.rst)). The integration notes say how to use
+the views.
 
 The RTL was frozen at d5e9e1f and changed once since, at 6e3da72, to drop 68 duplicate registers that synthesis
 merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
@@ -51,38 +49,42 @@ merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
 | hit latency, idle slice | 8 edges | 7 | sign-off bench, `+test=hits` |
 | read hits, cycles per line | 2.0 | 2.000 | `+test=hits` |
 | peak workload, cycles per fill (40-cycle memory) | 8.0 | 7.994 (8.989 at 60 cycles, reported) | `+test=workload` |
-| setup, func, at SS / TT / FF | 0 | -38.0 / +76.7 / +128.6 ps (76 endpoints at SS) | sign-off run, open |
-| hold, func, at SS / TT / FF | 0 | +8.7 / +8.9 / +4.1 ps | sign-off run |
-| setup / hold, shift, at SS | 0 | +704.9 / +8.7 ps | sign-off run |
-| clock-pin slew at TT | 60 ps | 30.5 ps | sign-off run |
-| port registers from the mean arrival | 54 ps (53.6) | 42.1 / 36.0 / 32.8 ps at SS / TT / FF | sign-off run |
-| clock insertion, `clk` / `cfg_clk`, SS / TT / FF | none | 498 / 370 / 299 ps and 496 / 367 / 291 ps | sign-off run |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 295.9 ps at SS (limit 320) | sign-off run |
-| static IR drop at the workload's power | 2.4% per rail | VDD 1.13% (7.93 mV), VSS 1.25% (8.77 mV) | sign-off run |
-| static IR drop at 1.25 times that power | 3% per rail | VDD 1.42% (9.91 mV), VSS 1.57% (10.96 mV) | `make ir-maps` |
-| power, peak workload at TT | none | 79.35 mW (56.24 mW macros, 9.05 mW clock, 0.15 mW leakage) | sign-off run |
-| cells | about 47,000 planned, corrected to 55,660 (ceiling 94,000) | 55,647 at synthesis, 72,937 placed | sign-off run |
+| setup, func, at SS / TT / FF | 0 | -27.1 / +66.3 / +114.5 ps (125 endpoints at SS, -1,542.1 ps) | sign-off run, open |
+| hold, func, at SS / TT / FF | 0 | +15.7 / +13.6 / +0.4 ps | sign-off run |
+| setup / hold, shift, at SS | 0 | +726.3 / +15.7 ps | sign-off run |
+| clock-pin slew at TT | 60 ps | 31.2 ps | sign-off run |
+| port registers from the mean arrival | 54 ps (53.6) | 49.7 / 48.3 / 46.7 ps at SS / TT / FF | sign-off run |
+| clock insertion, `clk` / `cfg_clk`, SS / TT / FF | none | 527 / 395 / 321 ps and 496 / 367 / 291 ps | sign-off run |
+| `clk` skew, SS / TT / FF | none | 215.8 / 160.9 / 130.4 ps | `make targets` |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 301.4 ps at SS (limit 320) | sign-off run |
+| static IR drop at the workload's power | 2.4% per rail | VDD 1.14% (8.0 mV), VSS 1.27% (8.86 mV) | sign-off run |
+| static IR drop at 1.25 times that power | 3% per rail | VDD 1.43% (10.01 mV), VSS 1.58% (11.08 mV) | `make ir-maps` |
+| power, peak workload at TT | none | 79.47 mW (56.24 mW macros, 9.07 mW clock, 0.16 mW leakage) | sign-off run |
+| cells | about 47,000 planned, corrected to 55,660 (ceiling 94,000) | 55,647 at synthesis, 74,514 in the final layout | sign-off run, `make targets` |
 | die | at most 69,600 um2 | 288.63 x 240.84 um (69,514 um2) | sign-off run |
-| utilization, Vt mix, chains | 54% +/- 1, SLVT at most 35%, within 5% | 53.97%, SLVT 11.4%, 0.23% | `make targets` |
-| RTL coverage | 90% lines and branches | 100% lines, 100% branches (three listed exclusions) | sign-off run |
-| mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 16 of 20 | sign-off run |
+| utilization, Vt mix, chains | 54% +/- 1, SLVT at most 35%, within 5% | 53.97%, SLVT 11.3%, 0.23% | `make targets` |
+| RTL coverage | 90% lines and branches | 100% lines, 100% branches (five listed exclusions) | sign-off run |
+| mutants | 85% of all, 70% in control logic | 30 of 30, 16 of 20 | sign-off run |
 | RTL to final netlist | proved | proved | sign-off run |
-| netlist structure | no undriven pin | one (`rebuffer17328.A`, left by the ECO) | sign-off run, open |
+| netlist structure | no undriven pin | none | sign-off run |
 | routing markers, DRC | no marker | 0, pass | sign-off run |
 | LVS, equivalence, crossings, power grid | pass | pass | sign-off run |
 | scan chains, BIST on the final netlist | all 24 chains, all 13 macros | pass, pass (planted fault caught) | `make scan-sim`, `make bist-final` |
+| hand-off views against sign-off | within 2% of the period | missed at two outputs' hold at SS (23.4 ps) | `make check-views` |
 
 Closed: the specification (with the clock tree plan, the corrected planned size and the design as built), the RTL
 at `REQ_DEPTH` = 8, the testbench, the three bench figures, coverage and mutants, the four-state reset check, the
-RTL-to-netlist proof, hold in both modes at every corner, the clock trees (port registers, clock-pin slew,
-`cfg_clk` balance), slew and capacitance, routing and DRC, the static drop of both rails, a timing ECO stage
-that runs through on the routed database, the CI split at global placement, the bump list and grid tables, BIST
-and scan on the final netlist, the hand-off views and their check, and the IR maps at 1.25 times the peak power.
+RTL-to-netlist proof, hold in both modes at every corner (repaired at global routing on every short endpoint), the
+clock trees (port registers, clock-pin slew, `cfg_clk` balance), slew and capacitance, routing and DRC, netlist
+structure, the static drop of both rails, a timing ECO stage that runs through on the routed database and removes
+what a stopped resizer leaves bare, the CI split at global placement, the bump list and grid tables, BIST and scan
+on the final netlist, and the IR maps at 1.25 times the peak power.
 
-Open, each in `signoff/pending` with its cause: setup at SS (-38.0 ps in the release run; -26.2 ps in the third
-run, -9.6 ps in the first, after five runs of the flow), whose worst paths start at registers clocked late at the
-end of long clock wires or at `inv_ready`, and end at registers clocked early; and the unconnected buffer of the
-release run, which the ECO now removes. `make targets` misses its clock tree timing on that buffer.
+Open: setup at SS (-27.1 ps; -9.6 ps in the first clean-checkout run, whose layout failed other classes), in
+`signoff/pending` with its cause and the attempts; the hand-off views' hold at two `rsp_data` outputs at SS, 2 ps
+over the check's allowance, cause not traced; and the ECO's routing after larger edits, which stopped on DRT-1231
+in the sixth clean-checkout run and left routing and deck markers although the ECO took the wires off the named
+cell's nets and routed again; with it, the useful-skew step that took setup at SS to -4.7 ps in that run.
 
 ## Using it
 
@@ -129,3 +131,6 @@ final database and GDS. The design is one flat level, so flat timing across a hi
 - [runs/release-signoff.rst](runs/release-signoff.rst): the second clean-checkout sign-off run, release 1.0
 - [runs/macro-clocks.rst](runs/macro-clocks.rst): the data macro clock delay and its trial
 - [runs/third-signoff.rst](runs/third-signoff.rst): the third clean-checkout sign-off run
+- [runs/fourth-signoff.rst](runs/fourth-signoff.rst): the fourth clean-checkout sign-off run, hold at global routing
+- [runs/fifth-signoff.rst](runs/fifth-signoff.rst): the fifth clean-checkout sign-off run, release 1.1
+- [runs/sixth-signoff.rst](runs/sixth-signoff.rst): the sixth clean-checkout sign-off run, useful skew at the leaves
