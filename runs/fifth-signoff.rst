@@ -39,3 +39,16 @@ After the run, on its database: ``make image`` drew the routed picture; ``make i
 reads the hold of ``rsp_data[43]`` and ``rsp_data[22]`` 23.4 ps above the sign-off run (58.9 against 82.4 ps in
 ``func``, 60.3 against 83.7 ps in ``shift``), over the check's allowance of 21.4 ps (2% of the period); the other figures passed. The cause of
 that spread was not traced in this session.
+
+The sign-off run again, with true pending rows
+----------------------------------------------
+
+The pending rows were then rewritten from this run (commit 9c9fdf2, documents and rows only), and ``make signoff
+SIGNOFF_FLAGS=--record`` ran again in the same clone at that commit. Its stamps found every stage's inputs
+unchanged, so nothing was rebuilt, and the sign-off run read the same database::
+
+    SIGNOFF OPEN yasawa_l2 (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same setup and hold figures, and ``make xcheck``, ``make scan-sim``, ``make bist-final`` and ``make
+targets`` passed again; ``make signoff`` ended "every step passed". ``runs/signoff.csv`` holds this run's recorded
+figures. The sign-off run took about 20 minutes this time, with the sixth clean-checkout run's sign-off beside it.
