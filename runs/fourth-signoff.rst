@@ -214,7 +214,7 @@ Both trials start from this run's ``8_cts.odb``, with copies of the flow.
   at the end of the stage was -38.5 ps, TNS -1,764.9 ps, against this run's -22.3 and -469.2 ps, and hold at BC
   3.0 ps short of zero; 2,019 endpoints were left short of the hold margin for the resizer (this run 1,389). The
   worst paths now ran from the AXI master's ``r_id[0]``, a port register whose leaf had been delayed, into the
-  ``wd_in`` pins of the data macros. A clean-checkout run of that change (commit 6ac0580, on a branch) was stopped
+  ``wd_in`` pins of the data macros. A clean-checkout run of that change (commit 6ac0580, on a branch that was not kept) was stopped
   in its placement once the trial had shown this, and the change was not taken.
 - **Delays bounded by the launch slack.** The stage's first steps alone (the early-register delay and then
   ``flow/clock_skew.tcl``), timed on placement estimates at WC, compared with the same steps of this run's flow:
