@@ -8,13 +8,16 @@ set_thread_count $threads
 set input_odb $build_dir/10_drt.odb
 file mkdir $build_dir/reports
 
-set setup_margin 5.0
-set slew_margin 5
+# The ECO routes every net again from its global route, which moves the
+# slack and slew of paths it did not repair too. In the sixth clean-checkout
+# run, routing after the ECO took 8 ps of hold at BC from a repair to 10 ps,
+# and 20 pins repaired to 5% under the slew limit read up to 4.6% over it at
+# sign-off.
+set setup_margin 10.0
+set slew_margin 10
 # Routing took up to 12 ps of setup from hold cells that met 5 ps on placement estimates
 set hold_setup_margin 20.0
-# The ECO routes every net again, which moves the slack of paths it did not
-# repair too, so hold is repaired to 10 ps rather than the 5 ps of earlier runs
-set hold_margin 10.0
+set hold_margin 15.0
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Count the violations that detailed routing left in the input
@@ -265,7 +268,11 @@ global_connect
 stage_log "eco: [dict size $touched] nets touched"
 
 # Route the whole design again in detail from the global routes, as the
-# flow's detailed routing stage does. An earlier form routed only the touched
+# flow's detailed routing stage does, with every signal wire taken off first.
+# Routed among the old wires, the sixth clean-checkout run's 797 changed nets
+# stopped on DRT-1231 at a pin whose access the old wires had closed, and
+# after a retry left 44 violations that the router's later iterations did not
+# touch. An earlier form routed only the touched
 # nets with every other net held as special wiring, which the router does not
 # check for corner spacing and end-of-line rules: the clean-checkout run's
 # sign-off found 142 such markers at the nets that its ECO had routed. Two
@@ -280,13 +287,15 @@ set to_route 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr to_route }
 }
-stage_log "eco: detailed routing of the design, $to_route nets without wires"
-# A pin that has lost its access points to an old wire stops the router
-# (DRT-1231), on a net that the ECO may not have touched. The third
-# clean-checkout run then took every wire off and routed the whole design
-# again, which took an hour and stopped at 85 violations. Instead, take the
-# wires off the signal nets of that pin's cell (its clock net stays) and
-# route again, up to eight times, before taking every wire off.
+set signal_nets {}
+foreach net [$block getNets] { if {![$net isSpecial]} { lappend signal_nets [$net getName] } }
+set unrouted [unroute $signal_nets]
+stage_log "eco: detailed routing of the design, $to_route changed nets without wires, wires taken off $unrouted more"
+# If a pin still has no access point (DRT-1231), take the wires off the
+# signal nets of that pin's cell (its clock net stays) and route again, up to
+# eight times, before taking every wire off once more. The third clean-checkout
+# run's last resort, every wire taken off after a stop in the same session,
+# took an hour on the slower machine and stopped at 85 violations.
 proc route_eco {} {
   global build_dir
   detailed_route -output_drc $build_dir/reports/11_eco_violations.rpt -or_seed 42 -verbose 1

@@ -13,6 +13,7 @@ source $::env(FASTROUTE_TCL)
 source $flow_dir/clock_report.tcl
 estimate_parasitics -placement
 source $flow_dir/clock_early.tcl
+source $flow_dir/clock_skew.tcl
 detailed_placement
 
 # Repair hold with delay cells at the register inputs
