@@ -82,11 +82,12 @@ proc scaled_spef {source target factor} {
 read_corner_libraries $corner $derates
 read_db $build_dir/final.odb
 read_mode $model_sdc
+set side_spefs {}
 foreach {side analysis} {late -max early -min} {
   set side_spef $work_dir/${name}_$side.spef
   scaled_spef $spef $side_spef [dict get $net_derates $side]
   read_spef $analysis $side_spef
-  file delete $side_spef
+  dict set side_spefs $analysis $side_spef
 }
 view_log "$name: read the routed database, the constraints and $spef"
 
@@ -127,6 +128,33 @@ dict for {pin sources} $spread {
 }
 view_log "$name: [dict size $spread] outputs, [llength $spreads] arcs and edges, early clock-to-output [format %.1f [tcl::mathfunc::max {*}$spreads]] to [format %.1f [tcl::mathfunc::min {*}$spreads]] ps from the late one"
 
+# Measure the early load of each input
+# write_timing_model gives every input its late capacitance. The kit's pin
+# capacitance ranges put the early one 8% lower on the clock pins, so the chip's
+# clock driver would read 5 ps slow at SS on every early path into the min model.
+set early_loads {}
+set scene [sta::cmd_scene]
+foreach port [all_inputs] {
+  set net [[[sta::find_pin [get_full_name $port]] term] net]
+  if {$net eq "NULL"} continue
+  set early [expr {[$net capacitance $scene min] * 1e15}]
+  set late [expr {[$net capacitance $scene max] * 1e15}]
+  dict set early_loads [get_full_name $port] [list $early $late]
+}
+view_log "$name: early loads of [dict size $early_loads] inputs measured"
+
+# Take the output load off before writing the model
+# write_timing_model times the outputs without the constraints' load, but the
+# reduced parasitics keep set_load until the SPEF is read again. Each
+# clock-to-output table then counted the output driver's delay into 5 fF twice,
+# 12 to 15 ps at SS, in the max and the min model alike.
+set_load 0 [all_outputs]
+dict for {analysis side_spef} $side_spefs {
+  read_spef $analysis $side_spef
+  file delete $side_spef
+}
+view_log "$name: read the parasitics again without the output load"
+
 # Write the model
 write_timing_model -library_name $name -cell_name yasawa_l2 $work_dir/$name.lib
 
@@ -160,7 +188,13 @@ foreach side {max min} {
   set timing_type ""
   set table ""
   foreach line [split [string map [list "library ($name)" "library (${name}_$side)"] $text] \n] {
+    if {[regexp {^\s*bus\(} $line]} { set pin "" }
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {[dict exists $early_loads $pin] && [regexp {^(\s*capacitance : )([0-9.]+)(;)$} $line -> head load tail]} {
+      lassign [dict get $early_loads $pin] early late
+      if {abs($load - $late) > 0.01} { error "$name.lib gives $pin $load fF, its late load is [format %.4f $late] fF" }
+      if {$side eq "min"} { set line $head[format %.4f $early]$tail }
+    }
     regexp {^\s*related_pin : "([^"]+)";} $line -> related
     regexp {^\s*timing_type : (\w+);} $line -> timing_type
     if {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
