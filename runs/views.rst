@@ -353,3 +353,85 @@ model differences were these; each is under the check's 21.4 ps:
 
 Here the models read hold up to 15.7 ps better than sign-off, so a chip-level hold check on the models should keep
 that much margin at these ports.
+
+Output load in the clock-to-output tables
+-----------------------------------------
+
+``make check-views`` on the release database failed at four figures of 132, two of them here:
+
+.. code-block:: text
+
+   func   SS  abstract  hold at rsp_data[43]                    58.9      82.4   +23.4  FAIL
+   shift  SS  abstract  hold at rsp_data[43]                    60.3      83.7   +23.4  FAIL
+
+The same rows read +23.4 ps at ``rsp_data[22]``. Full-clock reports of the hold path at ``rsp_data[43]`` (from
+``u_response.rsp_data[43]``, falling at the port) on the netlist and on the top with the models account for
+all of it. The netlist's early arrival is 560.3 ps, of which 62.8 ps is the clock port's driver. The top's is
+583.7 ps, of which 73.0 ps is the driver and 510.7 ps the min model's arc at 5.28 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ps
+   * - Model table above the model session's own late arrival at 5 fF (584.2 against 571.7)
+     - +12.6
+   * - Clock driver at the top into the min model's ``clk`` capacitance of 54.31 fF, the late load, where the early one is 50.07 fF
+     - +5.4
+   * - Clock driver not derated at the top (sign-off takes 0.95 on it)
+     - +3.3
+   * - Clock driver into a lumped pin capacitance at the top, into the extracted net in the netlist
+     - +1.5
+   * - Clock tree from an ideal edge in the model session, from the driver's 168 ps slew in the netlist
+     - +0.6
+   * - Total
+     - +23.4
+
+The first part is the largest. ``write_timing_model`` takes the ports' ``set_load`` off while it times the
+outputs, and each table entry is that arrival plus the output driver's delay into the table's load less its delay
+into the pin's own wire. The parasitics reduced at 5 fF stay in use until the SPEF is read again, so the arrival
+already held the 5 fF, and every clock-to-output table counted the driver's delay into 5 fF twice. That is 12 to
+15 ps at SS, in both models. The spread that shifts the min model was right, since the session measures it at the
+constraints' load. The second part comes from the kit's pin capacitance ranges, which the netlist's early paths
+follow. ``write_timing_model`` writes one capacitance for each input, the late one, into both models.
+
+``flow/views_liberty.tcl`` now measures the spread with the load in place, then sets the outputs' load to 0 and
+reads both SPEF copies again before ``write_timing_model``. The model session's late arrival at ``rsp_data[43]``
+and the ``_max`` table at 5.28 fF now agree to 0.3 ps (rise) and 0.2 ps (fall). The ``_min`` model also takes the
+early load of each input port (50.07 fF on ``clk``, against 54.31), and the session stops if the model's own value
+differs from the late load by more than 0.01 fF. With the models of all six sessions written again, the check
+passed all 132 figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (ps)
+     - After (ps)
+   * - hold at ``rsp_data[43]``, func and shift, SS
+     - +23.4
+     - +5.2
+   * - hold at ``m_axi_wdata[25]``, func, TT and FF
+     - +18.3, +16.7
+     - +5.7, +7.1
+   * - setup at ``rsp_data[252]`` and ``rsp_error``, func, SS
+     - -11.1, -15.7
+     - +1.8, +0.4
+   * - setup at ``scan_out[23]``, shift, TT
+     - -14.6
+     - -5.5
+   * - setup at ``inv_ready`` and ``req_core[2]``, func, SS
+     - +14.7, +17.2
+     - +9.3, +11.8
+
+Hold at outputs moved 10 to 18 ps toward sign-off, and setup at outputs 7 to 16 ps. Only setup at
+``m_axi_arvalid`` (shift SS) went past sign-off, from -4.7 to +8.5 ps. Setup at the ``clk`` inputs moved 2 to 5
+ps toward sign-off, because the capture clock at the top now arrives with the early load. Hold at inputs changed
+by 0.2 ps at most. The largest differences left are +12.2 ps (setup at ``inv_ready``, func TT) and -10.8 ps
+(hold at ``m_axi_bvalid``, FF). The remaining 5.2 ps at ``rsp_data[43]`` is the last three parts above. The top
+times its driving cells without derates, because the moved constraints drop every derate, and the model has no
+input slew axis on the clock pin. Neither was changed.
+
+The run used the release database and sign-off run as they are, with the release's SPEF copied and not extracted
+again. ``make views`` was not run, so the GDS, LEF, netlists and SDC are the release's, and the release's own
+``views/`` keeps the old models until the views are built again.
