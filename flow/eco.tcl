@@ -28,17 +28,20 @@ set input_violations [regexp -all -line {^violation type:} [exec cat $input_viol
 # Extract the routed wires in a session of their own. Extraction rewrites every
 # wire it reads and drops the detailed router's patches, so it never runs on
 # the database that is edited and written.
+proc extract_session {odb spef} {
+  file delete $spef
+  stage_log "eco: extracting $odb"
+  exec openroad -no_init -no_splash -threads $::threads << [join [list \
+    [list read_db $odb] \
+    [list read_liberty [lindex $::env(WC_LIB_FILES) 0]] \
+    [list source $::env(SET_RC_TCL)] \
+    [list define_process_corner -ext_model_index 0 X] \
+    [list extract_parasitics -ext_model_file $::env(RCX_RULES)] \
+    [list write_spef $spef]] \n] >@ stdout 2>@ stderr
+  if {![file exists $spef]} { error "eco: extraction wrote no $spef" }
+}
 set input_spef $build_dir/11_eco_input.spef
-file delete $input_spef
-stage_log "eco: extracting $input_odb"
-exec openroad -no_init -no_splash -threads $threads << [join [list \
-  [list read_db $input_odb] \
-  [list read_liberty [lindex $::env(WC_LIB_FILES) 0]] \
-  [list source $::env(SET_RC_TCL)] \
-  [list define_process_corner -ext_model_index 0 X] \
-  [list extract_parasitics -ext_model_file $::env(RCX_RULES)] \
-  [list write_spef $input_spef]] \n] >@ stdout 2>@ stderr
-if {![file exists $input_spef]} { error "eco: extraction wrote no $input_spef" }
+extract_session $input_odb $input_spef
 
 # Read the design, and time it on the extracted wires
 stage_log "eco: reading $input_odb"
@@ -47,34 +50,6 @@ set ::clock_tree_built 1
 load_timing
 source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
-
-# Estimate from placement first, so that the resizer estimates the nets it
-# changes from placement. Left to the global router, which holds no usable
-# routes for a detail-routed database, it stops with RSZ-0074.
-proc read_parasitics {spef} {
-  estimate_parasitics -placement
-  foreach corner {WC BC} { read_spef -corner $corner $spef }
-  # Read the constraints again, so the port budgets count from the extracted clock arrivals
-  read_sdc $::env(FUNC_SDC)
-  set_propagated_clock [all_clocks]
-}
-
-proc corner_slacks {} {
-  set slacks {}
-  foreach corner {WC BC} {
-    dict set slacks $corner [list \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-  }
-  return $slacks
-}
-
-proc log_slacks {label slacks} {
-  dict for {corner values} $slacks {
-    stage_log [format "eco: %s, %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
-      $label $corner {*}$values]
-  }
-}
 
 # Route every net globally first, so that the incremental router below holds
 # a route for every net. The resizer estimates some moves from the router's
@@ -397,6 +372,7 @@ if {$violations > 0} {
     set left [regexp -all -line {^violation type:} [exec cat $reroute_report]]
     if {$left < $violations} {
       file rename -force $reroute_odb $build_dir/11_eco.odb
+      extract_session $build_dir/11_eco.odb $output_spef
       puts $report "Second routing pass: $left violations left of $violations; its database is kept"
       set violations $left
     } else {
@@ -408,3 +384,9 @@ if {$violations > 0} {
 if {$violations > 0} {
   stage_log "eco: WARNING: detailed routing left $violations new violations"
 }
+
+# Swap threshold voltages where setup is still short on the extracted wires.
+# Routing the whole design again moved the slack of paths that the repair had
+# met: the sixth clean-checkout run's database came out of it at -10.5 ps
+# of setup at WC from a repair to +10 ps.
+exec openroad -no_init -no_splash -threads $threads -exit $flow_dir/eco_vt.tcl >@ stdout 2>@ stderr

@@ -1,4 +1,32 @@
-# yasawa_l2 ECO routing procedures, shared by the ECO and its second routing pass
+# yasawa_l2 ECO procedures, shared by the ECO and its later sessions
+
+# Estimate from placement first, so that the resizer estimates the nets it
+# changes from placement. Left to the global router, which holds no usable
+# routes for a detail-routed database, it stops with RSZ-0074.
+proc read_parasitics {spef} {
+  estimate_parasitics -placement
+  foreach corner {WC BC} { read_spef -corner $corner $spef }
+  # Read the constraints again, so the port budgets count from the extracted clock arrivals
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc corner_slacks {} {
+  set slacks {}
+  foreach corner {WC BC} {
+    dict set slacks $corner [list \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  return $slacks
+}
+
+proc log_slacks {label slacks} {
+  dict for {corner values} $slacks {
+    stage_log [format "eco: %s, %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" \
+      $label $corner {*}$values]
+  }
+}
 
 proc unroute {names} {
   set count 0
