@@ -390,3 +390,4 @@ if {$violations > 0} {
 # met: the sixth clean-checkout run's database came out of it at -10.5 ps
 # of setup at WC from a repair to +10 ps.
 exec openroad -no_init -no_splash -threads $threads -exit $flow_dir/eco_vt.tcl >@ stdout 2>@ stderr
+exec openroad -no_init -no_splash -threads $threads -exit $flow_dir/eco_vt_apply.tcl >@ stdout 2>@ stderr

@@ -1,4 +1,4 @@
-# yasawa_l2 threshold-voltage swaps on the routed ECO database
+# yasawa_l2 threshold-voltage swaps chosen on the routed ECO database
 
 set threads [ord::thread_count]
 source [file dirname [info script]]/common.tcl
@@ -38,10 +38,13 @@ proc vt_stem {master} {
 }
 
 # Repair setup by threshold-voltage swaps alone. The R, L and SL flavours of a
-# cell differ only in their implant layers, so a swap leaves every wire and
-# access point as it is. The resizer estimates the nets of a swapped cell from
-# placement, so each round is timed again on the extracted wires, and a round
-# that takes hold below zero at either corner is undone.
+# cell differ only in their implant layers, so a swap needs no new wire. The
+# resizer estimates the nets of a swapped cell from placement, so each round is
+# timed again on the extracted wires, and a round that takes hold below zero
+# at either corner is undone. The resizer also takes the wires off the nets of
+# every cell it swaps (32 nets open at sign-off in the trial), so this session
+# only lists the swaps, and flow/eco_vt_apply.tcl makes them on the database.
+set initial [instance_masters]
 set swapped 0
 set undone ""
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -78,8 +81,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
 set slacks_after [corner_slacks]
 log_slacks "after the swaps" $slacks_after
 
-# Write the database only if a swap was kept
-if {$swapped} { write_stage 11_eco }
+# List the swaps
+set out [open $build_dir/reports/11_eco_vt_swaps.txt w]
+dict for {name master} [instance_masters] {
+  if {$master ne [dict get $initial $name]} { puts $out "$name [dict get $initial $name] $master" }
+}
+close $out
 
 # Report
 set report [open $build_dir/reports/11_eco.rpt a]
@@ -92,5 +99,3 @@ foreach corner {WC BC} {
   }
 }
 close $report
-report_checks -path_delay max -corner WC -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
-  -format full_clock_expanded > $build_dir/reports/11_eco_setup.rpt
