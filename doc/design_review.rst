@@ -253,7 +253,8 @@ reason for L2, which changes commit 6e3da72.
      - the third clean-checkout run delayed D2 by two buffers and no other data macro; setup at WC at global
        routing -22.2 ps against -30.9, and at SS in sign-off -26.2 ps against -38.0, with no data macro pin among
        the 92 missing endpoints; its hold miss came from another change of the same commit (run record "Third
-       clean-checkout sign-off run"); setup stays open, so L5 stays open
+       clean-checkout sign-off run"); the seventh clean-checkout run met setup at SS by 4.6 ps, with the
+       useful skew at global routing and the ECO of L7 and L10 (run record "Seventh clean-checkout sign-off run")
    * - L6
      - The third clean-checkout run missed hold by 56.1 ps at SS at five request queue inputs (``req_data`` into
        entry 2). Commit 0e59d2c had changed the ECO's rule for delay cells placed by pin from 60 ps of setup room
@@ -276,7 +277,9 @@ reason for L2, which changes commit 6e3da72.
        ECO database the parse found the cell of the named pin and its nets; the retry itself has not run.
      - the fourth and fifth clean-checkout runs' ECO routing ended clean in its first pass with no DRT-1231; in
        the sixth, after a larger edit, the retry ran once and left 44 violations, and the second pass left 24
-       routing and 19 deck markers in sign-off; open
+       routing and 19 deck markers in sign-off. The ECO now takes every signal wire off and routes the whole
+       design from its global route (commit c573cba): on the sixth run's database 0 violations in six
+       iterations, and in the seventh clean-checkout run 0 violations at its 35th iteration, after 22 iterations that each left one; the retry stays for a pin without access
    * - L8
      - The third clean-checkout run left 1,389 endpoints short of the hold margin at global routing to the ECO,
        since the hold repair there ran only below 500 endpoints. The ECO's resizer repaired 1,253 of them on the
@@ -295,4 +298,16 @@ reason for L2, which changes commit 6e3da72.
      - The ECO removes every cell, old or new, with signal pins and no net on any (commit 8ccab5b). On that run's
        ECO database the search finds that cell alone, on its routed input none.
      - the fifth clean-checkout run: the ECO removed ``hold28944``, and sign-off found no undriven pin
+   * - L10
+     - After the ECO's routing of the whole design, setup at WC read -10.5 ps on the sixth run's database
+       against +10.1 ps after the repair, since every net had new wires. Threshold-voltage swaps by the resizer
+       took it to +5.5 ps, but the resizer took the wires off the nets of each cell it swapped, and sign-off
+       found 32 open nets at the 10 swapped cells (run record "Seventh clean-checkout sign-off run").
+     - high
+     - The swaps are chosen by the resizer on the extracted wires in one session (``flow/eco_vt.tcl``), a round
+       that takes hold below zero is undone, and they are made with ``swapMaster`` on the routed database in
+       another (``flow/eco_vt_apply.tcl``), which fails if the number of routed nets changes (commit 9059e42).
+       The R, L and SL flavours of an ASAP7 cell differ only in their implant layers.
+     - the sign-off run on the sixth run's database with these swaps: no open net, setup at SS +5.5 ps; the
+       seventh clean-checkout run: 6 swaps, 75,789 routed nets before and after, no open net in sign-off, setup at SS +4.6 ps
 

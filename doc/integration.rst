@@ -44,8 +44,8 @@ Clocks and resets
   aligned, and drives the AXI4-Lite port, the configuration registers and ``irq``. The clock skew between the two
   pins at the block edge must stay within the insertion delay budget of the block's own trees, because the slice
   times paths between the domains as synchronous.
-- The block's clock insertion, as the mean arrival at its registers in the fifth clean-checkout sign-off run,
-  is 527, 395 and 321 ps for ``clk`` and 496, 367 and 291 ps for ``cfg_clk`` at SS, TT and FF. ``cfg_clk`` is
+- The block's clock insertion, as the mean arrival at its registers in the seventh clean-checkout sign-off run,
+  is 519, 387 and 314 ps for ``clk`` and 496, 367 and 291 ps for ``cfg_clk`` at SS, TT and FF. ``cfg_clk`` is
   delayed at its pin by a chain of 16 LVT buffers so that its registers are clocked with ``clk``'s, and your
   chip-level tree must deliver both pins with the same phase. The port budgets count from these mean arrivals,
   so a chip-level run that times the block by its models or its netlist must propagate the block's own tree.
@@ -416,12 +416,12 @@ Static drop
 
 The static drop inside the block must stay within 3% of VDD per rail at 1.25 times the power of the peak workload.
 Your chip-level budget must add the drop of the package and of the chip grid to it. The IR maps of both rails
-(``doc/images/ir_vdd.svg`` and ``ir_vss.svg``, drawn by ``make ir-maps``) show the drop of the second
-clean-checkout sign-off run at TT, with the sustained workload at 79.35 mW, scaled by 1.25, since static drop is
+(``doc/images/ir_vdd.svg`` and ``ir_vss.svg``, drawn by ``make ir-maps``) show the drop of the seventh
+clean-checkout sign-off run at TT, with the sustained workload at 80.33 mW, scaled by 1.25, since static drop is
 linear in the load current. The SRAM macros are abstract views that draw their specified power at their pins, so
 every figure is an estimate.
 
-.. list-table:: Worst static drop at 1.25 times the workload's power (99.2 mW)
+.. list-table:: Worst static drop at 1.25 times the workload's power (100.4 mW)
    :header-rows: 1
 
    * - Rail
@@ -429,16 +429,16 @@ every figure is an estimate.
      - Location (x, y)
      - Margin to 3% (21 mV)
    * - VDD
-     - 9.91 mV (1.42%)
+     - 9.97 mV (1.42%)
      - 4.4, 118.5 um
-     - 11.09 mV
+     - 11.03 mV
    * - VSS
-     - 10.96 mV (1.57%)
+     - 11.06 mV (1.58%)
      - 4.4, 118.8 um
-     - 10.04 mV
+     - 9.94 mV
 
 Both worst points lie at a delay buffer of a clock trunk on the west band, next to the ``clk`` pin. At the
-workload's power itself the sign-off run read 1.13% on VDD and 1.25% on VSS, against its 2.4%. The first
+workload's power itself the sign-off run read 1.14% on VDD and 1.26% on VSS, against its 2.4%. The first
 clean-checkout run read 3.92% on VDD, on the rail at the top edge of the south strip's rows, which the core grid
 did not reach with vias; the grid now stops 0.5 um from a macro, so that every strap reaches that rail.
 
@@ -462,10 +462,9 @@ Port timing
 -----------
 
 The table gives the worst slack of the paths that start at each edge's inputs and end at its outputs, against the
-budgets of the functional constraints, on the fifth clean-checkout sign-off run's extraction (``make
-port-timing``). A
-positive figure is time left inside the block's share of the cycle. The macros' typical-only views make every
-figure through them an estimate.
+budgets of the functional constraints, on the seventh clean-checkout sign-off run's extraction (``make
+port-timing``). A positive figure is time left inside the block's share of the cycle. The macros' typical-only
+views make every figure through them an estimate.
 
 .. list-table:: Worst setup / hold slack (ps)
    :header-rows: 1
@@ -475,53 +474,52 @@ figure through them an estimate.
      - TT
      - FF
    * - north inputs (``req_*``, ``inv_ready``)
-     - -27.1 / 37.2
-     - 66.3 / 20.7
-     - 114.5 / 9.7
+     - 5.9 / 32.5
+     - 95.5 / 19.7
+     - 139.8 / 14.7
    * - north outputs (``rsp_*``, ``inv_*``, ``req_ready``)
-     - 112.5 / 58.9
-     - 193.9 / 32.7
-     - 238.7 / 15.9
+     - 102.2 / 75.7
+     - 182.1 / 48.0
+     - 225.3 / 30.2
    * - south inputs (``m_axi_*``)
-     - 33.2 / 35.4
-     - 165.8 / 19.3
-     - 224.9 / 8.9
+     - 53.4 / 27.0
+     - 167.9 / 19.8
+     - 222.8 / 14.3
    * - south outputs (``m_axi_*``)
-     - 196.7 / 63.8
-     - 331.8 / 31.5
-     - 402.1 / 11.4
+     - 87.8 / 84.6
+     - 263.3 / 51.7
+     - 355.0 / 28.8
    * - west inputs (``s_axil_*``)
-     - 319.8 / 52.7
-     - 539.5 / 29.6
-     - 662.4 / 14.8
+     - 321.3 / 55.7
+     - 541.2 / 32.5
+     - 661.2 / 15.7
    * - west outputs (``s_axil_*``, ``irq``)
-     - 771.6 / 95.2
-     - 851.4 / 62.5
-     - 897.2 / 43.6
+     - 770.5 / 94.6
+     - 851.0 / 62.4
+     - 896.9 / 43.5
 
-The north inputs miss setup at SS, by 27.1 ps on ``inv_ready`` into an invalidation credit. This miss is part of
-the block's open setup item.
+The north inputs have the least setup slack, 5.9 ps at SS. At TT and FF the sign-off run's worst setup path of the
+block starts at ``inv_ready`` and ends in the invalidation queue.
 
 Power
 -----
 
-At the peak workload (``+test=workload`` of the testbench) the block draws 79.47 mW at TT in the fifth
-clean-checkout sign-off run: 56.24 mW in the SRAM macros at their specified figures, 9.07 mW in the clock tree and
-0.16 mW of leakage. The sign-off run reports
+At the peak workload (``+test=workload`` of the testbench) the block draws 80.33 mW at TT in the seventh
+clean-checkout sign-off run: 56.24 mW in the SRAM macros at their specified figures, 9.93 mW in the clock tree and
+0.15 mW of leakage. The sign-off run reports
 power at TT only, so leakage at SS was not measured. The macro figures are the
 specification's, not the kit's, because the kit's fakeram views are not real memories.
 
 Known limitations
 -----------------
 
-- The block is not signed off. ``signoff/pending`` lists what the release's sign-off run missed: setup at SS by
-  27.1 ps on 125 endpoints. ``make check-views`` reads the Liberty model's hold at ``rsp_data[43]`` and
-  ``rsp_data[22]`` at SS 23.4 ps above the sign-off run, over its 21.4 ps allowance. Take the views as those of a
-  block still in closure.
+- The block's seventh clean-checkout sign-off run ended SIGNOFF PASS with no open item, and ``make check-views``
+  passed all of its figures on the same database.
 - The SRAM macros have a typical timing view only, and no layout. Timing through them, their power and the
   drop they cause are estimates, and LVS takes them as their LEF pins.
 - Only the functional mode is repaired after routing; shift mode meets its own setup and hold in the sign-off run.
-- The timing models differ from sign-off by up to 15.7 ps at a port (``req_be[14]`` hold at SS, where the model
-  reads 39.5 ps against sign-off's 23.8 ps). In shift
+- The timing models differ from sign-off by up to 15.0 ps at a port (``m_axi_arvalid`` setup at SS in shift mode)
+  and by up to 13.3 ps in the functional mode (``m_axi_rready`` setup at SS, where the model reads 101.1 ps against
+  sign-off's 87.8 ps). In shift
   mode ``clk`` and ``cfg_clk`` carry separate clocks in the models, so give both ports the scan clock at the chip
   level.

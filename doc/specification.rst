@@ -260,6 +260,13 @@ hold). A first form, which weighed read against write setup alone, took 16 ps of
 through the ECO but left hold at the data macros' inputs 7.3 ps short at the fast corner. The tag and sharer
 macros, whose reads have less slack than their writes, are not delayed.
 
+At global routing, before hold is repaired, each leaf whose port registers are clocked more than 10 ps before
+their clock's mean gets whole delay buffers in front of it. Leaves whose registers capture paths with less than
+15 ps of setup slack on placement estimates then get more, each delay bounded by the setup slack of the paths
+that the leaf's own registers launch. The setup misses of the earlier runs ended at arbiter and invalidation
+queue registers whose leaves clocked them 40 to 50 ps before the mean, while the port budgets count from the mean
+(run record "Sixth clean-checkout sign-off run").
+
 The targets of both trees are these.
 
 .. list-table::
@@ -533,8 +540,8 @@ figure sits at the limit by construction: a mix with more stores for each fill g
 As built
 --------
 
-The figures below come from the fifth clean-checkout sign-off run (run record "Fifth clean-checkout sign-off
-run"), of the flow of commit 4dafe4e, release 1.1, which is not signed off. Figures through the SRAM macros rest on their
+The figures below come from the seventh clean-checkout sign-off run (run record "Seventh clean-checkout sign-off
+run"), of the flow of commit 8150e44, release 1.2, whose sign-off run ended SIGNOFF PASS. Figures through the SRAM macros rest on their
 typical-only timing views and are estimates.
 
 .. list-table::
@@ -546,9 +553,9 @@ typical-only timing views and are estimates.
    * - Die and core
      - 288.63 x 240.84 um (69,514 um2), core 286.47 x 238.68 um, 53.97% utilization at the floorplan
    * - Cells
-     - 55,660 at synthesis; 74,514 in the final layout with 10,530 um2 of cells, of which 10,999 are delay cells
-       placed at register inputs and 1,402 hold cells from the resizer, both at global routing, and 851 came from
-       the ECO
+     - 55,660 at synthesis; 74,726 in the final layout with 10,575 um2 of cells, of which 10,922 are delay cells
+       placed at register inputs and 1,627 hold cells from the resizer, both at global routing, and 723 came from
+       the ECO (709 hold cells)
    * - Macros
      - four tag macros (MY) in a column at x = 28.7 um, 0.096 um apart, the sharer macro above them, and eight data
        macros in face-to-face pairs (R180, MX) from x = 60.9 um at y = 25.5 um, as in the floorplan above
@@ -562,11 +569,11 @@ typical-only timing views and are estimates.
      - 30 bumps on a 50 um grid, 15 a rail, each landing built from 1.6 um M9 straps, with the straps and via
        stacks of the integration notes; the core grid stops 0.5 um from a macro
    * - Wire
-     - 695,280 um on M2 to M7
+     - 695,045 um on M2 to M7
    * - Power
-     - 79.47 mW at TT in the peak workload, 9.07 mW of it in the clock tree
+     - 80.33 mW at TT in the peak workload, 9.93 mW of it in the clock tree
    * - Static drop
-     - 1.14% of VDD and 1.27% on VSS at the workload's power, 1.43% and 1.58% at 1.25 times it
+     - 1.14% of VDD and 1.26% on VSS at the workload's power, 1.42% and 1.58% at 1.25 times it
 
 .. list-table:: Clock trees as built
    :header-rows: 1
@@ -577,9 +584,9 @@ typical-only timing views and are estimates.
      - FF
      - Target
    * - ``clk`` mean arrival at the registers
-     - 527 ps
-     - 395 ps
-     - 321 ps
+     - 519 ps
+     - 387 ps
+     - 314 ps
      - none
    * - ``cfg_clk`` mean arrival at the registers
      - 496 ps
@@ -587,9 +594,9 @@ typical-only timing views and are estimates.
      - 291 ps
      - with ``clk``'s
    * - ``clk`` port registers, farthest from the mean
-     - 49.7 ps
-     - 48.3 ps
-     - 46.7 ps
+     - 36.6 ps
+     - 34.3 ps
+     - 32.5 ps
      - 53.6 ps
    * - ``cfg_clk`` port registers, farthest from the mean
      - 5.2 ps
@@ -598,13 +605,13 @@ typical-only timing views and are estimates.
      - 107 ps
    * - clock-pin slew
      -
-     - 31.2 ps
+     - 29.9 ps
      -
      - 60 ps at TT
    * - ``clk`` skew, earliest to latest register
-     - 215.8 ps
-     - 160.9 ps
-     - 130.4 ps
+     - 226.8 ps
+     - 169.4 ps
+     - 138.1 ps
      - none
    * - data macro clock pins at WC, at global routing
      - 464 to 557 ps
@@ -614,5 +621,5 @@ typical-only timing views and are estimates.
 
 The skew figures come from ``make targets`` on the same database, the others from the sign-off run. The ``clk``
 tree has 311 gate copies, 179 buffers on long wires, 12 trunks to late groups of port registers, 64 delay buffers
-before early leaves and 2,141 buffers and inverters on the clock nets of both trees; ``cfg_clk`` is delayed by 16
-buffers at its pin.
+before early leaves, 172 skew buffers before leaves (111 for port registers, 61 for register paths short of 15 ps)
+and 2,313 buffers and inverters on the clock nets of both trees; ``cfg_clk`` is delayed by 16 buffers at its pin.

@@ -289,6 +289,34 @@ routed GDS and through the full sign-off run.
      - 24 routing markers, 19 deck markers
      - not read
      - :doc:`sixth-signoff`
+   * - eco-1, ECO of c573cba and swaps by the resizer on clean-6's routed database
+     - final stage and sign-off run in clean-6's checkout; SIGNOFF FAIL on 32 open nets at the swapped cells
+       (routing, lvs, parasitics) and stale rows
+     - +5.5 (SS, sign-off)
+     - 0
+     - met: +19.4 ps at SS, +7.7 ps at FF
+     - not run
+     - 0 routing markers, 0 deck markers
+     - not read
+     - :doc:`seventh-signoff`
+   * - eco-2, the same with the swaps made by ``swapMaster`` (9059e42)
+     - final stage and sign-off run in clean-6's checkout; SIGNOFF FAIL on two stale rows alone (27 pass)
+     - +5.5 (SS, sign-off)
+     - 0
+     - met: +19.4 ps at SS, +8.8 ps at FF
+     - not run
+     - 0 routing markers, 0 deck markers
+     - 10,574.8
+     - :doc:`seventh-signoff`
+   * - clean-7, flow of 8150e44
+     - sign-off run, SIGNOFF PASS (28 pass, no pending row); release 1.2
+     - +4.6 (SS, sign-off)
+     - 0
+     - met: +19.8 ps at SS, +5.8 ps at FF
+     - 0 at global routing
+     - 0 routing markers, 0 deck markers
+     - 10,575.2
+     - :doc:`seventh-signoff`
 
 Other records
 -------------

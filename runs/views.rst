@@ -435,3 +435,8 @@ input slew axis on the clock pin. Neither was changed.
 The run used the release database and sign-off run as they are, with the release's SPEF copied and not extracted
 again. ``make views`` was not run, so the GDS, LEF, netlists and SDC are the release's, and the release's own
 ``views/`` keeps the old models until the views are built again.
+
+On the seventh clean-checkout sign-off run's database, ``make views`` and ``make check-views`` ran with these
+models: all 132 figures passed. The largest difference was +15.0 ps (setup at ``m_axi_arvalid``, shift SS), and in
+the functional mode +13.3 ps (setup at ``m_axi_rready``, SS). The check picks its ports from each database's own
+worst paths, so ``rsp_data[43]`` was not among them.

@@ -10,36 +10,28 @@ flat level.
 
 ## Status
 
-**Release 1.1, not signed off.** Release 1.1 is the layout that the fifth clean-checkout sign-off run built
-([runs/fifth-signoff.rst](runs/fifth-signoff.rst)): `make signoff SIGNOFF_FLAGS=--record`, as one command, in a
-fresh clone of commit 4dafe4e with an empty build folder. The flow, constraints and RTL of the current commit are
-those of 4dafe4e, so `make signoff` here rebuilds that layout. Every figure below comes from that run unless the
-table says otherwise; the run's sign-off command was run again on the same database at commit 9c9fdf2, whose only
-changes are documents and the pending rows, and gave the same figures. The macros have a typical timing view only,
-so every timing figure through them is an estimate.
+**Release 1.2, signed off.** Release 1.2 is the layout that the seventh clean-checkout sign-off run built
+([runs/seventh-signoff.rst](runs/seventh-signoff.rst)): `make signoff SIGNOFF_FLAGS=--record`, as one command, in a
+fresh clone of commit 8150e44 with an empty build folder. The flow, constraints and RTL of the current commit are
+those of 8150e44, so `make signoff` here rebuilds that layout. Every figure below comes from that run unless the
+table says otherwise. The macros have a typical timing view only, so every timing figure through them is an
+estimate.
 
-The run's sign-off ended SIGNOFF FAIL on stale pending rows: `structure` passed every item (no undriven pin,
-after the ECO removed the one cell that its stopped resizer left bare) but failed on its pending row, which no
-longer described a miss, and `slack` failed on its one item, setup at SS, under a row that still described an
-older run. The rows now say what this run misses. Run again with them, the sign-off ends SIGNOFF OPEN: slack is
-open, every other check passes or has nothing to judge. `make xcheck`, `make scan-sim`, `make bist-final` and
-`make targets` passed on the same database. `signoff run --release` was not run, because its bars allow nothing
-open.
-
-Setup at SS misses by 27.1 ps on 125 endpoints, after every run of the flow: input paths from `inv_ready` and
-register paths from the fill logic, ending at registers of the arbiter and the invalidation queues whose leaves
-clock them 40 to 50 ps before the clock's mean on the extracted wires. The sixth clean-checkout run
-([runs/sixth-signoff.rst](runs/sixth-signoff.rst)) tried useful skew at those leaves, bounded by the slack of the
-paths their registers launch: setup at SS went from -27.1 ps on 125 endpoints to -4.7 ps on 8, with hold met, but
-its ECO's routing stopped on DRT-1231 and its repair passes left 24 routing and 19 deck markers, and 20 pins went
-over the slew limit at FF, so its flow was taken out again and its database is not the release one.
+The run's sign-off ended SIGNOFF PASS with no pending row, and `make xcheck`, `make scan-sim`, `make bist-final` and
+`make targets` passed on the same database. Setup at SS, open in every earlier run, is met by 4.6 ps. Two
+changes closed it. Useful skew at global routing delays the leaves that clocked the arbiter and invalidation queue
+registers 40 to 50 ps before the clock's mean, each delay bounded by the setup slack of the paths that the leaf's
+own registers launch. The timing ECO then routes the whole design again from its global route, which ends clean
+where routing among the old wires stopped on DRT-1231, and swaps threshold voltages on the extracted wires to take
+back what the new wires moved, without moving a wire. `signoff run --release`, run afterwards on the same database with its own output folder, also ended SIGNOFF
+PASS (29 passed).
 
 The hand-off views build from the final database with `make views` (GDS, abstract LEF, Liberty models at SS, TT and
 FF in both modes, netlists with and without physical cells, SPEF at each corner, SDC), and `make check-views`
-checks them against the sign-off run. On this database it missed: the Liberty model at SS reads the hold of
-`rsp_data[43]` and `rsp_data[22]` 23.4 ps above the sign-off run, over its allowance of 21.4 ps (2% of the period);
-the other figures passed ([runs/fifth-signoff.rst](runs/fifth-signoff.rst)). The integration notes say how to use
-the views.
+checks them against the sign-off run. On this database all 132 of its figures passed; the Liberty models now
+leave the output load out of their clock-to-output tables and give the min model the early input loads, which
+took the hold of `rsp_data[43]` at SS from 23.4 ps above the sign-off run on release 1.1 to within the allowance
+([runs/views.rst](runs/views.rst)). The integration notes say how to use the views.
 
 The RTL was frozen at d5e9e1f and changed once since, at 6e3da72, to drop 68 duplicate registers that synthesis
 merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
@@ -49,20 +41,20 @@ merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
 | hit latency, idle slice | 8 edges | 7 | sign-off bench, `+test=hits` |
 | read hits, cycles per line | 2.0 | 2.000 | `+test=hits` |
 | peak workload, cycles per fill (40-cycle memory) | 8.0 | 7.994 (8.989 at 60 cycles, reported) | `+test=workload` |
-| setup, func, at SS / TT / FF | 0 | -27.1 / +66.3 / +114.5 ps (125 endpoints at SS, -1,542.1 ps) | sign-off run, open |
-| hold, func, at SS / TT / FF | 0 | +15.7 / +13.6 / +0.4 ps | sign-off run |
-| setup / hold, shift, at SS | 0 | +726.3 / +15.7 ps | sign-off run |
-| clock-pin slew at TT | 60 ps | 31.2 ps | sign-off run |
-| port registers from the mean arrival | 54 ps (53.6) | 49.7 / 48.3 / 46.7 ps at SS / TT / FF | sign-off run |
-| clock insertion, `clk` / `cfg_clk`, SS / TT / FF | none | 527 / 395 / 321 ps and 496 / 367 / 291 ps | sign-off run |
-| `clk` skew, SS / TT / FF | none | 215.8 / 160.9 / 130.4 ps | `make targets` |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 301.4 ps at SS (limit 320) | sign-off run |
-| static IR drop at the workload's power | 2.4% per rail | VDD 1.14% (8.0 mV), VSS 1.27% (8.86 mV) | sign-off run |
-| static IR drop at 1.25 times that power | 3% per rail | VDD 1.43% (10.01 mV), VSS 1.58% (11.08 mV) | `make ir-maps` |
-| power, peak workload at TT | none | 79.47 mW (56.24 mW macros, 9.07 mW clock, 0.16 mW leakage) | sign-off run |
-| cells | about 47,000 planned, corrected to 55,660 (ceiling 94,000) | 55,647 at synthesis, 74,514 in the final layout | sign-off run, `make targets` |
+| setup, func, at SS / TT / FF | 0 | +4.6 / +95.5 / +139.8 ps | sign-off run |
+| hold, func, at SS / TT / FF | 0 | +19.8 / +13.5 / +5.8 ps | sign-off run |
+| setup / hold, shift, at SS | 0 | +719.4 / +19.8 ps | sign-off run |
+| clock-pin slew at TT | 60 ps | 29.9 ps | sign-off run |
+| port registers from the mean arrival | 54 ps (53.6) | 36.6 / 34.3 / 32.5 ps at SS / TT / FF | sign-off run |
+| clock insertion, `clk` / `cfg_clk`, SS / TT / FF | none | 519 / 387 / 314 ps and 496 / 367 / 291 ps | sign-off run |
+| `clk` skew, SS / TT / FF | none | 226.8 / 169.4 / 138.1 ps | `make targets` |
+| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 308.1 ps at SS (limit 320) | sign-off run |
+| static IR drop at the workload's power | 2.4% per rail | VDD 1.14% (7.97 mV), VSS 1.26% (8.85 mV) | sign-off run |
+| static IR drop at 1.25 times that power | 3% per rail | VDD 1.42% (9.97 mV), VSS 1.58% (11.06 mV) | `make ir-maps` |
+| power, peak workload at TT | none | 80.33 mW (56.24 mW macros, 9.93 mW clock, 0.15 mW leakage) | sign-off run |
+| cells | about 47,000 planned, corrected to 55,660 (ceiling 94,000) | 55,647 at synthesis, 74,726 in the final layout | sign-off run, `make targets` |
 | die | at most 69,600 um2 | 288.63 x 240.84 um (69,514 um2) | sign-off run |
-| utilization, Vt mix, chains | 54% +/- 1, SLVT at most 35%, within 5% | 53.97%, SLVT 11.3%, 0.23% | `make targets` |
+| utilization, Vt mix, chains | 54% +/- 1, SLVT at most 35%, within 5% | 53.97%, SLVT 11.0%, 0.23% | `make targets` |
 | RTL coverage | 90% lines and branches | 100% lines, 100% branches (five listed exclusions) | sign-off run |
 | mutants | 85% of all, 70% in control logic | 30 of 30, 16 of 20 | sign-off run |
 | RTL to final netlist | proved | proved | sign-off run |
@@ -70,21 +62,21 @@ merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
 | routing markers, DRC | no marker | 0, pass | sign-off run |
 | LVS, equivalence, crossings, power grid | pass | pass | sign-off run |
 | scan chains, BIST on the final netlist | all 24 chains, all 13 macros | pass, pass (planted fault caught) | `make scan-sim`, `make bist-final` |
-| hand-off views against sign-off | within 2% of the period | missed at two outputs' hold at SS (23.4 ps) | `make check-views` |
+| hand-off views against sign-off | within 2% of the period | all 132 figures within; at most 15.0 ps apart (setup at `m_axi_arvalid`, shift, SS) | `make check-views` |
 
-Closed: the specification (with the clock tree plan, the corrected planned size and the design as built), the RTL
-at `REQ_DEPTH` = 8, the testbench, the three bench figures, coverage and mutants, the four-state reset check, the
-RTL-to-netlist proof, hold in both modes at every corner (repaired at global routing on every short endpoint), the
-clock trees (port registers, clock-pin slew, `cfg_clk` balance), slew and capacitance, routing and DRC, netlist
-structure, the static drop of both rails, a timing ECO stage that runs through on the routed database and removes
-what a stopped resizer leaves bare, the CI split at global placement, the bump list and grid tables, BIST and scan
-on the final netlist, and the IR maps at 1.25 times the peak power.
+Closed: every sign-off class, with SIGNOFF PASS on the run above: the specification (with the clock tree plan,
+the corrected planned size and the design as built), the RTL at `REQ_DEPTH` = 8, the testbench, the three bench
+figures, coverage and mutants, the four-state reset check, the RTL-to-netlist proof, setup and hold in both modes
+at every corner, the clock trees (port registers, clock-pin slew, `cfg_clk` balance), slew and capacitance,
+routing and DRC, netlist structure, the static drop of both rails, the timing ECO stage on the routed database,
+the CI split at global placement, the bump list and grid tables, BIST and scan on the final netlist, and the IR
+maps at 1.25 times the peak power.
 
-Open: setup at SS (-27.1 ps; -9.6 ps in the first clean-checkout run, whose layout failed other classes), in
-`signoff/pending` with its cause and the attempts; the hand-off views' hold at two `rsp_data` outputs at SS, 2 ps
-over the check's allowance, cause not traced; and the ECO's routing after larger edits, which stopped on DRT-1231
-in the sixth clean-checkout run and left routing and deck markers although the ECO took the wires off the named
-cell's nets and routed again; with it, the useful-skew step that took setup at SS to -4.7 ps in that run.
+Open, none of them a sign-off check: the timing ECO's setup repair still stops on GRT-0703 and goes on by sizing
+alone; hold takes 12,549 delay and hold cells at global routing and 709 more in the ECO, which the review of the
+first pass read as a sign that the tree is still not right; the views' timing models differ from sign-off by up
+to 15.0 ps at a port; and the macros' typical-only timing views make every figure through them an
+estimate.
 
 ## Using it
 
@@ -134,3 +126,4 @@ final database and GDS. The design is one flat level, so flat timing across a hi
 - [runs/fourth-signoff.rst](runs/fourth-signoff.rst): the fourth clean-checkout sign-off run, hold at global routing
 - [runs/fifth-signoff.rst](runs/fifth-signoff.rst): the fifth clean-checkout sign-off run, release 1.1
 - [runs/sixth-signoff.rst](runs/sixth-signoff.rst): the sixth clean-checkout sign-off run, useful skew at the leaves
+- [runs/seventh-signoff.rst](runs/seventh-signoff.rst): the seventh clean-checkout sign-off run, release 1.2, with the ECO trials on the sixth run's database
