@@ -75,8 +75,9 @@ maps at 1.25 times the peak power.
 Open, none of them a sign-off check: the timing ECO's setup repair still stops on GRT-0703 and goes on by sizing
 alone; hold takes 12,549 delay and hold cells at global routing and 709 more in the ECO, which the review of the
 first pass read as a sign that the tree is still not right; the views' timing models differ from sign-off by up
-to 15.0 ps at a port; and the macros' typical-only timing views make every figure through them an
-estimate.
+to 15.0 ps at a port; setup at SS is met by 4.6 ps only, and detailed routing of this run did not repeat the sixth
+run's iterations, so a rebuild can land some ps either side; and the macros' typical-only timing views make every
+figure through them an estimate.
 
 ## Using it
 
