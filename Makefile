@@ -46,7 +46,8 @@ DPL_INPUTS = $(BUILD)/6_gpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/detail_pla
 CTS_INPUTS = $(BUILD)/7_dpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/clock_gates.tcl \
   $(PROJECT)/flow/clock_wires.tcl $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/clock_report.tcl $(PROJECT)/flow/clock_macros.tcl
 GRT_INPUTS = $(BUILD)/8_cts.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/global_route.tcl $(PROJECT)/flow/clock_report.tcl \
-  $(PROJECT)/flow/clock_early.tcl $(PROJECT)/flow/clock_skew.tcl $(PROJECT)/flow/hold_cells.tcl
+  $(PROJECT)/flow/clock_early.tcl $(PROJECT)/flow/clock_skew.tcl $(PROJECT)/flow/scan_order.tcl \
+  $(PROJECT)/flow/hold_cells.tcl $(BUILD)/synchronizers.txt
 DRT_INPUTS = $(BUILD)/9_grt.odb $(COMMON) $(PROJECT)/flow/detail_route.tcl
 ECO_INPUTS = $(BUILD)/10_drt.odb $(BUILD)/reports/10_drt_violations.rpt $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/eco.tcl \
   $(PROJECT)/flow/eco_route.tcl $(PROJECT)/flow/eco_reroute.tcl $(PROJECT)/flow/eco_vt.tcl $(PROJECT)/flow/eco_vt_apply.tcl
@@ -73,7 +74,7 @@ define stage
 	@test -f $(BUILD)/$(2).odb
 endef
 
-.PHONY: port-timing test synth synth-units floorplan global-place place cts groute route eco final gds libs signoff check-floorplan xcheck scan-sim targets bist-final model image ir-maps clean FORCE
+.PHONY: checksums hold-breakdown port-timing test synth synth-units floorplan global-place place cts groute route eco final gds libs signoff check-floorplan xcheck scan-sim targets bist-final model image ir-maps clean FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/4_pdn.odb
@@ -222,8 +223,15 @@ signoff: $(BUILD)/final.gds libs
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/final.odb || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory bist-final || failed="$$failed bist-final"; \
 	$(MAKE) --no-print-directory targets TARGET_ODB=$(BUILD)/final.odb || failed="$$failed targets"; \
+	$(MAKE) --no-print-directory checksums || failed="$$failed checksums"; \
 	if [ -n "$$failed" ]; then echo "==> make signoff: failed:$$failed"; exit 1; fi; \
 	echo "==> make signoff: every step passed"
+
+# Checksums of every stage database and the GDS, for comparing two runs
+checksums:
+	@mkdir -p $(BUILD)/reports
+	@$(PROJECT)/scripts/stage_checksums.sh $(BUILD) > $(BUILD)/reports/checksums.txt
+	@cat $(BUILD)/reports/checksums.txt
 
 # IR maps of both rails at 1.25 times the peak workload's power
 ir-maps:
@@ -267,6 +275,13 @@ port-timing:
 	  BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) PORT_ODB=$(BUILD)/final.odb PORT_PARASITICS=$(SIGNOFF_OUT)/parasitics \
 	  PORT_CORNER=$$corner openroad -no_init -threads 3 -exit scripts/port_timing.tcl 2>&1 | grep '^port_timing:' \
 	  || exit 1; done
+
+# Delay and hold cells by protected pin, stage and clock skew, on the sign-off run's extraction
+hold-breakdown:
+	@mkdir -p $(BUILD)/reports
+	@cd $(PROJECT) && BUILD_DIR=$(BUILD) FLOW_HOME=$(FLOW_HOME) FUNC_SDC=$(FUNC_SDC) HOLD_ODB=$(BUILD)/final.odb \
+	  HOLD_PARASITICS=$(SIGNOFF_OUT)/parasitics HOLD_REPORT=$(BUILD)/reports/hold_breakdown.txt \
+	  openroad -no_init -threads 3 -exit scripts/hold_breakdown.tcl
 
 # Murphi models of the protocol and the tag pipeline, outside CI
 model:

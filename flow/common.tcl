@@ -62,3 +62,10 @@ proc write_stage {name} {
   write_db $::build_dir/$name.odb
   stage_log "wrote $::build_dir/$name.odb"
 }
+
+# Fail when a scan input has dropped out of hold timing
+proc check_scan_hold_timed {stage} {
+  if {![llength [find_timing_paths -path_delay min -to [get_pins */SI] -group_path_count 1 -endpoint_path_count 1]]} {
+    error "$stage: the scan inputs are no longer timed for hold"
+  }
+}

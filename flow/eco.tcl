@@ -138,18 +138,27 @@ foreach inst $orphans {
 stage_log "eco: [llength $orphans] unconnected cells removed"
 stage_log "eco: repairing hold"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+# Leave the scan inputs to the delay cells below, at a margin of their own
+set_false_path -hold -to [get_pins */SI]
 if {[catch {repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin} message]} {
   lappend resizer_stops "hold: $message"
   stage_log "eco: the hold repair stopped: $message"
 }
+unset_path_exceptions -hold -to [get_pins */SI]
+check_scan_hold_timed eco
 
-# Endpoints short of the hold margin at either corner
+# Endpoints short of the hold margin at either corner, scan inputs by their own
 proc hold_misses {margin} {
   set names {}
   foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-    lappend names [get_full_name [get_property $end endpoint]]
+    set name [get_full_name [get_property $end endpoint]]
+    if {[string match */SI $name] && [$end slack] * 1e12 >= $::scan_eco_hold_margin} continue
+    lappend names $name
   }
   return $names
+}
+proc pin_margin {name} {
+  return [expr {[string match */SI $name] ? $::scan_eco_hold_margin : $::hold_margin}]
 }
 
 # Put a delay cell in front of each pin that is still short of hold.
@@ -169,7 +178,7 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach name [hold_misses $hold_margin] {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} continue
-    set need [expr {$hold_margin - [get_property $pin slack_min]}]
+    set need [expr {[pin_margin $name] - [get_property $pin slack_min]}]
     if {[get_property $pin slack_max] < $hold_setup_margin + min(60.0, 3.0 * $need)} continue
     set cell [lindex $delay_cells [expr {min(3, int($need / 6.0))}]]
     set box [[sta::sta_to_db_pin $pin] getBBox]

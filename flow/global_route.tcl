@@ -16,6 +16,11 @@ source $flow_dir/clock_early.tcl
 source $flow_dir/clock_skew.tcl
 detailed_placement
 
+# Stitch the scan chains again on the built tree
+estimate_parasitics -placement
+source $flow_dir/scan_order.tcl
+detailed_placement
+
 # Repair hold with delay cells at the register inputs
 source $flow_dir/hold_cells.tcl
 detailed_placement
@@ -56,10 +61,18 @@ repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100
 # routed wires, and the ECO's detailed routing then stopped at 85 violations,
 # some at the new cells' nets. They are repaired here instead, before
 # detailed routing lays out any wire.
-set hold_left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin]]
+set hold_left 0
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+  if {![string match */SI [get_full_name [$path pin]]]} { incr hold_left }
+}
 stage_log "grt: $hold_left endpoints short of $hold_margin ps of hold"
 set cells_before [llength [$block getInsts]]
+# Leave the scan inputs out, since flow/hold_cells.tcl repaired them to a
+# margin of their own
+set_false_path -hold -to [get_pins */SI]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -max_buffer_percent 40
+unset_path_exceptions -hold -to [get_pins */SI]
+check_scan_hold_timed grt
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 global_route -start_incremental
 detailed_placement

@@ -1,16 +1,13 @@
 # yasawa_l2 hold cells
 
 # Put delay cells in front of every register input that is short of hold,
-# one cell a round, sized by what the pin still needs. Chains are stitched by
-# location across subtrees of the clock, so a flop's QN often reaches the next
-# SI 60 to 150 ps before a late capture clock, and the resizer did not finish
-# on the 6,660 scan inputs and 3,260 other inputs in over half an hour. Scan
-# inputs carry no functional data and have 10 ns of setup in shift mode, so
-# they take a cell whatever their setup slack. Any other input takes one only
-# while its setup slack at WC covers three times the need, since the delay
-# cells are about three times slower at SS than at FF. The data macros' inputs
-# take them under the same rule: the macros need 50 ps of hold, and their
-# clock pins sit up to 100 ps after the lane registers that feed them.
+# one cell a round, sized by what the pin still needs. Scan inputs carry no
+# functional data and have 10 ns of setup in shift mode, so they take a cell
+# whatever their setup slack, at scan_hold_margin. Any other input takes one
+# only while its setup slack at WC covers three times the need, since the
+# delay cells are about three times slower at SS than at FF. The data macros'
+# inputs take them under the same rule: the macros need 50 ps of hold, and
+# their clock pins sit up to 100 ps after the lane registers that feed them.
 set hold_cell_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_cell_step 6.0
 
@@ -25,10 +22,13 @@ for {set round 1} {$round <= 8} {incr round} {
   set short {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
     set pin [$path pin]
-    set need [expr {$hold_margin - [$path slack] * 1e12}]
     set name [get_full_name $pin]
     if {[string first / $name] < 0} continue
-    if {![string match */SI $name]} {
+    if {[string match */SI $name]} {
+      set need [expr {$scan_hold_margin - [$path slack] * 1e12}]
+      if {$need <= 0} continue
+    } else {
+      set need [expr {$hold_margin - [$path slack] * 1e12}]
       if {![dict exists $setup_slack $name] || [dict get $setup_slack $name] < 3.0 * $need + 10.0} continue
     }
     lappend short [list $pin $need]

@@ -70,3 +70,10 @@ set thread_count 8
 # FF from 99% of the endpoints that global routing put within 15 ps of
 # failing (runs/hold-margin.rst). The post-route ECO repairs the rest.
 set hold_margin 15.0
+# Scan inputs take a margin of their own. Their steps stay within a leaf once
+# flow/scan_order.tcl has run, with no delay cell and a short wire, and
+# extraction moved the scan inputs near failure by at most 11.1 ps at FF on
+# release 1.2 (run record "Delay and hold cells"). The ECO's margin covers
+# its own routing.
+set scan_hold_margin 10.0
+set scan_eco_hold_margin 5.0

@@ -129,4 +129,4 @@ reason = "every burst has exactly two beats, so the fill buffers count beats and
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "a lockup latch holds the last bit wherever a scan chain passes from one clock tree to the other"
+reason = "a lockup latch holds the last bit wherever a scan chain passes from one clock tree to the other, or steps into a clock leaf whose arrival its hold slack cannot cover"
