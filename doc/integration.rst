@@ -59,11 +59,13 @@ Test
 - ``test_mode`` and ``scan_en`` are low in functional operation.
 - In shift mode the chip's clock controller switches ``clk`` and ``cfg_clk`` to the 100 MHz scan clock, and
   ``scan_en`` and ``test_mode`` are high. The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``, of
-  437 or 438 flops each (10,509 flops in all). Chains are stitched by location, and one lockup latch (DLLx1)
-  sits where a chain passes from the ``cfg_clk`` tree to the ``clk`` tree. Every scan flop (SDFHx1) inverts and
-  the latch does not, so a chain of an odd length inverts its data. The flow writes the order of every chain,
-  with each flop's clock, to ``scan_chains.txt`` in the build folder, and ``make scan-sim`` shifts a pattern
-  through all 24 chains of the final netlist.
+  433 to 443 flops each (10,509 flops in all). The chains follow the clock tree as built, leaf by leaf from the
+  latest clock to the earliest, so their order is not that of the placement. Lockup latches (DLLx1, transparent
+  while their clock is low) sit where a chain passes from the ``cfg_clk`` tree to the ``clk`` tree and where a step
+  reaches a later leaf than its hold allows. Every scan flop inverts and a latch does not, so a chain with an odd
+  number of flops inverts its data. The flow writes the order of every chain, latches included, with each
+  element's clock, to ``scan_chains.txt`` in the build folder, and ``make scan-sim`` shifts a pattern through all
+  24 chains of the final netlist.
 - The memory BIST runs from the control registers in functional mode.
 
 Hand-off views

@@ -285,6 +285,39 @@ The targets of both trees are these.
 
 The figures reached are in the timing section of the integration notes and in the run records.
 
+Scan chains
+~~~~~~~~~~~
+
+Every flop is swapped for a scan flop (SDFH, which has an inverting output only) before placement, and the
+10,509 flops form 24 chains from ``scan_in[i]`` to ``scan_out[i]``, each port behind a BUFx2 at its pin. The
+chains are first stitched by location at global placement, in 24 columns of the core, so that the placed design
+can be checked before any tree exists.
+
+A step between two flops meets hold only when the capturing flop's clock is not later than the launching flop's
+by more than the launching flop's clock-to-output delay covers. Within one leaf of the register tree the two
+clocks share their whole path, and a step has 12 to 37 ps of hold slack at FF on placement estimates. Between two
+leaves the 5% derates apply to the clock paths below the buffer where the leaves part, which the check does not
+take back. In release 1.2, whose chains kept the placement order, 77% of the steps crossed leaves, and 8,254 delay
+cells sat on scan inputs (run record "Delay and hold cells").
+
+At global routing, after the tree and the useful-skew buffers are in place and before hold is repaired, the chains
+are therefore stitched again from the built tree:
+
+- The leaves are sorted into 24 strips of the core's width, cfg_clk leaves first, and each strip is swept along y.
+  The chains are cut from that order at leaf boundaries, so that a leaf is split only where a chain's length
+  needs it, and every chain holds 433 to 443 flops (within 2.3%).
+- Within a chain, the leaves follow their mean clock arrival at FF from the latest to the earliest, in bands of
+  12 ps. Within a band, leaves under the same parent buffer are taken together, and the band is swept along y,
+  with the flops of each leaf in nearest-neighbour order.
+- A lockup latch (DLLx1, on the launching flop's clock) sits where a chain passes from the ``cfg_clk`` tree to the
+  ``clk`` tree, and wherever a step is still short of hold by more than 15 ps beyond its margin after the new
+  stitch. One latch takes the area of about four delay cells, which is what such a step would need.
+
+Scan inputs are repaired to 10 ps of hold at global routing and to 5 ps in the ECO, against 15 ps for every other
+input. Their steps have no delay cell and a short wire once they stay within a leaf, and extraction moved scan
+inputs near failure by at most 11.1 ps at FF in release 1.2. The resizer's hold repairs leave them out, since
+its margin applies to every endpoint alike.
+
 Planned size
 ------------
 
