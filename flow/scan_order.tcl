@@ -310,6 +310,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend ordered [list $in_buffer $out_buffer $order]
 }
 
+# Note the flops whose own paths have little setup slack at WC, before any
+# scan wire moves
+set scan_critical_ps 60.0
+set critical {}
+foreach inst $all_flops {
+  set pin [get_pins -quiet [plain [$inst getName]]/QN]
+  if {$pin ne "" && [get_property $pin slack_max] < $scan_critical_ps} { dict set critical [$inst getName] 1 }
+}
+
 # Take the old lockup latches and the buffers of the old scan wiring out
 foreach inst $old_lockups {
   set net [[$inst findITerm Q] getNet]
@@ -355,6 +364,28 @@ proc add_lockup {chain position previous_net launch} {
   $latch setPlacementStatus PLACED
   return $net
 }
+
+# Drive a long step from a buffer beside the launching flop. A step between
+# leaves can run across much of the chain's strip, and on the flop's output
+# that wire took up to 170 ps from its functional paths at WC. A flop with
+# less than scan_critical_ps of setup slack on its own paths gets the buffer
+# on any step, since even a few um of wire cost the data macro inputs 8 to
+# 15 ps.
+set scan_buffer_um 15.0
+set scan_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set scan_buffers 0
+proc add_scan_buffer {previous_net launch} {
+  global block scan_buffer scan_buffers
+  incr scan_buffers
+  set buffer [odb::dbInst_create $block $scan_buffer "scan_buffer_$scan_buffers"]
+  [$buffer findITerm A] connect $previous_net
+  set net [odb::dbNet_create $block "scan_buffer_${scan_buffers}_y"]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$launch getLocation]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 set lengths {}
 set chain_of {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -368,11 +399,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$previous ne "" && [domain $inst] ne [domain $previous]} {
       set previous_net [add_lockup $chain $position $previous_net $previous]
       dict set lockup_before [$inst getName] 1
+    } elseif {$previous ne ""} {
+      lassign [center $previous] px py
+      lassign [center $inst] x y
+      if {abs($x - $px) + abs($y - $py) > [dbu $scan_buffer_um] || [dict exists $critical [$previous getName]]} {
+        set previous_net [add_scan_buffer $previous_net $previous]
+      }
     }
     [$inst findITerm SI] connect $previous_net
     incr position
     set previous_net [[$inst findITerm QN] getNet]
     set previous $inst
+  }
+  lassign [center $previous] px py
+  lassign [center $out_buffer] x y
+  if {abs($x - $px) + abs($y - $py) > [dbu $scan_buffer_um] || [dict exists $critical [$previous getName]]} {
+    set previous_net [add_scan_buffer $previous_net $previous]
   }
   [$out_buffer findITerm A] connect $previous_net
 }
@@ -388,11 +430,12 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
   if {![string match */SI $name]} continue
   set capture [sta::sta_to_db_inst [[$path pin] instance]]
   set net [[$capture findITerm SI] getNet]
-  set launch ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} { set launch [$iterm getInst] }
+  set driver [[$net getFirstOutput] getInst]
+  if {[string match scan_buffer_* [$driver getName]]} {
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
   }
-  if {$launch eq ""} continue
+  if {![string match SDFH* [[$driver getMaster] getName]]} continue
+  set launch $driver
   [$capture findITerm SI] disconnect
   [$capture findITerm SI] connect [add_lockup [dict get $chain_of [$capture getName]] "s$skew_lockups" $net $launch]
   dict set lockup_before [$capture getName] 1
@@ -423,8 +466,8 @@ close $report
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-stage_log [format "scan: %d chains of %d to %d flops in %d bands, %d lockup latches (%d on steps short of hold), %d old buffers removed; latest step %.1f ps at BC; scan wiring %.0f um before, %.0f um after" \
-  $chain_count $shortest $longest $band_total $lockups $skew_lockups $removed_buffers $worst_step \
+stage_log [format "scan: %d chains of %d to %d flops in %d bands, %d lockup latches (%d on steps short of hold), %d buffers on steps over %.0f um or from %d flops short of %.0f ps of setup, %d old buffers removed; latest step %.1f ps at BC; scan wiring %.0f um before, %.0f um after" \
+  $chain_count $shortest $longest $band_total $lockups $skew_lockups $scan_buffers $scan_buffer_um [dict size $critical] $scan_critical_ps $removed_buffers $worst_step \
   [um $length_before] [um $length_after]]
 if {$longest > $shortest * (1.0 + $chain_balance)} {
   error "scan: chains of $shortest to $longest flops are not balanced within [expr {100 * $chain_balance}]%"
