@@ -281,6 +281,8 @@ for {set chain 1} {$chain < $chain_count} {incr chain} {
 lappend cuts $flop_count
 
 # Order each chain's leaves, cfg_clk flops first
+set clk_mean_wc [mean_clock_arrival clk WC]
+set clk_mean_bc [mean_clock_arrival clk BC]
 set ordered {}
 set band_total 0
 set length_after 0
@@ -305,6 +307,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$index < 0} { error "scan: a chain holds only synchronizer flops" }
     set moved [lindex $order $index]
     set order [concat [lreplace $order $index $index] [list $moved]]
+  }
+
+  # Start and end the chain on flops clocked near clk's mean, since the flops
+  # that scan_in and scan_out reach are port registers, held to the port
+  # limit from the mean. The latest and the earliest leaf would sit 60 to
+  # 115 ps from it at WC. Lockup latches below then take the steps into and
+  # out of the descending order.
+  set near {}
+  foreach inst $order {
+    if {[domain $inst] ne "clk" || [is_synchronizer $inst]} continue
+    set off [expr {max(abs([arrival_ps $inst WC] - $clk_mean_wc), abs([arrival_ps $inst BC] - $clk_mean_bc))}]
+    lappend near [list $inst $off]
+  }
+  set near [lsort -real -index 1 $near]
+  if {[llength $near] >= 2} {
+    set tail [lindex $near 0 0]
+    set order [lsearch -all -inline -not -exact $order $tail]
+    lappend order $tail
+    if {[domain [lindex $order 0]] eq "clk"} {
+      set head [lindex $near 1 0]
+      set order [concat [list $head] [lsearch -all -inline -not -exact $order $head]]
+    }
   }
   set length_after [expr {$length_after + [path_length [concat $in_buffer $order $out_buffer]]}]
   lappend ordered [list $in_buffer $out_buffer $order]
