@@ -45,6 +45,16 @@ proc vt_stem {master} {
 # every cell it swaps (32 nets open at sign-off in the trial), so this session
 # only lists the swaps, and flow/eco_vt_apply.tcl makes them on the database.
 set initial [instance_masters]
+
+# Keep the delay cells out of the swaps. The resizer counts a BUFx2 of another
+# flavour as a swap for an HB2, which would give up the cell's hold delay and
+# change its width (hold_cell19696 in the trial of d80a7b0).
+set delay_cells {}
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} { lappend delay_cells [string map {\\ ""} [$inst getName]] }
+}
+set_dont_touch [get_cells $delay_cells]
+stage_log "eco_vt: [llength $delay_cells] delay cells kept out of the swaps"
 set swapped 0
 set undone ""
 for {set round 1} {$round <= $rounds} {incr round} {
