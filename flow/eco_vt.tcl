@@ -71,7 +71,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set old [dict get $before $name]
     set new [[$inst getMaster] getName]
     if {$old eq $new} continue
-    if {[vt_stem $old] ne [vt_stem $new]} { error "eco_vt: the swap repair changed $name from $old to $new" }
+    # Undo a resize that is not a swap of flavour, since it may change the
+    # cell's width: the resizer's swap sequence also took place12212 from
+    # BUFx6f to BUFx12f in the eighth clean-checkout run
+    if {[vt_stem $old] ne [vt_stem $new]} {
+      replace_cell $name $old
+      stage_log "eco_vt: $name put back from $new to $old"
+      continue
+    }
     lappend changed [list $name $old]
   }
   read_parasitics $spef
