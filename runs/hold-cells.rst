@@ -321,4 +321,8 @@ scan inputs to 10 ps of hold at global routing and to 5 ps in the ECO, and every
 After
 -----
 
-The figures of the next clean-checkout run will be given here, from the same script on that run's database.
+The eighth clean-checkout run, with the chains stitched on the built tree, stopped in its ECO stage and made no
+final database. On its routed database (``10_drt.odb``, flow of 3094e7a), read with the ECO's input extraction,
+the script counted 5,597 delay and hold cells (460.6 um2) in 67,574 standard cells: 324 on scan inputs, 4,628 on
+register data inputs, 340 on data macro inputs and 305 on tag and sharer macro inputs. No step within a leaf has
+a cell, and 318 of 1,142 steps between leaves have one each (run record "Eighth clean-checkout sign-off run").

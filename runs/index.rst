@@ -318,6 +318,34 @@ routed GDS and through the full sign-off run.
      - 10,575.2
      - :doc:`seventh-signoff`
 
+   * - grt-trial-2, flow of 943cbee with ``unset_path_exceptions``, on release 1.2's clock tree database
+     - 9_grt (5 threads)
+     - -17.9 (WC, global route)
+     - -157.3
+     - -23.2 ps at WC on ``scan_in`` paths, left to the ECO
+     - not read
+     - not run
+     - not measured
+     - :doc:`eighth-signoff`
+   * - grt-trial-3, flow of d80a7b0, on release 1.2's clock tree database
+     - ECO (5 threads)
+     - -18.3 (WC, global route); -44.7 (WC, extracted, after the ECO)
+     - -200.3; -603.0
+     - +4.1 ps at BC after the ECO
+     - not read
+     - 0 router violations after the ECO
+     - not measured
+     - :doc:`eighth-signoff`
+   * - clean-8, flow of 3094e7a (started at d80a7b0)
+     - ECO, stopped in its threshold-voltage session
+     - -25.6 (WC, global route); -33.8 (WC, extracted, after the ECO's routing)
+     - -603.4; -946.2
+     - 0.0 ps at BC after the ECO's routing
+     - not read
+     - 0 router violations after the ECO's routing; no deck run
+     - 9,993.3 (``10_drt``)
+     - :doc:`eighth-signoff`
+
 Other records
 -------------
 
@@ -338,3 +366,5 @@ Other records
 - :doc:`fourth-signoff`: the fourth clean-checkout sign-off run, with hold repaired at global routing.
 - :doc:`fifth-signoff`: the fifth clean-checkout sign-off run, release 1.1.
 - :doc:`sixth-signoff`: the sixth clean-checkout sign-off run, with useful skew at the leaves.
+- :doc:`hold-cells`: delay and hold cells of release 1.2 by protected pin, stage and clock skew.
+- :doc:`repeatability`: where two clean-checkout runs of the same flow part.
