@@ -311,3 +311,40 @@ reason for L2, which changes commit 6e3da72.
      - the sign-off run on the sixth run's database with these swaps: no open net, setup at SS +5.5 ps; the
        seventh clean-checkout run: 6 swaps, 75,789 routed nets before and after, no open net in sign-off, setup at SS +4.6 ps
 
+   * - L11
+     - Release 1.2 had 13,242 delay and hold cells in 74,726, 8,254 of them on scan inputs. The chains kept the
+       order of the placement, so 8,076 of 10,509 steps ran between two leaves of the register tree, and the
+       derates of the clock paths below the buffer where the leaves part put 81% of them short of hold (run
+       record "Delay and hold cells").
+     - medium
+     - The chains are stitched again on the built tree at global routing (``flow/scan_order.tcl``): whole leaves
+       in 24 strips, each chain's leaves from the latest clock to the earliest in 12 ps bands with sibling
+       leaves together, lockup latches where a step stays short, buffers on long steps and on steps from
+       setup-critical flops, and each chain starting and ending near ``clk``'s mean. Scan inputs are repaired
+       to 10 ps of hold at global routing and 5 ps in the ECO (commits 943cbee, d80a7b0, 3094e7a).
+     - the eighth clean-checkout run's routed database: 324 cells on scan inputs against 8,254, 5,597 in all against
+       13,242, none on 9,343 steps within a leaf (run record "Eighth clean-checkout sign-off run"); open, since
+       that run missed setup by about 34 ps at WC and made no final database, and no chain was shifted through
+   * - L12
+     - Two clean-checkout runs of the same flow gave different detailed routes and figures a few ps apart, and
+       no run record gave a checksum of any database, so the stage where they parted was unknown.
+     - low
+     - ``make signoff`` writes the sha256 of every stage database and of the GDS (``scripts/stage_checksums.sh``).
+       The databases repeat up to ``8_cts_tree.odb``. The clock tree stage's setup repair frees two instance
+       headers in an order that varies between sessions, with the same netlist and placement; global routing
+       then differs in the guides of one clock net (run record "Repeatability of the stage databases"). No
+       setting tried makes the stage repeat, and the README names the signed-off database by its checksums.
+     - the eighth clean-checkout run: ``1_synth`` to ``8_cts_tree`` equal to the seventh run's and ``8_cts`` to the
+       sixth run's, with every checksum in its record; open, no setting tried makes the clock tree stage repeat
+   * - L13
+     - ``clk`` skew is 226.8 ps at SS on 519 ps of insertion, and hold repair pays for it: in release 1.2,
+       4,055 delay cells protect register data inputs and 924 macro inputs, and 2,733 of the register cells
+       sit on paths from input ports.
+     - medium
+     - Not changed in this release. The port paths start at a minimum input delay of 0 ps from the clock's
+       mean, which the specification's port limits fix, so a port register at the mean needs its whole hold
+       from the path. Of the paths between registers, 408 cells sit behind the useful-skew buffers that give
+       setup at SS its margin, 827 behind tree skew alone and 570 at the macros, whose tree the builder balances
+       against the registers' at the root only.
+     - open; the eighth clean-checkout run's routed database holds 4,628 cells on register data inputs and 645 on
+       macro inputs

@@ -309,6 +309,13 @@ are therefore stitched again from the built tree:
 - Within a chain, the leaves follow their mean clock arrival at FF from the latest to the earliest, in bands of
   12 ps. Within a band, leaves under the same parent buffer are taken together, and the band is swept along y,
   with the flops of each leaf in nearest-neighbour order.
+- Each chain starts and ends on a flop clocked near ``clk``'s mean at both corners. The flops that ``scan_in``
+  and ``scan_out`` reach are port registers, held to the port limit from the mean, and the latest and earliest
+  leaves sit 60 to 115 ps from it at the slow corner.
+- A step longer than 15 um, and any step from a flop whose own paths have less than 60 ps of setup slack at the
+  slow corner, is driven by a BUFx2 beside the launching flop, so that the scan wire does not load the flop's
+  functional output. Without these buffers the new order took setup at the slow corner from -21.0 to -163.3 ps
+  on placement estimates, through wires of up to 62 fF on flop outputs.
 - A lockup latch (DLLx1, on the launching flop's clock) sits where a chain passes from the ``cfg_clk`` tree to the
   ``clk`` tree, and wherever a step is still short of hold by more than 15 ps beyond its margin after the new
   stitch. One latch takes the area of about four delay cells, which is what such a step would need.
@@ -575,7 +582,9 @@ As built
 
 The figures below come from the seventh clean-checkout sign-off run (run record "Seventh clean-checkout sign-off
 run"), of the flow of commit 8150e44, release 1.2, whose sign-off run ended SIGNOFF PASS. Figures through the SRAM macros rest on their
-typical-only timing views and are estimates.
+typical-only timing views and are estimates. Release 1.2's chains keep the placement order. The chains of the
+current flow, described under "Scan chains", have not yet been signed off (run record "Eighth clean-checkout
+sign-off run").
 
 .. list-table::
    :header-rows: 1

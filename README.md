@@ -10,31 +10,53 @@ flat level.
 
 ## Status
 
-**Release 1.2, signed off.** Release 1.2 is the layout that the seventh clean-checkout sign-off run built
-([runs/seventh-signoff.rst](runs/seventh-signoff.rst)): `make signoff SIGNOFF_FLAGS=--record`, as one command, in a
-fresh clone of commit 8150e44 with an empty build folder. The flow, constraints and RTL of the current commit are
-those of 8150e44, so `make signoff` here rebuilds that layout. Every figure below comes from that run unless the
-table says otherwise. The macros have a typical timing view only, so every timing figure through them is an
-estimate.
+**Release 1.2 stays the signed-off release. Release 1.3 is not signed off.** Release 1.3 stitches the scan chains
+again on the built clock tree, to recover the area and power that release 1.2 spent on hold cells. Its
+clean-checkout run ([runs/eighth-signoff.rst](runs/eighth-signoff.rst)) is `make signoff SIGNOFF_FLAGS=--record`
+of commit 3094e7a in a clone with an empty build folder. That run was started at d80a7b0 and restarted once, by
+hand, from its clock tree database after a one-file fix, and one file of its ECO changed while the stage ran. It
+did not reach sign-off: its ECO stage stopped in the threshold-voltage session at a resize that was not a swap of
+flavour, so it made no final database or GDS. Before it stopped, the hold cells had fallen as planned, but setup at
+WC read -33.8 ps on the ECO's own extraction, where release 1.2 read -0.9 ps at the same point and signed off at
++4.6 ps. `signoff run --release`, `make views` and `make check-views` were not run. The layout picture and the
+views are release 1.2's.
 
-The run's sign-off ended SIGNOFF PASS with no pending row, and `make xcheck`, `make scan-sim`, `make bist-final` and
-`make targets` passed on the same database. Setup at SS, open in every earlier run, is met by 4.6 ps. Two
-changes closed it. Useful skew at global routing delays the leaves that clocked the arbiter and invalidation queue
-registers 40 to 50 ps before the clock's mean, each delay bounded by the setup slack of the paths that the leaf's
-own registers launch. The timing ECO then routes the whole design again from its global route, which ends clean
-where routing among the old wires stopped on DRT-1231, and swaps threshold voltages on the extracted wires to take
-back what the new wires moved, without moving a wire. `signoff run --release`, run afterwards on the same database with its own output folder, also ended SIGNOFF
-PASS (29 passed).
+Release 1.2 is the layout that the seventh clean-checkout sign-off run built
+([runs/seventh-signoff.rst](runs/seventh-signoff.rst)) from commit 8150e44. Its sign-off ended SIGNOFF PASS (28
+passed, `signoff run --release` 29) with `make xcheck`, `make scan-sim`, `make bist-final` and `make targets`
+passing. The flow of the current commit differs from 8150e44 in the scan chains and the hold margin of the scan
+inputs, so `make signoff` here builds the release 1.3 layout, not release 1.2's. The macros have a typical timing
+view only, so every timing figure through them is an estimate.
+
+| figure | release 1.2 (final layout) | release 1.3 flow (eighth run, routed database before the ECO) |
+|---|---|---|
+| delay and hold cells on scan inputs | 8,254 | 324 (target 500) |
+| on register data inputs / macro inputs / output ports | 4,055 / 924 / 9 | 4,628 / 645 / 0 |
+| all delay and hold cells | 13,242, 1,088.0 um2 | 5,597, 460.6 um2 (target 6,600), and 41 more from the ECO |
+| standard cells, area, utilization | 74,726, 10,575.2 um2, 58.32% | 67,574, 9,993.3 um2, 57.47% |
+| chains | 24 of 437 or 438 flops, placement order | 24 of 433 to 443 flops, on the built tree |
+| lockup latches, scan buffers, scan wiring | 1, none, 42.2 mm | 110, 413, 51.4 mm |
+| setup at WC, end of global routing | -2.7 ps | -25.6 ps |
+| setup / hold at WC after the ECO's routing | -0.9 / +19.8 ps | -33.8 / +11.9 ps |
+| hold at BC after the ECO's routing | +5.8 ps | 0.0 ps |
+| setup at SS / TT / FF, sign-off | +4.6 / +95.5 / +139.8 ps | not run |
+| hold at SS / TT / FF, sign-off | +19.8 / +13.5 / +5.8 ps | not run |
+| power at TT in the peak workload, leakage | 80.33 mW (24.1 mW outside the macros), 0.15 mW | not run |
+
+The release 1.3 figures come from the hold-cell script on the routed database, and from the ECO's log. The
+stage checksums of the run are in its record.
 
 The hand-off views build from the final database with `make views` (GDS, abstract LEF, Liberty models at SS, TT and
 FF in both modes, netlists with and without physical cells, SPEF at each corner, SDC), and `make check-views`
-checks them against the sign-off run. On this database all 132 of its figures passed; the Liberty models now
+checks them against the sign-off run. On the release 1.2 database all 132 of its figures passed; the Liberty models now
 leave the output load out of their clock-to-output tables and give the min model the early input loads, which
 took the hold of `rsp_data[43]` at SS from 23.4 ps above the sign-off run on release 1.1 to within the allowance
 ([runs/views.rst](runs/views.rst)). The integration notes say how to use the views.
 
 The RTL was frozen at d5e9e1f and changed once since, at 6e3da72, to drop 68 duplicate registers that synthesis
 merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
+
+The targets against release 1.2, the signed-off layout:
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -64,7 +86,7 @@ merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
 | scan chains, BIST on the final netlist | all 24 chains, all 13 macros | pass, pass (planted fault caught) | `make scan-sim`, `make bist-final` |
 | hand-off views against sign-off | within 2% of the period | all 132 figures within; at most 15.0 ps apart (setup at `m_axi_arvalid`, shift, SS) | `make check-views` |
 
-Closed: every sign-off class, with SIGNOFF PASS on the run above: the specification (with the clock tree plan,
+Closed in release 1.2: every sign-off class, with SIGNOFF PASS on its run: the specification (with the clock tree plan,
 the corrected planned size and the design as built), the RTL at `REQ_DEPTH` = 8, the testbench, the three bench
 figures, coverage and mutants, the four-state reset check, the RTL-to-netlist proof, setup and hold in both modes
 at every corner, the clock trees (port registers, clock-pin slew, `cfg_clk` balance), slew and capacitance,
@@ -72,12 +94,21 @@ routing and DRC, netlist structure, the static drop of both rails, the timing EC
 the CI split at global placement, the bump list and grid tables, BIST and scan on the final netlist, and the IR
 maps at 1.25 times the peak power.
 
-Open, none of them a sign-off check: the timing ECO's setup repair still stops on GRT-0703 and goes on by sizing
-alone; hold takes 12,549 delay and hold cells at global routing and 709 more in the ECO, which the review of the
-first pass read as a sign that the tree is still not right; the views' timing models differ from sign-off by up
-to 15.0 ps at a port; setup at SS is met by 4.6 ps only, and detailed routing of this run did not repeat the sixth
-run's iterations, so a rebuild can land some ps either side; and the macros' typical-only timing views make every
-figure through them an estimate.
+Open in release 1.2, none of them a sign-off check: the timing ECO's setup repair still stops on GRT-0703 and
+goes on by sizing alone; 13,242 delay and hold cells, 8,254 of them on scan inputs; the views' timing models differ
+from sign-off by up to 15.0 ps at a port; setup at SS is met by 4.6 ps only; and the macros' typical-only timing
+views make every figure through them an estimate.
+
+Open in the release 1.3 flow (signoff/pending): setup, which the restitched layout misses by about 34 ps at WC
+after the ECO's routing, with the setup repair at global routing ending 20 ps worse than release 1.2's and hold
+cells on setup-critical paths; the ECO's threshold-voltage session, whose fix (put back any resize that is not a
+swap of flavour) has not run; a scan shift simulation of the new chains on a final netlist; the hold-cell targets
+on a final database; and a run that is one command. The functional hold cells (register and macro inputs, 5,273
+on the routed database) are not reduced: 2,733 of release 1.2's sit on input paths whose minimum delay of 0 ps at
+the clock's mean the specification's port limits fix, and the rest behind useful skew, tree skew and the macro
+tree (review finding L13). Two clean-checkout runs of one flow give databases that repeat up to the clock tree and
+then part in the setup repair's bookkeeping and one clock net's global route (review finding L12); the run
+records give each stage's sha256. Release 1.2's signed-off database is the seventh run's `final.odb` (sha256 baffd7942614dc1898935e0c24b3b00a278f36334a4d41f4247d54058e52d58e) with its `final.gds` (sha256 2522c6bcd6f9a914294c6744a27381f30cd83a0105ad62d5d9e0c0e3deae841a).
 
 ## Using it
 
@@ -96,6 +127,8 @@ which builds the testbench with Verilator and runs its twelve runs. Other target
 | `make check-views` | times the LEF and Liberty under a one-instance top, and the netlist with its SPEF and SDC, against the sign-off run |
 | `make bist-final` | memory BIST on the final netlist, clean and with a planted fault |
 | `make ir-maps` | IR maps of both rails at 1.25 times the peak power, from the sign-off run |
+| `make hold-breakdown` | every delay and hold cell by the pin it protects, the stage that placed it and the clock skew of its path, from the sign-off run's extraction |
+| `make checksums` | sha256 of every stage database and of the GDS, also written by `make signoff` |
 | `make port-timing` | worst setup and hold slack of each edge's ports at SS, TT and FF, from the sign-off run's extraction |
 | `make libs` | run-time copies of the macros' Liberty without power tables, for the power and IR figures |
 | `make image` | the placed and routed pictures in `doc/images/` |
@@ -128,3 +161,6 @@ final database and GDS. The design is one flat level, so flat timing across a hi
 - [runs/fifth-signoff.rst](runs/fifth-signoff.rst): the fifth clean-checkout sign-off run, release 1.1
 - [runs/sixth-signoff.rst](runs/sixth-signoff.rst): the sixth clean-checkout sign-off run, useful skew at the leaves
 - [runs/seventh-signoff.rst](runs/seventh-signoff.rst): the seventh clean-checkout sign-off run, release 1.2, with the ECO trials on the sixth run's database
+- [runs/hold-cells.rst](runs/hold-cells.rst): delay and hold cells by protected pin, stage and clock skew
+- [runs/repeatability.rst](runs/repeatability.rst): where two runs of the same flow part
+- [runs/eighth-signoff.rst](runs/eighth-signoff.rst): the eighth clean-checkout sign-off run, scan chains on the built tree, with its trials
