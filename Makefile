@@ -46,7 +46,7 @@ DPL_INPUTS = $(BUILD)/6_gpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/detail_pla
 CTS_INPUTS = $(BUILD)/7_dpl.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/cts.tcl $(PROJECT)/flow/clock_gates.tcl \
   $(PROJECT)/flow/clock_wires.tcl $(PROJECT)/flow/clock_trunk.tcl $(PROJECT)/flow/clock_report.tcl $(PROJECT)/flow/clock_macros.tcl
 GRT_INPUTS = $(BUILD)/8_cts.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/global_route.tcl $(PROJECT)/flow/clock_report.tcl \
-  $(PROJECT)/flow/clock_early.tcl $(PROJECT)/flow/clock_skew.tcl $(PROJECT)/flow/scan_order.tcl \
+  $(PROJECT)/flow/clock_early.tcl $(PROJECT)/flow/clock_skew.tcl $(PROJECT)/flow/clock_late.tcl $(PROJECT)/flow/scan_order.tcl \
   $(PROJECT)/flow/hold_cells.tcl $(BUILD)/synchronizers.txt
 DRT_INPUTS = $(BUILD)/9_grt.odb $(COMMON) $(PROJECT)/flow/detail_route.tcl
 ECO_INPUTS = $(BUILD)/10_drt.odb $(BUILD)/reports/10_drt_violations.rpt $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/eco.tcl \

@@ -14,6 +14,7 @@ source $flow_dir/clock_report.tcl
 estimate_parasitics -placement
 source $flow_dir/clock_early.tcl
 source $flow_dir/clock_skew.tcl
+source $flow_dir/clock_late.tcl
 detailed_placement
 
 # Stitch the scan chains again on the built tree
