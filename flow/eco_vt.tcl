@@ -32,6 +32,21 @@ proc instance_masters {} {
   return $masters
 }
 
+# Signal pins and their nets, by instance, to find the resizer's pin swaps
+proc instance_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set list {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      lappend list [[$iterm getMTerm] getName] $net
+    }
+    dict set pins [$inst getName] $list
+  }
+  return $pins
+}
+
 proc vt_stem {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {} stem
   return $stem
@@ -60,6 +75,8 @@ set undone ""
 for {set round 1} {$round <= $rounds} {incr round} {
   if {[sta::worst_slack -max -corner WC] >= 0.0} break
   set before [instance_masters]
+  set pins_before [instance_pins]
+  set hold_before [expr {min([sta::worst_slack -min -corner WC], [sta::worst_slack -min -corner BC])}]
   if {[catch {repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100} message]} {
     stage_log "eco_vt: the swap repair stopped: $message"
   }
@@ -81,9 +98,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     lappend changed [list $name $old]
   }
+  # Put back the resizer's pin swaps, which would need new wires, and which
+  # the swap list cannot carry: in the ninth run's trial the session read
+  # -1.0 ps with them, and the database -10.4 ps after the swaps alone
+  set unswapped 0
+  dict for {name list} [instance_pins] {
+    set old_list [dict get $pins_before $name]
+    if {$list eq $old_list} continue
+    set inst [$block findInst $name]
+    foreach {pin net} $list { [$inst findITerm $pin] disconnect }
+    foreach {pin net} $old_list { [$inst findITerm $pin] connect $net }
+    incr unswapped
+  }
+  if {$unswapped} { stage_log "eco_vt: pins of $unswapped cells put back as they were" }
   read_parasitics $spef
   set hold [expr {min([sta::worst_slack -min -corner WC], [sta::worst_slack -min -corner BC])}]
-  if {$hold < 0.0} {
+  # Undo a round that takes hold below zero, or further below it than it was.
+  # The ninth run's trial undid 15 swaps that took setup from -17.7 to +5.1 ps,
+  # since hold stood at -4.4 ps at BC before them, at an input that no swap
+  # touched.
+  if {$hold < min(0.0, $hold_before - 0.05)} {
     foreach item $changed { replace_cell {*}$item }
     read_parasitics $spef
     set undone [format "round %d undone: its %d swaps took hold to %.1f ps" $round [llength $changed] $hold]
@@ -95,20 +129,87 @@ for {set round 1} {$round <= $rounds} {incr round} {
     [sta::worst_slack -max -corner WC]]
   if {![llength $changed]} break
 }
+
+# Repair what hold is left by swaps to a slower flavour (SL to L, L to R) on
+# the shortest paths, which needs no new wire either. Each round takes, for
+# every endpoint under hold_target ps, the cell of its shortest path with the
+# most setup slack at its output, and keeps the swap only while that output
+# keeps setup_margin ps of setup slack, the worst of every path through it. A
+# slower cell only lengthens the paths through it, so no other hold slack
+# falls. In the ninth run's trial the ECO's routing left
+# u_req_queue.newest_write 4.4 ps short of hold at BC, on a path from
+# req_valid into a leaf clocked 54 ps after the mean, whose delay cell at the
+# pin the ECO had not placed for lack of setup room.
+set hold_target 2.0
+proc vt_slower {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem flavour]} {
+    return "$stem[dict get {SL L L R} $flavour]"
+  }
+  return ""
+}
+set hold_swaps 0
+for {set round 1} {$round <= 8} {incr round} {
+  set chosen {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
+    set best ""
+    set best_slack $setup_margin
+    # The path's pins run from the endpoint back; pass the endpoint and stop
+    # at the startpoint, so that no cell of the clock tree is slowed
+    foreach pin [lrange [[$end path] pins] 1 end] {
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0} break
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {[$master findMTerm CLK] ne "NULL" || [$master isBlock]} break
+      if {[get_property $pin direction] ne "output"} continue
+      if {[string match HB* [$master getName]]} continue
+      set slower [vt_slower [$master getName]]
+      if {$slower eq "" || [[ord::get_db] findMaster $slower] eq "NULL"} continue
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || $slack eq "INF"} continue
+      if {$slack > $best_slack} {
+        set best [list [$inst getName] [$master getName] $slower [get_full_name $pin]]
+        set best_slack $slack
+      }
+    }
+    if {$best ne "" && ![dict exists $chosen [lindex $best 0]]} { dict set chosen [lindex $best 0] [lrange $best 1 end] }
+  }
+  if {![dict size $chosen]} break
+  dict for {name item} $chosen {
+    lassign $item old new pin_name
+    replace_cell $name $new
+  }
+  read_parasitics $spef
+  set kept 0
+  dict for {name item} $chosen {
+    lassign $item old new pin_name
+    if {[get_property [get_pins $pin_name] slack_max] < $setup_margin} {
+      replace_cell $name $old
+    } else {
+      incr kept
+    }
+  }
+  read_parasitics $spef
+  incr hold_swaps $kept
+  stage_log [format "eco_vt: hold round %d, %d swaps to a slower flavour tried, %d kept; hold at WC %.1f ps, at BC %.1f ps" \
+    $round [dict size $chosen] $kept [sta::worst_slack -min -corner WC] [sta::worst_slack -min -corner BC]]
+  if {!$kept} break
+}
+
 set slacks_after [corner_slacks]
 log_slacks "after the swaps" $slacks_after
 
 # List the swaps
 set out [open $build_dir/reports/11_eco_vt_swaps.txt w]
 dict for {name master} [instance_masters] {
-  if {$master ne [dict get $initial $name]} { puts $out "$name [dict get $initial $name] $master" }
+  if {$master ne [dict get $initial $name]} { puts $out [list $name [dict get $initial $name] $master] }
 }
 close $out
 
 # Report
 set report [open $build_dir/reports/11_eco.rpt a]
 puts $report ""
-puts $report "Threshold-voltage swaps on the extracted wires: $swapped cells[expr {$undone ne "" ? ", $undone" : ""}]"
+puts $report "Threshold-voltage swaps on the extracted wires: $swapped cells for setup[expr {$undone ne "" ? " ($undone)" : ""}], $hold_swaps to a slower flavour for hold"
 puts $report [format "%-7s %-7s %10s %10s %10s %10s" Corner Stage "Setup WNS" "Setup TNS" "Hold WNS" "Hold TNS"]
 foreach corner {WC BC} {
   foreach {stage slacks} [list before $slacks_before swapped $slacks_after] {
