@@ -322,9 +322,9 @@ reason for L2, which changes commit 6e3da72.
        leaves together, lockup latches where a step stays short, buffers on long steps and on steps from
        setup-critical flops, and each chain starting and ending near ``clk``'s mean. Scan inputs are repaired
        to 10 ps of hold at global routing and 5 ps in the ECO (commits 943cbee, d80a7b0, 3094e7a).
-     - the eighth clean-checkout run's routed database: 324 cells on scan inputs against 8,254, 5,597 in all against
-       13,242, none on 9,343 steps within a leaf (run record "Eighth clean-checkout sign-off run"); open, since
-       that run missed setup by about 34 ps at WC and made no final database, and no chain was shifted through
+     - the ninth clean-checkout run's final database: 340 cells on scan inputs against 8,254, 6,022 in all against
+       13,242, and ``make scan-sim`` passed on all 24 chains of its final netlist (run record "Ninth clean-checkout
+       sign-off run"); open, since that run did not sign off (setup at SS -31.7 ps, review finding L14)
    * - L12
      - Two clean-checkout runs of the same flow gave different detailed routes and figures a few ps apart, and
        no run record gave a checksum of any database, so the stage where they parted was unknown.
@@ -348,3 +348,27 @@ reason for L2, which changes commit 6e3da72.
        against the registers' at the root only.
      - open; the eighth clean-checkout run's routed database holds 4,628 cells on register data inputs and 645 on
        macro inputs
+   * - L14
+     - The eighth clean-checkout run, the first with the chains stitched on the built tree, missed setup by 33.8 ps
+       at WC after the ECO's routing, against 0.9 ps in release 1.2. Its setup repair at global routing stopped at
+       -22.4 ps against -1.8 ps, on a path from the fill buffers' ``buffer_busy[0]`` into data macro 1's
+       ``wd_in[36]``; the leaf of that register clocked it 126 ps after the mean, behind three long-wire buffers,
+       and nine of the ten worst paths after the ECO started there. About 20 ps of the difference on that path was
+       clock arrival on the global route's wires, launch 8.8 ps later and capture 11.2 ps earlier than in release
+       1.2, with the clock buffers in place. Separately, the delay cells at register inputs were charged three
+       times the hold need plus 10 ps of setup, while the cell chosen for the upper end of its 6 ps step takes 23
+       to 97 ps at WC; the acknowledgement queue's ``ahead[1]`` read -35.4 ps on placement estimates behind an
+       HB2xp67 of 40.9 ps.
+     - high
+     - Registers clocked more than 50 ps after the mean whose launch paths have less than 30 ps of setup slack move
+       to the nearest earlier leaf of the same ungated tree within 25 um, while their own inputs keep 15 ps
+       (``flow/clock_late.tcl``); a delay cell at a register or macro input is charged its own delay at WC plus
+       15 ps (``flow/hold_cells.tcl``), commit 9f9aed3. On the eighth run's clock tree database, the setup repair at
+       global routing then ended at +15.0 ps, its margin, and global routing at -7.1 ps (TNS -10.6 ps) after the
+       hold repair; with the hold-cell rule alone it ended at -22.3 ps.
+     - the ninth clean-checkout run (9f9aed3, one command): setup at global routing -7.1 ps (TNS -10.6 ps)
+       against -25.6 ps, but after the ECO's routing of the whole design -31.7 ps at WC, from +4.3 ps after the
+       ECO's repair, and -31.7 ps at SS in sign-off, hold -0.3 ps at FF; the ECO's threshold-voltage session undid
+       its swaps since hold already stood below zero. Commit b4828dc fixes that session (run record "Ninth
+       clean-checkout sign-off run"); on that run's ECO database it reads -10.4 ps and hold +0.8 ps. Open: the
+       loss in the ECO's routing

@@ -60,14 +60,15 @@ Test
 - In shift mode the chip's clock controller switches ``clk`` and ``cfg_clk`` to the 100 MHz scan clock, and
   ``scan_en`` and ``test_mode`` are high. The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``. In
   release 1.2 they hold 437 or 438 flops each (10,509 flops in all), in the order of the placement, with one lockup
-  latch. In the flow of the current commit, which is not yet signed off, they hold 433 to 443 flops and follow the
+  latch. In the flow of the current commit, which is not yet signed off, they held 431 to 446 flops in its ninth
+  clean-checkout run, with 108 lockup latches, and follow the
   clock tree as built, leaf by leaf from the latest clock to the earliest, each starting and ending on a flop
   clocked near the mean, so their order is not that of the placement. Lockup latches (DLLx1, transparent
   while their clock is low) sit where a chain passes from the ``cfg_clk`` tree to the ``clk`` tree and where a step
   reaches a later leaf than its hold allows. Every scan flop inverts and a latch does not, so a chain with an odd
   number of flops inverts its data. The flow writes the order of every chain, latches included, with each
   element's clock, to ``scan_chains.txt`` in the build folder, and ``make scan-sim`` shifts a pattern through all
-  24 chains of the final netlist.
+  24 chains of the final netlist; on the ninth clean-checkout run's final netlist all 24 passed.
 - The memory BIST runs from the control registers in functional mode.
 
 Hand-off views

@@ -267,6 +267,18 @@ that the leaf's own registers launch. The setup misses of the earlier runs ended
 queue registers whose leaves clocked them 40 to 50 ps before the mean, while the port budgets count from the mean
 (run record "Sixth clean-checkout sign-off run").
 
+Delay buffers cannot make a leaf earlier, and the register tree's latest leaves, behind the long-wire buffers, are
+clocked up to 125 ps after the mean at the slow corner. After the useful-skew buffers, a register of ``clk``'s
+ungated tree that is clocked more than 50 ps after the mean and launches paths with less than 30 ps of setup slack
+on placement estimates is therefore moved to the nearest leaf within 25 um that clocks it at least 30 ps earlier,
+whose driver reaches the ``clk`` pin through buffers only, whose net has fewer than 20 pins, and for which the
+register's own data input keeps 15 ps of setup slack. Its launch paths gain the difference, its capture path gives
+it up, and the hold that its launch paths lose is repaired with the rest. In the eighth clean-checkout run the setup
+repair at global routing stopped at -22.4 ps on a path from the fill buffers' ``buffer_busy[0]``, whose leaf clocked
+it 126 ps after the mean; on that run's clock tree database, eight registers moved, ``buffer_busy[0]`` 71.8 ps
+earlier, and the repair ended with every endpoint above its 15 ps margin (run record "Ninth clean-checkout sign-off
+run").
+
 The targets of both trees are these.
 
 .. list-table::
@@ -305,7 +317,7 @@ are therefore stitched again from the built tree:
 
 - The leaves are sorted into 24 strips of the core's width, cfg_clk leaves first, and each strip is swept along y.
   The chains are cut from that order at leaf boundaries, so that a leaf is split only where a chain's length
-  needs it, and every chain holds 433 to 443 flops (within 2.3%).
+  needs it; in the ninth clean-checkout run the chains held 431 to 446 flops (3.48% apart).
 - Within a chain, the leaves follow their mean clock arrival at FF from the latest to the earliest, in bands of
   12 ps. Within a band, leaves under the same parent buffer are taken together, and the band is swept along y,
   with the flops of each leaf in nearest-neighbour order.

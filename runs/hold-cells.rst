@@ -326,3 +326,10 @@ final database. On its routed database (``10_drt.odb``, flow of 3094e7a), read w
 the script counted 5,597 delay and hold cells (460.6 um2) in 67,574 standard cells: 324 on scan inputs, 4,628 on
 register data inputs, 340 on data macro inputs and 305 on tag and sharer macro inputs. No step within a leaf has
 a cell, and 318 of 1,142 steps between leaves have one each (run record "Eighth clean-checkout sign-off run").
+
+The ninth clean-checkout run (flow of 9f9aed3) made a final database. The script, read with that run's sign-off
+extraction (SS for WC, FF for BC), counted 6,022 delay and hold cells (522.1 um2) in 67,940 standard cells
+(10,046.0 um2): 340 on scan inputs (324 from global routing, 16 from the ECO), 4,933 on register data inputs, 444
+on data macro inputs and 305 on tag and sharer macro inputs, against 13,242 (1,088.0 um2) in release 1.2. Both
+targets are met on it: at most 500 on scan inputs and 6,600 in all. That run did not sign off (setup at SS
+-31.7 ps; run record "Ninth clean-checkout sign-off run").

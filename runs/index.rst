@@ -345,6 +345,33 @@ routed GDS and through the full sign-off run.
      - 0 router violations after the ECO's routing; no deck run
      - 9,993.3 (``10_drt``)
      - :doc:`eighth-signoff`
+   * - grt-trial-4, flow of 9f9aed3 without the late-register step, on the eighth run's clock tree database
+     - 9_grt, stopped after the setup repair (7 threads)
+     - -22.3 (WC, global route, end of the setup repair)
+     - -99.1 (violating endpoints under the margin)
+     - not reached
+     - not read
+     - not run
+     - not measured
+     - :doc:`ninth-signoff`
+   * - grt-trial-5, flow of 9f9aed3, on the eighth run's clock tree database
+     - final (7 threads)
+     - -7.1 (WC, global route); -17.7 (WC, extracted, after the ECO's routing)
+     - -10.6; -34.5
+     - -4.4 ps at BC after the ECO's routing
+     - not read
+     - 0 router violations after the ECO's routing; no deck run
+     - not measured
+     - :doc:`ninth-signoff`
+   * - clean-9, flow of 9f9aed3, one command
+     - sign-off, OPEN (``slack``)
+     - -7.1 (WC, global route); -31.7 (SS, sign-off)
+     - -10.6; not read
+     - -0.3 ps at FF in sign-off
+     - not read
+     - 0 and 0, pass
+     - 10,046.0
+     - :doc:`ninth-signoff`
 
 Other records
 -------------

@@ -11,40 +11,45 @@ flat level.
 ## Status
 
 **Release 1.2 stays the signed-off release. Release 1.3 is not signed off.** Release 1.3 stitches the scan chains
-again on the built clock tree, to recover the area and power that release 1.2 spent on hold cells. Its
-clean-checkout run ([runs/eighth-signoff.rst](runs/eighth-signoff.rst)) is `make signoff SIGNOFF_FLAGS=--record`
-of commit 3094e7a in a clone with an empty build folder. That run was started at d80a7b0 and restarted once, by
-hand, from its clock tree database after a one-file fix, and one file of its ECO changed while the stage ran. It
-did not reach sign-off: its ECO stage stopped in the threshold-voltage session at a resize that was not a swap of
-flavour, so it made no final database or GDS. Before it stopped, the hold cells had fallen as planned, but setup at
-WC read -33.8 ps on the ECO's own extraction, where release 1.2 read -0.9 ps at the same point and signed off at
-+4.6 ps. `signoff run --release`, `make views` and `make check-views` were not run. The layout picture and the
-views are release 1.2's.
+again on the built clock tree, to recover the area and power that release 1.2 spent on hold cells. Its ninth
+clean-checkout run ([runs/ninth-signoff.rst](runs/ninth-signoff.rst)) is `make signoff SIGNOFF_FLAGS=--record`
+of commit 9f9aed3, as one command, in a clone with an empty build folder. It ended SIGNOFF OPEN: 27 checks passed
+and `slack` stayed open, with setup at SS -31.7 ps and hold at FF -0.3 ps. `make xcheck`, `make scan-sim` (all 24
+new chains on the final netlist), `make bist-final` and `make targets` passed, and the hold-cell targets are met
+on its final database. `signoff run --release`, `make views` and `make check-views` were not run on it. The
+layout picture and the views are release 1.2's.
+
+The current commit also changes the ECO's threshold-voltage session (commit b4828dc). On the ninth run's ECO
+database that session takes setup at WC from -31.7 to -10.4 ps and hold at BC from -0.3 to +0.8 ps; it has not
+run inside a clean-checkout run.
+
+| figure | release 1.2 (seventh run, final) | release 1.3 flow (ninth run, final) |
+|---|---|---|
+| delay and hold cells on scan inputs | 8,254 | 340 (target 500) |
+| on register data inputs / data macro / tag and sharer macro inputs / output ports | 4,055 / 584 / 340 / 9 | 4,933 / 444 / 305 / 0 |
+| all delay and hold cells | 13,242, 1,088.0 um2 | 6,022, 522.1 um2 (target 6,600) |
+| standard cells, area, utilization | 74,726, 10,575.2 um2, 58.32% | 67,940, 10,046.0 um2, 57.97% |
+| chains | 24 of 437 or 438 flops, placement order | 24 of 431 to 446 flops, on the built tree |
+| lockup latches, scan buffers, scan wiring | 1, none, 42.2 mm | 108, 414, 51.5 mm |
+| setup at WC, end of global routing | -2.7 ps | -7.1 ps |
+| setup / hold at WC after the ECO's routing | -0.9 / +19.8 ps | -31.7 / +5.8 ps |
+| setup at SS / TT / FF, sign-off | +4.6 / +95.5 / +139.8 ps | -31.7 / +84.3 / +129.4 ps |
+| hold at SS / TT / FF, sign-off | +19.8 / +13.5 / +5.8 ps | +5.8 / +8.0 / -0.3 ps |
+| power at TT in the peak workload, leakage | 80.33 mW (56.24 mW macros, 9.93 mW clock), 0.15 mW | 80.28 mW (56.24, 9.94), 0.15 mW |
+| `clk` skew at SS, clock-pin slew at TT | 226.8 ps, 29.9 ps | 238.9 ps, 30.6 ps |
+| sign-off verdict | PASS, 28 passed | OPEN, 27 passed, `slack` open |
+
+The release 1.3 figures come from the ninth run's sign-off run, `make hold-breakdown` and `make targets` on its
+final database, and the ECO's log. Its final database has sha256
+bd7cfa07b776b7348c262bbd9e6dd2eb796dd9d3238b2aed923b33b026520407 and its GDS
+7269bf170a464901717d627133107b5a496e94aecc3afc5a97c57ecd15670c4b; the record gives every stage's.
 
 Release 1.2 is the layout that the seventh clean-checkout sign-off run built
 ([runs/seventh-signoff.rst](runs/seventh-signoff.rst)) from commit 8150e44. Its sign-off ended SIGNOFF PASS (28
 passed, `signoff run --release` 29) with `make xcheck`, `make scan-sim`, `make bist-final` and `make targets`
-passing. The flow of the current commit differs from 8150e44 in the scan chains and the hold margin of the scan
-inputs, so `make signoff` here builds the release 1.3 layout, not release 1.2's. The macros have a typical timing
+passing. The flow of the current commit differs from 8150e44 in the scan chains, the hold margin of the scan
+inputs, the late-register step and hold-cell rule at global routing, and the ECO's threshold-voltage session, so `make signoff` here builds the release 1.3 layout, not release 1.2's. The macros have a typical timing
 view only, so every timing figure through them is an estimate.
-
-| figure | release 1.2 (final layout) | release 1.3 flow (eighth run, routed database before the ECO) |
-|---|---|---|
-| delay and hold cells on scan inputs | 8,254 | 324 (target 500) |
-| on register data inputs / macro inputs / output ports | 4,055 / 924 / 9 | 4,628 / 645 / 0 |
-| all delay and hold cells | 13,242, 1,088.0 um2 | 5,597, 460.6 um2 (target 6,600), and 41 more from the ECO |
-| standard cells, area, utilization | 74,726, 10,575.2 um2, 58.32% | 67,574, 9,993.3 um2, 57.47% |
-| chains | 24 of 437 or 438 flops, placement order | 24 of 433 to 443 flops, on the built tree |
-| lockup latches, scan buffers, scan wiring | 1, none, 42.2 mm | 110, 413, 51.4 mm |
-| setup at WC, end of global routing | -2.7 ps | -25.6 ps |
-| setup / hold at WC after the ECO's routing | -0.9 / +19.8 ps | -33.8 / +11.9 ps |
-| hold at BC after the ECO's routing | +5.8 ps | 0.0 ps |
-| setup at SS / TT / FF, sign-off | +4.6 / +95.5 / +139.8 ps | not run |
-| hold at SS / TT / FF, sign-off | +19.8 / +13.5 / +5.8 ps | not run |
-| power at TT in the peak workload, leakage | 80.33 mW (24.1 mW outside the macros), 0.15 mW | not run |
-
-The release 1.3 figures come from the hold-cell script on the routed database, and from the ECO's log. The
-stage checksums of the run are in its record.
 
 The hand-off views build from the final database with `make views` (GDS, abstract LEF, Liberty models at SS, TT and
 FF in both modes, netlists with and without physical cells, SPEF at each corner, SDC), and `make check-views`
@@ -99,16 +104,19 @@ goes on by sizing alone; 13,242 delay and hold cells, 8,254 of them on scan inpu
 from sign-off by up to 15.0 ps at a port; setup at SS is met by 4.6 ps only; and the macros' typical-only timing
 views make every figure through them an estimate.
 
-Open in the release 1.3 flow (signoff/pending): setup, which the restitched layout misses by about 34 ps at WC
-after the ECO's routing, with the setup repair at global routing ending 20 ps worse than release 1.2's and hold
-cells on setup-critical paths; the ECO's threshold-voltage session, whose fix (put back any resize that is not a
-swap of flavour) has not run; a scan shift simulation of the new chains on a final netlist; the hold-cell targets
-on a final database; and a run that is one command. The functional hold cells (register and macro inputs, 5,273
-on the routed database) are not reduced: 2,733 of release 1.2's sit on input paths whose minimum delay of 0 ps at
-the clock's mean the specification's port limits fix, and the rest behind useful skew, tree skew and the macro
-tree (review finding L13). Two clean-checkout runs of one flow give databases that repeat up to the clock tree and
-then part in the setup repair's bookkeeping and one clock net's global route (review finding L12); the run
-records give each stage's sha256. Release 1.2's signed-off database is the seventh run's `final.odb` (sha256 baffd7942614dc1898935e0c24b3b00a278f36334a4d41f4247d54058e52d58e) with its `final.gds` (sha256 2522c6bcd6f9a914294c6744a27381f30cd83a0105ad62d5d9e0c0e3deae841a).
+Open in the release 1.3 flow (signoff/pending): setup and hold. The ninth run's setup repair at global routing
+met its 15 ps margin, once registers launching from the latest leaves moved to earlier ones (review finding L14),
+and global routing ended at -7.1 ps; but the ECO's routing of the whole design took setup at WC from +4.3 ps after
+its repair to -31.7 ps, and its threshold-voltage session undid its swaps because hold already stood at -0.3 ps.
+The session of commit b4828dc fixes that and repairs such hold by slower swaps, but leaves -10.4 ps on that run's
+database, which only size changes with new wires would reach. The functional hold cells (4,933 on register data
+inputs, 749 on macro inputs) are not reduced: most sit on input paths whose minimum delay of 0 ps at the clock's
+mean the specification's port limits fix, and the rest behind useful skew, tree skew and the macro tree (review
+finding L13). Power fell by only 0.05 mW with 7,220 fewer delay and hold cells, and why was not measured. Two
+clean-checkout runs of one flow give databases that repeat up to the clock tree; the ninth run's equal the
+eighth's through `8_cts.odb` (review finding L12). Release 1.2's signed-off database is the seventh run's
+`final.odb` (sha256 baffd7942614dc1898935e0c24b3b00a278f36334a4d41f4247d54058e52d58e) with its `final.gds`
+(sha256 2522c6bcd6f9a914294c6744a27381f30cd83a0105ad62d5d9e0c0e3deae841a).
 
 ## Using it
 
@@ -164,3 +172,4 @@ final database and GDS. The design is one flat level, so flat timing across a hi
 - [runs/hold-cells.rst](runs/hold-cells.rst): delay and hold cells by protected pin, stage and clock skew
 - [runs/repeatability.rst](runs/repeatability.rst): where two runs of the same flow part
 - [runs/eighth-signoff.rst](runs/eighth-signoff.rst): the eighth clean-checkout sign-off run, scan chains on the built tree, with its trials
+- [runs/ninth-signoff.rst](runs/ninth-signoff.rst): the ninth clean-checkout sign-off run, late registers on earlier leaves and the hold-cell rule, with its trials and the ECO session fix
