@@ -370,5 +370,5 @@ reason for L2, which changes commit 6e3da72.
        against -25.6 ps, but after the ECO's routing of the whole design -31.7 ps at WC, from +4.3 ps after the
        ECO's repair, and -31.7 ps at SS in sign-off, hold -0.3 ps at FF; the ECO's threshold-voltage session undid
        its swaps since hold already stood below zero. Commit b4828dc fixes that session (run record "Ninth
-       clean-checkout sign-off run"); on that run's ECO database it reads -10.4 ps and hold +0.8 ps. Open: the
-       loss in the ECO's routing
+       clean-checkout sign-off run"); with it, the ECO rerun on that run's routed database signed off at setup
+       -10.4 ps at SS and hold +2.1 ps at FF. Open: the loss in the ECO's routing

@@ -255,5 +255,12 @@ What was not run or not checked
 -------------------------------
 
 - ``signoff run --release``, ``make views`` and ``make check-views``: the layout is not signed off.
-- The ECO session of b4828dc has not run inside a clean-checkout run.
+- The ECO session of b4828dc has not run inside a clean-checkout run. ``make signoff`` was run again at 12:50 in
+  this run's clone, moved to b4828dc: the stamps of synthesis to detailed routing were unchanged, so the ECO ran
+  again from the same ``10_drt.odb`` and its routing gave the same figures (-31.7 ps at WC, -0.3 ps at BC). The
+  session then made 40 swaps (38 for setup, 2 to a slower flavour for hold), with 69,003 routed nets before and
+  after, and read -10.4 ps setup at WC and +2.1 ps hold at BC, as the database did after the swaps. Sign-off:
+  setup at SS / TT / FF -10.4 / +84.3 / +129.4 ps, hold +5.8 / +8.0 / +2.1 ps, 27 checks passed, ``slack`` open,
+  and ``record`` failed, since that run was not recorded and its figures differ from release 1.2's in
+  ``runs/signoff.csv`` by more than the check allows; ``make scan-sim`` passed again.
 - Detailed routing was not run twice on identical input at one thread count.

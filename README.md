@@ -20,8 +20,10 @@ on its final database. `signoff run --release`, `make views` and `make check-vie
 layout picture and the views are release 1.2's.
 
 The current commit also changes the ECO's threshold-voltage session (commit b4828dc). On the ninth run's ECO
-database that session takes setup at WC from -31.7 to -10.4 ps and hold at BC from -0.3 to +0.8 ps; it has not
-run inside a clean-checkout run.
+database that session takes setup at WC from -31.7 to -10.4 ps and hold at BC from -0.3 to +2.1 ps. `make signoff`
+run again in the ninth run's clone at b4828dc, which reran the ECO onward from the same routed database (not a
+clean-checkout run), gave in sign-off setup at SS -10.4 ps and hold at FF +2.1 ps, 27 checks passed, `slack` open,
+and `record` failed, since its figures differ from release 1.2's recorded ones; the scan simulation passed again.
 
 | figure | release 1.2 (seventh run, final) | release 1.3 flow (ninth run, final) |
 |---|---|---|
@@ -108,8 +110,8 @@ Open in the release 1.3 flow (signoff/pending): setup and hold. The ninth run's 
 met its 15 ps margin, once registers launching from the latest leaves moved to earlier ones (review finding L14),
 and global routing ended at -7.1 ps; but the ECO's routing of the whole design took setup at WC from +4.3 ps after
 its repair to -31.7 ps, and its threshold-voltage session undid its swaps because hold already stood at -0.3 ps.
-The session of commit b4828dc fixes that and repairs such hold by slower swaps, but leaves -10.4 ps on that run's
-database, which only size changes with new wires would reach. The functional hold cells (4,933 on register data
+The session of commit b4828dc fixes that and repairs such hold by slower swaps (hold +2.1 ps at FF in sign-off), but
+leaves -10.4 ps at SS on that run's database, which only size changes with new wires would reach. The functional hold cells (4,933 on register data
 inputs, 749 on macro inputs) are not reduced: most sit on input paths whose minimum delay of 0 ps at the clock's
 mean the specification's port limits fix, and the rest behind useful skew, tree skew and the macro tree (review
 finding L13). Power fell by only 0.05 mW with 7,220 fewer delay and hold cells, and why was not measured. Two
