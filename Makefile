@@ -50,7 +50,8 @@ GRT_INPUTS = $(BUILD)/8_cts.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/global_rou
   $(PROJECT)/flow/hold_cells.tcl $(BUILD)/synchronizers.txt
 DRT_INPUTS = $(BUILD)/9_grt.odb $(COMMON) $(PROJECT)/flow/detail_route.tcl
 ECO_INPUTS = $(BUILD)/10_drt.odb $(BUILD)/reports/10_drt_violations.rpt $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/eco.tcl \
-  $(PROJECT)/flow/eco_route.tcl $(PROJECT)/flow/eco_reroute.tcl $(PROJECT)/flow/eco_vt.tcl $(PROJECT)/flow/eco_vt_apply.tcl
+  $(PROJECT)/flow/eco_route.tcl $(PROJECT)/flow/eco_reroute.tcl $(PROJECT)/flow/eco_vt.tcl $(PROJECT)/flow/eco_vt_apply.tcl \
+  $(PROJECT)/flow/eco_post.tcl
 FINAL_INPUTS = $(ROUTED_ODB) $(COMMON) $(PROJECT)/flow/final.tcl
 ROUTED_ODB = $(BUILD)/11_eco.odb
 FINAL_DEF = $(ORFS_RESULTS)/6_final.def
