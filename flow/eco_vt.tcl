@@ -150,12 +150,21 @@ proc vt_slower {master} {
 set hold_swaps 0
 for {set round 1} {$round <= 8} {incr round} {
   set chosen {}
+  # Take the pins of every short path first: reading a setup slack below
+  # updates the timing, which frees the paths that find_timing_paths
+  # returned. Reading them afterwards stopped the session with signal 11 in
+  # sta::Path::vertex in the tenth clean-checkout run, with hold at BC at
+  # -3.9 ps on more than one endpoint.
+  set short_paths {}
   foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target] {
+    lappend short_paths [lrange [[$end path] pins] 1 end]
+  }
+  foreach path_pins $short_paths {
     set best ""
     set best_slack $setup_margin
     # The path's pins run from the endpoint back; pass the endpoint and stop
     # at the startpoint, so that no cell of the clock tree is slowed
-    foreach pin [lrange [[$end path] pins] 1 end] {
+    foreach pin $path_pins {
       set name [get_full_name $pin]
       if {[string first / $name] < 0} break
       set inst [sta::sta_to_db_inst [$pin instance]]
