@@ -52,8 +52,10 @@ DRT_INPUTS = $(BUILD)/9_grt.odb $(COMMON) $(PROJECT)/flow/detail_route.tcl
 ECO_INPUTS = $(BUILD)/10_drt.odb $(BUILD)/reports/10_drt_violations.rpt $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/eco.tcl \
   $(PROJECT)/flow/eco_route.tcl $(PROJECT)/flow/eco_reroute.tcl $(PROJECT)/flow/eco_vt.tcl $(PROJECT)/flow/eco_vt_apply.tcl \
   $(PROJECT)/flow/eco_post.tcl
+ECO_SIZE_INPUTS = $(BUILD)/11_eco.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/eco_size.tcl $(PROJECT)/flow/eco_size_round.tcl \
+  $(PROJECT)/flow/eco_route.tcl
 FINAL_INPUTS = $(ROUTED_ODB) $(COMMON) $(PROJECT)/flow/final.tcl
-ROUTED_ODB = $(BUILD)/11_eco.odb
+ROUTED_ODB = $(BUILD)/12_eco_size.odb
 FINAL_DEF = $(ORFS_RESULTS)/6_final.def
 export FINAL_SOURCE = $(ROUTED_ODB)
 export FINAL_DEF
@@ -75,7 +77,7 @@ define stage
 	@test -f $(BUILD)/$(2).odb
 endef
 
-.PHONY: checksums hold-breakdown port-timing test synth synth-units floorplan global-place place cts groute route eco final gds libs signoff check-floorplan xcheck scan-sim targets bist-final model image ir-maps clean FORCE
+.PHONY: checksums hold-breakdown port-timing test synth synth-units floorplan global-place place cts groute route eco eco-size final gds libs signoff check-floorplan xcheck scan-sim targets bist-final model image ir-maps clean FORCE
 
 synth: $(BUILD)/1_synth.odb
 floorplan: $(BUILD)/4_pdn.odb
@@ -84,6 +86,7 @@ cts: $(BUILD)/8_cts.odb
 groute: $(BUILD)/9_grt.odb
 route: $(BUILD)/10_drt.odb
 eco: $(BUILD)/11_eco.odb
+eco-size: $(BUILD)/12_eco_size.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -187,6 +190,12 @@ $(BUILD)/stamps/eco: $(BUILD)/10_drt.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 $(BUILD)/11_eco.odb: $(BUILD)/stamps/eco
 	$(call stage,eco,11_eco)
+
+# Setup repair on the ECO's routed database, by sizing where the resizer cannot buffer
+$(BUILD)/stamps/eco_size: $(BUILD)/11_eco.odb FORCE
+	$(call stamp,$(ECO_SIZE_INPUTS))
+$(BUILD)/12_eco_size.odb: $(BUILD)/stamps/eco_size
+	$(call stage,eco_size,12_eco_size)
 
 $(BUILD)/stamps/final: $(ROUTED_ODB) FORCE
 	$(call stamp,$(FINAL_INPUTS))

@@ -13,7 +13,7 @@ if [[ ! -d $build ]]; then
   exit 1
 fi
 
-stages=(1_synth 2_floorplan 3_pins 4_pdn 5_scan 6_gpl 7_dpl 8_cts_tree 8_cts 9_grt 10_drt 11_eco final)
+stages=(1_synth 2_floorplan 3_pins 4_pdn 5_scan 6_gpl 7_dpl 8_cts_tree 8_cts 9_grt 10_drt 11_eco 12_eco_size final)
 files=()
 for stage in "${stages[@]}"; do
   files+=("$stage.odb")

@@ -1,0 +1,50 @@
+# yasawa_l2 setup repair on the ECO's routed database, by sizing where the
+# resizer cannot buffer, with only the touched nets routed again
+#
+# The ECO's own rounds (flow/eco_post.tcl) stop when the resizer stops on the
+# router's routes both with and without buffer removal; in the tenth
+# clean-checkout run they stopped on RSZ-0074 before any move and left setup
+# at WC at -10.0 ps. This stage starts from the ECO's database and extraction
+# and runs up to two rounds of flow/eco_size_round.tcl, each in a session of
+# its own, which also repairs by sizing alone when buffering stops. A round
+# replaces the database only if its routing leaves no violation and no open
+# net, setup at WC improves, and hold at WC and BC stays at or above zero (or
+# where it stood).
+
+set threads [ord::thread_count]
+source [file dirname [info script]]/common.tcl
+set_thread_count $threads
+
+set work_odb $build_dir/12_eco_size_work.odb
+set work_spef $build_dir/12_eco_size.spef
+set report_file $build_dir/reports/12_eco_size.rpt
+set status_file $build_dir/reports/12_eco_size_status.txt
+file delete $work_odb $work_spef $report_file $status_file
+file copy $build_dir/11_eco.odb $work_odb
+file copy $build_dir/11_eco.spef $work_spef
+set out [open $report_file w]
+puts $out "Setup repair on the ECO's routed database (flow/eco_size.tcl)"
+close $out
+
+for {set round 1} {$round <= 2} {incr round} {
+  file delete $status_file
+  set out [open $report_file a]
+  puts $out ""
+  puts $out "Round $round"
+  close $out
+  if {[catch {exec env ECO_SIZE_ODB=$work_odb ECO_SIZE_SPEF=$work_spef ECO_SIZE_REPORT=$report_file \
+      ECO_SIZE_STATUS=$status_file openroad -no_init -no_splash -threads $threads -exit \
+      $flow_dir/eco_size_round.tcl >@ stdout 2>@ stderr} message]} {
+    set out [open $report_file a]
+    puts $out "Round $round failed ($message); the database before it is kept"
+    close $out
+    stage_log "eco_size: WARNING: round $round failed: $message"
+    break
+  }
+  if {![file exists $status_file]} { error "eco_size: round $round wrote no $status_file" }
+  lassign [exec cat $status_file] status slack
+  stage_log "eco_size: round $round: $status, setup at WC $slack ps"
+  if {$status ne "replaced" || $slack >= 0.0} break
+}
+file rename -force $work_odb $build_dir/12_eco_size.odb
+stage_log "wrote $build_dir/12_eco_size.odb"
