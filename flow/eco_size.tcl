@@ -5,7 +5,8 @@
 # router's routes both with and without buffer removal; in the tenth
 # clean-checkout run they stopped on RSZ-0074 before any move and left setup
 # at WC at -10.0 ps. This stage starts from the ECO's database and extraction
-# and runs up to two rounds of flow/eco_size_round.tcl, each in a session of
+# and, after the macro clock step below, runs up to two rounds of
+# flow/eco_size_round.tcl, each in a session of
 # its own, which also repairs by sizing alone when buffering stops. A round
 # replaces the database only if its routing leaves no violation and no open
 # net, setup at WC improves, and hold at WC and BC stays at or above zero (or
@@ -25,6 +26,19 @@ file copy $build_dir/11_eco.spef $work_spef
 set out [open $report_file w]
 puts $out "Setup repair on the ECO's routed database (flow/eco_size.tcl)"
 close $out
+
+# First a later capture clock at any data macro whose inputs are short, by
+# slower-flavour swaps of its clock buffers (flow/eco_macro_clock.tcl). In the
+# tenth clean-checkout run, two swaps on data macro 1's clock took setup at WC
+# from -10.0 to +4.9 ps, hold staying at +7.1 / +2.3 ps at WC / BC.
+if {[catch {exec env ECO_SIZE_ODB=$work_odb ECO_SIZE_SPEF=$work_spef ECO_SIZE_REPORT=$report_file \
+    openroad -no_init -no_splash -threads $threads -exit $flow_dir/eco_macro_clock.tcl >@ stdout 2>@ stderr} message]} {
+  set out [open $report_file a]
+  puts $out "The macro clock step failed ($message); the database before it is kept"
+  close $out
+  stage_log "eco_size: WARNING: the macro clock step failed: $message"
+  file copy -force $build_dir/11_eco.odb $work_odb
+}
 
 for {set round 1} {$round <= 2} {incr round} {
   file delete $status_file
