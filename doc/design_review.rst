@@ -322,9 +322,9 @@ reason for L2, which changes commit 6e3da72.
        leaves together, lockup latches where a step stays short, buffers on long steps and on steps from
        setup-critical flops, and each chain starting and ending near ``clk``'s mean. Scan inputs are repaired
        to 10 ps of hold at global routing and 5 ps in the ECO (commits 943cbee, d80a7b0, 3094e7a).
-     - the ninth clean-checkout run's final database: 340 cells on scan inputs against 8,254, 6,022 in all against
-       13,242, and ``make scan-sim`` passed on all 24 chains of its final netlist (run record "Ninth clean-checkout
-       sign-off run"); open, since that run did not sign off (setup at SS -31.7 ps, review finding L14)
+     - the tenth clean-checkout run's final database, release 1.3: 341 cells on scan inputs against 8,254, 6,018 in all against 13,242, SIGNOFF PASS, and ``make scan-sim``
+       passed on all 24 chains of its final netlist (run record "Tenth clean-checkout sign-off run"); the ninth run
+       had 340 and 6,022 and did not sign off
    * - L12
      - Two clean-checkout runs of the same flow gave different detailed routes and figures a few ps apart, and
        no run record gave a checksum of any database, so the stage where they parted was unknown.
@@ -335,7 +335,11 @@ reason for L2, which changes commit 6e3da72.
        then differs in the guides of one clock net (run record "Repeatability of the stage databases"). No
        setting tried makes the stage repeat, and the README names the signed-off database by its checksums.
      - the eighth clean-checkout run: ``1_synth`` to ``8_cts_tree`` equal to the seventh run's and ``8_cts`` to the
-       sixth run's, with every checksum in its record; open, no setting tried makes the clock tree stage repeat
+       sixth run's, with every checksum in its record; the tenth run: ``8_cts`` at the other outcome than the
+       ninth run's with the same DEF, ``9_grt`` whose DEF differs from the ninth run's only in the order of one
+       net's pins, and the ECO stage on one ``10_drt.odb`` writing the same database on 6 and 12 threads, so
+       detailed routing repeats on identical input (run record "Tenth clean-checkout sign-off run"); open, no
+       setting tried makes the clock tree stage repeat
    * - L13
      - ``clk`` skew is 226.8 ps at SS on 519 ps of insertion, and hold repair pays for it: in release 1.2,
        4,055 delay cells protect register data inputs and 924 macro inputs, and 2,733 of the register cells
@@ -347,7 +351,8 @@ reason for L2, which changes commit 6e3da72.
        setup at SS its margin, 827 behind tree skew alone and 570 at the macros, whose tree the builder balances
        against the registers' at the root only.
      - open; the eighth clean-checkout run's routed database holds 4,628 cells on register data inputs and 645 on
-       macro inputs
+       macro inputs, and release 1.3's final database (tenth clean-checkout run) 4,925 and 752, with ``clk`` skew
+       at SS 238.9 ps
    * - L14
      - The eighth clean-checkout run, the first with the chains stitched on the built tree, missed setup by 33.8 ps
        at WC after the ECO's routing, against 0.9 ps in release 1.2. Its setup repair at global routing stopped at
@@ -371,4 +376,23 @@ reason for L2, which changes commit 6e3da72.
        ECO's repair, and -31.7 ps at SS in sign-off, hold -0.3 ps at FF; the ECO's threshold-voltage session undid
        its swaps since hold already stood below zero. Commit b4828dc fixes that session (run record "Ninth
        clean-checkout sign-off run"); with it, the ECO rerun on that run's routed database signed off at setup
-       -10.4 ps at SS and hold +2.1 ps at FF. Open: the loss in the ECO's routing
+       -10.4 ps at SS and hold +2.1 ps at FF. The tenth clean-checkout run (flow of 180c231, run record "Tenth
+       clean-checkout sign-off run"): after the ECO's routing -16.3 ps at WC, after the swaps -10.0 ps, and after
+       two slower-flavour swaps on data macro 1's clock (``flow/eco_macro_clock.tcl``) +4.9 ps at SS in sign-off,
+       hold +2.3 ps at FF, SIGNOFF PASS. Still open: the ECO's own edits cost setup after its routing (finding
+       L15)
+   * - L15
+     - The ECO judges the setup room of its hold repair and of its delay cells by pin on placement estimates of the
+       changed nets. In the ninth clean-checkout run the five worst endpoints after its routing had more than 20 ps
+       at its input and from -21.8 to -31.7 ps after it: ``hold23679``, an HB4xp67 that its hold repair put on the
+       tag pipeline's ``dop_kind[1]``, takes 111.9 ps at WC on the routed wires, and its HB1xp67 cells at the
+       arbiter's ``chosen_addr`` inputs 29 to 33 ps. The setup repair at the routed database then stops on the
+       router's routes (GRT-0703, RSZ-0074) and cannot buffer.
+     - medium
+     - Not changed at the source. After the ECO, the setup left is repaired on the extracted wires by
+       slower-flavour swaps, by a round that routes only the nets it touched (``flow/eco_post.tcl``,
+       ``flow/eco_size_round.tcl``, which falls back to sizing alone), and by a later capture clock at a data
+       macro with room on its other side (``flow/eco_macro_clock.tcl``), commits 4d94fc7, d0f4338 and 180c231.
+     - the tenth clean-checkout run: setup at SS +4.9 ps in sign-off; open, since the ECO's edits still cost setup
+       (-16.3 ps after its routing from +8.3 ps on its estimates) and its rounds did not buffer
+

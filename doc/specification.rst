@@ -260,6 +260,13 @@ hold). A first form, which weighed read against write setup alone, took 16 ps of
 through the ECO but left hold at the data macros' inputs 7.3 ps short at the fast corner. The tag and sharer
 macros, whose reads have less slack than their writes, are not delayed.
 
+After the ECO, a data macro whose inputs still miss setup on the extracted wires gets a later clock once more:
+the buffers that clock data macros alone, from its clock pin back, are swapped to a slower flavour of the same
+cell one at a time, each kept only while its inputs gain setup, the reads it launches keep 20 ps at the slow
+corner, and the inputs of every data macro behind that buffer keep 5 ps of hold at the slow and fast corners. The
+flavours share one footprint, so no wire changes. In release 1.3 two such buffers, on data macro 1's clock and
+on the branch that also clocks data macro 2, are of the R flavour (run record "Tenth clean-checkout sign-off run").
+
 At global routing, before hold is repaired, each leaf whose port registers are clocked more than 10 ps before
 their clock's mean gets whole delay buffers in front of it. Leaves whose registers capture paths with less than
 15 ps of setup slack on placement estimates then get more, each delay bounded by the setup slack of the paths

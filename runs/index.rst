@@ -372,6 +372,24 @@ routed GDS and through the full sign-off run.
      - 0 and 0, pass
      - 10,046.0
      - :doc:`ninth-signoff`
+   * - eco-trial-1, flow of 4d94fc7, ECO on the ninth run's routed database, 6 threads
+     - ECO, last round stopped by the memory limit
+     - -31.7 (WC, after the ECO's routing), -10.4 after the swaps
+     - -335.8; -19.2
+     - +2.1 ps at BC after the swaps
+     - not run
+     - 0 violations
+     - not read
+     - :doc:`tenth-signoff`
+   * - clean-10, flow of 4d94fc7, then 1f2cecb (ECO), 180c231 (stage ``12_eco_size``) and b9abc8a (pending), in one clone
+     - sign-off, PASS
+     - -7.1 (WC, global route); +4.9 (SS, sign-off)
+     - -10.6; 0
+     - +2.3 ps at FF in sign-off
+     - not read
+     - 0 and 0, pass
+     - 10,046.1
+     - :doc:`tenth-signoff`
 
 Other records
 -------------
@@ -395,3 +413,4 @@ Other records
 - :doc:`sixth-signoff`: the sixth clean-checkout sign-off run, with useful skew at the leaves.
 - :doc:`hold-cells`: delay and hold cells of release 1.2 by protected pin, stage and clock skew.
 - :doc:`repeatability`: where two clean-checkout runs of the same flow part.
+- :doc:`tenth-signoff`: the tenth clean-checkout run, release 1.3, with the ECO's later steps.

@@ -6,17 +6,17 @@ yasawa_l2,bench_hit_latency_cycles,7
 yasawa_l2,bench_macro_busy_pct,95.4
 yasawa_l2,bench_workload_end_ns,5696.1
 yasawa_l2,bench_workload_start_ns,2962.5
-yasawa_l2,cell_area_um2,10575.2
+yasawa_l2,cell_area_um2,10046.1
 yasawa_l2,core_area_um2,68374.7
 yasawa_l2,die_area_um2,69513.6
 yasawa_l2,excepted_endpoints,128
 yasawa_l2,exceptions,16
-yasawa_l2,hold_slack_ns,0.005794
+yasawa_l2,hold_slack_ns,0.0023
 yasawa_l2,max_delays_ns,1.072
 yasawa_l2,multicycles,3
 yasawa_l2,period_ns,1.072
-yasawa_l2,power_mw,80.3255
-yasawa_l2,setup_slack_ns,0.004634
+yasawa_l2,power_mw,80.2795
+yasawa_l2,setup_slack_ns,0.004865
 yasawa_l2,synth_cells,55647
-yasawa_l2,timed_endpoints,45517
-yasawa_l2,wire_length_um,695045
+yasawa_l2,timed_endpoints,45731
+yasawa_l2,wire_length_um,696782

@@ -6,56 +6,76 @@ coded SRAM macros, squashes silent stores, scrubs its arrays in the background, 
 memory BIST, and fills and writes back lines over a 256-bit AXI4 master. It is built in ASAP7 at 933 MHz as one
 flat level.
 
-<img src="doc/images/routed.png" width="400" alt="routed yasawa_l2: tag column and sharer macro on the west, eight data macros in face-to-face pairs">
+<img src="doc/images/routed.png" width="400" alt="routed yasawa_l2 (release 1.2 picture): tag column and sharer macro on the west, eight data macros in face-to-face pairs">
 
 ## Status
 
-**Release 1.2 stays the signed-off release. Release 1.3 is not signed off.** Release 1.3 stitches the scan chains
-again on the built clock tree, to recover the area and power that release 1.2 spent on hold cells. Its ninth
-clean-checkout run ([runs/ninth-signoff.rst](runs/ninth-signoff.rst)) is `make signoff SIGNOFF_FLAGS=--record`
-of commit 9f9aed3, as one command, in a clone with an empty build folder. It ended SIGNOFF OPEN: 27 checks passed
-and `slack` stayed open, with setup at SS -31.7 ps and hold at FF -0.3 ps. `make xcheck`, `make scan-sim` (all 24
-new chains on the final netlist), `make bist-final` and `make targets` passed, and the hold-cell targets are met
-on its final database. `signoff run --release`, `make views` and `make check-views` were not run on it. The
-layout picture and the views are release 1.2's.
+**Release 1.3 is signed off.** It is the layout of the tenth clean-checkout run
+([runs/tenth-signoff.rst](runs/tenth-signoff.rst)): the RTL of 6e3da72 through the flow of commit b9abc8a, whose
+sign-off ended SIGNOFF PASS with 28 checks passed, and `make xcheck`, `make scan-sim` (all 24 chains on the final
+netlist), `make bist-final` and `make targets` passed on its final database. `signoff run --release` on the same database ended SIGNOFF PASS with 29 checks passed, the record within its tolerance, and `make views` and `make check-views` passed on it (all 132 figures). Release 1.3
+stitches the scan chains again on the built clock tree, to recover the area that release 1.2 spent on hold
+cells, and adds two steps after the ECO: a setup round that routes only the nets it touches, and a later clock at
+a data macro whose inputs are short while its reads have room.
 
-The current commit also changes the ECO's threshold-voltage session (commit b4828dc). On the ninth run's ECO
-database that session takes setup at WC from -31.7 to -10.4 ps and hold at BC from -0.3 to +2.1 ps. `make signoff`
-run again in the ninth run's clone at b4828dc, which reran the ECO onward from the same routed database (not a
-clean-checkout run), gave in sign-off setup at SS -10.4 ps and hold at FF +2.1 ps, 27 checks passed, `slack` open,
-and `record` failed, since its figures differ from release 1.2's recorded ones; the scan simulation passed again.
+The run was not one command. `make signoff SIGNOFF_FLAGS=--record` in a clone with an empty build folder, at
+4d94fc7, ran synthesis to detailed routing and stopped in the ECO on a crash of its threshold-voltage session; it
+was run again in the same clone at 1f2cecb (the fix), at 180c231 (the new stage `12_eco_size`, after the ECO's own
+round could not repair), and at b9abc8a (the pending row of `slack` removed, since nothing failed under it). Each
+later command reran only the stages whose inputs had changed; the record says what each did.
 
-| figure | release 1.2 (seventh run, final) | release 1.3 flow (ninth run, final) |
+| figure | release 1.2 (seventh run, final) | release 1.3 (tenth run, final) |
 |---|---|---|
-| delay and hold cells on scan inputs | 8,254 | 340 (target 500) |
-| on register data inputs / data macro / tag and sharer macro inputs / output ports | 4,055 / 584 / 340 / 9 | 4,933 / 444 / 305 / 0 |
-| all delay and hold cells | 13,242, 1,088.0 um2 | 6,022, 522.1 um2 (target 6,600) |
-| standard cells, area, utilization | 74,726, 10,575.2 um2, 58.32% | 67,940, 10,046.0 um2, 57.97% |
-| chains | 24 of 437 or 438 flops, placement order | 24 of 431 to 446 flops, on the built tree |
+| delay and hold cells on scan inputs | 8,254 | 341 (target 500) |
+| on register data inputs / data macro / tag and sharer macro inputs / output ports | 4,055 / 584 / 340 / 9 | 4,925 / 446 / 306 / 0 |
+| all delay and hold cells | 13,242, 1,088.0 um2 | 6,018, 521.8 um2 (target 6,600) |
+| standard cells, area, utilization | 74,726, 10,575.2 um2, 58.32% | 67,941, 10,046.1 um2, 57.97% |
+| chains | 24 of 437 or 438 flops, placement order | 24 of 431 to 446 flops (3.48% apart), on the built tree |
 | lockup latches, scan buffers, scan wiring | 1, none, 42.2 mm | 108, 414, 51.5 mm |
 | setup at WC, end of global routing | -2.7 ps | -7.1 ps |
-| setup / hold at WC after the ECO's routing | -0.9 / +19.8 ps | -31.7 / +5.8 ps |
-| setup at SS / TT / FF, sign-off | +4.6 / +95.5 / +139.8 ps | -31.7 / +84.3 / +129.4 ps |
-| hold at SS / TT / FF, sign-off | +19.8 / +13.5 / +5.8 ps | +5.8 / +8.0 / -0.3 ps |
-| power at TT in the peak workload, leakage | 80.33 mW (56.24 mW macros, 9.93 mW clock), 0.15 mW | 80.28 mW (56.24, 9.94), 0.15 mW |
-| `clk` skew at SS, clock-pin slew at TT | 226.8 ps, 29.9 ps | 238.9 ps, 30.6 ps |
-| sign-off verdict | PASS, 28 passed | OPEN, 27 passed, `slack` open |
+| setup / hold at WC after the ECO's routing | -0.9 / +19.8 ps | -16.3 / +5.6 ps (hold -3.9 ps at BC) |
+| setup at SS / TT / FF, sign-off | +4.6 / +95.5 / +139.8 ps | +4.9 / +92.0 / +136.9 ps |
+| hold at SS / TT / FF, sign-off | +19.8 / +13.5 / +5.8 ps | +7.1 / +8.7 / +2.3 ps |
+| shift: setup / hold at SS, hold at FF | +719.4 / +19.8 ps, not listed | +688.2 / +14.7 ps, +2.3 ps |
+| power at TT in the peak workload, leakage | 80.33 mW (56.24 mW macros, 9.93 mW clock), 0.15 mW | 80.28 mW (56.24, 9.94), 0.150 mW |
+| `clk` skew at SS, clock-pin slew at TT, port registers from the mean | 226.8 ps, 29.9 ps, 36.6 ps | 238.9 ps, 31.6 ps, 38.2 ps |
+| wire, static drop | 695,045 um, 1.26% | 696,782 um, 1.26% |
+| sign-off verdict | PASS, 28 passed | PASS, 28 passed |
 
-The release 1.3 figures come from the ninth run's sign-off run, `make hold-breakdown` and `make targets` on its
-final database, and the ECO's log. Its final database has sha256
-bd7cfa07b776b7348c262bbd9e6dd2eb796dd9d3238b2aed923b33b026520407 and its GDS
-7269bf170a464901717d627133107b5a496e94aecc3afc5a97c57ecd15670c4b; the record gives every stage's.
+The release 1.3 figures come from the tenth run's sign-off run, `make hold-breakdown` and `make targets` on its
+final database, and the stage logs. Its final database has sha256 581dfe4495901445ed22770665ffe62283442f5413df2c55b5a9752dda71368f and its GDS d999bec0d80273fb6e61f76e67655653c6ed89baa8c935402c91c0b9e8b2ade4; the record gives
+every stage's. Setup at SS is 0.3 ps above release 1.2's. Power fell by 0.05 mW with 7,224 fewer delay and hold
+cells; which parts of the layout took the rest back (the 108 lockup latches, the 414 scan buffers, the longer scan
+wiring) was not measured.
+
+Open, none of them a sign-off check:
+
+- Functional hold (review finding L13): the delay cells on register data inputs and macro inputs were not
+  reduced. Most sit on input paths whose minimum delay of 0 ps at the clock's mean the specification's port limits
+  fix, and the rest behind useful skew, tree skew and the macro tree. `clk` skew at SS is 238.9 ps against 226.8.
+- The ECO's own edits (review finding L15): its hold repair and delay cells judge setup room on placement
+  estimates, and cost up to 50 ps after its routing in the ninth run; its setup repair on the routed database
+  stops on the router's routes and cannot buffer. Release 1.3 meets setup through the later steps, by 4.9 ps at SS.
+- Repeatability (review finding L12): the clock tree stage's database comes out in one of two forms with the same
+  content, and global routing then lists one net's pins in another order, after which detailed routing parts.
+  Detailed routing itself repeats on identical input, at 6 and at 12 threads. The signed-off database is named by
+  its checksums above; the ninth run's figures (setup -31.7 ps at SS after the ECO of its time) are the other
+  outcome seen with this flow up to the ECO.
+- The views' timing models differ from sign-off by up to 14.8 ps at a port (setup at `m_axi_arvalid`, shift, SS; `make check-views` on the release 1.3 database, all 132 figures within); the macros have a typical timing view only,
+  so every timing figure through them is an estimate.
 
 Release 1.2 is the layout that the seventh clean-checkout sign-off run built
 ([runs/seventh-signoff.rst](runs/seventh-signoff.rst)) from commit 8150e44. Its sign-off ended SIGNOFF PASS (28
 passed, `signoff run --release` 29) with `make xcheck`, `make scan-sim`, `make bist-final` and `make targets`
-passing. The flow of the current commit differs from 8150e44 in the scan chains, the hold margin of the scan
-inputs, the late-register step and hold-cell rule at global routing, and the ECO's threshold-voltage session, so `make signoff` here builds the release 1.3 layout, not release 1.2's. The macros have a typical timing
-view only, so every timing figure through them is an estimate.
+passing. It remains the release before 1.3: its final database is the seventh run's `final.odb` (sha256
+baffd7942614dc1898935e0c24b3b00a278f36334a4d41f4247d54058e52d58e) with its `final.gds` (sha256
+2522c6bcd6f9a914294c6744a27381f30cd83a0105ad62d5d9e0c0e3deae841a). The flow of the current commit differs from
+8150e44 in the scan chains, the hold margin of the scan inputs, the late-register step and hold-cell rule at
+global routing, and the ECO's later steps, so `make signoff` here builds the release 1.3 layout.
 
 The hand-off views build from the final database with `make views` (GDS, abstract LEF, Liberty models at SS, TT and
 FF in both modes, netlists with and without physical cells, SPEF at each corner, SDC), and `make check-views`
-checks them against the sign-off run. On the release 1.2 database all 132 of its figures passed; the Liberty models now
+checks them against the sign-off run. On the release 1.3 database all 132 of its figures passed, at most 14.8 ps apart (132 on release 1.2's, at most 15.0 ps); the Liberty models now
 leave the output load out of their clock-to-output tables and give the min model the early input loads, which
 took the hold of `rsp_data[43]` at SS from 23.4 ps above the sign-off run on release 1.1 to within the allowance
 ([runs/views.rst](runs/views.rst)). The integration notes say how to use the views.
@@ -63,7 +83,7 @@ took the hold of `rsp_data[43]` at SS from 23.4 ps above the sign-off run on rel
 The RTL was frozen at d5e9e1f and changed once since, at 6e3da72, to drop 68 duplicate registers that synthesis
 merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
 
-The targets against release 1.2, the signed-off layout:
+The targets against release 1.2 (the release 1.3 figures are in the table above and in the run record):
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -106,20 +126,6 @@ goes on by sizing alone; 13,242 delay and hold cells, 8,254 of them on scan inpu
 from sign-off by up to 15.0 ps at a port; setup at SS is met by 4.6 ps only; and the macros' typical-only timing
 views make every figure through them an estimate.
 
-Open in the release 1.3 flow (signoff/pending): setup and hold. The ninth run's setup repair at global routing
-met its 15 ps margin, once registers launching from the latest leaves moved to earlier ones (review finding L14),
-and global routing ended at -7.1 ps; but the ECO's routing of the whole design took setup at WC from +4.3 ps after
-its repair to -31.7 ps, and its threshold-voltage session undid its swaps because hold already stood at -0.3 ps.
-The session of commit b4828dc fixes that and repairs such hold by slower swaps (hold +2.1 ps at FF in sign-off), but
-leaves -10.4 ps at SS on that run's database, which only size changes with new wires would reach. The functional hold cells (4,933 on register data
-inputs, 749 on macro inputs) are not reduced: most sit on input paths whose minimum delay of 0 ps at the clock's
-mean the specification's port limits fix, and the rest behind useful skew, tree skew and the macro tree (review
-finding L13). Power fell by only 0.05 mW with 7,220 fewer delay and hold cells, and why was not measured. Two
-clean-checkout runs of one flow give databases that repeat up to the clock tree; the ninth run's equal the
-eighth's through `8_cts.odb` (review finding L12). Release 1.2's signed-off database is the seventh run's
-`final.odb` (sha256 baffd7942614dc1898935e0c24b3b00a278f36334a4d41f4247d54058e52d58e) with its `final.gds`
-(sha256 2522c6bcd6f9a914294c6744a27381f30cd83a0105ad62d5d9e0c0e3deae841a).
-
 ## Using it
 
 You need the machine's tools: `signoff` (the project's sign-off command), OpenROAD-flow-scripts in `$FLOW_HOME`,
@@ -131,7 +137,7 @@ which builds the testbench with Verilator and runs its twelve runs. Other target
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make final`, `make gds` | the flow into `build/yasawa_l2/`, each stage rerun when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make global-place`, `make place`, `make cts`, `make groute`, `make route`, `make eco`, `make eco-size`, `make final`, `make gds` | the flow into `build/yasawa_l2/`, each stage rerun when the content of its inputs changes |
 | `make signoff` | rebuilds to GDS through the timing ECO, then runs the sign-off command, `make xcheck`, `make scan-sim`, `make bist-final` and `make targets` on the final database |
 | `make views` | the hand-off views in `build/yasawa_l2/views/`: GDS, abstract LEF, Liberty at SS, TT and FF for `func` and `shift`, netlists with and without physical cells, SPEF at each corner, SDC |
 | `make check-views` | times the LEF and Liberty under a one-instance top, and the netlist with its SPEF and SDC, against the sign-off run |
