@@ -38,6 +38,16 @@ mapfile -t include_dirs < <(read_design inc)
 mapfile -t runs < <(read_design runs)
 period=$(read_design period)
 
+# Stand RTL copies in for their namesakes, for measurements at other parameters
+if [[ -n "${BENCH_RTL_COPIES:-}" ]]; then
+  for index in "${!rtl_files[@]}"; do
+    copy="$BENCH_RTL_COPIES/$(basename "${rtl_files[$index]}")"
+    if [[ -f "$copy" ]]; then
+      rtl_files[index]=$copy
+    fi
+  done
+fi
+
 # The kit's clock-gate cell, read in place when the RTL uses it
 kit_cells=()
 if grep -q "ICGx1_ASAP7_75t_R" "${rtl_files[@]}"; then

@@ -557,6 +557,7 @@ module yasawa_l2_tb;
     longint unsigned first_beat = '1;
     longint unsigned last_beat = 0;
     int latency = 0;
+    int shortest = 1000;
     int reads_before;
     real per_line;
 
@@ -579,8 +580,25 @@ module yasawa_l2_tb;
       edges = int'(model.first_beat_cycle[tag] - model.accept_cycle[tag] - 1);
       if (edges > latency)
         latency = edges;
+      if (edges < shortest)
+        shortest = edges;
+    end
+
+    // Hits at random phases of the two-cycle slot
+    for (int index = 0; index < 60; index++) begin
+      int tag;
+      int edges;
+      wait_cycles(int'(random.below(4)));
+      tag = read(index % 8, lines[index % 16]);
+      wait_idle();
+      edges = int'(model.first_beat_cycle[tag] - model.accept_cycle[tag] - 1);
+      if (edges > latency)
+        latency = edges;
+      if (edges < shortest)
+        shortest = edges;
     end
     $display("FIGURE hit_latency_cycles %0d", latency);
+    $display("FIGURE hit_latency_shortest_cycles %0d", shortest);
     if (latency > 8)
       fail($sformatf("hit latency %0d edges, limit 8", latency));
 
@@ -2365,6 +2383,11 @@ module yasawa_l2_tb;
   int workload_limit = 0;
   int hit_tags[$];
 
+  // Measurement options: +workload_latency=N sets the peak's memory latency, and
+  // +workload_store_to_read_line sends each store to the line that the hit before it read
+  int workload_latency = 40;
+  bit store_to_read_line = 0;
+
   // Spread the stream over sixteen sets, so that line i leaves when line i + 64 arrives
   function automatic logic [37:0] stream_line(int index, int chunk);
     return chunk_at('h2000 + index / 16, index % 16, chunk);
@@ -2375,10 +2398,17 @@ module yasawa_l2_tb;
       if (cores.pending.size() < 9) begin
         int index = workload_index;
         void'(read(index % 8, stream_line(index, 0)));
-        if (index >= 12)
-          void'(store((index - 12) % 8, stream_line(index - 12, (index / 4) % 4), 16'hFFFF, random.wide()));
-        if (index >= 20)
-          hit_tags.push_back(read((index + 3) % 8, stream_line(index - 20, 1)));
+        if (store_to_read_line) begin
+          if (index >= 20) begin
+            hit_tags.push_back(read((index + 3) % 8, stream_line(index - 20, 1)));
+            void'(store((index - 12) % 8, stream_line(index - 20, (index / 4) % 4), 16'hFFFF, random.wide()));
+          end
+        end else begin
+          if (index >= 12)
+            void'(store((index - 12) % 8, stream_line(index - 12, (index / 4) % 4), 16'hFFFF, random.wide()));
+          if (index >= 20)
+            hit_tags.push_back(read((index + 3) % 8, stream_line(index - 20, 1)));
+        end
         workload_index++;
       end else begin
         @(negedge clk);
@@ -2449,11 +2479,14 @@ module yasawa_l2_tb;
     longint unsigned finish;
     int first_fill;
 
+    void'($value$plusargs("workload_latency=%d", workload_latency));
+    store_to_read_line = $test$plusargs("workload_store_to_read_line");
     start_run();
-    memory.latency = 40;
+    memory.latency = workload_latency;
     csr_write(CSR_SCRUB_INTERVAL, 32'h0);
 
-    note("stream of misses with dirty victims, 16-byte stores and hits at 40 cycles of latency");
+    note($sformatf("stream of misses with dirty victims, 16-byte stores and hits at %0d cycles of latency",
+                   workload_latency));
     workload_limit = 420;
     fork
       feed_workload();
@@ -2467,6 +2500,14 @@ module yasawa_l2_tb;
     $display("FIGURE workload_start_ns %0.1f", (real'(start) + 0.5) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", (real'(finish) + 0.5) * period_ns);
     peak_interval = interval;
+
+    // A measurement with other options stops here and is not judged
+    if (workload_latency != 40 || store_to_read_line) begin
+      note($sformatf("measurement at %0d cycles of latency%s, not judged against the peak limit", workload_latency,
+                     store_to_read_line ? " with stores to the lines just read" : ""));
+      wait_idle();
+      return;
+    end
 
     // Planted errors mark rows, and the cycles between their corrections give the walk's pace. The
     // corrections slow the stream, so this runs after the fill measurement and only adds the scrub share.
