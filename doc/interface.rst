@@ -21,9 +21,10 @@ Clocks and resets
        AXI4-Lite port and ``irq`` use it.
    * - ``rst_n``
      - Reset of the ``clk`` domain, active low. It can be asserted at any time; the slice synchronizes both
-       edges.
+       edges. Hold it low for at least four ``clk`` cycles.
    * - ``cfg_rst_n``
-     - Reset of the ``cfg_clk`` domain, active low, synchronized alike.
+     - Reset of the ``cfg_clk`` domain, active low, synchronized alike. Hold it low for at least four ``cfg_clk``
+       cycles.
    * - ``test_mode``, ``scan_en``
      - Held low in functional operation. ``scan_en`` high shifts the 24 scan chains from ``scan_in`` to
        ``scan_out`` at the scan clock, which reaches the slice on ``clk`` and ``cfg_clk``.
@@ -65,7 +66,8 @@ Crossbar request port
      - Requesting core.
    * - ``req_id``
      - 4
-     - Tag of the request, returned with its response.
+     - Tag of the request, returned with its response. A core must not reuse a ``req_id`` until the response
+       to the request that carried it has arrived.
    * - ``req_addr``
      - 38
      - Address bits 41:4.
@@ -76,7 +78,8 @@ Crossbar request port
      - 128
      - Store data; byte ``b`` in bits ``8b+7:8b``.
 
-The slice takes at most one request a cycle. After reset, ``req_ready`` stays low until the init walk has
+The slice takes at most one request a cycle. While the memory read channel stalls, the slice holds up to
+``REQ_DEPTH`` requests in its queue (8 in the default build) and up to 8 more in the fill trackers. After reset, ``req_ready`` stays low until the init walk has
 finished and the invalidation with ``inv_all`` has crossed the invalidation port, about 2,060 cycles after
 ``rst_n`` rises. It also stays low during a flush and a BIST run.
 
@@ -182,9 +185,12 @@ also not started in the slot right after a store. Misses take the memory latency
 What the slice guarantees
 -------------------------
 
-Requests for one line complete in the order in which the slice took them, whatever their cores. Requests for
-different lines may complete in any order. So a read returns the line as left by every store to that line
-taken before it, and no store taken after it.
+Requests for one line take effect in the order in which the slice took them, whatever their cores, and reads of
+one line are answered in that order. So a read returns the line as left by every store to that line taken before
+it, and no store taken after it. A store's acknowledgement waits for invalidations of any line (see below), so it
+can leave after the beats of a later read of its line. Requests for different lines may complete in any order.
+Stores to different lines therefore become visible to other cores in any order, and a core that needs one store
+seen before another must wait for the first one's acknowledgement before it sends the second.
 
 A store is silent when the data it writes equals the data already there and no error was found in the words it
 read (see "Silent Stores for Free" by Lepak and Lipasti, MICRO-33, section on ECC free silent store squashing).
@@ -229,7 +235,8 @@ Requests that meet
    * - A fill and a scrub correction of one row
      - The fill wins; a correction write that would follow a fill write to its row is cancelled.
    * - A request for a line whose fill is outstanding
-     - It waits until the fill completes and then hits. Its response comes after the first request's.
+     - It waits until the fill completes and then hits, taking effect after the first request. A read's beats
+       leave after those of a first read, and can leave before a first store's acknowledgement.
    * - A request for a line whose writeback awaits its write response
      - It waits until ``m_axi_b*`` returns that write's response, then misses and reads the line again, so a read
        never passes the writeback of the same line.
@@ -276,13 +283,15 @@ and sharer words. A double-bit error is counted in ``ERR_UNCORRECTED`` and logge
 - Sharer word: the slice treats the way as held by all eight cores and dirty, and writes it so.
 
 An error is counted once each time an operation reads it, so the scrubber and a request that meet on one row can
-count it twice.
+count it twice. A scrub correction's re-read does not count the error again. Scrub reads and corrections that need
+a slot wait for an invalidation credit like any operation, so a held invalidation port can pause the walk.
 
 Control and status registers
 ----------------------------
 
 The registers sit behind the AXI4-Lite port, 32 bits wide at byte addresses that are multiples of 4. Writes
-honour ``s_axil_wstrb``. Unmapped addresses, and addresses that are not a multiple of 4, read as zero and ignore writes. Every
+honour ``s_axil_wstrb``. Unmapped addresses, and addresses that are not a multiple of 4, read as zero and ignore writes.
+Write-only registers and reserved bits read as zero. Every
 response is OKAY. Configuration
 registers are reset by ``cfg_rst_n``; status and counters belong to the ``clk`` domain and are reset by
 ``rst_n``.
@@ -340,7 +349,8 @@ registers are reset by ``cfg_rst_n``; status and counters belong to the ``clk`` 
      - INJECT
      - RW
      - [3:0] macro (as in ERR_LOG); [14:4] row (tag and sharer macros use [11:4]); [31] writing 1 starts one
-       injection and reads 1 until it is done
+       injection and reads 1 until it is done. An injection written during the init walk or BIST waits until it
+       ends.
    * - 0x034
      - INJECT_MASK_LO
      - RW
@@ -352,7 +362,8 @@ registers are reset by ``cfg_rst_n``; status and counters belong to the ``clk`` 
    * - 0x040
      - BIST_CTRL
      - WO
-     - Writing 1 to bit 0 starts the memory BIST sequence.
+     - Writing 1 to bit 0 starts the memory BIST sequence. A write while a flush or BIST runs is held and runs
+       after the one in progress.
    * - 0x044
      - BIST_RESULT
      - RO
@@ -360,11 +371,13 @@ registers are reset by ``cfg_rst_n``; status and counters belong to the ``clk`` 
    * - 0x048
      - FLUSH_CTRL
      - WO
-     - Writing 1 to bit 0 writes back every dirty line, invalidates every line and sends one ``inv_all``.
+     - Writing 1 to bit 0 writes back every dirty line, invalidates every line and sends one ``inv_all``. A
+       write while a flush or BIST runs is held and runs after the one in progress.
    * - 0x04C
      - AXI_ERRORS
      - RO
-     - AXI4 responses other than OKAY; saturates.
+     - One count for each read burst with a beat other than OKAY, and one for each write response other than
+       OKAY; saturates.
 
 Stored code words
 -----------------

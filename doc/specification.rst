@@ -75,8 +75,8 @@ estimate. Each macro sits behind a wrapper that carries the test port for BIST a
 ``scan_en`` is high, and asserts that it never gets two accesses in one cycle.
 
 The ages form a least-recently-used order: on an access to a way, every other way whose age is not above the
-accessed way's age is incremented up to 3, and the accessed way's age becomes 0. The victim is an invalid way that
-no fill tracker holds, else the way of highest age that no tracker holds, the lowest way number on a tie. After
+accessed way's age is incremented up to 3, and the accessed way's age becomes 0. The victim is the lowest numbered
+invalid way that no fill tracker holds, else the way of highest age that no tracker holds, the lowest way number on a tie. After
 the init walk all ages are 0, and they spread out with use.
 
 Pipeline
@@ -158,7 +158,8 @@ Silent stores
   This follows "Silent Stores for Free" (Lepak and Lipasti, MICRO-33), section on ECC free silent store squashing:
   the read that a partial-word store of a coded word needs anyway gives the comparison at no cost. A silent store
   writes no data, keeps the dirty bit and the sharers, and sends no invalidation. Otherwise it writes its four
-  words, sets dirty, keeps only the storing core among the sharers, and queues one invalidation to the others.
+  words, sets dirty, keeps the storing core among the sharers if it was one and no other, and queues one
+  invalidation to the others.
 
 Response and invalidation order
   An acknowledgement leaves only after every invalidation queued before its store's decision, and the store's own,
