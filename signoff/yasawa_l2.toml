@@ -71,6 +71,8 @@ lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib", typical
 [power]
 workload = "test=workload"
 mode = "func"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # Asynchronous inputs
 [[crossing]]
