@@ -215,9 +215,10 @@ walk writes every row of all 13 macros with zeros (2,048 cycles), the slice send
 cores, and only then raises ``req_ready``, so that no L1 keeps a line that the empty slice does not track.
 
 A flush stops new requests, completes those in flight, walks all 1,024 ways (writing back every dirty line and
-invalidating every line), sends one ``inv_all`` and waits for the write responses. BIST start, held in the ``clk``
-domain so that ``cfg_rst_n`` cannot stop it, runs a flush, then March C- on all 13 macros at once, then the init walk
-and another ``inv_all``, and resumes.
+invalidating every line), sends one ``inv_all`` and waits for the write responses. A step that finds a dirty line
+while both writeback buffers are busy is sent back, and the walk goes on from the earliest step that was sent back
+and not yet issued again. BIST start, held in the ``clk`` domain so that ``cfg_rst_n`` cannot stop it, runs a
+flush, then March C- on all 13 macros at once, then the init walk and another ``inv_all``, and resumes.
 
 Clocks
 ------

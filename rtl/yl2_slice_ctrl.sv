@@ -74,7 +74,10 @@ module yl2_slice_ctrl
   logic invalidate_sent;
   logic [9:0] flush_step;
   logic flush_walk_done;
+  logic [9:0] retry_step;
   logic quiet;
+
+  assign retry_step = {flush_retry_set, flush_retry_way};
 
   assign quiet = ~pipe_busy & ds_idle;
 
@@ -143,10 +146,14 @@ module yl2_slice_ctrl
         end
 
         // Write back and invalidate every way, one way per slot
+        // A retry rewinds the walk only to a step before the next one, because the steps issued after a retried
+        // step can come back before it is issued again, and moving on to them would skip it.
         FLUSH_WALK: begin
           if (flush_retry) begin
-            flush_step <= {flush_retry_set, flush_retry_way};
-            flush_walk_done <= 1'b0;
+            if (flush_walk_done || retry_step < flush_step) begin
+              flush_step <= retry_step;
+              flush_walk_done <= 1'b0;
+            end
           end else if (flush_step_taken) begin
             flush_step <= flush_step + 10'd1;
             flush_walk_done <= flush_step == 10'h3ff;
