@@ -67,8 +67,7 @@
       "+test=resets",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=flush_retry"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

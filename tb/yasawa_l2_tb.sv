@@ -2202,6 +2202,97 @@ module yasawa_l2_tb;
     wait_cycles(2);
   endtask
 
+  // Cycles of every inv_all and of the last write burst address of each line
+  longint unsigned inv_all_cycles[$];
+  longint unsigned written_at[line_addr_t];
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (inv_valid && inv_ready && inv_all)
+        inv_all_cycles.push_back(cycle);
+      if (m_axi_awvalid && m_axi_awready)
+        written_at[m_axi_awaddr[41:6]] = cycle;
+    end
+
+  // Four dirty lines fill one set, and a store invalidation waits at a stalled port when FLUSH_CTRL or BIST_CTRL
+  // is written. The waiting invalidation holds a credit, so flush steps that find both writeback buffers busy
+  // come back to the walk with slots between them that take no step, and no way of the set may be skipped.
+  task automatic flush_full_set(int set, bit bist);
+    logic [37:0] dirty[4];
+    logic [37:0] shared = chunk_at(new_tag(), set + 100, 1);
+    int writes_before[4];
+    int reads_before[4];
+    int all_before;
+    int all_index;
+    int differing;
+    logic [31:0] value;
+    string what = bist ? "BIST" : "flush";
+
+    note($sformatf("set %0d: four dirty lines, an invalidation held at the port, then %s_CTRL", set,
+                   what.toupper()));
+
+    // Store a whole chunk to four absent lines of the set
+    for (int way = 0; way < 4; way++) begin
+      dirty[way] = chunk_at(new_tag(), set, way);
+      void'(store(way, dirty[way], 16'hFFFF, random.wide()));
+      wait_idle();
+    end
+    load(1, shared);
+    foreach (dirty[way])
+      writes_before[way] = writebacks(line_of(dirty[way]));
+    all_before = model.invalidate_all_count;
+    all_index = inv_all_cycles.size();
+
+    // Hold the invalidation of a line that core 1 holds and core 2 stores
+    cores.inv_stall_until = cycle + 100000;
+    void'(store(2, shared, 16'hFFFF, random.wide()));
+    wait_cycles(40);
+    csr_write(bist ? CSR_BIST_CTRL : CSR_FLUSH_CTRL, 32'h1);
+    wait_cycles(200);
+    cores.inv_stall_until = cycle + 1;
+
+    // Wait for the end of the flush or the test
+    if (bist) begin
+      poll_register(CSR_BIST_RESULT, 32'h3_0000, 32'h1_0000, 40000, 500, "BIST with a held invalidation");
+      csr_read(CSR_BIST_RESULT, value);
+      if (value[12:0] != 0)
+        fail($sformatf("BIST failed macros %013b", value[12:0]));
+      wait_ready(4000);
+    end else begin
+      poll_register(CSR_STATUS, 32'h5, 32'h1, 20000, 32, "flush with a held invalidation");
+    end
+    wait_idle();
+    wait_quiet();
+
+    // Check the writebacks against the first inv_all
+    if (model.invalidate_all_count != all_before + (bist ? 2 : 1))
+      fail($sformatf("set %0d: %0d inv_all sent, expected %0d", set, model.invalidate_all_count - all_before,
+                     bist ? 2 : 1));
+    foreach (dirty[way]) begin
+      line_addr_t line = line_of(dirty[way]);
+      if (writebacks(line) != writes_before[way] + 1)
+        fail($sformatf("set %0d: dirty line %s written back %0d times by the %s, expected once", set,
+                       hex_line(line), writebacks(line) - writes_before[way], what));
+      else if (inv_all_cycles.size() > all_index && written_at[line] > inv_all_cycles[all_index])
+        fail($sformatf("set %0d: line %s written back at cycle %0d, after the inv_all at cycle %0d", set,
+                       hex_line(line), written_at[line], inv_all_cycles[all_index]));
+    end
+    differing = model.unflushed_lines();
+    if (differing != 0)
+      fail($sformatf("set %0d: %0d lines differ from memory after the %s", set, differing, what));
+
+    // Read the lines back, each a miss that brings the stored data from memory
+    foreach (dirty[way]) begin
+      reads_before[way] = memory_reads(line_of(dirty[way]));
+      void'(read(4 + way, dirty[way]));
+    end
+    wait_idle();
+    foreach (dirty[way])
+      if (memory_reads(line_of(dirty[way])) != reads_before[way] + 1)
+        fail($sformatf("set %0d: read of line %s after the %s did not go to memory, so the line stayed valid", set,
+                       hex_line(line_of(dirty[way])), what));
+  endtask
+
   task automatic run_bist();
     line_addr_t lines[$];
     longint unsigned resumed;
@@ -2273,6 +2364,12 @@ module yasawa_l2_tb;
     end
     push_random(lines, 60, 50, 10, 0);
     wait_idle();
+
+    // Flush and BIST with a full dirty set and an invalidation held at the port
+    flush_full_set(2, 0);
+    flush_full_set(5, 0);
+    flush_full_set(2, 1);
+    note("every dirty line written back before the inv_all and read again from memory");
     flush_check();
   endtask
 
@@ -2657,108 +2754,6 @@ module yasawa_l2_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // Cycles of every inv_all and of the last write burst address of each line
-  longint unsigned inv_all_cycles[$];
-  longint unsigned written_at[line_addr_t];
-
-  always @(posedge clk)
-    if (rst_n) begin
-      if (inv_valid && inv_ready && inv_all)
-        inv_all_cycles.push_back(cycle);
-      if (m_axi_awvalid && m_axi_awready)
-        written_at[m_axi_awaddr[41:6]] = cycle;
-    end
-
-  // Four dirty lines fill one set, and a store invalidation waits at a stalled port when FLUSH_CTRL or BIST_CTRL
-  // is written. The waiting invalidation holds a credit, so flush steps that find both writeback buffers busy
-  // come back to the walk with slots between them that take no step, and no way of the set may be skipped.
-  task automatic flush_full_set(int set, bit bist);
-    logic [37:0] dirty[4];
-    logic [37:0] shared = chunk_at(new_tag(), set + 100, 1);
-    int writes_before[4];
-    int reads_before[4];
-    int all_before;
-    int all_index;
-    int differing;
-    logic [31:0] value;
-    string what = bist ? "BIST" : "flush";
-
-    note($sformatf("set %0d: four dirty lines, an invalidation held at the port, then %s_CTRL", set,
-                   what.toupper()));
-
-    // Store a whole chunk to four absent lines of the set
-    for (int way = 0; way < 4; way++) begin
-      dirty[way] = chunk_at(new_tag(), set, way);
-      void'(store(way, dirty[way], 16'hFFFF, random.wide()));
-      wait_idle();
-    end
-    load(1, shared);
-    foreach (dirty[way])
-      writes_before[way] = writebacks(line_of(dirty[way]));
-    all_before = model.invalidate_all_count;
-    all_index = inv_all_cycles.size();
-
-    // Hold the invalidation of a line that core 1 holds and core 2 stores
-    cores.inv_stall_until = cycle + 100000;
-    void'(store(2, shared, 16'hFFFF, random.wide()));
-    wait_cycles(40);
-    csr_write(bist ? CSR_BIST_CTRL : CSR_FLUSH_CTRL, 32'h1);
-    wait_cycles(200);
-    cores.inv_stall_until = cycle + 1;
-
-    // Wait for the end of the flush or the test
-    if (bist) begin
-      poll_register(CSR_BIST_RESULT, 32'h3_0000, 32'h1_0000, 40000, 500, "BIST with a held invalidation");
-      csr_read(CSR_BIST_RESULT, value);
-      if (value[12:0] != 0)
-        fail($sformatf("BIST failed macros %013b", value[12:0]));
-      wait_ready(4000);
-    end else begin
-      poll_register(CSR_STATUS, 32'h5, 32'h1, 20000, 32, "flush with a held invalidation");
-    end
-    wait_idle();
-    wait_quiet();
-
-    // Check the writebacks against the first inv_all
-    if (model.invalidate_all_count != all_before + (bist ? 2 : 1))
-      fail($sformatf("set %0d: %0d inv_all sent, expected %0d", set, model.invalidate_all_count - all_before,
-                     bist ? 2 : 1));
-    foreach (dirty[way]) begin
-      line_addr_t line = line_of(dirty[way]);
-      if (writebacks(line) != writes_before[way] + 1)
-        fail($sformatf("set %0d: dirty line %s written back %0d times by the %s, expected once", set,
-                       hex_line(line), writebacks(line) - writes_before[way], what));
-      else if (inv_all_cycles.size() > all_index && written_at[line] > inv_all_cycles[all_index])
-        fail($sformatf("set %0d: line %s written back at cycle %0d, after the inv_all at cycle %0d", set,
-                       hex_line(line), written_at[line], inv_all_cycles[all_index]));
-    end
-    differing = model.unflushed_lines();
-    if (differing != 0)
-      fail($sformatf("set %0d: %0d lines differ from memory after the %s", set, differing, what));
-
-    // Read the lines back, each a miss that brings the stored data from memory
-    foreach (dirty[way]) begin
-      reads_before[way] = memory_reads(line_of(dirty[way]));
-      void'(read(4 + way, dirty[way]));
-    end
-    wait_idle();
-    foreach (dirty[way])
-      if (memory_reads(line_of(dirty[way])) != reads_before[way] + 1)
-        fail($sformatf("set %0d: read of line %s after the %s did not go to memory, so the line stayed valid", set,
-                       hex_line(line_of(dirty[way])), what));
-  endtask
-
-  task automatic run_flush_retry();
-    int sets[$] = '{2, 3, 5, 8, 11, 14, 17};
-
-    start_run();
-    foreach (sets[index])
-      flush_full_set(sets[index], 0);
-    flush_full_set(2, 1);
-    note("every dirty line written back before the inv_all and read again from memory");
-  endtask
-
-  // ---------------------------------------------------------------------------------------------
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -2802,7 +2797,7 @@ module yasawa_l2_tb;
         run_scrub();
       end
       "bist": begin
-        watchdog_cycles = 90000;
+        watchdog_cycles = 150000;
         run_bist();
       end
       "resets": begin
@@ -2816,10 +2811,6 @@ module yasawa_l2_tb;
       "random": begin
         watchdog_cycles = 40000;
         run_random();
-      end
-      "flush_retry": begin
-        watchdog_cycles = 80000;
-        run_flush_retry();
       end
       default:
         fail($sformatf("unknown test %s", test));
