@@ -48,6 +48,7 @@ module yl2_axi_memory
   int ar_ready_percent = 100;
   int aw_ready_percent = 100;
   int w_ready_percent = 100;
+  bit aw_hold_windows = 0;
   int write_latency = 10;
   int write_latency_spread = 0;
   int write_hold[line_addr_t];
@@ -70,6 +71,10 @@ module yl2_axi_memory
   burst_t responses[$];
   burst_t response;
   bit responding = 0;
+
+  // Write address windows
+  bit aw_held = 0;
+  int aw_window_left = 0;
 
   // Handshakes seen at the last edge
   bit r_taken = 0;
@@ -96,6 +101,16 @@ module yl2_axi_memory
 
   function automatic int spread(int base, int width);
     return width > 0 ? base + random.range(0, width) : base;
+  endfunction
+
+  // Hold awready low for 5 to 45 cycles at a time, opening it for 1 to 3 cycles between
+  function automatic bit aw_ready_window();
+    if (aw_window_left == 0) begin
+      aw_held = !aw_held;
+      aw_window_left = aw_held ? random.range(5, 45) : random.range(1, 3);
+    end
+    aw_window_left--;
+    return !aw_held;
   endfunction
 
   // Take the transfers at the clock edge
@@ -164,7 +179,11 @@ module yl2_axi_memory
       m_axi_bvalid = 1'b0;
     end else begin
       m_axi_arready = random.chance(ar_ready_percent);
-      m_axi_awready = random.chance(aw_ready_percent);
+      if (aw_hold_windows) begin
+        m_axi_awready = aw_ready_window();
+      end else begin
+        m_axi_awready = random.chance(aw_ready_percent);
+      end
       m_axi_wready = random.chance(w_ready_percent);
 
       // Send whole bursts in any order between IDs, never interleaved
