@@ -126,6 +126,7 @@ module yl2_writeback
   logic                  send_start;
   logic                  send_pick;
   logic                  last_beat_taken;
+  logic                  send_done;
   logic [ENTRY_BITS-1:0] send_entry;
 
   assign send_start = ~send_active & (|buffer_full);
@@ -140,6 +141,7 @@ module yl2_writeback
   assign w_offer_data = buffer_words[{send_current, send_active & send_beat}];
   assign w_offer_last = send_active & send_beat;
   assign last_beat_taken = send_active & w_offer & w_take & send_beat;
+  assign send_done = send_active & (aw_sent | (aw_offer & aw_take)) & (w_sent | last_beat_taken);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -162,7 +164,7 @@ module yl2_writeback
       if (last_beat_taken) begin
         w_sent <= 1'b1;
       end
-      if ((aw_sent || (aw_offer && aw_take)) && (w_sent || last_beat_taken)) begin
+      if (send_done) begin
         send_active <= 1'b0;
       end
     end
@@ -196,7 +198,9 @@ module yl2_writeback
       if (send_start) begin
         buffer_full[send_pick] <= 1'b0;
       end
-      if (last_beat_taken) begin
+      // Free the buffer only when both AW and W of its send are taken. An AW still held
+      // at the port reads the buffer's table entry, which a new victim would overwrite.
+      if (send_done) begin
         buffer_busy[send_buffer] <= 1'b0;
       end
     end
