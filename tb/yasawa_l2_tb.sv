@@ -2802,6 +2802,63 @@ module yasawa_l2_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Requests whose req_addr[3:2] differ from slice_id, a store and a read of one line back to back, then traffic
+  int line_invalidations = 0;
+
+  always @(posedge clk)
+    if (rst_n && test == "request_line" && inv_valid && inv_ready && !inv_all) begin
+      line_invalidations++;
+      if (inv_addr[1:0] != slice_id)
+        fail($sformatf("invalidation of line %s carries bits 7:6 %0d, expected slice_id %0d", hex_line(inv_addr),
+                       inv_addr[1:0], slice_id));
+    end
+
+  task automatic run_request_line();
+    line_addr_t lines[$];
+
+    start_run();
+    model.slice = int'(slice_id);
+
+    // Store from core 0 and read from core 6 in the next cycle, one of them with other bits 7:6
+    note("store and read of one line in consecutive cycles, with req_addr[3:2] other than slice_id");
+    for (int round = 0; round < 12; round++) begin
+      logic [37:0] address = chunk_at(new_tag(), 'h20 + round, round % 4);
+      logic [37:0] moved = {address[37:4], slice_id ^ 2'(1 + round % 3), address[1:0]};
+      load(6, address);
+      load(3, moved);
+      cores.hold = 1;
+      if (round % 2 == 0) begin
+        void'(store(0, address, 16'hFFFF, random.wide()));
+        void'(read(6, moved));
+      end else begin
+        void'(store(0, moved, 16'hFFFF, random.wide()));
+        void'(read(6, address));
+      end
+      cores.hold = 0;
+      wait_idle();
+    end
+
+    // Mix reads, stores and misses with random bits 7:6 over six lines in each of four sets
+    note("random traffic with random req_addr[3:2]");
+    spread_lines(lines, 'h60, 4, 6);
+    for (int index = 0; index < 600; index++) begin
+      line_addr_t line = lines[random.below(32'(lines.size()))];
+      logic [37:0] address = {line[35:2], 2'(random.below(4)), 2'(random.below(4))};
+      int core = int'(random.below(8));
+      if (random.chance(40))
+        void'(store(core, address, random.chance(50) ? 16'hFFFF : 16'h00F0, random.wide()));
+      else
+        void'(read(core, address));
+    end
+    wait_idle();
+
+    note($sformatf("%0d invalidations of lines crossed", line_invalidations));
+    if (line_invalidations == 0)
+      fail("no invalidation of a line crossed, so inv_addr was never checked");
+    flush_check();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -2863,6 +2920,10 @@ module yasawa_l2_tb;
       "writeback_address": begin
         watchdog_cycles = 30000;
         run_writeback_address();
+      end
+      "request_line": begin
+        watchdog_cycles = 30000;
+        run_request_line();
       end
       default:
         fail($sformatf("unknown test %s", test));

@@ -82,6 +82,9 @@ package yl2_model_pkg;
     int store_done_count = 0;
     int silent_count = 0;
 
+    // Bits 7:6 that replace req_addr[3:2] in the line of a request, when a test sets them
+    int slice = -1;
+
     // Memory image
     function line_data_t memory_line(line_addr_t line);
       if (memory.exists(line))
@@ -149,6 +152,8 @@ package yl2_model_pkg;
       record.core = core;
       record.id = id;
       record.line = line_of(address);
+      if (slice >= 0)
+        record.line[1:0] = 2'(slice);
       record.chunk = int'(address[1:0]);
       record.enables = enables;
       record.bytes = bytes;
