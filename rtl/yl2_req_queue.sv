@@ -180,6 +180,8 @@ module yl2_req_queue
 
   // Compare the newest line with every older entry in its first cycle, which keeps
   // the comparison off the request port
+  // Address bits 7:6 are left out, because req_addr[3:2] arrive as the crossbar
+  // sent them and the slice ignores them.
   logic [REQ_DEPTH-1:0] newest_entry;
   logic [REQ_DEPTH-1:0] line_match;
 
@@ -189,7 +191,7 @@ module yl2_req_queue
   end
 
   for (genvar entry = 0; entry < REQ_DEPTH; entry++) begin : g_match
-    assign line_match[entry] = valid[entry] & ~newest_entry[entry] & addr[entry][ADDR_BITS-1:2] == newest_addr[ADDR_BITS-1:2];
+    assign line_match[entry] = valid[entry] & ~newest_entry[entry] & addr[entry][ADDR_BITS-1:4] == newest_addr[ADDR_BITS-1:4];
   end
 
   // Wake waiting entries

@@ -316,6 +316,13 @@ module yl2_tag_pipe
   assign forward_second = prepared_rows & prepared_set == issue_set;
   assign forward_third = decided_rows & decided_set == issue_set;
 
+  // Put slice_id in bits 7:6 of the line
+  // A request carries req_addr[3:2] as the crossbar sent them, and lines built
+  // from slice_id in the miss unit and the invalidation queue must match it.
+  logic [35:0] issue_own_line;
+
+  assign issue_own_line = {issue_line[35:2], slice_id};
+
   // Register the lookup stage at the end of s+1
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -329,7 +336,7 @@ module yl2_tag_pipe
     if (!slot_first && issue_valid) begin
       lookup_kind <= issue_kind;
       lookup_set <= issue_set;
-      lookup_line <= issue_line;
+      lookup_line <= issue_own_line;
       lookup_core <= issue_core;
       lookup_id <= issue_id;
       lookup_index <= issue_index;
@@ -364,7 +371,7 @@ module yl2_tag_pipe
 
   // Present the line to the miss unit during s+1
   assign lk_valid = issue_valid & !slot_first & (issue_kind == OP_READ | issue_kind == OP_STORE | issue_kind == OP_FLUSH);
-  assign lk_line = issue_line;
+  assign lk_line = issue_own_line;
   assign lk_set = issue_set;
 
   // Report errors of the own read
