@@ -68,7 +68,8 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=request_line"
+      "+test=request_line",
+      "+test=line_stream"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2859,6 +2859,47 @@ module yasawa_l2_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Reads of one resident line from all eight cores, offered in every cycle
+  task automatic run_line_stream();
+    logic [37:0] address = chunk_at(new_tag(), 'h50, 0);
+    int tags[$];
+    longint unsigned first_beat = '1;
+    longint unsigned last_beat = 0;
+    int reads_before;
+    real per_line;
+
+    start_run();
+    csr_write(CSR_CTRL, 32'h0);
+    load(0, address);
+
+    note("300 reads of one resident line from all eight cores");
+    reads_before = memory.reads_accepted;
+    cores.hold = 1;
+    for (int index = 0; index < 300; index++)
+      tags.push_back(read(index % 8, {address[37:2], 2'(index % 4)}));
+    cores.hold = 0;
+    wait_idle();
+
+    // Time the first beats
+    foreach (tags[index]) begin
+      if (model.first_beat_cycle[tags[index]] < first_beat)
+        first_beat = model.first_beat_cycle[tags[index]];
+      if (model.first_beat_cycle[tags[index]] > last_beat)
+        last_beat = model.first_beat_cycle[tags[index]];
+    end
+    per_line = real'(last_beat - first_beat) / real'(tags.size() - 1);
+    $display("FIGURE line_stream_cycles_per_line %0.3f", per_line);
+    note($sformatf("%0d reads, first beats from cycle %0d to cycle %0d", tags.size(), first_beat, last_beat));
+    if (memory.reads_accepted != reads_before)
+      fail("a read of the one-line stream went to memory");
+    if (per_line > 2.0)
+      fail($sformatf("reads of one line took %0.3f cycles per line, limit 2.0", per_line));
+
+    csr_write(CSR_CTRL, CTRL_RESET);
+    flush_check();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -2924,6 +2965,10 @@ module yasawa_l2_tb;
       "request_line": begin
         watchdog_cycles = 30000;
         run_request_line();
+      end
+      "line_stream": begin
+        watchdog_cycles = 12000;
+        run_line_stream();
       end
       default:
         fail($sformatf("unknown test %s", test));
