@@ -290,14 +290,22 @@ module yl2_arbiter
 
   // Confirm the choice in the arbitration cycle
   // A retry at the end of the first cycle can put an older entry of the same line
-  // back in the queue, which then goes first.
+  // back in the queue, which then goes first. The entry written at the end of the
+  // first cycle is left out. It is younger than the choice, but its bit in the
+  // registered row can still name an older request of the line that completed.
   logic chosen_ready;
+  logic [REQ_DEPTH-1:0] newest_entry;
   logic [INV_DEPTH-1:0] newest_inv_hits;
   logic [7:0] newest_set;
   logic newest_held;
   logic newest_ready;
 
-  assign chosen_ready = chosen_valid & ~|(chosen_same_line & queue_unissued) & (~chosen_write | ack_credit_free);
+  always_comb begin
+    newest_entry = '0;
+    newest_entry[newest_index] = newest_valid;
+  end
+
+  assign chosen_ready = chosen_valid & ~|(chosen_same_line & queue_unissued & ~newest_entry) & (~chosen_write | ack_credit_free);
 
   // Judge the entry written in the previous cycle
   assign newest_set = newest_addr[11:4];

@@ -26,3 +26,57 @@ fill buffers take their line from the allocation, so fills carry ``slice_id`` to
 
 After the mend ``request_line`` passes, with 215 invalidations of lines checked, and the whole bench passes
 (13 of 13).
+
+Reads of one line in a stream
+-----------------------------
+
+Read hits in a stream must run at 2.0 cycles a line when successive hits go to the same line, and the
+specification has reads of one line follow each other one a slot. The bench run ``line_stream`` loads one line,
+offers 300 reads of it from all eight cores in every cycle, and divides the span of their first beats by 299.
+Before the mend it printed::
+
+    FIGURE line_stream_cycles_per_line 2.776
+    [cycle 2960] 300 reads, first beats from cycle 2128 to cycle 2958
+    ERROR [cycle 2960] reads of one line took 2.776 cycles per line, limit 2.0
+
+The arbiter confirms its choice in the arbitration cycle against the same-line row registered at the grant, so
+that an older entry of the line put back by a retry goes first. An older entry of the line that completed just
+before the grant and was written again by a younger read of the line at the end of the grant cycle still has its
+bit in that row, and then shows as unissued. The slot was lost, and a stream of one line lost about two slots in
+five. The check now leaves out the entry written in the previous cycle, which is always younger than the choice.
+The in-flight holds (``held_by_flight``, ``newest_held``) read the current rows, in which the column of a
+rewritten entry is cleared in the cycle it is written, so they had no stale bit and were left as they were.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - ``request_line``
+     - fail (stale read)
+     - pass
+   * - ``line_stream_cycles_per_line`` (limit 2.0)
+     - 2.776
+     - 2.000
+   * - ``hit_cycles_per_line``
+     - 2.000
+     - 2.000
+   * - ``fill_interval_cycles`` (limit 8.0)
+     - 7.994
+     - 7.994
+   * - ``fill_interval_cycles_latency_60``
+     - 8.989
+     - 8.989
+   * - bench runs passing
+     - the two new runs fail (the others were not run)
+     - 14 of 14
+
+The workload figures are at the default ``REQ_DEPTH`` of 8 and did not move. ``make xcheck`` passes (2,574
+cycles, 0 faults). The sign-off checks lock, bench and coverage pass. The design check fails with
+``bench/runs: 14 runs (at most 12)``, because the two new runs take the bench past the twelve runs that the
+sign-off command allows. Mutants, gate-level runs and the physical flow were not run, and the workload was not
+run at other queue depths.
