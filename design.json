@@ -67,9 +67,7 @@
       "+test=resets",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=request_line",
-      "+test=line_stream"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -625,6 +625,7 @@ module yasawa_l2_tb;
                    last_beat));
     if (per_line > 2.0)
       fail($sformatf("hit stream took %0.3f cycles per line, limit 2.0", per_line));
+    line_stream();
 
     csr_write(CSR_CTRL, CTRL_RESET);
     flush_check();
@@ -1329,6 +1330,8 @@ module yasawa_l2_tb;
     memory.reorder = 0;
     memory.gap_percent = 0;
     memory.beat_gap_percent = 0;
+    wait_idle();
+    request_line_bits();
     flush_check();
   endtask
 
@@ -2806,17 +2809,17 @@ module yasawa_l2_tb;
   int line_invalidations = 0;
 
   always @(posedge clk)
-    if (rst_n && test == "request_line" && inv_valid && inv_ready && !inv_all) begin
+    if (rst_n && inv_valid && inv_ready && !inv_all) begin
       line_invalidations++;
       if (inv_addr[1:0] != slice_id)
         fail($sformatf("invalidation of line %s carries bits 7:6 %0d, expected slice_id %0d", hex_line(inv_addr),
                        inv_addr[1:0], slice_id));
     end
 
-  task automatic run_request_line();
+  task automatic request_line_bits();
     line_addr_t lines[$];
+    int invalidations_before = line_invalidations;
 
-    start_run();
     model.slice = int'(slice_id);
 
     // Store from core 0 and read from core 6 in the next cycle, one of them with other bits 7:6
@@ -2852,15 +2855,14 @@ module yasawa_l2_tb;
     end
     wait_idle();
 
-    note($sformatf("%0d invalidations of lines crossed", line_invalidations));
-    if (line_invalidations == 0)
+    note($sformatf("%0d invalidations of lines crossed", line_invalidations - invalidations_before));
+    if (line_invalidations == invalidations_before)
       fail("no invalidation of a line crossed, so inv_addr was never checked");
-    flush_check();
   endtask
 
   // ---------------------------------------------------------------------------------------------
   // Reads of one resident line from all eight cores, offered in every cycle
-  task automatic run_line_stream();
+  task automatic line_stream();
     logic [37:0] address = chunk_at(new_tag(), 'h50, 0);
     int tags[$];
     longint unsigned first_beat = '1;
@@ -2868,8 +2870,6 @@ module yasawa_l2_tb;
     int reads_before;
     real per_line;
 
-    start_run();
-    csr_write(CSR_CTRL, 32'h0);
     load(0, address);
 
     note("300 reads of one resident line from all eight cores");
@@ -2894,9 +2894,6 @@ module yasawa_l2_tb;
       fail("a read of the one-line stream went to memory");
     if (per_line > 2.0)
       fail($sformatf("reads of one line took %0.3f cycles per line, limit 2.0", per_line));
-
-    csr_write(CSR_CTRL, CTRL_RESET);
-    flush_check();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2961,14 +2958,6 @@ module yasawa_l2_tb;
       "writeback_address": begin
         watchdog_cycles = 30000;
         run_writeback_address();
-      end
-      "request_line": begin
-        watchdog_cycles = 30000;
-        run_request_line();
-      end
-      "line_stream": begin
-        watchdog_cycles = 12000;
-        run_line_stream();
       end
       default:
         fail($sformatf("unknown test %s", test));
