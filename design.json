@@ -67,7 +67,8 @@
       "+test=resets",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=err_clear_race"
     ]
   },
   "spec": "doc/specification.rst",

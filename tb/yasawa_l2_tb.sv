@@ -2897,6 +2897,85 @@ module yasawa_l2_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // ERR_CLEAR written at every offset around a read's corrected error
+  longint unsigned request_taken_at = 0;
+  longint unsigned clear_taken_at = 0;
+
+  always @(posedge clk)
+    if (rst_n && req_valid && req_ready)
+      request_taken_at = cycle;
+
+  always @(posedge cfg_clk)
+    if (cfg_rst_n && s_axil_wvalid && s_axil_wready && s_axil_awaddr == CSR_ERR_CLEAR)
+      clear_taken_at = cycle;
+
+  task automatic sweep_err_clear(int set, inout int cleared, inout int kept);
+    logic [37:0] address = chunk_at(new_tag(), set, 0);
+    logic [10:0] row = data_row(8'(set), 0, 5);
+    logic [31:0] logged = log_value(0, 0, 5, row);
+
+    load(0, address);
+    inject(5, row, 64'h40);
+
+    // The flipped bit stays in the row with the scrubber off, so every read counts it again
+    for (int delay = 0; delay < 16; delay++) begin
+      longint unsigned pushed;
+      longint unsigned offset;
+      logic [31:0] corrected;
+      logic [31:0] log;
+
+      // Alternate the phase of the read against cfg_clk, so that odd and even offsets both occur
+      clear_errors();
+      wait_cycles(4 + delay % 2);
+      pushed = cycle;
+      void'(read(1, address));
+      while (request_taken_at < pushed)
+        @(negedge clk);
+      wait_cycles(delay);
+      csr_write(CSR_ERR_CLEAR, 32'h1);
+      wait_idle();
+      wait_cycles(8);
+      csr_read(CSR_ERR_CORRECTED, corrected);
+      csr_read(CSR_ERR_LOG, log);
+      offset = clear_taken_at - request_taken_at;
+      note($sformatf("ERR_CLEAR taken %0d cycles after the read: ERR_CORRECTED %0d, ERR_LOG %08h", offset,
+                     corrected, log));
+      if (corrected == 0 && log == 0)
+        cleared++;
+      else if (corrected == 1 && log == logged)
+        kept++;
+      else
+        fail($sformatf("ERR_CLEAR %0d cycles after the read left ERR_CORRECTED %0d with ERR_LOG %08h, expected 0 with 0 or 1 with %08h",
+                       offset, corrected, log, logged));
+    end
+  endtask
+
+  task automatic run_err_clear_race();
+    int cleared = 0;
+    int kept = 0;
+
+    start_run();
+    csr_write(CSR_CTRL, 32'h0);
+    for (int pass = 0; pass < 3; pass++) begin
+      // Release rst_n a cycle later each time, so the two-cycle slots meet cfg_clk at either phase
+      if (pass > 0) begin
+        note($sformatf("rst_n for %0d cycles before sweep %0d", 19 + pass, pass));
+        assert_core_reset(0.3);
+        wait_cycles(19 + pass);
+        release_core_reset(0.6);
+        wait_ready(4000);
+        wait_cycles(2);
+      end
+      sweep_err_clear('h90 + pass, cleared, kept);
+    end
+
+    // Check that the sweeps reached both sides of the error
+    if (cleared == 0 || kept == 0)
+      fail($sformatf("sweeps cleared the error %0d times and kept it %0d times, expected some of each", cleared, kept));
+    csr_write(CSR_CTRL, CTRL_RESET);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -2958,6 +3037,10 @@ module yasawa_l2_tb;
       "writeback_address": begin
         watchdog_cycles = 30000;
         run_writeback_address();
+      end
+      "err_clear_race": begin
+        watchdog_cycles = 20000;
+        run_err_clear_race();
       end
       default:
         fail($sformatf("unknown test %s", test));
