@@ -344,7 +344,8 @@ registers are reset by ``cfg_rst_n``; status and counters belong to the ``clk`` 
    * - 0x024
      - ERR_CLEAR
      - WO
-     - Writing 1 to bit 0 clears both error counters and ERR_LOG.
+     - Writing 1 to bit 0 clears both error counters and ERR_LOG. An error found in the cycle of the clear
+       is either cleared from both or kept in both.
    * - 0x030
      - INJECT
      - RW

@@ -114,8 +114,9 @@ module yl2_status
     end
   end
 
+  // Drop the words seen in the cycle of a clear, because the clear also keeps them out of the log
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || err_clear) begin
       corrected_count <= 5'd0;
       uncorrected_count <= 5'd0;
     end else begin
