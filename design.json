@@ -68,7 +68,8 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=err_clear_race"
+      "+test=err_clear_race",
+      "+test=axi_error_pair"
     ]
   },
   "spec": "doc/specification.rst",

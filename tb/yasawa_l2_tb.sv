@@ -2976,6 +2976,55 @@ module yasawa_l2_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // A bad write response in the cycle of a bad read burst's last beat
+  longint unsigned bad_response_at = 0;
+  longint unsigned bad_last_beat_at = 0;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (m_axi_bvalid && m_axi_bready && m_axi_bresp != 2'b00)
+        bad_response_at = cycle;
+      if (m_axi_rvalid && m_axi_rready && m_axi_rlast && m_axi_rresp != 2'b00)
+        bad_last_beat_at = cycle;
+    end
+
+  task automatic run_axi_error_pair();
+    int set = 'hB0;
+    logic [37:0] rejected = chunk_at(new_tag(), set, 0);
+    logic [37:0] failing = chunk_at(new_tag(), set, 1);
+    logic [31:0] count_before;
+
+    start_run();
+    csr_write(CSR_CTRL, 32'h0);
+
+    // Make the oldest way of the set dirty
+    load(0, rejected);
+    void'(store(1, rejected, 16'hFFFF, random.wide()));
+    wait_idle();
+    fill_set(set, 3, 2);
+    csr_read(CSR_AXI_ERRORS, count_before);
+
+    note("miss that writes back a dirty line, SLVERR on both, response with the last beat");
+    memory.write_error_line[line_of(rejected)] = 1;
+    memory.read_error_line[line_of(failing)] = 1;
+    memory.response_with_last = 1;
+    load(3, failing);
+    wait_quiet();
+    memory.response_with_last = 0;
+    memory.write_error_line.delete(line_of(rejected));
+    memory.read_error_line.delete(line_of(failing));
+    if (writebacks(line_of(rejected)) != 1)
+      fail("dirty line not written back by the miss");
+    note($sformatf("bad write response taken at cycle %0d, bad last read beat at cycle %0d", bad_response_at,
+                   bad_last_beat_at));
+    if (bad_response_at != bad_last_beat_at)
+      fail("write response and last read beat not taken in one cycle");
+    csr_expect(CSR_AXI_ERRORS, count_before + 2, '1, "AXI_ERRORS after two bad responses in one cycle");
+    csr_expect(CSR_IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS after two bad responses");
+    csr_write(CSR_CTRL, CTRL_RESET);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -3041,6 +3090,10 @@ module yasawa_l2_tb;
       "err_clear_race": begin
         watchdog_cycles = 20000;
         run_err_clear_race();
+      end
+      "axi_error_pair": begin
+        watchdog_cycles = 12000;
+        run_axi_error_pair();
       end
       default:
         fail($sformatf("unknown test %s", test));

@@ -54,6 +54,7 @@ module yl2_axi_memory
   int write_hold[line_addr_t];
   bit read_error_line[line_addr_t];
   bit write_error_line[line_addr_t];
+  bit response_with_last = 0;
   random_source random = new(64'h2);
 
   // Counts for the figures
@@ -225,7 +226,8 @@ module yl2_axi_memory
       // Write responses in any order between IDs
       if (responding && b_taken)
         responding = 0;
-      if (!responding) begin
+      // Hold a due response for the last beat of a read burst when asked to
+      if (!responding && (!response_with_last || (m_axi_rvalid && m_axi_rlast))) begin
         automatic int choice = -1;
         automatic int eligible = 0;
         foreach (responses[index])
