@@ -156,7 +156,8 @@ The memory controller must keep two rules, which the slice does not check in har
 - It shares ``rst_n`` with the slice and drops its transfers when ``rst_n`` is asserted.
 
 A response other than OKAY (``m_axi_rresp`` or ``m_axi_bresp``) is counted in ``AXI_ERRORS`` and sets
-``IRQ_STATUS[2]``; the data is used as it came.
+``IRQ_STATUS[2]``; the data is used as it came. A read burst counts once, however many of its beats are bad, and a
+bad write response taken in the cycle of a bad burst's last beat counts separately.
 
 Timing of requests
 ------------------

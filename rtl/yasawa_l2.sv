@@ -894,7 +894,7 @@ module yasawa_l2
   logic [DATA_MACROS-1:0] data_err_valid;
   logic [DATA_MACROS-1:0] data_err_uncorrectable;
   logic [DATA_MACROS-1:0][DATA_ROW_BITS-1:0] data_err_row;
-  logic axi_err_event;
+  logic [1:0] axi_err_count;
 
   yl2_data_side u_data_side (
     .clk(clk),
@@ -962,7 +962,7 @@ module yasawa_l2
     .data_err_valid(data_err_valid),
     .data_err_uncorrectable(data_err_uncorrectable),
     .data_err_row(data_err_row),
-    .axi_err_event(axi_err_event),
+    .axi_err_count(axi_err_count),
     .ds_idle(ds_idle),
     .func_ce(data_func_ce),
     .func_we(data_func_we),
@@ -1022,7 +1022,7 @@ module yasawa_l2
     .sharer_error(sharer_error),
     .sharer_uncorrectable(sharer_uncorrectable),
     .error_set(error_set),
-    .axi_err_event(axi_err_event),
+    .axi_err_count(axi_err_count),
     .scrub_pass_done(scrub_pass_done),
     .bist_finished(bist_finished),
     .st_scrub_passes(st_scrub_passes),

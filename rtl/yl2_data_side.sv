@@ -87,7 +87,7 @@ module yl2_data_side
   output logic [DATA_MACROS-1:0]                        data_err_valid,
   output logic [DATA_MACROS-1:0]                        data_err_uncorrectable,
   output logic [DATA_MACROS-1:0][DATA_ROW_BITS-1:0]     data_err_row,
-  output logic                                          axi_err_event,
+  output logic [1:0]                                    axi_err_count,
 
   output logic                                          ds_idle,
 
@@ -648,7 +648,7 @@ module yl2_data_side
   assign data_err_valid = (word_single | word_double) & (report_return | victim_capture | scrub_report);
   assign data_err_uncorrectable = word_double & data_err_valid;
   assign data_err_row = word_row;
-  assign axi_err_event = read_error | write_error;
+  assign axi_err_count = 2'(read_error) + 2'(write_error);
 
   assign ds_idle = ~trackers_busy & ~fill_busy & ~writeback_busy & ~scheduler_busy & ~m_axi_arvalid & ~m_axi_awvalid & ~m_axi_wvalid;
 

@@ -27,7 +27,7 @@ module yl2_status
   input  logic [WAYS-1:0] sharer_error,
   input  logic [WAYS-1:0] sharer_uncorrectable,
   input  logic [7:0] error_set,
-  input  logic axi_err_event,
+  input  logic [1:0] axi_err_count,
   input  logic scrub_pass_done,
   input  logic bist_finished,
 
@@ -131,7 +131,7 @@ module yl2_status
 
   assign corrected_sum = {1'b0, st_err_corrected} + 33'(corrected_count);
   assign uncorrected_sum = {1'b0, st_err_uncorrected} + 33'(uncorrected_count);
-  assign axi_sum = {1'b0, st_axi_errors} + 33'(axi_err_event);
+  assign axi_sum = {1'b0, st_axi_errors} + 33'(axi_err_count);
 
   always_ff @(posedge clk) begin
     if (rst || err_clear) begin
@@ -193,7 +193,7 @@ module yl2_status
 
   assign irq_events[IRQ_CORRECTED] = |(error_valid & ~error_uncorrectable);
   assign irq_events[IRQ_UNCORRECTED] = |(error_valid & error_uncorrectable);
-  assign irq_events[IRQ_AXI_ERROR] = axi_err_event;
+  assign irq_events[IRQ_AXI_ERROR] = |axi_err_count;
   assign irq_events[IRQ_BIST_DONE] = bist_finished;
 
   always_ff @(posedge clk) begin
