@@ -69,7 +69,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=err_clear_race",
-      "+test=axi_error_pair"
+      "+test=axi_error_pair",
+      "+test=command_in_reset"
     ]
   },
   "spec": "doc/specification.rst",

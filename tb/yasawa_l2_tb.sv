@@ -3025,6 +3025,50 @@ module yasawa_l2_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // BIST_CTRL written while rst_n alone holds the clk logic in reset
+  longint unsigned command_taken_at = 0;
+
+  always @(posedge cfg_clk)
+    if (cfg_rst_n && s_axil_wvalid && s_axil_wready && s_axil_awaddr == CSR_BIST_CTRL)
+      command_taken_at = cycle;
+
+  task automatic run_command_in_reset();
+    longint unsigned release_cycle;
+    logic [31:0] value;
+
+    start_run();
+    wait_idle();
+
+    note("rst_n alone for 40 cycles, BIST_CTRL written 15 cycles into it");
+    fork
+      begin
+        assert_core_reset(0.3);
+        wait_cycles(40);
+        release_core_reset(0.6);
+        release_cycle = cycle;
+      end
+      begin
+        wait_cycles(16);
+        csr_write(CSR_BIST_CTRL, 32'h1);
+      end
+    join
+
+    // Check that the command runs once the logic has left reset
+    poll_register(CSR_BIST_RESULT, 32'h3_0000, 32'h1_0000, 40000, 500, "BIST written during rst_n");
+    note($sformatf("BIST_CTRL write taken at cycle %0d, rst_n released at cycle %0d", command_taken_at,
+                   release_cycle));
+    if (command_taken_at < release_cycle)
+      fail("BIST_CTRL write taken while rst_n held the clk logic in reset");
+    csr_read(CSR_BIST_RESULT, value);
+    note($sformatf("BIST_RESULT %08h", value));
+    if (value[12:0] != 0)
+      fail($sformatf("BIST failed macros %013b", value[12:0]));
+    wait_ready(4000);
+    wait_cycles(2);
+    load(0, chunk_at(new_tag(), 'hC0, 0));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -3094,6 +3138,10 @@ module yasawa_l2_tb;
       "axi_error_pair": begin
         watchdog_cycles = 12000;
         run_axi_error_pair();
+      end
+      "command_in_reset": begin
+        watchdog_cycles = 60000;
+        run_command_in_reset();
       end
       default:
         fail($sformatf("unknown test %s", test));
