@@ -153,6 +153,7 @@ module yasawa_l2
     .rst(rst_cfg),
     .rst_early(rst_cfg_early),
     .rst_core(rst_core),
+    .rst_core_early(rst_core_early),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),
