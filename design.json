@@ -67,10 +67,7 @@
       "+test=resets",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=err_clear_race",
-      "+test=axi_error_pair",
-      "+test=command_in_reset"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1864,6 +1864,11 @@ module yasawa_l2_tb;
       memory.write_error_line.delete(line_of(rejected));
     end
     set += 2;
+    wait_idle();
+
+    // Two bad responses in one cycle, and ERR_CLEAR against an error event
+    axi_error_pair();
+    err_clear_race();
 
     csr_write(CSR_CTRL, CTRL_RESET);
     flush_check();
@@ -2476,6 +2481,7 @@ module yasawa_l2_tb;
         fail("irq high after cfg_rst_n cleared the enables");
       wait_idle();
     end
+    command_in_reset();
 
     flush_check();
   endtask
@@ -2950,11 +2956,10 @@ module yasawa_l2_tb;
     end
   endtask
 
-  task automatic run_err_clear_race();
+  task automatic err_clear_race();
     int cleared = 0;
     int kept = 0;
 
-    start_run();
     csr_write(CSR_CTRL, 32'h0);
     for (int pass = 0; pass < 3; pass++) begin
       // Release rst_n a cycle later each time, so the two-cycle slots meet cfg_clk at either phase
@@ -2988,13 +2993,12 @@ module yasawa_l2_tb;
         bad_last_beat_at = cycle;
     end
 
-  task automatic run_axi_error_pair();
+  task automatic axi_error_pair();
     int set = 'hB0;
     logic [37:0] rejected = chunk_at(new_tag(), set, 0);
     logic [37:0] failing = chunk_at(new_tag(), set, 1);
     logic [31:0] count_before;
 
-    start_run();
     csr_write(CSR_CTRL, 32'h0);
 
     // Make the oldest way of the set dirty
@@ -3032,11 +3036,10 @@ module yasawa_l2_tb;
     if (cfg_rst_n && s_axil_wvalid && s_axil_wready && s_axil_awaddr == CSR_BIST_CTRL)
       command_taken_at = cycle;
 
-  task automatic run_command_in_reset();
+  task automatic command_in_reset();
     longint unsigned release_cycle;
     logic [31:0] value;
 
-    start_run();
     wait_idle();
 
     note("rst_n alone for 40 cycles, BIST_CTRL written 15 cycles into it");
@@ -3104,7 +3107,7 @@ module yasawa_l2_tb;
         run_ordering();
       end
       "errors": begin
-        watchdog_cycles = 30000;
+        watchdog_cycles = 60000;
         run_errors();
       end
       "scrub": begin
@@ -3116,7 +3119,7 @@ module yasawa_l2_tb;
         run_bist();
       end
       "resets": begin
-        watchdog_cycles = 30000;
+        watchdog_cycles = 90000;
         run_resets();
       end
       "workload": begin
@@ -3130,18 +3133,6 @@ module yasawa_l2_tb;
       "writeback_address": begin
         watchdog_cycles = 30000;
         run_writeback_address();
-      end
-      "err_clear_race": begin
-        watchdog_cycles = 20000;
-        run_err_clear_race();
-      end
-      "axi_error_pair": begin
-        watchdog_cycles = 12000;
-        run_axi_error_pair();
-      end
-      "command_in_reset": begin
-        watchdog_cycles = 60000;
-        run_command_in_reset();
       end
       default:
         fail($sformatf("unknown test %s", test));
