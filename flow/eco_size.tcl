@@ -5,9 +5,9 @@
 # router's routes both with and without buffer removal; in the tenth
 # clean-checkout run they stopped on RSZ-0074 before any move and left setup
 # at WC at -10.0 ps. This stage starts from the ECO's database and extraction
-# and, after the macro clock step below, runs up to two rounds of
-# flow/eco_size_round.tcl, each in a session of
-# its own, which also repairs by sizing alone when buffering stops. A round
+# and, after the cfg_clk balance and macro clock steps below, runs up to two
+# rounds of flow/eco_size_round.tcl, each in a session of its own, which also
+# repairs by sizing alone when buffering stops. A round
 # replaces the database only if its routing leaves no violation and no open
 # net, setup at WC improves, and hold at WC and BC stays at or above zero (or
 # where it stood).
@@ -27,7 +27,18 @@ set out [open $report_file w]
 puts $out "Setup repair on the ECO's routed database (flow/eco_size.tcl)"
 close $out
 
-# First a later capture clock at any data macro whose inputs are short, by
+# Balance cfg_clk against clk now that the wires are routed (flow/eco_cfg_clock.tcl)
+if {[catch {exec env ECO_SIZE_ODB=$work_odb ECO_SIZE_SPEF=$work_spef ECO_SIZE_REPORT=$report_file \
+    openroad -no_init -no_splash -threads $threads -exit $flow_dir/eco_cfg_clock.tcl >@ stdout 2>@ stderr} message]} {
+  set out [open $report_file a]
+  puts $out "The cfg_clk balance step failed ($message); the database before it is kept"
+  close $out
+  stage_log "eco_size: WARNING: the cfg_clk balance step failed: $message"
+  file copy -force $build_dir/11_eco.odb $work_odb
+}
+file copy -force $work_odb $build_dir/12_eco_size_balanced.odb
+
+# Then a later capture clock at any data macro whose inputs are short, by
 # slower-flavour swaps of its clock buffers (flow/eco_macro_clock.tcl). In the
 # tenth clean-checkout run, two swaps on data macro 1's clock took setup at WC
 # from -10.0 to +4.9 ps, hold staying at +7.1 / +2.3 ps at WC / BC.
@@ -37,7 +48,7 @@ if {[catch {exec env ECO_SIZE_ODB=$work_odb ECO_SIZE_SPEF=$work_spef ECO_SIZE_RE
   puts $out "The macro clock step failed ($message); the database before it is kept"
   close $out
   stage_log "eco_size: WARNING: the macro clock step failed: $message"
-  file copy -force $build_dir/11_eco.odb $work_odb
+  file copy -force $build_dir/12_eco_size_balanced.odb $work_odb
 }
 
 for {set round 1} {$round <= 2} {incr round} {

@@ -130,6 +130,7 @@ if {[info exists ::env(TARGET_CORNER)]} {
 }
 
 # Targets of the specification
+set cfg_balance_ps 10.0
 set target_utilization 0.54
 set utilization_tolerance 0.01
 set target_ratio 1.2
@@ -444,6 +445,7 @@ if {$tree_cells == 0} {
     result "tree timing" 0 "[join $reasons {; }], so run make signoff first" "extraction of this database at SS, TT and FF"
   } else {
     puts "targets: $tree_cells buffers and inverters on the clock nets"
+    set means {}
     foreach corner {SS TT FF} {
       puts "targets: timing the clock trees at $corner with $parasitics_dir/$corner.spef"
       set ::env(TARGET_CORNER) $corner
@@ -463,6 +465,23 @@ if {$tree_cells == 0} {
         note "skew" [format "%s %s: %.1f ps" $corner $clock [expr {$latest - $earliest}]]
         note "port spread" [format "%s %s: %.1f ps from the mean over %d port registers, most at %s" \
           $corner $clock $spread $port_registers $farthest]
+        dict set means $corner $clock $mean
+      }
+    }
+
+    # cfg_clk's registers are clocked with clk's, within 10 ps at the slow corner
+    foreach corner {SS TT FF} {
+      if {![dict exists $means $corner clk] || ![dict exists $means $corner cfg_clk]} {
+        result "cfg_clk balance $corner" 0 "no mean arrival of clk and cfg_clk at $corner" "both trees timed"
+        continue
+      }
+      set gap [expr {[dict get $means $corner cfg_clk] - [dict get $means $corner clk]}]
+      set text [format "cfg_clk mean %.1f ps, clk mean %.1f ps: %+.1f ps" [dict get $means $corner cfg_clk] \
+        [dict get $means $corner clk] $gap]
+      if {$corner eq "SS"} {
+        result "cfg_clk balance" [expr {abs($gap) <= $cfg_balance_ps}] "SS $text" [format "within %.0f ps at SS" $cfg_balance_ps]
+      } else {
+        note "cfg_clk balance" "$corner $text"
       }
     }
   }
