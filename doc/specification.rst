@@ -247,7 +247,10 @@ loads, with more than 50 ps of slew at the slow corner, each load more than 40 u
 
 ``cfg_clk`` has only 167 registers, so its own tree is about 300 ps shorter than ``clk``'s. It is delayed at its
 pin by a chain of LVT buffers, the same flavour as the tree, until its registers' mean arrival at the slow corner
-is within 10 ps of ``clk``'s. The chain is measured again after routing, at every corner.
+is within 10 ps of ``clk``'s. Routing moves ``clk``'s leaves after that, so on the routed database the chain's
+buffers are swapped to a slower or faster flavour, one at a time, until the mean arrivals at the slow corner are
+within 5 ps or a further swap would cost setup or hold. ``make targets`` measures the gap at every corner from the
+sign-off extraction and holds the slow corner to 10 ps.
 
 The tree builder balances the macro tree against the register tree at the root only, and in the second
 clean-checkout run it clocked one data macro about 120 ps before the registers' mean, which made its writes miss
