@@ -169,7 +169,7 @@ Timing of requests
      - value
    * - Read hit, idle slice: clock edges from the edge that captures the request to the edge after which its
        first beat is valid
-     - 6 or 7 (limit 8)
+     - 7 or 8 (limit 8)
    * - Read hits in a stream: cycles per line
      - 2.0 when successive hits go to the same line or to different sets
    * - Store: array read to array write

@@ -95,7 +95,7 @@ a tag scrub, a flush step or an error injection. Cycle ``s`` is the first cycle 
    * - c0
      - request in the queue
      - same
-   * - s = c0 or c0+1
+   * - s = c0+1 or c0+2
      - tag and sharer rows read
      - same
    * - s+1
@@ -121,7 +121,7 @@ a tag scrub, a flush step or an error injection. Cycle ``s`` is the first cycle 
      - tag and sharer rows written
 
 A macro access in cycle ``x`` means that its inputs are presented during ``x`` and sampled at the end of ``x``.
-A read hit's first beat is therefore valid after the sixth or seventh edge from the one that captured the request,
+A read hit's first beat is therefore valid after the seventh or eighth edge from the one that captured the request,
 against the limit of 8, and a store's array read to its write takes 3 cycles, against the limit of 6.
 
 Row forwarding

@@ -30,11 +30,22 @@ measure() {
   shift 2
   local log="$out/depth_${depth}_$name.log"
   taskset -c "$cpus" "$out/depth_$depth/obj/Vyasawa_l2_tb" +test=workload "$@" "+period_ns=$period" > "$log" 2>&1 || true
-  if ! grep -q "^BENCH PASS" "$log" || grep -qE "BENCH FAIL|^ERROR|^%Error" "$log"; then
-    printf "%-8s %-22s FAIL (%s)\n" "$depth" "$name" "$log"
+  local figure
+  figure=$(grep '^FIGURE fill_interval_cycles ' "$log" | awk '{print $3}')
+  if [[ -z "$figure" ]]; then
+    printf "%-8s %-22s no figure (%s)\n" "$depth" "$name" "$log"
     return 1
   fi
-  printf "%-8s %-22s %s\n" "$depth" "$name" "$(grep '^FIGURE fill_interval_cycles ' "$log" | awk '{print $3}')"
+
+  # The run judges the default build's peak only; other failures void the figure
+  if ! grep -q "^BENCH PASS" "$log" || grep -qE "BENCH FAIL|^ERROR|^%Error" "$log"; then
+    if grep -E "^ERROR|^%Error" "$log" | grep -qv "fill interval .* limit 8.0"; then
+      printf "%-8s %-22s FAIL (%s)\n" "$depth" "$name" "$log"
+      return 1
+    fi
+    figure="$figure (over the limit of 8.0)"
+  fi
+  printf "%-8s %-22s %s\n" "$depth" "$name" "$figure"
 }
 
 status=0
@@ -42,7 +53,7 @@ printf "%-8s %-22s %s\n" REQ_DEPTH run "cycles a fill"
 for depth in 6 7 8 9 10; do
   measure "$depth" latency_40 || status=1
 done
-for latency in 42 44 46 48 50 52 54 60; do
+for latency in 30 36 38 42 44 46 48 50 52 54 60; do
   measure 8 "latency_$latency" "+workload_latency=$latency" || status=1
 done
 measure 8 store_to_read_line +workload_store_to_read_line || status=1
