@@ -3072,6 +3072,183 @@ module yasawa_l2_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Scrub walks over rows with several errors, on an idle slice and under load
+  bit scrub_feeding = 0;
+  int scrub_target_reads = 0;
+
+  // Keep requests to the lines offered; reads of the target take two in nine of them when one is given
+  task automatic feed_scrub_traffic(line_addr_t lines[$], bit with_target, line_addr_t target, int store_percent);
+    scrub_target_reads = 0;
+    while (scrub_feeding) begin
+      while (cores.pending.size() < 24) begin
+        int core = int'(random.below(8));
+        line_addr_t line = lines[random.below(32'(lines.size()))];
+        logic [37:0] address = {line, 2'(random.below(4))};
+        if (with_target && random.below(9) < 2) begin
+          void'(read(core, {target, 2'(random.below(4))}));
+          scrub_target_reads++;
+        end else if (random.chance(store_percent)) begin
+          void'(store(core, address, random.wide()[15:0] | 16'h0001, random.wide()));
+        end else begin
+          void'(read(core, address));
+        end
+      end
+      wait_cycles(4);
+    end
+  endtask
+
+  // Wait until SCRUB_PASSES has grown by the given count
+  task automatic wait_walks(int count, int limit, string what);
+    logic [31:0] first;
+    logic [31:0] value;
+    longint unsigned start = cycle;
+    csr_read(CSR_SCRUB_PASSES, first);
+    do begin
+      wait_cycles(16);
+      csr_read(CSR_SCRUB_PASSES, value);
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("%s: %0d of %0d walks done after %0d cycles", what, value - first, count, limit));
+        return;
+      end
+    end while (value - first < 32'(count));
+    note($sformatf("%s: %0d walks in %0d cycles", what, count, cycle - start));
+  endtask
+
+  // Stop the scrubber just after a walk has ended, so that every later walk reads the rows above 320 once
+  task automatic stop_at_walk_start();
+    csr_write(CSR_SCRUB_INTERVAL, 32'd4);
+    wait_walks(1, 12000, "walk to its first row");
+    csr_write(CSR_CTRL, 32'h0);
+    wait_cycles(40);
+    clear_errors();
+  endtask
+
+  task automatic run_scrub_retry(string part);
+    line_addr_t lines[$];
+    logic [37:0] address;
+    logic [37:0] second;
+    int row;
+    int busy_sets[8] = '{10, 30, 60, 90, 130, 160, 220, 240};
+    int reads_before;
+
+    start_run();
+    request_age_limit = 20000;
+
+    case (part)
+      "row": begin
+        note("one walk at interval 4 over a row with an error in each of the eight data macros, idle slice");
+        address = chunk_at(new_tag(), 120, 0);
+        row = data_row(8'd120, 0, 0);
+        load(0, address);
+        stop_at_walk_start();
+        for (int macro = 0; macro < 8; macro++)
+          inject(macro, row, 64'h1 << (4 * macro + 1));
+        csr_write(CSR_CTRL, CTRL_RESET);
+        wait_walks(1, 12000, "walk over eight errors in one row");
+        csr_write(CSR_CTRL, 32'h0);
+        wait_cycles(40);
+        csr_expect(CSR_ERR_CORRECTED, 32'd8, '1, "ERR_CORRECTED after one walk over eight errors in one row");
+        csr_expect(CSR_ERR_UNCORRECTED, 32'd0, '1, "ERR_UNCORRECTED after one walk over eight errors in one row");
+        load(1, address);
+        csr_expect(CSR_ERR_CORRECTED, 32'd8, '1, "ERR_CORRECTED after reading back the row the walk corrected");
+      end
+
+      "pair": begin
+        note("three walks at interval 4 over errors in words 0 to 2 of both rows of a line in set 100, idle slice");
+        address = chunk_at(new_tag(), 100, 0);
+        load(0, address);
+        stop_at_walk_start();
+        for (int half = 0; half < 2; half++)
+          for (int macro = 0; macro < 3; macro++)
+            inject(macro, data_row(8'd100, 0, 8 * half), 64'h1 << (7 * macro + half));
+        csr_write(CSR_CTRL, CTRL_RESET);
+        wait_walks(3, 30000, "walks over errors in two neighbouring rows");
+        csr_write(CSR_CTRL, 32'h0);
+        wait_cycles(40);
+        csr_expect(CSR_ERR_CORRECTED, 32'd6, '1, "ERR_CORRECTED after three walks over six errors in two rows");
+        load(1, address);
+        csr_expect(CSR_ERR_CORRECTED, 32'd6, '1, "ERR_CORRECTED after reading back the rows the walks corrected");
+      end
+
+      "hits": begin
+        note("three walks at interval 4 while reads of eight other lines are offered in every cycle");
+        foreach (busy_sets[index])
+          lines.push_back(line_at(new_tag(), busy_sets[index]));
+        foreach (lines[index])
+          void'(read(index, {lines[index], 2'd0}));
+        address = chunk_at(new_tag(), 41, 0);
+        second = chunk_at(new_tag(), 201, 2);
+        void'(read(0, address));
+        void'(read(1, second));
+        wait_idle();
+        stop_at_walk_start();
+        row = data_row(8'd41, 0, 0);
+        inject(2, row, 64'h10);
+        inject(5, row, 64'h2000);
+        inject(6, data_row(8'd201, 0, 8), 64'h4);
+        reads_before = model.read_done_count;
+        scrub_feeding = 1;
+        fork
+          feed_scrub_traffic(lines, 0, '0, 0);
+        join_none
+        csr_write(CSR_CTRL, CTRL_RESET);
+        wait_walks(3, 60000, "walks under reads in every cycle");
+        csr_write(CSR_CTRL, 32'h0);
+        scrub_feeding = 0;
+        wait_idle(40000);
+        note($sformatf("%0d reads served during the walks", model.read_done_count - reads_before));
+        csr_expect(CSR_ERR_CORRECTED, 32'd3, '1, "ERR_CORRECTED after three walks over three errors in two rows");
+        void'(read(2, address));
+        void'(read(3, second));
+        wait_idle();
+        csr_expect(CSR_ERR_CORRECTED, 32'd3, '1, "ERR_CORRECTED after reading back the lines the walks corrected");
+      end
+
+      "double": begin
+        note("four walks at interval 4 over double errors in word 0 of both rows of a line, under 70% load");
+        spread_lines(lines, 'h60, 8, 1);
+        foreach (lines[index])
+          void'(read(index, {lines[index], 2'd0}));
+        address = chunk_at(new_tag(), 'h46, 0);
+        load(0, address);
+        stop_at_walk_start();
+        inject(0, data_row(8'h46, 0, 0), 64'h3);
+        inject(0, data_row(8'h46, 0, 8), 64'h3);
+        model.plant_uncorrectable(line_of(address), 0, 32'h3);
+        model.plant_uncorrectable(line_of(address), 8, 32'h3);
+        cores.gap_percent = 30;
+        scrub_feeding = 1;
+        fork
+          feed_scrub_traffic(lines, 1, line_of(address), 40);
+        join_none
+        csr_write(CSR_CTRL, CTRL_RESET);
+        wait_walks(4, 60000, "walks under 70% load");
+        csr_write(CSR_CTRL, 32'h0);
+        scrub_feeding = 0;
+        wait_idle(40000);
+        cores.gap_percent = 0;
+        note($sformatf("%0d reads of the line with two uncorrectable words", scrub_target_reads));
+        csr_expect(CSR_ERR_UNCORRECTED, 32'(2 * scrub_target_reads + 8), '1,
+                   "ERR_UNCORRECTED after four walks and the reads, two for each");
+        csr_expect(CSR_ERR_CORRECTED, 32'd0, '1, "ERR_CORRECTED after four walks over uncorrectable words");
+
+        // Overwrite both marked words, so that the flush writes back the fixed pattern
+        void'(store(1, address, 16'hFFFF, random.wide()));
+        void'(store(2, {line_of(address), 2'd2}, 16'hFFFF, random.wide()));
+        wait_idle();
+      end
+
+      default:
+        fail($sformatf("unknown scrub retry part %s", part));
+    endcase
+
+    request_age_limit = 6000;
+    csr_write(CSR_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET);
+    csr_write(CSR_CTRL, CTRL_RESET);
+    flush_check();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -3133,6 +3310,22 @@ module yasawa_l2_tb;
       "writeback_address": begin
         watchdog_cycles = 30000;
         run_writeback_address();
+      end
+      "scrub_retry_row": begin
+        watchdog_cycles = 40000;
+        run_scrub_retry("row");
+      end
+      "scrub_retry_pair": begin
+        watchdog_cycles = 60000;
+        run_scrub_retry("pair");
+      end
+      "scrub_retry_hits": begin
+        watchdog_cycles = 90000;
+        run_scrub_retry("hits");
+      end
+      "scrub_retry_double": begin
+        watchdog_cycles = 90000;
+        run_scrub_retry("double");
       end
       default:
         fail($sformatf("unknown test %s", test));
