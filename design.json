@@ -67,11 +67,7 @@
       "+test=resets",
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=scrub_retry_row",
-      "+test=scrub_retry_pair",
-      "+test=scrub_retry_hits",
-      "+test=scrub_retry_double"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -627,7 +627,9 @@ module yasawa_l2_tb;
       fail($sformatf("hit stream took %0.3f cycles per line, limit 2.0", per_line));
     line_stream();
 
+    // Walks while reads are offered in every cycle
     csr_write(CSR_CTRL, CTRL_RESET);
+    scrub_retry_parts('{"hits"});
     flush_check();
   endtask
 
@@ -1870,7 +1872,9 @@ module yasawa_l2_tb;
     axi_error_pair();
     err_clear_race();
 
+    // Walks over two uncorrectable words under load, each read counted
     csr_write(CSR_CTRL, CTRL_RESET);
+    scrub_retry_parts('{"double"});
     flush_check();
   endtask
 
@@ -2130,6 +2134,10 @@ module yasawa_l2_tb;
 
     csr_write(CSR_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET);
     wait_cycles(40);
+
+    // Walks over a row with eight errors and over two neighbouring rows with errors
+    csr_write(CSR_CTRL, CTRL_RESET);
+    scrub_retry_parts('{"row", "pair"});
     flush_check();
 
     // Interval 0 scrubs in every free cycle, so an idle walk reads a row a cycle plus the tag sets
@@ -3123,7 +3131,7 @@ module yasawa_l2_tb;
     clear_errors();
   endtask
 
-  task automatic run_scrub_retry(string part);
+  task automatic scrub_retry(string part);
     line_addr_t lines[$];
     logic [37:0] address;
     logic [37:0] second;
@@ -3131,7 +3139,6 @@ module yasawa_l2_tb;
     int busy_sets[8] = '{10, 30, 60, 90, 130, 160, 220, 240};
     int reads_before;
 
-    start_run();
     request_age_limit = 20000;
 
     case (part)
@@ -3245,7 +3252,26 @@ module yasawa_l2_tb;
     request_age_limit = 6000;
     csr_write(CSR_SCRUB_INTERVAL, SCRUB_INTERVAL_RESET);
     csr_write(CSR_CTRL, CTRL_RESET);
-    flush_check();
+  endtask
+
+  // Run the scrub walk parts in a process of their own, which keeps the main
+  // process's code, and the compiler's time on it, small
+  string scrub_parts[$];
+  int scrub_parts_requested = 0;
+  int scrub_parts_finished = 0;
+
+  initial
+    forever begin
+      wait (scrub_parts_requested != scrub_parts_finished);
+      foreach (scrub_parts[index])
+        scrub_retry(scrub_parts[index]);
+      scrub_parts_finished++;
+    end
+
+  task automatic scrub_retry_parts(string parts[$]);
+    scrub_parts = parts;
+    scrub_parts_requested++;
+    wait (scrub_parts_finished == scrub_parts_requested);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3268,7 +3294,7 @@ module yasawa_l2_tb;
         run_smoke();
       end
       "hits": begin
-        watchdog_cycles = 12000;
+        watchdog_cycles = 50000;
         run_hits();
       end
       "stores": begin
@@ -3284,11 +3310,11 @@ module yasawa_l2_tb;
         run_ordering();
       end
       "errors": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 110000;
         run_errors();
       end
       "scrub": begin
-        watchdog_cycles = 100000;
+        watchdog_cycles = 160000;
         run_scrub();
       end
       "bist": begin
@@ -3310,22 +3336,6 @@ module yasawa_l2_tb;
       "writeback_address": begin
         watchdog_cycles = 30000;
         run_writeback_address();
-      end
-      "scrub_retry_row": begin
-        watchdog_cycles = 40000;
-        run_scrub_retry("row");
-      end
-      "scrub_retry_pair": begin
-        watchdog_cycles = 60000;
-        run_scrub_retry("pair");
-      end
-      "scrub_retry_hits": begin
-        watchdog_cycles = 90000;
-        run_scrub_retry("hits");
-      end
-      "scrub_retry_double": begin
-        watchdog_cycles = 90000;
-        run_scrub_retry("double");
       end
       default:
         fail($sformatf("unknown test %s", test));
