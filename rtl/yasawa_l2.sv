@@ -872,6 +872,7 @@ module yasawa_l2
   // Scrub walk
   logic scrub_due;
   logic scrub_row_done;
+  logic scrub_retry_pending;
   logic scrub_pass_done;
 
   yl2_scrub_sched u_scrub_sched (
@@ -882,6 +883,7 @@ module yasawa_l2
     .scrub_due(scrub_due),
     .scrub_row(scrub_row),
     .scrub_row_done(scrub_row_done),
+    .retry_pending(scrub_retry_pending),
     .read_force(scrub_read_force),
     .read_taken(scrub_read_taken),
     .tag_due(tag_scrub_due),
@@ -956,6 +958,7 @@ module yasawa_l2
     .scrub_due(scrub_due),
     .scrub_row(scrub_row),
     .scrub_row_done(scrub_row_done),
+    .scrub_retry_pending(scrub_retry_pending),
     .scrub_fix_valid(scrub_fix_valid),
     .scrub_fix_macro(scrub_fix_macro),
     .scrub_fix_row(scrub_fix_row),

@@ -39,6 +39,7 @@ module yl2_data_scheduler
   input  logic                                          scrub_read,
   input  logic [DATA_ROW_BITS-1:0]                      scrub_read_row,
   output logic [DATA_MACROS-1:0]                        scrub_report,
+  output logic                                          scrub_retry_pending,
 
   // Lanes
   output logic [DATA_MACROS-1:0]                        background_valid,
@@ -69,10 +70,14 @@ module yl2_data_scheduler
 
   logic [DATA_ROW_BITS-1:0]                           walk_row;
   logic [DATA_MACROS-1:0]                             walk_read;
+  logic                                               walk_on_row;
   logic [DATA_MACROS-1:0]                             walk_current;
+  logic [DATA_ROW_BITS-1:0]                           passed_row;
+  logic [DATA_MACROS-1:0]                             passed_lanes;
   logic [RETRY_ROWS-1:0][DATA_MACROS-1:0]             retry_lanes;
   logic [RETRY_ROWS-1:0][DATA_ROW_BITS-1:0]           retry_row;
   logic                                               retry_any;
+  logic                                               retry_pick;
   logic [DATA_MACROS-1:0]                             retry_want;
   logic [DATA_MACROS-1:0]                             walk_want;
 
@@ -85,6 +90,8 @@ module yl2_data_scheduler
   logic [DATA_MACROS-1:0]                             return_scrub;
   logic [DATA_MACROS-1:0]                             return_buffer;
   logic [DATA_MACROS-1:0]                             return_half;
+  logic                                               flight_retry;
+  logic                                               return_retry;
 
   // Choice of each lane
   logic [DATA_MACROS-1:0]                             choose_victim;
@@ -92,16 +99,20 @@ module yl2_data_scheduler
   logic [DATA_MACROS-1:0]                             choose_scrub;
   logic [DATA_MACROS-1:0]                             choose_buffer;
   logic [DATA_MACROS-1:0]                             choose_half;
-  logic [DATA_MACROS-1:0]                             choose_retry;
 
-  // Walk reads stop while a correction or a row to read again is pending
-  assign walk_current = walk_row == scrub_row ? walk_read : '0;
+  // Walk reads stop while a correction, a kept row or a second read of one is pending
+  // Every lane reads the same kept row in a cycle, so the errors that come back in
+  // one cycle always belong to one row.
+  assign walk_on_row = walk_row == scrub_row;
+  assign walk_current = walk_on_row ? walk_read : '0;
   assign retry_any = |retry_lanes;
+  assign retry_pick = ~|retry_lanes[0];
+  assign scrub_retry_pending = retry_any | flight_retry | return_retry;
 
   always_comb begin
     for (int lane = 0; lane < DATA_MACROS; lane++) begin
-      retry_want[lane] = scrub_due & ~scrub_fix_valid & (retry_lanes[0][lane] | retry_lanes[1][lane]);
-      walk_want[lane] = scrub_due & ~scrub_fix_valid & ~retry_any & ~walk_current[lane];
+      retry_want[lane] = scrub_due & ~scrub_fix_valid & retry_lanes[retry_pick][lane];
+      walk_want[lane] = scrub_due & ~scrub_fix_valid & ~scrub_retry_pending & ~walk_current[lane];
     end
   end
 
@@ -187,7 +198,6 @@ module yl2_data_scheduler
       choose_scrub[lane] = 1'b0;
       choose_buffer[lane] = 1'b0;
       choose_half[lane] = 1'b0;
-      choose_retry[lane] = ~retry_lanes[0][lane];
       for (int job = JOBS - 1; job >= 0; job--) begin
         logic waits;
         waits = 1'b0;
@@ -232,7 +242,7 @@ module yl2_data_scheduler
       end else if (choose_fill[lane]) begin
         background_row[lane] = {fill_set[choose_buffer[lane]], fill_way[choose_buffer[lane]], choose_half[lane]};
       end else if (retry_want[lane]) begin
-        background_row[lane] = retry_row[choose_retry[lane]];
+        background_row[lane] = retry_row[retry_pick];
       end else begin
         background_row[lane] = scrub_row;
       end
@@ -257,19 +267,24 @@ module yl2_data_scheduler
   end
 
   // Track reads in flight
-  logic fold_scrub_read;
+  logic                   fold_scrub_read;
+  logic [DATA_MACROS-1:0] fold_lanes;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       flight_victim <= '0;
       flight_scrub <= '0;
+      flight_retry <= 1'b0;
       return_victim <= '0;
       return_scrub <= '0;
+      return_retry <= 1'b0;
     end else begin
       flight_victim <= background_grant & choose_victim;
-      flight_scrub <= (background_grant & choose_scrub) | {DATA_MACROS{fold_scrub_read}};
+      flight_scrub <= (background_grant & choose_scrub) | (fold_scrub_read ? fold_lanes : '0);
+      flight_retry <= |(background_grant & choose_scrub & retry_want);
       return_victim <= flight_victim;
       return_scrub <= flight_scrub;
+      return_retry <= flight_retry;
     end
   end
 
@@ -351,28 +366,41 @@ module yl2_data_scheduler
   end
 
   // Mark the lanes that have read the walk's row, and report the row once all have
+  // A forced read taken in the cycle the row finishes moves the walk on, so a finished
+  // row is reported only while it is still the current one.
   logic [DATA_MACROS-1:0] walk_read_next;
+  logic                   row_done_q;
 
-  assign fold_scrub_read = scrub_read & ~retry_any;
-
-  always_comb begin
-    walk_read_next = walk_current | (background_grant & choose_scrub & ~retry_want);
-    if (fold_scrub_read && scrub_read_row == scrub_row) begin
-      walk_read_next = '1;
-    end
-  end
+  assign walk_read_next = walk_current | (background_grant & choose_scrub & ~retry_want);
+  assign scrub_row_done = row_done_q & walk_on_row;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_row <= '0;
       walk_read <= '0;
-      scrub_row_done <= 1'b0;
+      row_done_q <= 1'b0;
     end else begin
       walk_row <= scrub_row;
       walk_read <= walk_read_next;
-      scrub_row_done <= (&walk_read_next) & ~(&walk_current);
+      row_done_q <= (&walk_read_next) & ~(&walk_current);
     end
   end
+
+  // Keep the lanes that the walk read of the row it just left
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      passed_row <= '0;
+      passed_lanes <= '0;
+    end else if (!walk_on_row) begin
+      passed_row <= walk_row;
+      passed_lanes <= walk_read;
+    end
+  end
+
+  // Check a forced read only if it moved the walk on, and only on the lanes the walk
+  // had not read. A forced read taken while kept rows wait leaves the walk on its row.
+  assign fold_scrub_read = scrub_read & scrub_read_row != scrub_row;
+  assign fold_lanes = scrub_read_row == passed_row ? ~passed_lanes : '1;
 
   // Check scrub read results; one error takes the correction slot
   logic [DATA_MACROS-1:0] scrub_error;
@@ -415,7 +443,8 @@ module yl2_data_scheduler
   end
 
   // Keep the other errors for a second read
-  // Walk reads stop once the slot is taken, so only the two rows then in flight can come back here.
+  // Walk reads stop and forced reads leave the walk in place once an error waits, so
+  // only the rows already in flight can add to the two kept rows.
   logic [RETRY_ROWS*DATA_MACROS-1:0]      retry_match;
   logic [RETRY_ROWS*DATA_MACROS-1:0]      retry_granted;
   logic [DATA_MACROS-1:0]                 retry_new;
@@ -429,7 +458,7 @@ module yl2_data_scheduler
     for (int lane = DATA_MACROS - 1; lane >= 0; lane--) begin
       for (int entry = 0; entry < RETRY_ROWS; entry++) begin
         retry_match[DATA_MACROS*entry + lane] = scrub_missed[lane] & (|retry_lanes[entry]) & (retry_row[entry] == word_row[lane]);
-        retry_granted[DATA_MACROS*entry + lane] = background_grant[lane] & choose_scrub[lane] & retry_want[lane] & (choose_retry[lane] == entry[0]);
+        retry_granted[DATA_MACROS*entry + lane] = background_grant[lane] & choose_scrub[lane] & retry_want[lane] & (retry_pick == entry[0]);
       end
       retry_new[lane] = scrub_missed[lane] & ~retry_match[lane] & ~retry_match[DATA_MACROS + lane];
       if (retry_new[lane]) begin

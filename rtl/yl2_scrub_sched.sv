@@ -12,6 +12,7 @@ module yl2_scrub_sched
   output logic scrub_due,
   output logic [DATA_ROW_BITS-1:0] scrub_row,
   input  logic scrub_row_done,
+  input  logic retry_pending,
 
   // Slots for the walk
   output logic read_force,
@@ -50,7 +51,9 @@ module yl2_scrub_sched
   // A forced read reads all eight macros at a fixed cycle, so its row counts as
   // done at once. The data side reports a finished row only while it is the
   // current one, so a forced read reports nothing after the pointer has moved.
-  assign advance = scrub_row_done | read_taken;
+  // While the data side keeps rows to read again, a forced read leaves the pointer
+  // where it is and only frees the cycle after its own for those reads.
+  assign advance = scrub_row_done | (read_taken & ~retry_pending);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -87,8 +90,9 @@ module yl2_scrub_sched
   end
 
   // Withdraw detection reads until a forced read has reached the data side, which
-  // finishes one scrub row at a time
-  assign scrub_due = enable & step_due & force_gap == 2'd0;
+  // finishes one scrub row at a time. Reads of kept rows go on meanwhile, because at
+  // small intervals the next forced read is taken as soon as the gap ends.
+  assign scrub_due = enable & step_due & (force_gap == 2'd0 | retry_pending);
   assign read_force = enable & step_behind & force_gap == 2'd0;
 
   // Scrub one tag set for every eight data rows

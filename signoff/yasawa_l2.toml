@@ -16,11 +16,6 @@ gds = "build/yasawa_l2/final.gds"
 
 # Coverage exclusions
 [[coverage.exclude]]
-module = "yl2_data_scheduler"
-text = ["if (fold_scrub_read && scrub_read_row == scrub_row)"]
-reason = "a forced scrub read advances the walk pointer in the cycle it is taken and reaches the data side a few cycles later, when the pointer has moved on by at least one row and, at one advance a cycle, cannot have wrapped round the 2,048 rows"
-
-[[coverage.exclude]]
 module = "yl2_slice_ctrl"
 text = ["default: begin"]
 reason = "every assignment to state names one of the nine declared states and the state register is reset, so no input leads to an unused state code"

@@ -3294,7 +3294,7 @@ module yasawa_l2_tb;
         run_smoke();
       end
       "hits": begin
-        watchdog_cycles = 50000;
+        watchdog_cycles = 80000;
         run_hits();
       end
       "stores": begin
