@@ -195,7 +195,9 @@ Fill
 Scrub
   Detection reads use background cycles. When the walk falls behind its interval, the arbiter gives the scrubber
   a slot for a scrub read of all eight macros. A detected error starts a scrub correction, which re-reads, corrects
-  and writes the row through a data lane. A store or fill write to the same row after the correction's read and
+  and writes the row through a data lane. Errors found while a correction is pending are kept, for up to two rows,
+  and those rows are read again one at a time, in background cycles and between forced reads, before the walk
+  moves on. A forced read taken while rows are kept leaves the walk where it is. A store or fill write to the same row after the correction's read and
   before its write cancels the correction, so it never overwrites newer data. Tag sets are rewritten by tag scrub
   operations in empty slots.
 

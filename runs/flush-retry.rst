@@ -58,7 +58,14 @@ walk. A sentence on the retry was added to the specification's flush paragraph.
      - not run
      - 13 of 14 items, ``bench/runs: 13 runs (at most 12)``
 
-The design check fails because the new run is the bench's thirteenth and the sign-off command allows twelve.
-The runs still have to be combined so that the bench keeps to twelve. The random-traffic form of the fault
+That run was the bench's thirteenth, and the sign-off command allows twelve, so the rounds now run at the end of
+``+test=bist``: sets 2 and 5 with ``FLUSH_CTRL`` and set 2 with ``BIST_CTRL``, 33,000 cycles more. With the slice
+control of release 1.3 in place of the mended one, that run fails::
+
+    ERROR [cycle 54789] set 2: dirty line 00040700a written back 0 times by the flush, expected once
+    ERROR [cycle 54789] set 2: 1 lines differ from memory after the flush
+    BENCH FAIL (2 errors)
+
+The random-traffic form of the fault
 (``inv_ready`` held low in windows, ``FLUSH_CTRL`` written every few hundred cycles) has no run of its own. The
 mutants check, the netlist runs and the physical flow were not run.

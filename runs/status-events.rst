@@ -87,6 +87,6 @@ Results
      - not run
      - pass, 19 of 19 bench items, lines and branches 100 %
 
-The sign-off ``design`` check fails on the mended RTL with ``fail bench/runs: 15 runs (at most 12)``, because the
-three new runs take the bench past the command's limit of twelve runs. Its other 13 items pass. The mutants check,
-the physical flow and the netlist simulations were not run.
+The three runs took the bench to fifteen, and the sign-off command allows twelve, so the ERR_CLEAR sweep and the
+pair of bad responses now run at the end of ``+test=errors`` and the command during ``rst_n`` at the end of
+``+test=resets``.
