@@ -177,7 +177,8 @@ Layout findings
 The first pass through the clock tree changed the RTL once (L1). The row names the report that showed the case.
 The RTL was then frozen at commit d5e9e1f, and coverage runs in CI from there on. A later RTL change needs a
 reason from a report, a review or a failing test, and gets a row here. The first full sign-off run gave the
-reason for L2, which changes commit 6e3da72.
+reason for L2, which changes commit 6e3da72. Release 1.4 changes the RTL in eight places, L16 to L23, each with a
+test that failed on the RTL before it.
 
 .. list-table::
    :header-rows: 1
@@ -396,3 +397,59 @@ reason for L2, which changes commit 6e3da72.
      - the tenth clean-checkout run: setup at SS +4.9 ps in sign-off; open, since the ECO's edits still cost setup
        (-16.3 ps after its routing from +8.3 ps on its estimates) and its rounds did not buffer
 
+   * - L16
+     - A flush or BIST skipped a dirty line while an invalidation waited at the port: a flush step retried for lack
+       of a writeback buffer set the walk back to itself, and the retry of the next way, arriving before the first
+       was issued again, set it past that way.
+     - high
+     - A retry moves the walk only to a step before the next one to issue, or to any step once the walk has
+       ended, commit 47f8d09.
+     - ``+test=bist`` (full dirty sets with a held invalidation, run record "Flush step retry")
+   * - L17
+     - With ``m_axi_awready`` held low and write data taken, a writeback buffer was freed at its last W beat before
+       its AW was loaded, and the next victim's ID and line went out with the pending burst.
+     - high
+     - A buffer is freed only once both AW and W of its send are taken, commit 9ffce6b.
+     - ``+test=misses`` (AW held in windows, run record "Writeback address")
+   * - L18
+     - After an error had to wait for a second read, forced scrub reads advanced the walk unchecked, kept rows were
+       not read again at small intervals, and errors of two kept rows could return together with one row recorded.
+     - high
+     - Commit 27f61be, as the run record "Scrub walk with kept rows" describes.
+     - ``+test=scrub``, ``+test=hits``, ``+test=errors`` (scrub walk parts)
+   * - L19
+     - ``req_addr[3:2]`` stayed in a request's line, so a read with other bits there passed an earlier store to the
+       same line, and a store's invalidation carried the request's bits in ``inv_addr[1:0]``.
+     - high
+     - The queue compares address bits 41:8 and the tag pipeline puts ``slice_id`` into bits 7:6 of the line,
+       commit d959d3e.
+     - ``+test=ordering`` (line requests with other bits 7:6; every run checks ``inv_addr[1:0]``)
+   * - L20
+     - Reads of one line in a stream took 2.8 cycles a line: the arbiter's same-line check counted an entry
+       rewritten in the previous cycle as an older unissued request.
+     - medium
+     - The check leaves out the entry written in the previous cycle, commit 13e4764.
+     - ``+test=hits`` (``line_stream_cycles_per_line`` 2.000)
+   * - L21
+     - ERR_CLEAR in the cycle of an error event cleared ERR_LOG but left the count, which is added a cycle later.
+     - low
+     - ERR_CLEAR also drops the counts in flight, commit c24991b.
+     - ``+test=errors`` (ERR_CLEAR sweep)
+   * - L22
+     - Two bad AXI4 responses in one cycle counted once in AXI_ERRORS.
+     - low
+     - The data side reports a two-bit count, commit 38b3862.
+     - ``+test=errors``
+   * - L23
+     - A register write during ``rst_n`` alone was answered and its command lost with the ``clk`` logic's reset.
+     - medium
+     - The AXI4-Lite write ready stays low from one cycle before the ``clk`` logic resets until it has left reset,
+       commit 355adc3.
+     - ``+test=resets``
+   * - L24
+     - Routing moved ``clk``'s leaves after the ``cfg_clk`` chain was set, leaving ``cfg_clk`` 23 ps early at SS in
+       the tenth clean-checkout run, and no script measured the gap after routing.
+     - low
+     - The chain's buffers are swapped to another flavour on the routed database (``flow/eco_cfg_clock.tcl``),
+       and ``make targets`` holds the gap at SS to 10 ps, commit cdc52a1.
+     - ``make targets`` in the release run
