@@ -319,7 +319,9 @@ registers are reset by ``cfg_rst_n``; status and counters belong to the ``clk`` 
    * - 0x008
      - SCRUB_INTERVAL
      - RW, 0x400
-     - Cycles between scrub walk steps. 0 scrubs in every free cycle.
+     - Cycles from the start of one walk step (one data row) to the next; 1 to 3 act as 4. 0 reads a row in
+       every second free cycle and takes no slots. On an idle slice a walk takes 4,128 cycles at 0 and
+       2,048 times the interval from 4 up.
    * - 0x00C
      - SCRUB_PASSES
      - RO
