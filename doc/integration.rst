@@ -29,7 +29,8 @@ Memory controller
 - The controller must never interleave the read data of different IDs. Bursts of different IDs may return in any
   order.
 - The controller shares ``rst_n`` with the slice and drops its transfers when ``rst_n`` is asserted.
-- Eight fill trackers sustain a fill every eighth cycle up to a read latency of 54 cycles.
+- The peak workload reaches a fill every eighth cycle at a read latency of 40 cycles, and takes 8.0 to 8.1 cycles a
+  fill from 36 to 48 cycles of latency and 8.8 to 9.0 at 30 and from 50 to 60.
 
 Slice identity
 --------------

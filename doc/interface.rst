@@ -174,8 +174,9 @@ Timing of requests
      - 2.0 when successive hits go to the same line or to different sets
    * - Store: array read to array write
      - 3 cycles (limit 6)
-   * - Peak workload: cycles per fill with 40 cycles of memory latency
-     - 8 or fewer
+   * - Peak workload: cycles per fill with 40 cycles of memory latency, at ``REQ_DEPTH`` 8 (each store to another
+       line than the hit before it)
+     - 7.99 (limit 8.0); 10.0 with each store to the line just read
    * - Init walk after ``rst_n`` rises
      - 2,048 cycles, then one ``inv_all`` to all eight cores, then ``req_ready``
 

@@ -357,8 +357,8 @@ Planned size
 The slice is planned at 55,660 standard cells with 7,607 um2 of cell area, at ``REQ_DEPTH`` 8. These are the
 figures of the flat synthesis in the closure build, after review finding L2 removed 68 duplicate registers
 (``reports/synth_stat.txt``); the first pass to GDS synthesized 55,820 cells and 7,631 um2 (run record "First
-pass to GDS"). The unit counts below come from the first pass's RTL. Depth 8 is the smallest that gives a fill every eighth cycle in the peak run (run record
-"Request queue depth"). The 13 macros add 28,981 um2 of Liberty area.
+pass to GDS"). The unit counts below come from the first pass's RTL. Depth 8 is the smallest that gives a fill
+every eighth cycle in the peak run. The 13 macros add 28,981 um2 of Liberty area.
 
 The yasawa-l2 architecture plan (section "Floorplan, first cut") estimated 47,000 cells and 6,400 um2 of cells
 for the whole slice. The synthesized design is 8,660 cells (18%) and 1,207 um2 (19%) larger. The plan gives no
@@ -590,7 +590,7 @@ Throughput
 ----------
 
 A fill every eighth cycle needs (L + 10) / 8 fill trackers for a memory read latency of L cycles, so 8 trackers
-carry it up to L = 54. Per 8 cycles the peak needs four slots (a miss, its fill, a hit and a store) and 56 of the
+would allow it up to L = 54. The slot schedule reaches it at L = 40 only, as the table below shows. Per 8 cycles the peak needs four slots (a miss, its fill, a hit and a store) and 56 of the
 64 data macro cycles: 16 for the victim read, 16 for the fill write, 16 for the hit and 8 for the store, which
 leaves 8 for scrub reads. Of these, the hit and the store are booked and the rest is background work. A store books
 the cycle ``s+6``, which the slot after it would use for a read. The arbiter therefore issues a store only when
@@ -601,7 +601,42 @@ slot was tried and left the slot after each pair of stores empty (8.14 cycles a 
 7.99 without it).
 
 In the peak run every slot of the measured window is used (two reads, a store and a fill for each fill), so the
-figure sits at the limit by construction: a mix with more stores for each fill gives fewer fills per cycle.
+figure sits at the limit by construction: a mix with more stores for each fill gives fewer fills per cycle. Each
+store goes to another line than the hit before it. With every store sent to the line that the hit before it
+read, the default build takes 10.0 cycles a fill.
+
+.. list-table:: Cycles a fill in the peak run (``scripts/measure_throughput.sh``, limit 8.0)
+   :header-rows: 1
+
+   * - memory latency L (cycles)
+     - 30
+     - 36
+     - 38
+     - 40
+     - 42
+     - 44
+     - 46
+     - 48
+     - 50
+     - 52
+     - 54
+     - 60
+   * - ``REQ_DEPTH`` 8
+     - 8.78
+     - 8.01
+     - 8.04
+     - 7.99
+     - 8.03
+     - 8.01
+     - 8.06
+     - 8.06
+     - 8.90
+     - 8.85
+     - 8.81
+     - 9.02
+
+At L = 40, ``REQ_DEPTH`` 6, 7, 9 and 10 give 9.01, 8.01, 8.51 and 7.99 cycles a fill, so of the allowed depths only
+8 and 10 meet the peak.
 
 As built
 --------
