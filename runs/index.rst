@@ -414,3 +414,9 @@ Other records
 - :doc:`hold-cells`: delay and hold cells of release 1.2 by protected pin, stage and clock skew.
 - :doc:`repeatability`: where two clean-checkout runs of the same flow part.
 - :doc:`tenth-signoff`: the tenth clean-checkout run, release 1.3, with the ECO's later steps.
+- :doc:`flush-retry`: a flush step retried behind a held invalidation skipped a dirty line.
+- :doc:`writeback-address`: a writeback buffer freed before its AW was taken.
+- :doc:`scrub-retry`: the scrub walk with rows kept for a second read.
+- :doc:`request-line`: ``req_addr[3:2]`` in a request's line, and reads of one line in a stream.
+- :doc:`status-events`: status events that meet a clear, a second error or a reset.
+- :doc:`throughput`: the peak's cycles a fill at each queue depth and memory latency.
