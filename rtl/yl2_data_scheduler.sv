@@ -111,7 +111,7 @@ module yl2_data_scheduler
 
   always_comb begin
     for (int lane = 0; lane < DATA_MACROS; lane++) begin
-      retry_want[lane] = scrub_due & ~scrub_fix_valid & retry_lanes[retry_pick][lane];
+      retry_want[lane] = scrub_due & ~scrub_fix_valid & (retry_pick ? retry_lanes[1][lane] : retry_lanes[0][lane]);
       walk_want[lane] = scrub_due & ~scrub_fix_valid & ~scrub_retry_pending & ~walk_current[lane];
     end
   end
