@@ -258,9 +258,11 @@ Requests that meet
        and every AXI4 valid and ready fall one cycle before the logic resets and stay low until the logic has left
        reset. The memory controller drops its transfers too. After release the init walk and the ``inv_all``
        follow. ``cfg_clk`` logic and the configuration registers keep their values. ``s_axil_awready`` and
-       ``s_axil_wready`` also fall one cycle before the logic resets and stay low until it has left reset, so a
-       register write offered during the reset waits and then takes effect. A command written then (BIST_CTRL,
-       for example) is carried out after the reset. Register reads are answered throughout.
+       ``s_axil_wready`` stay low from the first ``cfg_clk`` edge after the ``clk`` logic's reset begins until it
+       has left reset, so a register write offered during the reset waits and then takes effect, and a command
+       written then (BIST_CTRL, for example) is carried out after the reset. A command taken within about two
+       ``cfg_clk`` cycles before ``rst_n`` falls can be lost with the reset. Register reads are answered
+       throughout.
    * - ``cfg_rst_n`` with traffic
      - The configuration registers return to their reset values and an AXI4-Lite transfer in flight is dropped
        without a response. The ``s_axil`` ready and valid outputs fall one cycle before and stay low during the

@@ -92,10 +92,8 @@ module yl2_csr (
   // Hide the handshake in the cycle that reset starts
   // The ready and valid flops clear one edge after rst_early rises, so the port is
   // gated with rst_early as well to keep that first cycle free of transfers.
-  // Writes also wait while the clk logic is in reset, because a command toggle
-  // flipped then would be cleared before the logic could see it.
-  assign s_axil_awready = write_ready && !rst_early && !rst_core_early;
-  assign s_axil_wready = write_ready && !rst_early && !rst_core_early;
+  assign s_axil_awready = write_ready && !rst_early;
+  assign s_axil_wready = write_ready && !rst_early;
   assign s_axil_bvalid = write_valid && !rst_early;
   assign s_axil_arready = read_ready && !rst_early;
   assign s_axil_rvalid = read_valid && !rst_early;
@@ -111,7 +109,11 @@ module yl2_csr (
       write_ready <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      write_ready <= !write_ready && s_axil_awvalid && s_axil_wvalid && (!write_valid || s_axil_bready) && !rst_core;
+      // Writes wait while the clk logic is in reset or about to be, because a command
+      // toggle flipped then would be cleared before the logic could see it. The ports
+      // stay on cfg_clk flops, since a clk register there would leave no output budget.
+      write_ready <= !write_ready && s_axil_awvalid && s_axil_wvalid && (!write_valid || s_axil_bready) && !rst_core
+                     && !rst_core_early;
       if (write_take) begin
         write_valid <= 1'b1;
       end else if (s_axil_bready) begin
