@@ -443,8 +443,9 @@ test that failed on the RTL before it.
    * - L23
      - A register write during ``rst_n`` alone was answered and its command lost with the ``clk`` logic's reset.
      - medium
-     - The AXI4-Lite write ready stays low from one cycle before the ``clk`` logic resets until it has left reset,
-       commit 355adc3.
+     - The registered AXI4-Lite write ready waits while the ``clk`` logic is in reset or one cycle from it, commit
+       f65586d. A first form, which gated the ports with the ``clk`` synchronizer's early stage (commit 355adc3),
+       missed setup at ``s_axil_awready`` by 172.9 ps at the clock tree stage.
      - ``+test=resets``
    * - L24
      - Routing moved ``clk``'s leaves after the ``cfg_clk`` chain was set, leaving ``cfg_clk`` 23 ps early at SS in

@@ -90,3 +90,20 @@ Results
 The three runs took the bench to fifteen, and the sign-off command allows twelve, so the ERR_CLEAR sweep and the
 pair of bad responses now run at the end of ``+test=errors`` and the command during ``rst_n`` at the end of
 ``+test=resets``.
+
+Write ready on the ``cfg_clk`` flops
+------------------------------------
+
+The first form of the mend gated ``s_axil_awready`` and ``s_axil_wready`` at the ports with the early stage of the
+``clk`` reset synchronizer. In the release run's clock tree stage that path was the worst of the design::
+
+    Startpoint: u_clk_reset.u_sync.stage[1]$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+    Endpoint: s_axil_awready (output port clocked by cfg_clk)
+    -172.89   slack (VIOLATED)
+
+A ``clk`` register launching on the ``clk`` edge between two ``cfg_clk`` edges leaves the port one ``clk`` period,
+which the port's output delay of half the ``cfg_clk`` period takes whole. The ports now come from the registered
+write ready alone, which waits for the early stage and for the ``clk`` logic's reset. A write whose ready was
+already high when the early stage rose is still taken, so a command taken within about two ``cfg_clk`` cycles
+before ``rst_n`` falls can be lost, as any command can that is taken just before a reset; the interface says so.
+The release run was started again from synthesis with this form (commit f65586d).
