@@ -122,6 +122,11 @@ what = "unread_input"
 names = ["m_axi_rlast"]
 reason = "every burst has exactly two beats, so the fill buffers count beats and do not read rlast"
 
+[[allow]]
+what = "unread_input"
+names = ["req_addr[2]", "req_addr[3]"]
+reason = "req_addr[3:2] carry address bits 7:6, on which the crossbar has already routed the request to this slice, so the slice takes its line's bits 7:6 from slice_id and ignores them"
+
 # Scan lockup latches
 [[allow]]
 what = "latch"
