@@ -641,11 +641,10 @@ At L = 40, ``REQ_DEPTH`` 6, 7, 9 and 10 give 9.01, 8.01, 8.51 and 7.99 cycles a 
 As built
 --------
 
-The figures below come from the seventh clean-checkout sign-off run (run record "Seventh clean-checkout sign-off
-run"), of the flow of commit 8150e44, release 1.2, whose sign-off run ended SIGNOFF PASS. Figures through the SRAM macros rest on their
-typical-only timing views and are estimates. Release 1.2's chains keep the placement order. The chains of the
-current flow, described under "Scan chains", have not yet been signed off (run record "Eighth clean-checkout
-sign-off run").
+The figures below are release 1.2's, from the seventh clean-checkout sign-off run (run record "Seventh
+clean-checkout sign-off run"). Release 1.4's timing, cell, power, drop and clock figures are in the run record
+"Eleventh clean-checkout sign-off run"; there ``cfg_clk``'s mean arrival is within 1.4 ps of ``clk``'s at SS.
+Figures through the SRAM macros rest on their typical-only timing views and are estimates.
 
 .. list-table::
    :header-rows: 1

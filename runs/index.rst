@@ -390,6 +390,42 @@ routed GDS and through the full sign-off run.
      - 0 and 0, pass
      - 10,046.1
      - :doc:`tenth-signoff`
+   * - trial-11, flow of cdc52a1 on release 1.3's RTL, through ``12_eco_size``, then power, drop and targets
+     - ``12_eco_size``, final
+     - -7.1 (WC, global route); +5.0 (WC, flow)
+     - -10.6; 0
+     - +2.3 ps at BC in the flow
+     - not read
+     - 0 violations
+     - not read
+     - :doc:`eleventh-signoff`
+   * - clean-11a, 27f61be
+     - global routing, stopped by hand (``make xcheck`` failed on the RTL)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - :doc:`eleventh-signoff`
+   * - clean-11b, e074a5d
+     - global routing, stopped by hand
+     - -172.9 (WC, clock tree stage, ``s_axil_awready``)
+     - -727.0
+     - -160.3 ps at WC before repair
+     - not read
+     - not run
+     - not read
+     - :doc:`eleventh-signoff`
+   * - clean-11, f65586d, one command; structure listed in 3f16ce7
+     - sign-off, FAIL on structure only; structure PASS after the listing
+     - -50.8 (WC, global route); +0.5 (SS, sign-off)
+     - -1,060.1; 0
+     - +4.5 ps at FF in sign-off
+     - not read
+     - 0 and 0, pass
+     - 9,965.6
+     - :doc:`eleventh-signoff`
 
 Other records
 -------------
@@ -420,3 +456,4 @@ Other records
 - :doc:`request-line`: ``req_addr[3:2]`` in a request's line, and reads of one line in a stream.
 - :doc:`status-events`: status events that meet a clear, a second error or a reset.
 - :doc:`throughput`: the peak's cycles a fill at each queue depth and memory latency.
+- :doc:`eleventh-signoff`: the eleventh clean-checkout run, release 1.4, with the trial of the ``cfg_clk`` balance.
