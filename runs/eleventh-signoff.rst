@@ -56,7 +56,13 @@ The request-line mend makes the slice ignore ``req_addr[3:2]``, as the interface
 two inputs unread. Commit 3f16ce7 lists them under ``[[allow]]`` with that reason, a change of the sign-off
 configuration only. The clone was brought to that commit (no RTL, flow or testbench file differs from f65586d)
 and ``signoff run --only structure`` on the same database passed 7 of 7. Every other check passed in the one
-command; a whole sign-off run of the database with the listing was @FULLRERUN@.
+command; a whole sign-off run of the database with the listing,
+``signoff run signoff/yasawa_l2.toml -j 8`` in the same clone at 3f16ce7, ended::
+
+    SIGNOFF PASS yasawa_l2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` 25 of 25. Since the one command ended SIGNOFF FAIL, release 1.4 is not signed off by the rule
+that one clean-checkout run give SIGNOFF PASS; a clean run of 3f16ce7 or later is the next work.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +150,28 @@ and on ``11_eco.odb``, before the swaps, with the same extraction, the check fai
 With the power window, the sign-off's power check noted ``activity is counted from 2962.5 to 5696.1 ns of the
 run's 10958`` and gave 85.60 mW at TT (56.40 mW in the macros, 10.13 mW in the clock tree, 0.149 mW leakage),
 against 80.28 mW averaged over the whole run in the tenth run; the static drop at that power was 1.30%.
+
+Checksums
+---------
+
+``make checksums`` at the end of the command (sha256)::
+
+    1_synth.odb e809949538514eb0db85ef1d0669a992def010b36a95e11ebe389ce3847ca39e
+    2_floorplan.odb 5eef0a4ecaa6b36e2c4d51e2410ac44fea156d7bb1696a001e9e4b3890ec1edc
+    3_pins.odb 0f4b4116d8b684eff67aee54a971ed19983e0dee8925e68669477d0ca8c257d4
+    4_pdn.odb 59b26f68053bcd48022e8331380eecb8c7cf8fde4c7767542ff14513833f85f6
+    5_scan.odb 87dfd0792fbd10c5d012b7377a2cb05abc141da0c2afa165f54f1fd1517a4748
+    6_gpl.odb dc2f6b37272ccb65962f1256a6118ea735533a61a6ca91a4ac4ba103f91128e8
+    7_dpl.odb 51017f9794566db670b4c1a2c6c4a2fa7717a9db7cb44f1a2483b8c44a91edbf
+    8_cts_tree.odb a1db1f62a1a6a2eea259c255b8638d412310c99b0bcfaf57c813595a5de8c600
+    8_cts.odb 9b9339996cd2014bf6cebbf51e92a1ef3ca5b9bda155d8acb600bb891e793125
+    9_grt.odb 6a49a4aa5b92408dce9b79d881650abf7e3a855fe8b8e06aa43bd1a68fee70e4
+    10_drt.odb d96b350b556bb9aae92dc613465cfd699cb1e9a244a4b01ef235c4ebafb5761f
+    11_eco.odb 5f8d39913d613e6b89e73d5ed7ff74f864535fef2b8218ce0b24d5017b7d0d6e
+    12_eco_size.odb 20a0abf0f881248412b877f7b4499c6f7a8b15a6d2e40234c16bde544e43f965
+    final.odb 2e1f16c54a61f80fe89fa1931369e1939d11c00ac334eba4c263f16b7286d826
+    final.gds 71c40297bd763a610fb669be3c88c7ef17141a5b8387159195877184260ea90a
+
+The project's own scripts in the same command: ``make xcheck`` (XCHECK PASS, 2,574 cycles), ``make scan-sim``
+(SCAN PASS, 24 of 24 chains), ``make bist-final`` (BIST FINAL PASS, 13 macros, the planted fault reported) and
+``make targets`` (TARGETS PASS, 7 checks; ``clk`` skew 197.2 / 146.2 / 119.0 ps at SS / TT / FF).

@@ -10,121 +10,88 @@ flat level.
 
 ## Status
 
-**Release 1.3 is signed off.** It is the layout of the tenth clean-checkout run
-([runs/tenth-signoff.rst](runs/tenth-signoff.rst)): the RTL of 6e3da72 through the flow of commit b9abc8a, whose
-sign-off ended SIGNOFF PASS with 28 checks passed, and `make xcheck`, `make scan-sim` (all 24 chains on the final
-netlist), `make bist-final` and `make targets` passed on its final database. `signoff run --release` on the same database ended SIGNOFF PASS with 29 checks passed, the record within its tolerance, and `make views` and `make check-views` passed on it (all 132 figures). Release 1.3
-stitches the scan chains again on the built clock tree, to recover the area that release 1.2 spent on hold
-cells, and adds two steps after the ECO: a setup round that routes only the nets it touches, and a later clock at
-a data macro whose inputs are short while its reads have room.
+**Release 1.4 passed sign-off in a second run of the sign-off command, not in its one clean-checkout command.** `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit f65586d ([runs/eleventh-signoff.rst](runs/eleventh-signoff.rst)) rebuilt the layout and ended SIGNOFF FAIL with 27 checks passed and one failed: `structure`, on `req_addr[2]` and `req_addr[3]`, which the line mend leaves unread as the interface intends and which the configuration did not yet list. Commit 3f16ce7 lists them (configuration only). On the same final database, `signoff run --only structure` then passed, and a whole sign-off run of that database with the listing (`signoff run signoff/yasawa_l2.toml -j 8` in the same clone at 3f16ce7, after the command) ended SIGNOFF PASS with 29 checks passed, the record among them (25 of 25 figures). In the same command, `make xcheck`, `make scan-sim` (all 24 chains of the final netlist), `make bist-final` (clean, and with a planted fault caught) and `make targets` (7 checks, among them the `cfg_clk` balance at +1.4 ps) passed. By the requirement that one run give SIGNOFF PASS, release 1.4 is not signed off until a clean-checkout run of 3f16ce7 or later does; release 1.3 ([runs/tenth-signoff.rst](runs/tenth-signoff.rst)) is the last layout that was, and it has the eight faults below.
 
-The run was not one command. `make signoff SIGNOFF_FLAGS=--record` in a clone with an empty build folder, at
-4d94fc7, ran synthesis to detailed routing and stopped in the ECO on a crash of its threshold-voltage session; it
-was run again in the same clone at 1f2cecb (the fix), at 180c231 (the new stage `12_eco_size`, after the ECO's own
-round could not repair), and at b9abc8a (the pending row of `slack` removed, since nothing failed under it). Each
-later command reran only the stages whose inputs had changed; the record says what each did.
+Release 1.4 repairs eight faults of release 1.3's RTL, each shown by a test that failed on the old RTL and passes
+now (review rows L16 to L23 in [doc/design_review.rst](doc/design_review.rst)):
 
-| figure | release 1.2 (seventh run, final) | release 1.3 (tenth run, final) |
+| fault | effect in release 1.3 | run record |
 |---|---|---|
-| delay and hold cells on scan inputs | 8,254 | 341 (target 500) |
-| on register data inputs / data macro / tag and sharer macro inputs / output ports | 4,055 / 584 / 340 / 9 | 4,925 / 446 / 306 / 0 |
-| all delay and hold cells | 13,242, 1,088.0 um2 | 6,018, 521.8 um2 (target 6,600) |
-| standard cells, area, utilization | 74,726, 10,575.2 um2, 58.32% | 67,941, 10,046.1 um2, 57.97% |
-| chains | 24 of 437 or 438 flops, placement order | 24 of 431 to 446 flops (3.48% apart), on the built tree |
-| lockup latches, scan buffers, scan wiring | 1, none, 42.2 mm | 108, 414, 51.5 mm |
-| setup at WC, end of global routing | -2.7 ps | -7.1 ps |
-| setup / hold at WC after the ECO's routing | -0.9 / +19.8 ps | -16.3 / +5.6 ps (hold -3.9 ps at BC) |
-| setup at SS / TT / FF, sign-off | +4.6 / +95.5 / +139.8 ps | +4.9 / +92.0 / +136.9 ps |
-| hold at SS / TT / FF, sign-off | +19.8 / +13.5 / +5.8 ps | +7.1 / +8.7 / +2.3 ps |
-| shift: setup / hold at SS, hold at FF | +719.4 / +19.8 ps, not listed | +688.2 / +14.7 ps, +2.3 ps |
-| power at TT in the peak workload, leakage | 80.33 mW (56.24 mW macros, 9.93 mW clock), 0.15 mW | 80.28 mW (56.24, 9.94), 0.150 mW |
-| `clk` skew at SS, clock-pin slew at TT, port registers from the mean | 226.8 ps, 29.9 ps, 36.6 ps | 238.9 ps, 31.6 ps, 38.2 ps |
-| wire, static drop | 695,045 um, 1.26% | 696,782 um, 1.26% |
-| sign-off verdict | PASS, 28 passed | PASS, 28 passed |
+| a flush step retried behind a held invalidation skipped a way | a flush or BIST left a dirty line valid, or lost it | [flush-retry](runs/flush-retry.rst) |
+| a writeback buffer freed at its last W beat before its AW was taken | data written to another line's address | [writeback-address](runs/writeback-address.rst) |
+| forced scrub reads advanced the walk while rows waited for a second read | rows left unchecked, errors left and miscounted | [scrub-retry](runs/scrub-retry.rst) |
+| `req_addr[3:2]` kept in a request's line | a read passed an earlier store to its line; `inv_addr[1:0]` wrong | [request-line](runs/request-line.rst) |
+| a stale same-line row in the arbiter | reads of one line at 2.8 cycles a line, not 2.0 | [request-line](runs/request-line.rst) |
+| ERR_CLEAR in the cycle of an error | ERR_CORRECTED 1 with ERR_LOG empty | [status-events](runs/status-events.rst) |
+| two bad AXI4 responses in one cycle | AXI_ERRORS counted one | [status-events](runs/status-events.rst) |
+| a register write during `rst_n` alone | the command answered and lost | [status-events](runs/status-events.rst) |
 
-The release 1.3 figures come from the tenth run's sign-off run, `make hold-breakdown` and `make targets` on its
-final database, and the stage logs. Its final database has sha256 581dfe4495901445ed22770665ffe62283442f5413df2c55b5a9752dda71368f and its GDS d999bec0d80273fb6e61f76e67655653c6ed89baa8c935402c91c0b9e8b2ade4; the record gives
-every stage's. Setup at SS is 0.3 ps above release 1.2's. Power fell by 0.05 mW with 7,224 fewer delay and hold
-cells; which parts of the layout took the rest back (the 108 lockup latches, the 414 scan buffers, the longer scan
-wiring) was not measured.
+The flow now balances `cfg_clk` against `clk` again on the routed database, and `make targets` measures the gap at
+every corner (L24). Power and static drop come from the peak window of the workload run, from
+`workload_start_ns` to `workload_end_ns`, where release 1.3 averaged the whole run.
 
-Open, none of them a sign-off check:
+The layout's final database has sha256 2e1f16c54a61f80fe89fa1931369e1939d11c00ac334eba4c263f16b7286d826 and its GDS 71c40297bd763a610fb669be3c88c7ef17141a5b8387159195877184260ea90a; the run's `make checksums` gave them. Not run on it: `signoff run --release`, `make views` and `make check-views`, `make hold-breakdown`, `make ir-maps` and `make image` (the picture above and the IR maps in `doc/images/` are release 1.2's).
 
-- Functional hold (review finding L13): the delay cells on register data inputs and macro inputs were not
-  reduced. Most sit on input paths whose minimum delay of 0 ps at the clock's mean the specification's port limits
-  fix, and the rest behind useful skew, tree skew and the macro tree. `clk` skew at SS is 238.9 ps against 226.8.
-- The ECO's own edits (review finding L15): its hold repair and delay cells judge setup room on placement
-  estimates, and cost up to 50 ps after its routing in the ninth run; its setup repair on the routed database
-  stops on the router's routes and cannot buffer. Release 1.3 meets setup through the later steps, by 4.9 ps at SS.
-- Repeatability (review finding L12): the clock tree stage's database comes out in one of two forms with the same
-  content, and global routing then lists one net's pins in another order, after which detailed routing parts.
-  Detailed routing itself repeats on identical input, at 6 and at 12 threads. The signed-off database is named by
-  its checksums above; the ninth run's figures (setup -31.7 ps at SS after the ECO of its time) are the other
-  outcome seen with this flow up to the ECO.
-- The views' timing models differ from sign-off by up to 14.8 ps at a port (setup at `m_axi_arvalid`, shift, SS; `make check-views` on the release 1.3 database, all 132 figures within); the macros have a typical timing view only,
-  so every timing figure through them is an estimate.
+| figure | release 1.3 (tenth run) | release 1.4 (eleventh run) |
+|---|---|---|
+| setup at SS / TT / FF | +4.9 / +92.0 / +136.9 ps | +0.5 / +96.2 / +139.9 ps |
+| hold at SS / TT / FF | +7.1 / +8.7 / +2.3 ps | +18.4 / +10.1 / +4.5 ps |
+| shift: setup at SS, hold at SS / FF | +688.2 ps, +14.7 / +2.3 ps | +784.5 ps, +18.4 / +4.5 ps |
+| cells in the layout, cell area, utilization | 67,941, 10,046.1 um2, 57.97% | 67,415, 9,965.6 um2, 57.85% |
+| power at TT, macros, clock, leakage | 80.28 mW over the whole workload run | 84.51 mW over its peak window, 56.39, 9.16, 0.141 mW |
+| static drop at that power | 1.26% | 1.24% (8.69 mV) |
+| `clk` skew at SS, port registers from the mean, clock-pin slew | 238.9, 38.2, 31.6 ps | 197.2, 48.7, 40.0 ps |
+| `cfg_clk` against `clk` at SS / TT / FF | -23 / -20 / -23 ps | +1.4 / -2.7 / -9.4 ps |
+| wire, routing markers, DRC | 696,782 um, 0, pass | 694,275 um, 0, pass |
 
-Release 1.2 is the layout that the seventh clean-checkout sign-off run built
-([runs/seventh-signoff.rst](runs/seventh-signoff.rst)) from commit 8150e44. Its sign-off ended SIGNOFF PASS (28
-passed, `signoff run --release` 29) with `make xcheck`, `make scan-sim`, `make bist-final` and `make targets`
-passing. It remains the release before 1.3: its final database is the seventh run's `final.odb` (sha256
-baffd7942614dc1898935e0c24b3b00a278f36334a4d41f4247d54058e52d58e) with its `final.gds` (sha256
-2522c6bcd6f9a914294c6744a27381f30cd83a0105ad62d5d9e0c0e3deae841a). The flow of the current commit differs from
-8150e44 in the scan chains, the hold margin of the scan inputs, the late-register step and hold-cell rule at
-global routing, and the ECO's later steps, so `make signoff` here builds the release 1.3 layout.
+Open besides the sign-off itself:
 
-The hand-off views build from the final database with `make views` (GDS, abstract LEF, Liberty models at SS, TT and
-FF in both modes, netlists with and without physical cells, SPEF at each corner, SDC), and `make check-views`
-checks them against the sign-off run. On the release 1.3 database all 132 of its figures passed, at most 14.8 ps apart (132 on release 1.2's, at most 15.0 ps); the Liberty models now
-leave the output load out of their clock-to-output tables and give the min model the early input loads, which
-took the hold of `rsp_data[43]` at SS from 23.4 ps above the sign-off run on release 1.1 to within the allowance
-([runs/views.rst](runs/views.rst)). The integration notes say how to use the views.
+- Functional hold (review finding L13): delay cells on register data inputs and macro inputs were not reduced;
+  most sit on input paths whose minimum delay of 0 ps at the clock's mean the specification's port limits fix.
+- The ECO's own edits (L15): its hold repair judges setup room on placement estimates and its setup repair on the
+  routed database stops on the router's routes (RSZ-0074); in the eleventh run its threshold-voltage swaps met
+  setup at WC, by 0.5 ps.
+- Repeatability (L12): the clock tree stage's database comes out in one of two byte forms with the same DEF, after
+  which global and detailed routing part. The release database is named by its checksums above.
+- The views' timing models differ from sign-off by up to 14.8 ps (on release 1.3's database; the views were not built for release 1.4) at a port; the macros have a typical timing view
+  only, so every timing figure through them is an estimate.
+- The peak workload meets a fill every eighth cycle at 40 cycles of memory latency, and at `REQ_DEPTH` 8 and 10
+  only ([runs/throughput.rst](runs/throughput.rst)); why other latencies lose slots was not examined.
+- Four mutants in control logic survive the testbench (16 of 20 caught, the bar is 14): the IRQ_STATUS clear
+  condition in `yl2_csr`, the store payload select and `compared_retry` in `yl2_tag_pipe`, and `state == RUN` in
+  the fills' allow of `yl2_slice_ctrl`. No test was added for them in this release.
+- Weaknesses found while mending, without a test that fails: a register write taken in the cycle in which the
+  early `clk` reset stage rises can still reach the logic just before it resets and be lost; the writeback wake
+  signal fires at the last W beat while AW may still be held, which costs slots but not data; the scrub mend
+  relies on the fixed four-cycle gap from a forced read's grant to the data side, which no assertion checks; at
+  `SCRUB_INTERVAL` 0 with a read in every slot the walk makes no progress, since that interval forces no reads;
+  the random-traffic form of the flush fault (`inv_ready` held in windows, flushes every few hundred cycles) has
+  no run of its own. "1 to 3 act as 4" for `SCRUB_INTERVAL` comes from the forced-read spacing in the RTL and was
+  not measured.
 
-The RTL was frozen at d5e9e1f and changed once since, at 6e3da72, to drop 68 duplicate registers that synthesis
-merged (finding L2 in [doc/design_review.rst](doc/design_review.rst)).
+No ECO script or metal patch in the tree belongs to an earlier layout: every script under `flow/` runs in
+`make signoff`, and the steps that find nothing to do (the macro clock step, the sizing rounds) say so in
+`reports/12_eco_size.rpt`.
 
-The targets against release 1.2 (the release 1.3 figures are in the table above and in the run record):
+The targets, measured on release 1.4 (run record [runs/eleventh-signoff.rst](runs/eleventh-signoff.rst) unless the
+row names another run):
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hit latency, idle slice | 8 edges | 7 | sign-off bench, `+test=hits` |
-| read hits, cycles per line | 2.0 | 2.000 | `+test=hits` |
-| peak workload, cycles per fill (40-cycle memory) | 8.0 | 7.994 (8.989 at 60 cycles, reported) | `+test=workload` |
-| setup, func, at SS / TT / FF | 0 | +4.6 / +95.5 / +139.8 ps | sign-off run |
-| hold, func, at SS / TT / FF | 0 | +19.8 / +13.5 / +5.8 ps | sign-off run |
-| setup / hold, shift, at SS | 0 | +719.4 / +19.8 ps | sign-off run |
-| clock-pin slew at TT | 60 ps | 29.9 ps | sign-off run |
-| port registers from the mean arrival | 54 ps (53.6) | 36.6 / 34.3 / 32.5 ps at SS / TT / FF | sign-off run |
-| clock insertion, `clk` / `cfg_clk`, SS / TT / FF | none | 519 / 387 / 314 ps and 496 / 367 / 291 ps | sign-off run |
-| `clk` skew, SS / TT / FF | none | 226.8 / 169.4 / 138.1 ps | `make targets` |
-| slew, capacitance, fanout | Liberty and SDC limits | 0 pins over; worst slew 308.1 ps at SS (limit 320) | sign-off run |
-| static IR drop at the workload's power | 2.4% per rail | VDD 1.14% (7.97 mV), VSS 1.26% (8.85 mV) | sign-off run |
-| static IR drop at 1.25 times that power | 3% per rail | VDD 1.42% (9.97 mV), VSS 1.58% (11.06 mV) | `make ir-maps` |
-| power, peak workload at TT | none | 80.33 mW (56.24 mW macros, 9.93 mW clock, 0.15 mW leakage) | sign-off run |
-| cells | about 47,000 planned, corrected to 55,660 (ceiling 94,000) | 55,647 at synthesis, 74,726 in the final layout | sign-off run, `make targets` |
-| die | at most 69,600 um2 | 288.63 x 240.84 um (69,514 um2) | sign-off run |
-| utilization, Vt mix, chains | 54% +/- 1, SLVT at most 35%, within 5% | 53.97%, SLVT 11.0%, 0.23% | `make targets` |
-| RTL coverage | 90% lines and branches | 100% lines, 100% branches (five listed exclusions) | sign-off run |
-| mutants | 85% of all, 70% in control logic | 30 of 30, 16 of 20 | sign-off run |
-| RTL to final netlist | proved | proved | sign-off run |
-| netlist structure | no undriven pin | none | sign-off run |
-| routing markers, DRC | no marker | 0, pass | sign-off run |
-| LVS, equivalence, crossings, power grid | pass | pass | sign-off run |
-| scan chains, BIST on the final netlist | all 24 chains, all 13 macros | pass, pass (planted fault caught) | `make scan-sim`, `make bist-final` |
-| hand-off views against sign-off | within 2% of the period | all 132 figures within; at most 15.0 ps apart (setup at `m_axi_arvalid`, shift, SS) | `make check-views` |
-
-Closed in release 1.2: every sign-off class, with SIGNOFF PASS on its run: the specification (with the clock tree plan,
-the corrected planned size and the design as built), the RTL at `REQ_DEPTH` = 8, the testbench, the three bench
-figures, coverage and mutants, the four-state reset check, the RTL-to-netlist proof, setup and hold in both modes
-at every corner, the clock trees (port registers, clock-pin slew, `cfg_clk` balance), slew and capacitance,
-routing and DRC, netlist structure, the static drop of both rails, the timing ECO stage on the routed database,
-the CI split at global placement, the bump list and grid tables, BIST and scan on the final netlist, and the IR
-maps at 1.25 times the peak power.
-
-Open in release 1.2, none of them a sign-off check: the timing ECO's setup repair still stops on GRT-0703 and
-goes on by sizing alone; 13,242 delay and hold cells, 8,254 of them on scan inputs; the views' timing models differ
-from sign-off by up to 15.0 ps at a port; setup at SS is met by 4.6 ps only; and the macros' typical-only timing
-views make every figure through them an estimate.
+| hit latency, idle slice | 8 edges | 7 to 8 | `+test=hits` |
+| read hits, cycles per line | 2.0 | 2.000, and 2.000 for reads of one line | `+test=hits` |
+| peak workload, cycles per fill (40-cycle memory, `REQ_DEPTH` 8) | 8.0 | 7.994 (8.989 at 60 cycles, reported) | `+test=workload` |
+| setup, func, at SS / TT / FF | 0 | +0.5 / +96.2 / +139.9 ps | sign-off run |
+| hold, func, at SS / TT / FF | 0 | +18.4 / +10.1 / +4.5 ps | sign-off run |
+| setup / hold, shift, at SS | 0 | +784.5 / +18.4 ps | sign-off run |
+| `cfg_clk` mean arrival against `clk`'s at SS | 10 ps | +1.4 ps (-2.7 at TT, -9.4 at FF) | `make targets` |
+| clock insertion, skew, port spread | as the specification | `clk` skew 197.2 ps at SS, port registers 48.7 ps from the mean (limit 53.6), clock-pin slew 40.0 ps (limit 60) | `make targets` |
+| static IR drop at the peak window's power | 2.4% per rail | 1.24% (8.69 mV); 1.25 times that power not mapped for release 1.4 | sign-off run |
+| power, peak window at TT | none | 84.51 mW (56.39 mW macros, 9.16 mW clock, 0.141 mW leakage), 2,962.5 to 5,696.1 ns of the workload run | sign-off run |
+| cells, area, utilization | planned 55,660 at synthesis | 55,627 at synthesis, 67,415 in the layout, 9,965.6 um2, 57.85% | sign-off run, stage logs |
+| RTL coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines and branches; 100% of mutants, 80% in control logic (four survivors) | sign-off run |
+| RTL to final netlist, structure, LVS, DRC, crossings, power grid | pass | pass (structure after the listing of commit 3f16ce7) | sign-off run |
+| scan chains, BIST on the final netlist, four-state reset | all 24 chains, all 13 macros | pass: 24 chains, 13 macros and the planted fault, no unknown control output | `make scan-sim`, `make bist-final`, `make xcheck` |
 
 ## Using it
 
@@ -133,7 +100,7 @@ OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog and the ASAP7 kit. Th
 
     make test
 
-which builds the testbench with Verilator and runs its twelve runs. Other targets:
+which builds the testbench with Verilator and runs its twelve runs (the sign-off command allows twelve). Other targets:
 
 | target | what it does |
 |---|---|
@@ -152,6 +119,7 @@ which builds the testbench with Verilator and runs its twelve runs. Other target
 | `make xcheck` | four-state reset check in Icarus |
 | `make scan-sim` | shift through all 24 chains of the placed netlist (`SCAN_ODB=` another database) |
 | `make targets` | utilization, outline, Vt mix, chain balance, layers, and clock insertion, skew and port spread at SS, TT and FF from the sign-off run's extraction (`TARGET_ODB=` another database) |
+| `scripts/measure_throughput.sh` | the peak workload's cycles a fill at every allowed `REQ_DEPTH`, at memory latencies from 30 to 60 cycles and with stores to the lines just read |
 | `make model` | Murphi models of the protocol and the tag pipeline (needs Debian's rumur; not run in CI) |
 
 `signoff run signoff/yasawa_l2.toml` runs the sign-off; only SIGNOFF PASS is signed off. It needs `make libs` and the
@@ -181,3 +149,7 @@ final database and GDS. The design is one flat level, so flat timing across a hi
 - [runs/repeatability.rst](runs/repeatability.rst): where two runs of the same flow part
 - [runs/eighth-signoff.rst](runs/eighth-signoff.rst): the eighth clean-checkout sign-off run, scan chains on the built tree, with its trials
 - [runs/ninth-signoff.rst](runs/ninth-signoff.rst): the ninth clean-checkout sign-off run, late registers on earlier leaves and the hold-cell rule, with its trials and the ECO session fix
+- [runs/tenth-signoff.rst](runs/tenth-signoff.rst): the tenth clean-checkout sign-off run, release 1.3, with the ECO's later steps
+- [runs/eleventh-signoff.rst](runs/eleventh-signoff.rst): the eleventh clean-checkout sign-off run, release 1.4
+- [runs/throughput.rst](runs/throughput.rst): the peak's cycles a fill at each queue depth and memory latency
+- the records of release 1.4's RTL mends: [flush-retry](runs/flush-retry.rst), [writeback-address](runs/writeback-address.rst), [scrub-retry](runs/scrub-retry.rst), [request-line](runs/request-line.rst), [status-events](runs/status-events.rst)
