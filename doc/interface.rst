@@ -177,12 +177,24 @@ Timing of requests
    * - Peak workload: cycles per fill with 40 cycles of memory latency, at ``REQ_DEPTH`` 8 (each store to another
        line than the hit before it)
      - 7.99 (limit 8.0); 10.0 with each store to the line just read
+   * - Miss amid hits and stores offered in every cycle: cycles from the request to its last beat
+     - at most the memory latency plus 110; 78 to 82 at 40 cycles of memory latency
    * - Init walk after ``rst_n`` rises
      - 2,048 cycles, then one ``inv_all`` to all eight cores, then ``req_ready``
 
 A read is held back, and so takes longer, while an invalidation of a line in its set is waiting at the
 invalidation port, or while an earlier request in its set that could send one is still in the pipeline. A read is
 also not started in the slot right after a store. Misses take the memory latency plus about 14 cycles.
+
+Victim reads and fill writes take data macro cycles that no operation booked. When one of them has waited on a macro
+through four slots in a row, the next slot carries no request or scrubber data operation, so that every macro with
+such work moves it on by at least one word within six slots (12 cycles). A miss has at most eight words on each
+macro to wait for: its own victim and fill, and those of the other fill buffer and writeback buffer ahead of it.
+So a miss amid hits and stores offered in every cycle is answered within the memory latency plus 110 cycles (about
+14, plus 96), whatever the other cores send. At 40 cycles of memory latency the bench measured 78 cycles for a miss
+amid reads with a clean or a dirty victim, and 82 amid reads and stores (``+test=hits``). The bound does not cover
+the hold above: reads of another line of the same set that fill every slot, such as one line read by several cores
+in every cycle, keep a request of that set, and a fill into it, waiting for as long as they go on.
 
 What the slice guarantees
 -------------------------

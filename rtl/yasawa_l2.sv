@@ -457,6 +457,7 @@ module yasawa_l2
   logic [ID_BITS-1:0] ack_push_id;
   logic ack_load;
   logic fill_ready;
+  logic [DATA_MACROS-1:0] background_stalled;
   logic fill_buffer;
   logic fill_kind;
   logic [CORE_BITS-1:0] fill_core;
@@ -534,6 +535,7 @@ module yasawa_l2
     .decide_ack_credit(decide_ack_credit),
     .ack_push(ack_push),
     .ack_pop(ack_load),
+    .background_stalled(background_stalled),
     .fill_ready(fill_ready),
     .fill_buffer(fill_buffer),
     .fill_kind(fill_kind),
@@ -959,6 +961,7 @@ module yasawa_l2
     .scrub_row(scrub_row),
     .scrub_row_done(scrub_row_done),
     .scrub_retry_pending(scrub_retry_pending),
+    .background_stalled(background_stalled),
     .scrub_fix_valid(scrub_fix_valid),
     .scrub_fix_macro(scrub_fix_macro),
     .scrub_fix_row(scrub_fix_row),

@@ -56,6 +56,9 @@ module yl2_arbiter
   input  logic ack_push,
   input  logic ack_pop,
 
+  // Data macros on which a victim read or fill write waits in this cycle
+  input  logic [DATA_MACROS-1:0] background_stalled,
+
   // Fills ready in the miss unit
   input  logic fill_ready,
   input  logic fill_buffer,
@@ -141,6 +144,44 @@ module yl2_arbiter
       booked_write <= '0;
     end else if (arbitrate) begin
       booked_write <= next_write;
+    end
+  end
+
+  // Leave a slot free of data operations when victim reads or fill writes starve
+  // Victim reads and fill writes take only macro cycles that no operation booked, and
+  // reads in every slot book every cycle of every macro, so a miss would wait for as
+  // long as the reads go on. A slot starves a macro when a victim read or fill write
+  // waits on it in both of the slot's cycles. After BACKGROUND_PATIENCE slots in a
+  // row that starved some macro, the next slot carries no request, scrub read,
+  // correction or injection. Its s+3 is then free on every macro, and its s+4 too
+  // unless the slot before wrote at s+6. So within BACKGROUND_PATIENCE + 2 slots
+  // each macro with such work moves it on by at least one word. Fills, flush
+  // steps and tag scrubs book no macro cycle and may still take the slot. In the
+  // peak workload two of every four slots book nothing (the miss and the fill), so
+  // the count never reaches the limit there.
+  localparam int BACKGROUND_PATIENCE = 4;
+
+  logic [2:0] starved_slots;
+  logic [DATA_MACROS-1:0] stalled_before;
+  logic slot_starved;
+  logic data_hold;
+
+  assign slot_starved = |(background_stalled & stalled_before);
+  assign data_hold = starved_slots == 3'(BACKGROUND_PATIENCE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stalled_before <= '0;
+      starved_slots <= '0;
+    end else begin
+      stalled_before <= background_stalled;
+      if (arbitrate) begin
+        if (slot_starved && !data_hold) begin
+          starved_slots <= starved_slots + 3'd1;
+        end else begin
+          starved_slots <= '0;
+        end
+      end
     end
   end
 
@@ -360,19 +401,19 @@ module yl2_arbiter
     take_request = 1'b0;
     take_tag_due = 1'b0;
     if (arbitrate && inv_credit_free) begin
-      if (inject_go) begin
+      if (inject_go && !data_hold) begin
         take_inject = 1'b1;
       end else if (flush_step_valid) begin
         take_flush = 1'b1;
       end else if (fill_candidate) begin
         take_fill = 1'b1;
-      end else if (scrub_read_force) begin
+      end else if (scrub_read_force && !data_hold) begin
         take_scrub_read = 1'b1;
       end else if (tag_scrub_force) begin
         take_tag_force = 1'b1;
-      end else if (scrub_fix_valid && allow_fix && !scrub_fix_hold) begin
+      end else if (scrub_fix_valid && allow_fix && !scrub_fix_hold && !data_hold) begin
         take_fix = 1'b1;
-      end else if (allow_requests && (chosen_ready || newest_ready)) begin
+      end else if (allow_requests && !data_hold && (chosen_ready || newest_ready)) begin
         take_request = 1'b1;
       end else if (tag_scrub_due) begin
         take_tag_due = 1'b1;

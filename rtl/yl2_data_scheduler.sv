@@ -47,6 +47,7 @@ module yl2_data_scheduler
   output logic [DATA_MACROS-1:0][DATA_ROW_BITS-1:0]     background_row,
   output logic [DATA_MACROS-1:0][DATA_WORD_BITS-1:0]    background_data,
   input  logic [DATA_MACROS-1:0]                        background_grant,
+  output logic [DATA_MACROS-1:0]                        background_stalled,
   input  logic [DATA_MACROS-1:0]                        word_single,
   input  logic [DATA_MACROS-1:0]                        word_double,
   input  logic [DATA_MACROS-1:0][DATA_ROW_BITS-1:0]     word_row,
@@ -248,6 +249,10 @@ module yl2_data_scheduler
       end
     end
   end
+
+  // Tell the arbiter which macros hold back a victim read or fill write in this cycle
+  // The arbiter leaves a slot free of data operations when one has waited too long.
+  assign background_stalled = (choose_victim | choose_fill) & ~background_grant;
 
   // Start victim reads two cycles after the allocation
   always_ff @(posedge clk) begin

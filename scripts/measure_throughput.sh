@@ -2,8 +2,9 @@
 # Throughput figures of the peak workload
 #
 # Builds the testbench at each allowed REQ_DEPTH (copies of the top RTL with the
-# default changed) and runs +test=workload at several memory latencies and with
-# the stores sent to the lines just read. Prints one line a run.
+# default changed) and runs +test=workload at several memory latencies, with
+# the stores sent to the lines just read, and with other orders and distances of
+# each fill's hit and store. Prints one line a run.
 
 set -euo pipefail
 
@@ -57,4 +58,14 @@ for latency in 30 36 38 42 44 46 48 50 52 54 60; do
   measure 8 "latency_$latency" "+workload_latency=$latency" || status=1
 done
 measure 8 store_to_read_line +workload_store_to_read_line || status=1
+
+# Other orders and distances of each fill's hit and store, at the two depths that meet the peak
+for depth in 8 10; do
+  measure "$depth" hit_first +workload_hit_first || status=1
+  measure "$depth" store_19_hit_16 +workload_hit_back=16 +workload_store_back=19 || status=1
+  measure "$depth" hit_16_store_19 +workload_hit_first +workload_hit_back=16 +workload_store_back=19 || status=1
+  measure "$depth" hit_16_store_19_from_19 +workload_hit_first +workload_hit_back=16 +workload_store_back=19 \
+    +workload_begin=19 || status=1
+  measure "$depth" store_12_hit_20_from_24 +workload_begin=24 || status=1
+done
 exit $status

@@ -626,6 +626,9 @@ module yasawa_l2_tb;
     if (per_line > 2.0)
       fail($sformatf("hit stream took %0.3f cycles per line, limit 2.0", per_line));
     line_stream();
+    miss_amid_hits(0, 0);
+    miss_amid_hits(1, 0);
+    miss_amid_hits(1, 1);
 
     // Walks while reads are offered in every cycle
     csr_write(CSR_CTRL, CTRL_RESET);
@@ -2505,6 +2508,14 @@ module yasawa_l2_tb;
   int workload_latency = 40;
   bit store_to_read_line = 0;
 
+  // Mix options: +workload_hit_first sends each fill's hit before its store, +workload_hit_back=N and
+  // +workload_store_back=N send them to lines i - N (20 and 12 by default), and +workload_begin=N starts
+  // both no earlier than the N-th miss (each starts at its own distance by default)
+  bit workload_hit_first = 0;
+  int workload_hit_back = 20;
+  int workload_store_back = 12;
+  int workload_begin = 0;
+
   // Spread the stream over sixteen sets, so that line i leaves when line i + 64 arrives
   function automatic logic [37:0] stream_line(int index, int chunk);
     return chunk_at('h2000 + index / 16, index % 16, chunk);
@@ -2521,10 +2532,15 @@ module yasawa_l2_tb;
             void'(store((index - 12) % 8, stream_line(index - 20, (index / 4) % 4), 16'hFFFF, random.wide()));
           end
         end else begin
-          if (index >= 12)
-            void'(store((index - 12) % 8, stream_line(index - 12, (index / 4) % 4), 16'hFFFF, random.wide()));
-          if (index >= 20)
-            hit_tags.push_back(read((index + 3) % 8, stream_line(index - 20, 1)));
+          bit hit_now = index >= workload_hit_back && index >= workload_begin;
+          bit store_now = index >= workload_store_back && index >= workload_begin;
+          if (workload_hit_first && hit_now)
+            hit_tags.push_back(read((index + 3) % 8, stream_line(index - workload_hit_back, 1)));
+          if (store_now)
+            void'(store((index - workload_store_back) % 8,
+                        stream_line(index - workload_store_back, (index / 4) % 4), 16'hFFFF, random.wide()));
+          if (!workload_hit_first && hit_now)
+            hit_tags.push_back(read((index + 3) % 8, stream_line(index - workload_hit_back, 1)));
         end
         workload_index++;
       end else begin
@@ -2598,6 +2614,10 @@ module yasawa_l2_tb;
 
     void'($value$plusargs("workload_latency=%d", workload_latency));
     store_to_read_line = $test$plusargs("workload_store_to_read_line");
+    workload_hit_first = $test$plusargs("workload_hit_first");
+    void'($value$plusargs("workload_hit_back=%d", workload_hit_back));
+    void'($value$plusargs("workload_store_back=%d", workload_store_back));
+    void'($value$plusargs("workload_begin=%d", workload_begin));
     start_run();
     memory.latency = workload_latency;
     csr_write(CSR_SCRUB_INTERVAL, 32'h0);
@@ -2619,9 +2639,12 @@ module yasawa_l2_tb;
     peak_interval = interval;
 
     // A measurement with other options stops here and is not judged
-    if (workload_latency != 40 || store_to_read_line) begin
-      note($sformatf("measurement at %0d cycles of latency%s, not judged against the peak limit", workload_latency,
-                     store_to_read_line ? " with stores to the lines just read" : ""));
+    if (workload_latency != 40 || store_to_read_line || workload_hit_first || workload_hit_back != 20
+        || workload_store_back != 12 || workload_begin != 0) begin
+      note($sformatf("measurement at %0d cycles of latency%s, hit to line i - %0d %s store to line i - %0d, from miss %0d, not judged against the peak limit",
+                     workload_latency, store_to_read_line ? " with stores to the lines just read" : "",
+                     workload_hit_back, workload_hit_first ? "before" : "after", workload_store_back,
+                     workload_begin));
       wait_idle();
       return;
     end
@@ -2908,6 +2931,72 @@ module yasawa_l2_tb;
       fail("a read of the one-line stream went to memory");
     if (per_line > 2.0)
       fail($sformatf("reads of one line took %0.3f cycles per line, limit 2.0", per_line));
+  endtask
+
+
+  // A miss offered amid requests in every cycle, scrubber off. Sixteen resident lines, one in each of sets 0, 16,
+  // ... 240, are read at random from random cores in every cycle (and, in the third form, every third request is a
+  // store to the low half of a line, which books only macros 0 to 3); the miss goes to a set of its own, whose four
+  // ways hold lines read before (clean victim) or stored to before (dirty victim). The miss must be answered within
+  // the memory latency plus MISS_AMID_HITS_EXTRA cycles while the requests go on.
+  localparam int MISS_AMID_HITS_EXTRA = 110;
+
+  task automatic miss_amid_hits(bit dirty, bit stores);
+    int set = stores ? 'hAA : dirty ? 'hA9 : 'hA8;
+    string form = stores ? "stores" : dirty ? "dirty" : "clean";
+    logic [37:0] resident[16];
+    logic [37:0] victims[4];
+    logic [37:0] target = chunk_at(new_tag(), set, 1);
+    int saved_latency = memory.latency;
+    int miss_tag;
+    int last_tag;
+    int writebacks_before;
+    longint unsigned waited;
+
+    memory.latency = 40;
+    for (int index = 0; index < 16; index++) begin
+      resident[index] = chunk_at(new_tag(), 16 * index, 0);
+      void'(read(index % 8, resident[index]));
+    end
+    for (int way = 0; way < 4; way++) begin
+      victims[way] = chunk_at(new_tag(), set, 0);
+      void'(read(way, victims[way]));
+    end
+    wait_idle();
+    if (dirty) begin
+      for (int way = 0; way < 4; way++)
+        void'(store(way, victims[way], 16'hFFFF, random.wide()));
+      wait_idle();
+    end
+    writebacks_before = memory.writes_done;
+
+    note($sformatf("a miss to set 0x%02x (%s victim) amid %s of 16 resident lines in every cycle", set,
+                   dirty ? "dirty" : "clean", stores ? "reads and stores" : "reads"));
+    cores.hold = 1;
+    for (int index = 0; index < 1601; index++) begin
+      logic [37:0] address = {resident[random.below(16)][37:2], 2'(random.below(4))};
+      if (index == 100)
+        miss_tag = read(int'(random.below(8)), target);
+      else if (stores && index % 3 == 2)
+        last_tag = store(int'(random.below(8)), {address[37:1], 1'b0}, 16'hFFFF, random.wide());
+      else
+        last_tag = read(int'(random.below(8)), address);
+    end
+    cores.hold = 0;
+    wait_idle();
+
+    waited = model.done_cycle[miss_tag] - model.accept_cycle[miss_tag];
+    $display("FIGURE miss_amid_hits_%s_cycles %0d", form, waited);
+    note($sformatf("miss taken at cycle %0d, answered at cycle %0d; last request of the stream answered at cycle %0d",
+                   model.accept_cycle[miss_tag], model.done_cycle[miss_tag], model.done_cycle[last_tag]));
+    if (model.done_cycle[miss_tag] > model.done_cycle[last_tag])
+      fail("the miss was answered only after the requests around it stopped");
+    if (waited > longint'(memory.latency + MISS_AMID_HITS_EXTRA))
+      fail($sformatf("the miss took %0d cycles amid hits, limit %0d (memory latency %0d plus %0d)", waited,
+                     memory.latency + MISS_AMID_HITS_EXTRA, memory.latency, MISS_AMID_HITS_EXTRA));
+    if (dirty && memory.writes_done == writebacks_before)
+      fail("the dirty victim was not written back");
+    memory.latency = saved_latency;
   endtask
 
   // ---------------------------------------------------------------------------------------------
