@@ -177,8 +177,8 @@ Layout findings
 The first pass through the clock tree changed the RTL once (L1). The row names the report that showed the case.
 The RTL was then frozen at commit d5e9e1f, and coverage runs in CI from there on. A later RTL change needs a
 reason from a report, a review or a failing test, and gets a row here. The first full sign-off run gave the
-reason for L2, which changes commit 6e3da72. Release 1.4 changes the RTL in eight places, L16 to L23, each with a
-test that failed on the RTL before it.
+reason for L2, which changes commit 6e3da72. Release 1.4 changes the RTL in eight places, L16 to L23, and release
+1.5 in one, L25, each with a test that failed on the RTL before it.
 
 .. list-table::
    :header-rows: 1
@@ -454,3 +454,11 @@ test that failed on the RTL before it.
      - The chain's buffers are swapped to another flavour on the routed database (``flow/eco_cfg_clock.tcl``),
        and ``make targets`` holds the gap at SS to 10 ps, commit cdc52a1.
      - ``make targets`` in the release run
+   * - L25
+     - A miss amid reads in every slot was not answered while they went on: victim reads and fill writes take only
+       macro cycles that no operation booked, and a line read books both cycles of every data macro.
+     - high
+     - After four slots in a row in which such work waited on some macro through both cycles, the arbiter gives
+       the next slot no request or scrubber data operation, commit ae95d76. The interface states the bound, the
+       memory latency plus 110 cycles.
+     - ``+test=hits`` (``miss_amid_hits``, three forms; run record "A miss amid reads in every slot")

@@ -174,9 +174,10 @@ Timing of requests
      - 2.0 when successive hits go to the same line or to different sets
    * - Store: array read to array write
      - 3 cycles (limit 6)
-   * - Peak workload: cycles per fill with 40 cycles of memory latency, at ``REQ_DEPTH`` 8 (each store to another
-       line than the hit before it)
-     - 7.99 (limit 8.0); 10.0 with each store to the line just read
+   * - Peak workload: cycles per fill with 40 cycles of memory latency, at ``REQ_DEPTH`` 8, for the mix that the
+       specification defines in its section Throughput (for each fill a miss, then a store to the line of the
+       twelfth miss before, then a hit of the line of the twentieth miss before, over sixteen sets)
+     - 7.99 (limit 8.0); other orders of the same requests take 8.04 to 10.38 (the same section)
    * - Miss amid hits and stores offered in every cycle: cycles from the request to its last beat
      - at most the memory latency plus 110; 78 to 82 at 40 cycles of memory latency
    * - Init walk after ``rst_n`` rises

@@ -600,10 +600,50 @@ a ready fill first, then a store, then scrubber or control work. Counting a seco
 slot was tried and left the slot after each pair of stores empty (8.14 cycles a fill in the peak run, against
 7.99 without it).
 
-In the peak run every slot of the measured window is used (two reads, a store and a fill for each fill), so the
-figure sits at the limit by construction: a mix with more stores for each fill gives fewer fills per cycle. Each
-store goes to another line than the hit before it. With every store sent to the line that the hit before it
-read, the default build takes 10.0 cycles a fill.
+The peak figures belong to one mix, the bench run ``workload``. For i = 0, 1, ... it offers three requests in this
+order: a read of chunk 0 of line i, which misses; from i = 12 on, a store of all 16 bytes of chunk (i / 4) mod 4 of
+line i - 12, which hits; and from i = 20 on, a read of chunk 1 of line i - 20, which hits. Line i has tag 0x2000 +
+i / 16 in set i mod 16, so the lines spread over sixteen sets, each miss evicts line i - 64, and that victim is
+dirty from its store. The three requests come from cores i, i - 12 and i + 3 (mod 8), and are offered in every cycle
+in which the slice can take one. The memory answers reads after 40 cycles and writes after 10, and the scrubber is
+on at ``SCRUB_INTERVAL`` 0, so its walk takes the free macro cycles and forces no reads. The figure is the mean
+spacing of fills 80 to 399. In that window every slot is used (two reads, a store and a fill for each fill), so
+the figure sits at the limit by construction: a mix with more stores for each fill gives fewer fills per cycle.
+
+Other orders and distances of the same requests take more. In ``scripts/measure_throughput.sh`` on commit
+ae95d76, with everything else as above:
+
+.. list-table:: Cycles a fill at L = 40 for other orders of each fill's requests
+   :header-rows: 1
+
+   * - each fill's requests, in order
+     - ``REQ_DEPTH`` 8
+     - ``REQ_DEPTH`` 10
+   * - miss of line i, store to line i - 12, hit of line i - 20 (the peak run)
+     - 7.994
+     - 7.994
+   * - the same, the stores and hits beginning with miss 24
+     - 8.069
+     - 8.069
+   * - miss of line i, hit of line i - 20, store to line i - 12
+     - 8.044
+     - 8.683
+   * - miss of line i, store to line i - 19, hit of line i - 16
+     - 9.831
+     - 9.574
+   * - miss of line i, hit of line i - 16, store to line i - 19
+     - 10.382
+     - 10.226
+   * - the same, the stores and hits beginning with miss 19
+     - 10.238
+     - 10.351
+   * - miss of line i, store to the line that the hit before it read, hit of line i - 20
+     - 10.000
+     - not run
+
+A hit of line i - 16 lies in the set of miss i, and a read is held while another request of its set is in the
+pipeline; the cost of these rows was not examined further. The table below and the depth figures after it are for
+the peak run's mix.
 
 .. list-table:: Cycles a fill in the peak run (``scripts/measure_throughput.sh``, limit 8.0)
    :header-rows: 1
@@ -636,7 +676,7 @@ read, the default build takes 10.0 cycles a fill.
      - 9.02
 
 At L = 40, ``REQ_DEPTH`` 6, 7, 9 and 10 give 9.01, 8.01, 8.51 and 7.99 cycles a fill, so of the allowed depths only
-8 and 10 meet the peak.
+8 and 10 meet the peak with this mix. With the other rows of the table above, neither does.
 
 As built
 --------

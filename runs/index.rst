@@ -455,5 +455,6 @@ Other records
 - :doc:`scrub-retry`: the scrub walk with rows kept for a second read.
 - :doc:`request-line`: ``req_addr[3:2]`` in a request's line, and reads of one line in a stream.
 - :doc:`status-events`: status events that meet a clear, a second error or a reset.
-- :doc:`throughput`: the peak's cycles a fill at each queue depth and memory latency.
+- :doc:`throughput`: the peak's cycles a fill at each queue depth, memory latency and order of the mix.
+- :doc:`miss-amid-hits`: a miss amid reads in every slot, and the free slot that answers it.
 - :doc:`eleventh-signoff`: the eleventh clean-checkout run, release 1.4, with the trial of the ``cfg_clk`` balance.

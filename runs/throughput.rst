@@ -33,3 +33,31 @@ examined. The 8 fill trackers would allow up to 54 cycles, so the trackers are n
 
 The hits run on the same RTL gives a hit latency of 7 to 8 edges over 76 hits on an idle slice, 16 at a fixed
 phase and 60 at random phases (``hit_latency_shortest_cycles`` 7, ``hit_latency_cycles`` 8).
+
+Release 1.5: the arbiter's free slot and other orders of the mix
+-----------------------------------------------------------------
+
+The script ran again in the checkout of commit ae95d76, whose arbiter leaves a slot free of data operations after
+four slots that starved a victim read or fill write (run record "A miss amid reads in every slot"). The workload
+run now takes ``+workload_hit_first`` (each fill's hit before its store), ``+workload_hit_back=N`` and
+``+workload_store_back=N`` (the hit and the store go to line i - N, by default 20 and 12) and ``+workload_begin=N``
+(neither begins before miss N). Every figure of the list above came out the same, to the third decimal. The new
+rows, at the two depths that meet the peak with the default mix::
+
+    8        hit_first              8.044
+    8        store_19_hit_16        9.831
+    8        hit_16_store_19        10.382
+    8        hit_16_store_19_from_19 10.238
+    8        store_12_hit_20_from_24 8.069
+    10       hit_first              8.683
+    10       store_19_hit_16        9.574
+    10       hit_16_store_19        10.226
+    10       hit_16_store_19_from_19 10.351
+    10       store_12_hit_20_from_24 8.069
+
+So the 7.994 of the peak belongs to its order (miss, store, hit), its distances (12 and 20) and its start. With
+the hit at line i - 16 the hit shares its set with miss i, and a read is held while another request of its set is
+in the pipeline; the log of ``hit_16_store_19`` at depth 8 shows the request port held off in 2,357 of 3,312
+cycles, against 1,593 of 2,550 in the default run. Why each row loses what it does was not examined. These runs
+keep the bench's memory (writes answered after 10 cycles) and ``SCRUB_INTERVAL`` 0; runs with 40 cycles of write
+latency and the scrubber at its reset interval were not made.
