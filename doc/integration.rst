@@ -426,12 +426,12 @@ Static drop
 
 The static drop inside the block must stay within 3% of VDD per rail at 1.25 times the power of the peak workload.
 Your chip-level budget must add the drop of the package and of the chip grid to it. The IR maps of both rails
-(``doc/images/ir_vdd.svg`` and ``ir_vss.svg``, drawn by ``make ir-maps``) show the drop of the seventh
-clean-checkout sign-off run at TT, with the sustained workload at 80.33 mW, scaled by 1.25, since static drop is
-linear in the load current. The SRAM macros are abstract views that draw their specified power at their pins, so
+(``doc/images/ir_vdd.svg`` and ``ir_vss.svg``, drawn by ``make ir-maps``) show the drop of the twelfth
+clean-checkout sign-off run at TT, with the peak window of the workload at 86.07 mW, scaled by 1.25, since static
+drop is linear in the load current. The SRAM macros are abstract views that draw their specified power at their pins, so
 every figure is an estimate.
 
-.. list-table:: Worst static drop at 1.25 times the workload's power (100.4 mW)
+.. list-table:: Worst static drop at 1.25 times the peak window's power (107.6 mW)
    :header-rows: 1
 
    * - Rail
@@ -439,16 +439,16 @@ every figure is an estimate.
      - Location (x, y)
      - Margin to 3% (21 mV)
    * - VDD
-     - 9.97 mV (1.42%)
-     - 4.4, 118.5 um
-     - 11.03 mV
+     - 11.02 mV (1.57%)
+     - 3.5, 117.5 um
+     - 9.98 mV
    * - VSS
-     - 11.06 mV (1.58%)
-     - 4.4, 118.8 um
-     - 9.94 mV
+     - 12.37 mV (1.77%)
+     - 4.4, 118.3 um
+     - 8.63 mV
 
 Both worst points lie at a delay buffer of a clock trunk on the west band, next to the ``clk`` pin. At the
-workload's power itself the sign-off run read 1.14% on VDD and 1.26% on VSS, against its 2.4%. The first
+peak window's power itself the sign-off run read 1.26% on VDD and 1.41% on VSS, against its 2.4%. The first
 clean-checkout run read 3.92% on VDD, on the rail at the top edge of the south strip's rows, which the core grid
 did not reach with vias; the grid now stops 0.5 um from a macro, so that every strap reaches that rail.
 
@@ -514,9 +514,9 @@ block starts at ``inv_ready`` and ends in the invalidation queue.
 Power
 -----
 
-At the peak workload (``+test=workload`` of the testbench) the block draws 80.33 mW at TT in the seventh
-clean-checkout sign-off run: 56.24 mW in the SRAM macros at their specified figures, 9.93 mW in the clock tree and
-0.15 mW of leakage. The sign-off run reports
+Over the peak window of the workload (``+test=workload`` of the testbench, 2,962.5 to 5,696.1 ns) the block draws
+86.07 mW at TT in the twelfth clean-checkout sign-off run: 56.39 mW in the SRAM macros at their specified figures,
+10.37 mW in the clock tree and 0.148 mW of leakage. The sign-off run reports
 power at TT only, so leakage at SS was not measured. The macro figures are the
 specification's, not the kit's, because the kit's fakeram views are not real memories.
 

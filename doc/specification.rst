@@ -682,8 +682,8 @@ As built
 --------
 
 The figures below are release 1.2's, from the seventh clean-checkout sign-off run (run record "Seventh
-clean-checkout sign-off run"). Release 1.4's timing, cell, power, drop and clock figures are in the run record
-"Eleventh clean-checkout sign-off run"; there ``cfg_clk``'s mean arrival is within 1.4 ps of ``clk``'s at SS.
+clean-checkout sign-off run"). Release 1.5's timing, cell, power, drop and clock figures are in the run record
+"Twelfth clean-checkout sign-off run"; there ``cfg_clk``'s mean arrival is within 0.5 ps of ``clk``'s at SS.
 Figures through the SRAM macros rest on their typical-only timing views and are estimates.
 
 .. list-table::

@@ -426,6 +426,15 @@ routed GDS and through the full sign-off run.
      - 0 and 0, pass
      - 9,965.6
      - :doc:`eleventh-signoff`
+   * - clean-12, ae95d76, one command
+     - sign-off, FAIL on clocks (port spread) and electrical (scan enable slew)
+     - -9.4 (WC, global route); +3.3 (SS, sign-off)
+     - -25.9; 0
+     - +4.9 ps at FF in sign-off
+     - not read
+     - 0 and 0, pass
+     - 10,248.3
+     - :doc:`twelfth-signoff`
 
 Other records
 -------------
@@ -457,4 +466,5 @@ Other records
 - :doc:`status-events`: status events that meet a clear, a second error or a reset.
 - :doc:`throughput`: the peak's cycles a fill at each queue depth, memory latency and order of the mix.
 - :doc:`miss-amid-hits`: a miss amid reads in every slot, and the free slot that answers it.
+- :doc:`twelfth-signoff`: the twelfth clean-checkout run, release 1.5: two checks failed (a port register's clock, a scan enable net's slew).
 - :doc:`eleventh-signoff`: the eleventh clean-checkout run, release 1.4, with the trial of the ``cfg_clk`` balance.

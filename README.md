@@ -6,92 +6,55 @@ coded SRAM macros, squashes silent stores, scrubs its arrays in the background, 
 memory BIST, and fills and writes back lines over a 256-bit AXI4 master. It is built in ASAP7 at 933 MHz as one
 flat level.
 
-<img src="doc/images/routed.png" width="400" alt="routed yasawa_l2 (release 1.2 picture): tag column and sharer macro on the west, eight data macros in face-to-face pairs">
+<img src="doc/images/routed.png" width="400" alt="routed yasawa_l2 (release 1.5): tag column and sharer macro on the west, eight data macros in face-to-face pairs">
 
 ## Status
 
-**Release 1.4 passed sign-off in a second run of the sign-off command, not in its one clean-checkout command.** `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit f65586d ([runs/eleventh-signoff.rst](runs/eleventh-signoff.rst)) rebuilt the layout and ended SIGNOFF FAIL with 27 checks passed and one failed: `structure`, on `req_addr[2]` and `req_addr[3]`, which the line mend leaves unread as the interface intends and which the configuration did not yet list. Commit 3f16ce7 lists them (configuration only). On the same final database, `signoff run --only structure` then passed, and a whole sign-off run of that database with the listing (`signoff run signoff/yasawa_l2.toml -j 8` in the same clone at 3f16ce7, after the command) ended SIGNOFF PASS with 29 checks passed, the record among them (25 of 25 figures). In the same command, `make xcheck`, `make scan-sim` (all 24 chains of the final netlist), `make bist-final` (clean, and with a planted fault caught) and `make targets` (7 checks, among them the `cfg_clk` balance at +1.4 ps) passed. By the requirement that one run give SIGNOFF PASS, release 1.4 is not signed off until a clean-checkout run of 3f16ce7 or later does; release 1.3 ([runs/tenth-signoff.rst](runs/tenth-signoff.rst)) is the last layout that was, and it has the eight faults below.
+**Release 1.5 is not signed off.** `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit ae95d76 rebuilt the layout from the RTL and ended SIGNOFF FAIL: 26 checks passed, and two failed, both by a few picoseconds ([runs/twelfth-signoff.rst](runs/twelfth-signoff.rst)):
 
-Release 1.4 repairs eight faults of release 1.3's RTL, each shown by a test that failed on the old RTL and passes
-now (review rows L16 to L23 in [doc/design_review.rst](doc/design_review.rst)):
+- `clocks`: the register of the AXI4 master's `r_id[2]` is clocked 59.4 ps after the mean of the `clk` port registers at SS (limit 53.6 ps), from a leaf behind two long-wire clock buffers.
+- `electrical`: the scan enable reaches three to five clock-gate copies of the fill buffers with a slew of up to 321.5 ps at SS and 322.6 ps at FF (limit 320 ps), at the far end of one long net.
 
-| fault | effect in release 1.3 | run record |
-|---|---|---|
-| a flush step retried behind a held invalidation skipped a way | a flush or BIST left a dirty line valid, or lost it | [flush-retry](runs/flush-retry.rst) |
-| a writeback buffer freed at its last W beat before its AW was taken | data written to another line's address | [writeback-address](runs/writeback-address.rst) |
-| forced scrub reads advanced the walk while rows waited for a second read | rows left unchecked, errors left and miscounted | [scrub-retry](runs/scrub-retry.rst) |
-| `req_addr[3:2]` kept in a request's line | a read passed an earlier store to its line; `inv_addr[1:0]` wrong | [request-line](runs/request-line.rst) |
-| a stale same-line row in the arbiter | reads of one line at 2.8 cycles a line, not 2.0 | [request-line](runs/request-line.rst) |
-| ERR_CLEAR in the cycle of an error | ERR_CORRECTED 1 with ERR_LOG empty | [status-events](runs/status-events.rst) |
-| two bad AXI4 responses in one cycle | AXI_ERRORS counted one | [status-events](runs/status-events.rst) |
-| a register write during `rst_n` alone | the command answered and lost | [status-events](runs/status-events.rst) |
+Both stand in `signoff/pending` with these figures, so a sign-off run of this database ends SIGNOFF OPEN. In the same command `make xcheck`, `make scan-sim` (all 24 chains of the final netlist), `make bist-final` (13 macros, and the planted fault caught), `make targets` (7 checks) and `make checksums` passed. Release 1.3 ([runs/tenth-signoff.rst](runs/tenth-signoff.rst)) is the last layout that was signed off; it lacks the nine RTL repairs of releases 1.4 and 1.5 (review rows L16 to L23 and L25 in [doc/design_review.rst](doc/design_review.rst)).
 
-The flow now balances `cfg_clk` against `clk` again on the routed database, and `make targets` measures the gap at
-every corner (L24). Power and static drop come from the peak window of the workload run, from
-`workload_start_ns` to `workload_end_ns`, where release 1.3 averaged the whole run.
+Release 1.5 answers a miss while other cores keep every slot busy with hits and stores: after four slots in which victim reads or fill writes found no free data macro cycle, the arbiter leaves one slot free of data operations ([runs/miss-amid-hits.rst](runs/miss-amid-hits.rst)). The interface states the bound, the memory latency plus 110 cycles; the bench measured 78 to 82 cycles at 40 cycles of latency.
 
-The layout's final database has sha256 2e1f16c54a61f80fe89fa1931369e1939d11c00ac334eba4c263f16b7286d826 and its GDS 71c40297bd763a610fb669be3c88c7ef17141a5b8387159195877184260ea90a; the run's `make checksums` gave them. Not run on it: `signoff run --release`, `make views` and `make check-views`, `make hold-breakdown`, `make ir-maps` and `make image` (the picture above and the IR maps in `doc/images/` are release 1.2's).
-
-| figure | release 1.3 (tenth run) | release 1.4 (eleventh run) |
-|---|---|---|
-| setup at SS / TT / FF | +4.9 / +92.0 / +136.9 ps | +0.5 / +96.2 / +139.9 ps |
-| hold at SS / TT / FF | +7.1 / +8.7 / +2.3 ps | +18.4 / +10.1 / +4.5 ps |
-| shift: setup at SS, hold at SS / FF | +688.2 ps, +14.7 / +2.3 ps | +784.5 ps, +18.4 / +4.5 ps |
-| cells in the layout, cell area, utilization | 67,941, 10,046.1 um2, 57.97% | 67,415, 9,965.6 um2, 57.85% |
-| power at TT, macros, clock, leakage | 80.28 mW over the whole workload run | 84.51 mW over its peak window, 56.39, 9.16, 0.141 mW |
-| static drop at that power | 1.26% | 1.24% (8.69 mV) |
-| `clk` skew at SS, port registers from the mean, clock-pin slew | 238.9, 38.2, 31.6 ps | 197.2, 48.7, 40.0 ps |
-| `cfg_clk` against `clk` at SS / TT / FF | -23 / -20 / -23 ps | +1.4 / -2.7 / -9.4 ps |
-| wire, routing markers, DRC | 696,782 um, 0, pass | 694,275 um, 0, pass |
-
-Open besides the sign-off itself:
-
-- Functional hold (review finding L13): delay cells on register data inputs and macro inputs were not reduced;
-  most sit on input paths whose minimum delay of 0 ps at the clock's mean the specification's port limits fix.
-- The ECO's own edits (L15): its hold repair judges setup room on placement estimates and its setup repair on the
-  routed database stops on the router's routes (RSZ-0074); in the eleventh run its threshold-voltage swaps met
-  setup at WC, by 0.5 ps.
-- Repeatability (L12): the clock tree stage's database comes out in one of two byte forms with the same DEF, after
-  which global and detailed routing part. The release database is named by its checksums above.
-- The views' timing models differ from sign-off by up to 14.8 ps (on release 1.3's database; the views were not built for release 1.4) at a port; the macros have a typical timing view
-  only, so every timing figure through them is an estimate.
-- The peak workload meets a fill every eighth cycle at 40 cycles of memory latency, and at `REQ_DEPTH` 8 and 10
-  only ([runs/throughput.rst](runs/throughput.rst)); why other latencies lose slots was not examined.
-- Four mutants in control logic survive the testbench (16 of 20 caught, the bar is 14): the IRQ_STATUS clear
-  condition in `yl2_csr`, the store payload select and `compared_retry` in `yl2_tag_pipe`, and `state == RUN` in
-  the fills' allow of `yl2_slice_ctrl`. No test was added for them in this release.
-- Weaknesses found while mending, without a test that fails: a register write taken in the cycle in which the
-  early `clk` reset stage rises can still reach the logic just before it resets and be lost; the writeback wake
-  signal fires at the last W beat while AW may still be held, which costs slots but not data; the scrub mend
-  relies on the fixed four-cycle gap from a forced read's grant to the data side, which no assertion checks; at
-  `SCRUB_INTERVAL` 0 with a read in every slot the walk makes no progress, since that interval forces no reads;
-  the random-traffic form of the flush fault (`inv_ready` held in windows, flushes every few hundred cycles) has
-  no run of its own. "1 to 3 act as 4" for `SCRUB_INTERVAL` comes from the forced-read spacing in the RTL and was
-  not measured.
-
-No ECO script or metal patch in the tree belongs to an earlier layout: every script under `flow/` runs in
-`make signoff`, and the steps that find nothing to do (the macro clock step, the sizing rounds) say so in
-`reports/12_eco_size.rpt`.
-
-The targets, measured on release 1.4 (run record [runs/eleventh-signoff.rst](runs/eleventh-signoff.rst) unless the
-row names another run):
+Every figure below comes from the twelfth run at commit ae95d76 unless its row names another run. The final database has sha256 a39203faf0e5f6fc76890d8b1ac11439c48de0b785cafbdd4bbf59a51e3c3ebc and the GDS 4686dfd3b9e8be639aaa201056ee292eb491b697ee385c7e7ccc984f1e45acd1. On that database `make views` wrote the hand-off views and `make check-views` passed (largest gap to sign-off 9.9 ps); `make ir-maps`, `make hold-breakdown` and `make image` drew the IR maps and the pictures in `doc/images/`. `signoff run --release` was not run, since two checks already fail. Commits after ae95d76 change documents, run records and the sign-off configuration's open items only.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit latency, idle slice | 8 edges | 7 to 8 | `+test=hits` |
 | read hits, cycles per line | 2.0 | 2.000, and 2.000 for reads of one line | `+test=hits` |
-| peak workload, cycles per fill (40-cycle memory, `REQ_DEPTH` 8) | 8.0 | 7.994 (8.989 at 60 cycles, reported) | `+test=workload` |
-| setup, func, at SS / TT / FF | 0 | +0.5 / +96.2 / +139.9 ps | sign-off run |
-| hold, func, at SS / TT / FF | 0 | +18.4 / +10.1 / +4.5 ps | sign-off run |
-| setup / hold, shift, at SS | 0 | +784.5 / +18.4 ps | sign-off run |
-| `cfg_clk` mean arrival against `clk`'s at SS | 10 ps | +1.4 ps (-2.7 at TT, -9.4 at FF) | `make targets` |
-| clock insertion, skew, port spread | as the specification | `clk` skew 197.2 ps at SS, port registers 48.7 ps from the mean (limit 53.6), clock-pin slew 40.0 ps (limit 60) | `make targets` |
-| static IR drop at the peak window's power | 2.4% per rail | 1.24% (8.69 mV); 1.25 times that power not mapped for release 1.4 | sign-off run |
-| power, peak window at TT | none | 84.51 mW (56.39 mW macros, 9.16 mW clock, 0.141 mW leakage), 2,962.5 to 5,696.1 ns of the workload run | sign-off run |
-| cells, area, utilization | planned 55,660 at synthesis | 55,627 at synthesis, 67,415 in the layout, 9,965.6 um2, 57.85% | sign-off run, stage logs |
+| miss amid hits and stores in every cycle | memory latency + 110 cycles (the interface) | 78 (clean victim), 78 (dirty), 82 (with stores) at 40 cycles | `+test=hits` |
+| peak workload, cycles per fill (40-cycle memory, `REQ_DEPTH` 8, the specification's mix) | 8.0 | 7.994 (8.989 at 60 cycles; other orders of the mix 8.04 to 10.38) | `+test=workload`, `scripts/measure_throughput.sh` |
+| setup, func, at SS / TT / FF | 0 | +3.3 / +95.8 / +141.3 ps | sign-off run |
+| hold, func, at SS / TT / FF | 0 | +11.7 / +9.2 / +4.9 ps | sign-off run |
+| setup / hold, shift, at SS | 0 | +836.6 / +11.7 ps | sign-off run |
+| `clk` port registers from the mean | 53.6 ps | **59.4 ps at SS (miss)**, 46.2 at TT, 41.8 at FF | sign-off run |
+| slew at any pin | 320 ps | **321.5 ps at SS, 322.6 at FF (miss)**, 318.1 at TT | sign-off run |
+| `cfg_clk` mean arrival against `clk`'s at SS | 10 ps | +0.5 ps (-8.1 at TT, -17.5 at FF) | `make targets` |
+| clock skew and clock-pin slew | as the specification | `clk` skew 171.0 ps at SS, clock-pin slew 33.2 ps (limit 60) | sign-off run |
+| static IR drop at the peak window's power | 2.4% per rail | 1.26% VDD, 1.41% VSS (9.90 mV) | sign-off run |
+| static IR drop at 1.25 times that power | 3% per rail | 1.57% VDD, 1.77% VSS (12.37 mV) | `make ir-maps` |
+| power, peak window at TT | none | 86.07 mW (56.39 mW macros, 10.37 mW clock, 0.148 mW leakage), 2,962.5 to 5,696.1 ns of the workload run | sign-off run |
+| cells, area, utilization | planned 55,660 at synthesis | 56,245 at synthesis, 69,150 in the layout, 10,248.3 um2, 58.27% | sign-off run |
 | RTL coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines and branches; 100% of mutants, 80% in control logic (four survivors) | sign-off run |
-| RTL to final netlist, structure, LVS, DRC, crossings, power grid | pass | pass (structure after the listing of commit 3f16ce7) | sign-off run |
+| RTL to final netlist, structure, LVS, DRC, crossings, power grid | pass | pass | sign-off run |
 | scan chains, BIST on the final netlist, four-state reset | all 24 chains, all 13 macros | pass: 24 chains, 13 macros and the planted fault, no unknown control output | `make scan-sim`, `make bist-final`, `make xcheck` |
+
+Open:
+
+- The two sign-off misses above. A probe on the final database moved `r_id[2]`'s clock 16.6 ps earlier at WC by swapping its leaf and the two long-wire buffers above it to SLVT, with no change to worst setup or hold; a flow step that balances port registers that way, and a buffer split of the scan enable net, were not written.
+- A read is held while another request of its set is in the pipeline, so reads of another line of the same set that fill every slot (one line read by several cores in every cycle) keep a request of that set, and a fill into it, waiting for as long as they go on. A probe showed a miss answered only after such a stream ended (3,070 cycles); the interface states it. No test of the bench covers it.
+- The peak figure belongs to the specification's mix (miss, store to the line of the twelfth miss before, hit of the line of the twentieth); other orders and distances of the same requests take 8.04 to 10.38 cycles a fill at `REQ_DEPTH` 8 and 8.07 to 10.35 at 10 ([runs/throughput.rst](runs/throughput.rst)). Only `REQ_DEPTH` 8 and 10 meet 8.0, and only at 40 cycles of latency; why other latencies and orders lose slots was not examined.
+- Four mutants in control logic survive the testbench (16 of 20 caught, the bar is 14): the IRQ_STATUS clear condition in `yl2_csr`, the store payload select and `compared_retry` in `yl2_tag_pipe`, and `state == RUN` in the fills' allow of `yl2_slice_ctrl`. No test was added for them.
+- Weaknesses without a failing test: a register write taken in the cycle in which the early `clk` reset stage rises can reach the logic just before it resets and be lost; the writeback wake signal fires at the last W beat while AW may still be held, which costs slots but not data; the scrub mend relies on the fixed four-cycle gap from a forced read's grant to the data side, which no assertion checks; at `SCRUB_INTERVAL` 0 with a read in every slot the scrub walk makes no progress, since that interval forces no reads; the random-traffic form of the flush fault has no run of its own; "1 to 3 act as 4" for `SCRUB_INTERVAL` comes from reading the RTL and was not measured. The bound of a miss amid hits covers one miss at a time, and was derived by reading the RTL; the bench measured three cases of it.
+- Functional hold (review finding L13): delay cells on register data inputs and macro inputs were not reduced (5,735 delay and hold cells, 8.3% of the cells, `make hold-breakdown`).
+- The ECO's own edits (L15): its hold repair judges setup room on placement estimates, and its setup repair on the routed database stops on the router's routes (RSZ-0074).
+- Repeatability (L12): the clock tree stage's database comes out in one of two byte forms with the same DEF; the release database is named by its checksums above.
+- The macros have a typical timing view only, so every timing, power and drop figure through them is an estimate.
+
+No ECO script or metal patch in the tree belongs to an earlier layout: every script under `flow/` runs in `make signoff`, and the steps that find nothing to do say so in `reports/12_eco_size.rpt`.
 
 ## Using it
 
@@ -119,7 +82,7 @@ which builds the testbench with Verilator and runs its twelve runs (the sign-off
 | `make xcheck` | four-state reset check in Icarus |
 | `make scan-sim` | shift through all 24 chains of the placed netlist (`SCAN_ODB=` another database) |
 | `make targets` | utilization, outline, Vt mix, chain balance, layers, and clock insertion, skew and port spread at SS, TT and FF from the sign-off run's extraction (`TARGET_ODB=` another database) |
-| `scripts/measure_throughput.sh` | the peak workload's cycles a fill at every allowed `REQ_DEPTH`, at memory latencies from 30 to 60 cycles and with stores to the lines just read |
+| `scripts/measure_throughput.sh` | the peak workload's cycles a fill at every allowed `REQ_DEPTH`, at memory latencies from 30 to 60 cycles, with stores to the lines just read, and with other orders of each fill's hit and store |
 | `make model` | Murphi models of the protocol and the tag pipeline (needs Debian's rumur; not run in CI) |
 
 `signoff run signoff/yasawa_l2.toml` runs the sign-off; only SIGNOFF PASS is signed off. It needs `make libs` and the
@@ -151,5 +114,7 @@ final database and GDS. The design is one flat level, so flat timing across a hi
 - [runs/ninth-signoff.rst](runs/ninth-signoff.rst): the ninth clean-checkout sign-off run, late registers on earlier leaves and the hold-cell rule, with its trials and the ECO session fix
 - [runs/tenth-signoff.rst](runs/tenth-signoff.rst): the tenth clean-checkout sign-off run, release 1.3, with the ECO's later steps
 - [runs/eleventh-signoff.rst](runs/eleventh-signoff.rst): the eleventh clean-checkout sign-off run, release 1.4
-- [runs/throughput.rst](runs/throughput.rst): the peak's cycles a fill at each queue depth and memory latency
+- [runs/twelfth-signoff.rst](runs/twelfth-signoff.rst): the twelfth clean-checkout sign-off run, release 1.5, with its two misses
+- [runs/throughput.rst](runs/throughput.rst): the peak's cycles a fill at each queue depth, memory latency and order of the mix
+- [runs/miss-amid-hits.rst](runs/miss-amid-hits.rst): a miss amid reads in every slot, and the free slot that answers it
 - the records of release 1.4's RTL mends: [flush-retry](runs/flush-retry.rst), [writeback-address](runs/writeback-address.rst), [scrub-retry](runs/scrub-retry.rst), [request-line](runs/request-line.rst), [status-events](runs/status-events.rst)
