@@ -321,11 +321,13 @@ module yasawa_l2
   logic [REQ_DEPTH*ID_BITS-1:0] queue_id;
   logic [REQ_DEPTH*REQ_DEPTH-1:0] queue_older;
   logic [REQ_DEPTH*REQ_DEPTH-1:0] queue_same_line;
+  logic [REQ_DEPTH*REQ_DEPTH-1:0] queue_same_set;
   logic [REQ_DEPTH-1:0] queue_unissued;
   logic newest_valid;
   logic [INDEX_BITS-1:0] newest_index;
   logic newest_blocked;
   logic [REQ_DEPTH-1:0] newest_same_line;
+  logic [REQ_DEPTH-1:0] newest_same_set;
   logic newest_write;
   logic [ADDR_BITS-1:0] newest_addr;
   logic [CORE_BITS-1:0] newest_core;
@@ -370,12 +372,14 @@ module yasawa_l2
     .queue_id(queue_id),
     .queue_older(queue_older),
     .queue_same_line(queue_same_line),
+    .queue_same_set(queue_same_set),
     .queue_unissued(queue_unissued),
     .queue_empty(queue_empty),
     .newest_valid(newest_valid),
     .newest_index(newest_index),
     .newest_blocked(newest_blocked),
     .newest_same_line(newest_same_line),
+    .newest_same_set(newest_same_set),
     .newest_write(newest_write),
     .newest_addr(newest_addr),
     .newest_core(newest_core),
@@ -502,11 +506,13 @@ module yasawa_l2
     .queue_id(queue_id),
     .queue_older(queue_older),
     .queue_same_line(queue_same_line),
+    .queue_same_set(queue_same_set),
     .queue_unissued(queue_unissued),
     .newest_valid(newest_valid),
     .newest_index(newest_index),
     .newest_blocked(newest_blocked),
     .newest_same_line(newest_same_line),
+    .newest_same_set(newest_same_set),
     .newest_write(newest_write),
     .newest_addr(newest_addr),
     .newest_core(newest_core),

@@ -18,11 +18,13 @@ module yl2_arbiter
   input  logic [REQ_DEPTH*ID_BITS-1:0] queue_id,
   input  logic [REQ_DEPTH*REQ_DEPTH-1:0] queue_older,
   input  logic [REQ_DEPTH*REQ_DEPTH-1:0] queue_same_line,
+  input  logic [REQ_DEPTH*REQ_DEPTH-1:0] queue_same_set,
   input  logic [REQ_DEPTH-1:0] queue_unissued,
   input  logic newest_valid,
   input  logic [INDEX_BITS-1:0] newest_index,
   input  logic newest_blocked,
   input  logic [REQ_DEPTH-1:0] newest_same_line,
+  input  logic [REQ_DEPTH-1:0] newest_same_set,
   input  logic newest_write,
   input  logic [ADDR_BITS-1:0] newest_addr,
   input  logic [CORE_BITS-1:0] newest_core,
@@ -245,23 +247,43 @@ module yl2_arbiter
     assign store_aged[entry] = store_wait[entry] == 4'd8;
   end
 
+  // Keep younger requests of a set behind its waiting read fill
+  // A fill waits for its set to leave the issue, lookup and compare stages, and
+  // requests of the set would otherwise keep it there for as long as they come.
+  logic fill_waiting;
+
+  assign fill_waiting = fill_ready & allow_fills & ~fill_in_pipe[fill_buffer] & fill_kind == FILL_READ;
+
   // Choose the oldest ready entry in the slot's first cycle
   // The three operations ahead of the next slot are already in the pipeline, the
   // one furthest ahead still in its compare stage. Only the entry written in that
   // cycle is judged again in the arbitration cycle below.
+  // A read of a line may pass a read of the same line in flight, so a younger
+  // request of the set waits while an older read of another line of the set is
+  // pending.
+  logic read_waits_booking;
+  logic [2:0] booked_slots;
+  logic store_hold;
   logic [REQ_DEPTH-1:0] eligible;
+  logic [REQ_DEPTH-1:0] read_ready;
+  logic [REQ_DEPTH-1:0] pending_reads;
   logic [REQ_DEPTH-1:0] grant;
+
+  assign pending_reads = queue_pending & ~queue_write;
 
   for (genvar entry = 0; entry < REQ_DEPTH; entry++) begin : g_entry
     logic [7:0] set;
     logic [REQ_DEPTH-1:0] same_line;
+    logic [REQ_DEPTH-1:0] same_set;
     logic [REQ_DEPTH-1:0] older;
     logic [INV_DEPTH-1:0] inv_hits;
     logic held_by_queue;
     logic held_by_flight;
+    logic held_by_set;
 
     assign set = queue_addr[ADDR_BITS*entry + 4 +: 8];
     assign same_line = queue_same_line[REQ_DEPTH*entry +: REQ_DEPTH];
+    assign same_set = queue_same_set[REQ_DEPTH*entry +: REQ_DEPTH];
     assign older = queue_older[REQ_DEPTH*entry +: REQ_DEPTH];
 
     for (genvar slot = 0; slot < INV_DEPTH; slot++) begin : g_inv
@@ -272,11 +294,40 @@ module yl2_arbiter
     assign held_by_flight = (issue_blocks & issue_set == set & ~(issue_kind == OP_READ & same_line[issue_index]))
                           | (lookup_blocks & lookup_set == set & ~(lookup_kind == OP_READ & same_line[lookup_index]))
                           | (compared_blocks & compared_set == set & ~(compared_kind == OP_READ & same_line[compared_index]));
+    assign held_by_set = |(same_set & ~same_line & pending_reads) | (fill_waiting & fill_set == set);
 
-    assign eligible[entry] = queue_pending[entry]
-                           & (queue_write[entry] ? other_work | store_aged[entry] | ~read_book_free
+    assign read_ready[entry] = pending_reads[entry] & ~held_by_queue & ~held_by_flight & ~held_by_set;
+    assign eligible[entry] = queue_pending[entry] & ~held_by_set
+                           & (queue_write[entry] ? ~store_hold & (other_work | store_aged[entry] | ~read_book_free)
                                                  : read_book_free & ~held_by_queue & ~held_by_flight);
     assign grant[entry] = eligible[entry] & ~|(eligible & older);
+  end
+
+  // Hold stores for a slot after reads waited on their bookings too long
+  // Stores follow a store at once, and each books the cycle that a read in the
+  // next slot needs, so stores in every slot would hold off reads for as long as
+  // they come. After READ_PATIENCE slots in a row in which a read was ready but
+  // for a store's booking, the next slot takes no store.
+  localparam int READ_PATIENCE = 4;
+
+  assign store_hold = booked_slots == 3'(READ_PATIENCE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_waits_booking <= 1'b0;
+      booked_slots <= '0;
+    end else begin
+      if (slot_first) begin
+        read_waits_booking <= |read_ready & ~read_book_free;
+      end
+      if (arbitrate) begin
+        if (read_waits_booking && !store_hold) begin
+          booked_slots <= booked_slots + 3'd1;
+        end else begin
+          booked_slots <= '0;
+        end
+      end
+    end
   end
 
   // Register the choice with its fields
@@ -339,6 +390,7 @@ module yl2_arbiter
   logic [INV_DEPTH-1:0] newest_inv_hits;
   logic [7:0] newest_set;
   logic newest_held;
+  logic newest_set_held;
   logic newest_ready;
 
   always_comb begin
@@ -355,12 +407,15 @@ module yl2_arbiter
     assign newest_inv_hits[slot] = inv_entry_valid[slot] & (inv_entry_all[slot] | inv_entry_set[8*slot +: 8] == newest_set);
   end
 
-  assign newest_held = |newest_inv_hits
+  assign newest_held = |newest_inv_hits | newest_set_held
                      | (issue_blocks & issue_set == newest_set & ~(issue_kind == OP_READ & newest_same_line[issue_index]))
                      | (lookup_blocks & lookup_set == newest_set & ~(lookup_kind == OP_READ & newest_same_line[lookup_index]))
                      | (prepared_blocks & prepared_set == newest_set & ~(prepared_kind == OP_READ & newest_same_line[prepared_index]));
+  assign newest_set_held = |(newest_same_set & ~newest_same_line & pending_reads)
+                         | (fill_waiting & fill_set == newest_set);
   assign newest_ready = newest_valid & ~newest_blocked
-                      & (newest_write ? ack_credit_free & (other_work | ~read_book_free)
+                      & (newest_write ? ack_credit_free & ~newest_set_held
+                                        & ~store_hold & (other_work | ~read_book_free)
                                       : read_book_free & ~newest_held);
 
   // Hold a fill with a read response like a read

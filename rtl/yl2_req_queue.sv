@@ -30,6 +30,7 @@ module yl2_req_queue
   output logic [REQ_DEPTH*ID_BITS-1:0] queue_id,
   output logic [REQ_DEPTH*REQ_DEPTH-1:0] queue_older,
   output logic [REQ_DEPTH*REQ_DEPTH-1:0] queue_same_line,
+  output logic [REQ_DEPTH*REQ_DEPTH-1:0] queue_same_set,
   output logic [REQ_DEPTH-1:0] queue_unissued,
   output logic queue_empty,
 
@@ -38,6 +39,7 @@ module yl2_req_queue
   output logic [INDEX_BITS-1:0] newest_index,
   output logic newest_blocked,
   output logic [REQ_DEPTH-1:0] newest_same_line,
+  output logic [REQ_DEPTH-1:0] newest_same_set,
   output logic newest_write,
   output logic [ADDR_BITS-1:0] newest_addr,
   output logic [CORE_BITS-1:0] newest_core,
@@ -69,6 +71,7 @@ module yl2_req_queue
   logic [REQ_DEPTH-1:0] waiting_fill;
   logic [REQ_DEPTH-1:0][REQ_DEPTH-1:0] older;
   logic [REQ_DEPTH-1:0][REQ_DEPTH-1:0] same_line;
+  logic [REQ_DEPTH-1:0][REQ_DEPTH-1:0] same_set;
   logic [REQ_DEPTH-1:0][ADDR_BITS-1:0] addr;
   logic [REQ_DEPTH-1:0] write;
   logic [REQ_DEPTH-1:0][CORE_BITS-1:0] core;
@@ -184,6 +187,7 @@ module yl2_req_queue
   // sent them and the slice ignores them.
   logic [REQ_DEPTH-1:0] newest_entry;
   logic [REQ_DEPTH-1:0] line_match;
+  logic [REQ_DEPTH-1:0] set_match;
 
   always_comb begin
     newest_entry = '0;
@@ -192,6 +196,7 @@ module yl2_req_queue
 
   for (genvar entry = 0; entry < REQ_DEPTH; entry++) begin : g_match
     assign line_match[entry] = valid[entry] & ~newest_entry[entry] & addr[entry][ADDR_BITS-1:4] == newest_addr[ADDR_BITS-1:4];
+    assign set_match[entry] = valid[entry] & ~newest_entry[entry] & addr[entry][11:4] == newest_addr[11:4];
   end
 
   // Wake waiting entries
@@ -234,6 +239,7 @@ module yl2_req_queue
       waiting_fill <= '0;
       older <= '0;
       same_line <= '0;
+      same_set <= '0;
     end else begin
       for (int entry = 0; entry < REQ_DEPTH; entry++) begin
         if (enqueue && allocate[entry]) begin
@@ -267,8 +273,10 @@ module yl2_req_queue
         end
         if (newest_entry[entry]) begin
           same_line[entry] <= line_match & ~({REQ_DEPTH{req_ready}} & allocate);
+          same_set[entry] <= set_match & ~({REQ_DEPTH{req_ready}} & allocate);
         end else if (req_ready) begin
           same_line[entry] <= same_line[entry] & ~allocate;
+          same_set[entry] <= same_set[entry] & ~allocate;
         end
       end
     end
@@ -291,11 +299,13 @@ module yl2_req_queue
     assign queue_id[ID_BITS*entry +: ID_BITS] = id[entry];
     assign queue_older[REQ_DEPTH*entry +: REQ_DEPTH] = older[entry] & valid;
     assign queue_same_line[REQ_DEPTH*entry +: REQ_DEPTH] = row;
+    assign queue_same_set[REQ_DEPTH*entry +: REQ_DEPTH] = newest_entry[entry] ? set_match : same_set[entry];
   end
 
   assign queue_unissued = unissued;
   assign newest_blocked = |(line_match & unissued);
   assign newest_same_line = line_match;
+  assign newest_same_set = set_match;
 
   assign queue_write = write;
   assign queue_empty = ~|valid;

@@ -629,6 +629,10 @@ module yasawa_l2_tb;
     miss_amid_hits(0, 0);
     miss_amid_hits(1, 0);
     miss_amid_hits(1, 1);
+    request_amid_set_reads("miss");
+    request_amid_set_reads("hit");
+    request_amid_set_reads("fill");
+    request_amid_set_reads("stores");
 
     // Walks while reads are offered in every cycle
     csr_write(CSR_CTRL, CTRL_RESET);
@@ -2996,6 +3000,62 @@ module yasawa_l2_tb;
                      memory.latency + MISS_AMID_HITS_EXTRA, memory.latency, MISS_AMID_HITS_EXTRA));
     if (dirty && memory.writes_done == writebacks_before)
       fail("the dirty victim was not written back");
+    memory.latency = saved_latency;
+  endtask
+
+  // A request of a set amid reads of another line of that set offered in every cycle, scrubber off. Line X of the
+  // set is read from random cores in every cycle. The target is a read miss of another line (miss), a read hit of
+  // another resident line (hit), or a read miss sent just before the stream, whose fill must enter amid it (fill).
+  // In the fourth form (stores) the stream is stores to lines of other sets and the target a read hit. The target
+  // must be answered within the memory latency plus MISS_AMID_HITS_EXTRA cycles while the stream goes on.
+  task automatic request_amid_set_reads(string form);
+    int set = form == "miss" ? 'hB1 : form == "hit" ? 'hB2 : form == "fill" ? 'hB3 : 'hB4;
+    logic [37:0] line = chunk_at(new_tag(), set, 0);
+    logic [37:0] target = chunk_at(new_tag(), set, 2);
+    logic [37:0] others[8];
+    int saved_latency = memory.latency;
+    int target_tag;
+    int last_tag;
+    longint unsigned waited;
+
+    memory.latency = 40;
+    void'(read(0, line));
+    if (form == "hit" || form == "stores")
+      void'(read(1, target));
+    for (int index = 0; index < 8; index++) begin
+      others[index] = chunk_at(new_tag(), 'hC0 + index, 0);
+      if (form == "stores")
+        void'(read(index, others[index]));
+    end
+    wait_idle();
+
+    note($sformatf("a read %s in set 0x%02x amid %s in every cycle", form == "fill" ? "miss sent before" :
+                   form == "miss" ? "miss" : "hit", set, form == "stores" ? "stores to other sets" :
+                   "reads of another line of the set"));
+    cores.hold = 1;
+    if (form == "fill")
+      target_tag = read(int'(random.below(8)), target);
+    for (int index = 0; index < 1601; index++) begin
+      if (index == 100 && form != "fill")
+        target_tag = read(int'(random.below(8)), target);
+      else if (form == "stores")
+        last_tag = store(int'(random.below(8)), {others[random.below(8)][37:2], 2'(2 * random.below(2))}, 16'hFFFF,
+                         random.wide());
+      else
+        last_tag = read(int'(random.below(8)), {line[37:2], 2'(random.below(4))});
+    end
+    cores.hold = 0;
+    wait_idle();
+
+    waited = model.done_cycle[target_tag] - model.accept_cycle[target_tag];
+    $display("FIGURE request_amid_set_reads_%s_cycles %0d", form, waited);
+    note($sformatf("request taken at cycle %0d, answered at cycle %0d; last request of the stream answered at cycle %0d",
+                   model.accept_cycle[target_tag], model.done_cycle[target_tag], model.done_cycle[last_tag]));
+    if (model.done_cycle[target_tag] > model.done_cycle[last_tag])
+      fail("the request was answered only after the requests around it stopped");
+    if (waited > longint'(memory.latency + MISS_AMID_HITS_EXTRA))
+      fail($sformatf("the request took %0d cycles, limit %0d (memory latency %0d plus %0d)", waited,
+                     memory.latency + MISS_AMID_HITS_EXTRA, memory.latency, MISS_AMID_HITS_EXTRA));
     memory.latency = saved_latency;
   endtask
 
