@@ -177,8 +177,8 @@ Layout findings
 The first pass through the clock tree changed the RTL once (L1). The row names the report that showed the case.
 The RTL was then frozen at commit d5e9e1f, and coverage runs in CI from there on. A later RTL change needs a
 reason from a report, a review or a failing test, and gets a row here. The first full sign-off run gave the
-reason for L2, which changes commit 6e3da72. Release 1.4 changes the RTL in eight places, L16 to L23, and release
-1.5 in one, L25, each with a test that failed on the RTL before it.
+reason for L2, which changes commit 6e3da72. Release 1.4 changes the RTL in eight places, L16 to L23, release
+1.5 in one, L25, and release 1.6 in one, L26, each with a test that failed on the RTL before it.
 
 .. list-table::
    :header-rows: 1
@@ -462,3 +462,13 @@ reason for L2, which changes commit 6e3da72. Release 1.4 changes the RTL in eigh
        the next slot no request or scrubber data operation, commit ae95d76. The interface states the bound, the
        memory latency plus 110 cycles.
      - ``+test=hits`` (``miss_amid_hits``, three forms; run record "A miss amid reads in every slot")
+   * - L26
+     - Reads of one line offered in every cycle held off a read of another line of their set, and a read fill into
+       the set, for as long as they came, because a read may pass a read of its own line in flight. Stores in
+       every slot held off every read in the same way, by booking the cycle a read in the next slot needs.
+     - high
+     - A request of a set waits while an older read of another line of the set is pending or a read fill into the
+       set waits, and after four slots in a row in which a read was ready but for a store's booking the next slot
+       takes no store, commit 8f97249.
+     - ``+test=hits`` (``request_amid_set_reads``, four forms; run record "Reads of one line that starve their
+       set")

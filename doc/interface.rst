@@ -184,8 +184,11 @@ Timing of requests
      - 2,048 cycles, then one ``inv_all`` to all eight cores, then ``req_ready``
 
 A read is held back, and so takes longer, while an invalidation of a line in its set is waiting at the
-invalidation port, or while an earlier request in its set that could send one is still in the pipeline. A read is
-also not started in the slot right after a store. Misses take the memory latency plus about 14 cycles.
+invalidation port, or while an earlier request in its set that could send one is still in the pipeline. Reads of
+one line may follow each other one a slot, but a request waits while an older read of another line of its set, or
+a fill into its set, waits to go. A read is also not started in the slot right after a store, and after four slots
+in a row in which stores kept a read out, the next slot takes no store. Misses take the memory latency plus about
+14 cycles.
 
 Victim reads and fill writes take data macro cycles that no operation booked. When one of them has waited on a macro
 through four slots in a row, the next slot carries no request or scrubber data operation, so that every macro with
@@ -193,9 +196,10 @@ such work moves it on by at least one word within six slots (12 cycles). A miss 
 macro to wait for: its own victim and fill, and those of the other fill buffer and writeback buffer ahead of it.
 So a miss amid hits and stores offered in every cycle is answered within the memory latency plus 110 cycles (about
 14, plus 96), whatever the other cores send. At 40 cycles of memory latency the bench measured 78 cycles for a miss
-amid reads with a clean or a dirty victim, and 82 amid reads and stores (``+test=hits``). The bound does not cover
-the hold above: reads of another line of the same set that fill every slot, such as one line read by several cores
-in every cycle, keep a request of that set, and a fill into it, waiting for as long as they go on.
+amid reads with a clean or a dirty victim, and 82 amid reads and stores (``+test=hits``). Amid reads of another
+line of the same set in every cycle, such as one line read by several cores, it measured 92 cycles for a read
+miss, 22 for a read hit and 79 for a miss sent just before the reads began, and 20 cycles for a read hit amid stores
+in every cycle. The bench holds each of these to the same bound.
 
 What the slice guarantees
 -------------------------

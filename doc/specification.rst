@@ -143,7 +143,9 @@ Data scheduling
   ``s+4`` on all eight macros, a store ``s+3`` and ``s+6`` on its four, a scrub correction or a data injection
   ``s+3`` and ``s+6`` on its one macro, a scrub read ``s+3`` on all eight. An operation whose bookings collide
   is not admitted in that slot, so a read never takes the slot right after a store; the arbiter then takes a fill,
-  a store, a scrubber or control operation, or leaves the slot empty. Every cycle that no operation booked serves
+  a store, a scrubber or control operation, or leaves the slot empty. Stores in every slot would then keep reads
+  out for as long as they came, so after four slots in a row in which a read was ready but for a store's booking,
+  the next slot takes no store. Every cycle that no operation booked serves
   the background work: victim reads and fill writes in the order they were queued for each macro, then scrub
   detection reads. A way's victim is queued at the miss and its fill long after, so the victim is always read
   before the fill is written.
@@ -167,7 +169,15 @@ Response and invalidation order
   cycles, so a read or a fill that carries a read response is admitted only when no queued invalidation names its
   set or is an ``inv_all``, and no undecided operation ahead of it on its set could queue one. A read of the same
   line ahead and a fill ahead cannot, so reads of one line follow each other one a slot. A read beat therefore
-  leaves after every invalidation of its set queued before its decision. An
+  leaves after every invalidation of its set queued before its decision.
+
+Fairness within a set
+  Reads of one line that pass each other in this way must not hold off the rest of their set. While a read of
+  another line of the set waits in the queue, older than the request, or a read fill into the set waits to enter
+  the pipeline, no request of the set is admitted. The set then leaves the pipeline within three slots, and the
+  older read or the fill goes next. Stores are held in the same way, since any store in flight holds a read of
+  its set.
+ An
   invalidation queued at a decision reaches ``inv_valid`` no sooner than the cycle after the last beat of every
   read decided before it. The arbiter admits an operation only while the invalidation queue has more free entries
   than the undecided operations that may still queue one, and the acknowledgement queue likewise for stores.

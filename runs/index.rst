@@ -466,5 +466,6 @@ Other records
 - :doc:`status-events`: status events that meet a clear, a second error or a reset.
 - :doc:`throughput`: the peak's cycles a fill at each queue depth, memory latency and order of the mix.
 - :doc:`miss-amid-hits`: a miss amid reads in every slot, and the free slot that answers it.
+- :doc:`same-set-reads`: reads of one line, or stores, in every slot that held off the rest of their set.
 - :doc:`twelfth-signoff`: the twelfth clean-checkout run, release 1.5: two checks failed (a port register's clock, a scan enable net's slew).
 - :doc:`eleventh-signoff`: the eleventh clean-checkout run, release 1.4, with the trial of the ``cfg_clk`` balance.

@@ -3029,9 +3029,12 @@ module yasawa_l2_tb;
     end
     wait_idle();
 
-    note($sformatf("a read %s in set 0x%02x amid %s in every cycle", form == "fill" ? "miss sent before" :
-                   form == "miss" ? "miss" : "hit", set, form == "stores" ? "stores to other sets" :
-                   "reads of another line of the set"));
+    if (form == "fill")
+      note($sformatf("a read miss in set 0x%02x sent before reads of another line of the set in every cycle", set));
+    else if (form == "stores")
+      note($sformatf("a read hit in set 0x%02x amid stores to other sets in every cycle", set));
+    else
+      note($sformatf("a read %s in set 0x%02x amid reads of another line of the set in every cycle", form, set));
     cores.hold = 1;
     if (form == "fill")
       target_tag = read(int'(random.below(8)), target);
