@@ -250,9 +250,27 @@ module yl2_arbiter
   // Keep younger requests of a set behind its waiting read fill
   // A fill waits for its set to leave the issue, lookup and compare stages, and
   // requests of the set would otherwise keep it there for as long as they come.
+  // The fill is seen a cycle late, which keeps the fill buffers' selection off
+  // the grant; the lag only delays the hold.
   logic fill_waiting;
+  logic fill_waiting_buffer;
+  logic [7:0] fill_waiting_set;
+  logic fill_holds;
 
-  assign fill_waiting = fill_ready & allow_fills & ~fill_in_pipe[fill_buffer] & fill_kind == FILL_READ;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_waiting <= 1'b0;
+    end else begin
+      fill_waiting <= fill_ready & allow_fills & ~fill_in_pipe[fill_buffer] & fill_kind == FILL_READ;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_waiting_buffer <= fill_buffer;
+    fill_waiting_set <= fill_set;
+  end
+
+  assign fill_holds = fill_waiting & ~fill_in_pipe[fill_waiting_buffer];
 
   // Choose the oldest ready entry in the slot's first cycle
   // The three operations ahead of the next slot are already in the pipeline, the
@@ -294,7 +312,7 @@ module yl2_arbiter
     assign held_by_flight = (issue_blocks & issue_set == set & ~(issue_kind == OP_READ & same_line[issue_index]))
                           | (lookup_blocks & lookup_set == set & ~(lookup_kind == OP_READ & same_line[lookup_index]))
                           | (compared_blocks & compared_set == set & ~(compared_kind == OP_READ & same_line[compared_index]));
-    assign held_by_set = |(same_set & ~same_line & pending_reads) | (fill_waiting & fill_set == set);
+    assign held_by_set = |(same_set & ~same_line & pending_reads) | (fill_holds & fill_waiting_set == set);
 
     assign read_ready[entry] = pending_reads[entry] & ~held_by_queue & ~held_by_flight & ~held_by_set;
     assign eligible[entry] = queue_pending[entry] & ~held_by_set
@@ -412,7 +430,7 @@ module yl2_arbiter
                      | (lookup_blocks & lookup_set == newest_set & ~(lookup_kind == OP_READ & newest_same_line[lookup_index]))
                      | (prepared_blocks & prepared_set == newest_set & ~(prepared_kind == OP_READ & newest_same_line[prepared_index]));
   assign newest_set_held = |(newest_same_set & ~newest_same_line & pending_reads)
-                         | (fill_waiting & fill_set == newest_set);
+                         | (fill_holds & fill_waiting_set == newest_set);
   assign newest_ready = newest_valid & ~newest_blocked
                       & (newest_write ? ack_credit_free & ~newest_set_held
                                         & ~store_hold & (other_work | ~read_book_free)
