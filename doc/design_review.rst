@@ -469,6 +469,6 @@ reason for L2, which changes commit 6e3da72. Release 1.4 changes the RTL in eigh
      - high
      - A request of a set waits while an older read of another line of the set is pending or a read fill into the
        set waits, and after four slots in a row in which a read was ready but for a store's booking the next slot
-       takes no store, commit 8f97249.
+       takes no store, commits 8f97249 and f0be901.
      - ``+test=hits`` (``request_amid_set_reads``, four forms; run record "Reads of one line that starve their
        set")

@@ -53,6 +53,11 @@ For stores, the arbiter counts slots in a row in which some read was ready but f
 ``READ_PATIENCE`` (4) such slots, the next slot takes no store, so its successor has no booking and the oldest ready
 read goes.
 
+The first placement of this RTL (a clean-checkout ``make signoff`` of commit 8a5be42, stopped at the clock tree
+stage) missed setup by 4.6 ps at WC from ``u_fill_buffers.buffer_loaded[0]`` through the fill's set, the compare
+with each entry's set and the grant into ``u_arbiter.chosen_same_line[2]``. Commit f0be901 registers the waiting
+fill, its buffer and its set, and the arbiter sees the fill a cycle late. The bench gave the same figures.
+
 A first form of the store rule made a store that follows a store wait whenever an older read was ready but for the
 booking. It broke the pairs of stores that the peak workload relies on and took the peak from 7.994 to 9.009 cycles
 a fill, so it was replaced by the count.
@@ -60,7 +65,7 @@ a fill, so it was replaced by the count.
 Results
 -------
 
-Bench runs on release 1.5's RTL and on commit 8f97249, cycles from the request's capture to its last beat:
+Bench runs on release 1.5's RTL and on commits 8f97249 and f0be901, cycles from the request's capture to its last beat:
 
 .. list-table::
    :header-rows: 1
@@ -83,13 +88,13 @@ Bench runs on release 1.5's RTL and on commit 8f97249, cycles from the request's
      - 79
      - 18
      - 9.009 / 9.438
-   * - commit 8f97249
+   * - commits 8f97249 and f0be901
      - 92
      - 22
      - 79
      - 20
      - 7.994 / 9.124
 
-On 8f97249 the whole bench passed (12 of 12 runs). Hit latency stayed at 7 or 8 edges, hits and reads of one line
+On both commits the whole bench passed (12 of 12 runs). Hit latency stayed at 7 or 8 edges, hits and reads of one line
 at 2.000 cycles a line, and the misses amid hits at 78, 78 and 82 cycles. The peak at 60 cycles of latency, which
 has no limit, moved from 8.989 to 9.124 cycles a fill.
