@@ -5,9 +5,10 @@
 # router's routes both with and without buffer removal; in the tenth
 # clean-checkout run they stopped on RSZ-0074 before any move and left setup
 # at WC at -10.0 ps. This stage starts from the ECO's database and extraction
-# and, after the cfg_clk balance and macro clock steps below, runs up to two
-# rounds of flow/eco_size_round.tcl, each in a session of its own, which also
-# repairs by sizing alone when buffering stops. A round
+# and, after the cfg_clk balance, macro clock and port register clock steps
+# below, runs up to two rounds of flow/eco_size_round.tcl, each in a session
+# of its own, which also repairs by sizing alone when buffering stops. A slew
+# repair with incremental routing comes last. A round
 # replaces the database only if its routing leaves no violation and no open
 # net, setup at WC improves, and hold at WC and BC stays at or above zero (or
 # where it stood).
@@ -51,6 +52,21 @@ if {[catch {exec env ECO_SIZE_ODB=$work_odb ECO_SIZE_SPEF=$work_spef ECO_SIZE_RE
   file copy -force $build_dir/12_eco_size_balanced.odb $work_odb
 }
 
+# Bring port registers clocked far from the mean back inside the port skew
+# limit, by flavour swaps of the clock buffers above them (flow/eco_port_clock.tcl).
+# In the twelfth clean-checkout run, the AXI4 master's r_id[2] was clocked
+# 59.4 ps after the mean at SS, against 53.6 ps allowed.
+file copy -force $work_odb $build_dir/12_eco_size_ports.odb
+if {[catch {exec env ECO_SIZE_ODB=$work_odb ECO_SIZE_SPEF=$work_spef ECO_SIZE_REPORT=$report_file \
+    openroad -no_init -no_splash -threads $threads -exit $flow_dir/eco_port_clock.tcl >@ stdout 2>@ stderr} message]} {
+  set out [open $report_file a]
+  puts $out "The port register clock step failed ($message); the database before it is kept"
+  close $out
+  stage_log "eco_size: WARNING: the port register clock step failed: $message"
+  file copy -force $build_dir/12_eco_size_ports.odb $work_odb
+}
+file delete $build_dir/12_eco_size_ports.odb
+
 for {set round 1} {$round <= 2} {incr round} {
   file delete $status_file
   set out [open $report_file a]
@@ -71,5 +87,15 @@ for {set round 1} {$round <= 2} {incr round} {
   stage_log "eco_size: round $round: $status, setup at WC $slack ps"
   if {$status ne "replaced" || $slack >= 0.0} break
 }
+# Repair slew with margin on the final wires, routing only the changed nets (flow/eco_slew.tcl)
+if {[catch {exec env ECO_SIZE_ODB=$work_odb ECO_SIZE_SPEF=$work_spef ECO_SIZE_REPORT=$report_file \
+    openroad -no_init -no_splash -threads $threads -exit $flow_dir/eco_slew.tcl >@ stdout 2>@ stderr} message]} {
+  set out [open $report_file a]
+  puts $out "The slew repair failed ($message); the database before it is kept"
+  close $out
+  stage_log "eco_size: WARNING: the slew repair failed: $message"
+}
+file delete $work_odb.slew $work_spef.slew
+
 file rename -force $work_odb $build_dir/12_eco_size.odb
 stage_log "wrote $build_dir/12_eco_size.odb"

@@ -560,9 +560,23 @@ module yasawa_l2_tb;
     int shortest = 1000;
     int reads_before;
     real per_line;
+    int amid_misses = 1;
+    int amid_latency = 40;
+    bit amid_stores = $test$plusargs("amid_hits_store_misses");
+
+    // Measurement options for misses together amid hits
+    void'($value$plusargs("amid_hits_misses=%d", amid_misses));
+    void'($value$plusargs("amid_hits_latency=%d", amid_latency));
 
     start_run();
     csr_write(CSR_CTRL, 32'h0);
+
+    // Measure only, when any of these options is given
+    if ($test$plusargs("amid_hits_misses=") || amid_stores || $test$plusargs("amid_hits_latency=")) begin
+      misses_amid_hits(amid_misses, amid_stores, amid_latency);
+      note("measurement of misses together amid hits, not judged");
+      return;
+    end
 
     // One line in each of 32 sets
     for (int index = 0; index < 32; index++) begin
@@ -2520,6 +2534,14 @@ module yasawa_l2_tb;
   int workload_store_back = 12;
   int workload_begin = 0;
 
+  // Start option: +workload_start_delay=N holds the stream back N more cycles after the register write
+  int workload_start_delay = 0;
+
+  // Stream requests, for their times from capture to answer
+  int stream_miss_tags[$];
+  int stream_store_tags[$];
+  int peak_store_count = 0;
+
   // Spread the stream over sixteen sets, so that line i leaves when line i + 64 arrives
   function automatic logic [37:0] stream_line(int index, int chunk);
     return chunk_at('h2000 + index / 16, index % 16, chunk);
@@ -2529,11 +2551,12 @@ module yasawa_l2_tb;
     while (workload_index < workload_limit) begin
       if (cores.pending.size() < 9) begin
         int index = workload_index;
-        void'(read(index % 8, stream_line(index, 0)));
+        stream_miss_tags.push_back(read(index % 8, stream_line(index, 0)));
         if (store_to_read_line) begin
           if (index >= 20) begin
             hit_tags.push_back(read((index + 3) % 8, stream_line(index - 20, 1)));
-            void'(store((index - 12) % 8, stream_line(index - 20, (index / 4) % 4), 16'hFFFF, random.wide()));
+            stream_store_tags.push_back(store((index - 12) % 8, stream_line(index - 20, (index / 4) % 4), 16'hFFFF,
+                                              random.wide()));
           end
         end else begin
           bit hit_now = index >= workload_hit_back && index >= workload_begin;
@@ -2541,11 +2564,14 @@ module yasawa_l2_tb;
           if (workload_hit_first && hit_now)
             hit_tags.push_back(read((index + 3) % 8, stream_line(index - workload_hit_back, 1)));
           if (store_now)
-            void'(store((index - workload_store_back) % 8,
-                        stream_line(index - workload_store_back, (index / 4) % 4), 16'hFFFF, random.wide()));
+            stream_store_tags.push_back(store((index - workload_store_back) % 8,
+                                              stream_line(index - workload_store_back, (index / 4) % 4), 16'hFFFF,
+                                              random.wide()));
           if (!workload_hit_first && hit_now)
             hit_tags.push_back(read((index + 3) % 8, stream_line(index - workload_hit_back, 1)));
         end
+        if (index == 399)
+          peak_store_count = stream_store_tags.size();
         workload_index++;
       end else begin
         @(negedge clk);
@@ -2589,6 +2615,42 @@ module yasawa_l2_tb;
     interval = real'(finish - start) / real'(last_fill - first_fill);
   endtask
 
+  // Longest time from capture to answer over the first requests of a stream
+  function automatic longint unsigned longest_wait(int tags[$], int first, int count, output int longest_index);
+    longint unsigned longest = 0;
+    longest_index = -1;
+    for (int index = first; index < count && index < tags.size(); index++)
+      if (model.done_cycle.exists(tags[index])
+          && model.done_cycle[tags[index]] - model.accept_cycle[tags[index]] > longest) begin
+        longest = model.done_cycle[tags[index]] - model.accept_cycle[tags[index]];
+        longest_index = index;
+      end
+    return longest;
+  endfunction
+
+  // Report the longest miss and store of the peak window's requests
+  // Misses 0 to 399 bring fills 0 to 399, and the stores are those sent along with them.
+  task automatic stream_wait_figures();
+    int miss_index;
+    int window_index;
+    int store_index;
+    longint unsigned miss_longest;
+    longint unsigned window_longest;
+    longint unsigned store_longest;
+
+    miss_longest = longest_wait(stream_miss_tags, 0, 400, miss_index);
+    window_longest = longest_wait(stream_miss_tags, 80, 400, window_index);
+    store_longest = longest_wait(stream_store_tags, 0, peak_store_count, store_index);
+    note($sformatf("longest miss of misses 0 to 399 is miss %0d, %0d cycles from capture to last beat",
+                   miss_index, miss_longest));
+    note($sformatf("longest miss of misses 80 to 399 is miss %0d, %0d cycles", window_index, window_longest));
+    note($sformatf("longest of the %0d stores sent with them is store %0d, %0d cycles from capture to acknowledgement",
+                   peak_store_count, store_index, store_longest));
+    $display("FIGURE workload_miss_cycles_max %0d", miss_longest);
+    $display("FIGURE workload_window_miss_cycles_max %0d", window_longest);
+    $display("FIGURE workload_store_cycles_max %0d", store_longest);
+  endtask
+
   longint unsigned victim_cycles[$];
   longint unsigned store_cycles[$];
 
@@ -2622,9 +2684,11 @@ module yasawa_l2_tb;
     void'($value$plusargs("workload_hit_back=%d", workload_hit_back));
     void'($value$plusargs("workload_store_back=%d", workload_store_back));
     void'($value$plusargs("workload_begin=%d", workload_begin));
+    void'($value$plusargs("workload_start_delay=%d", workload_start_delay));
     start_run();
     memory.latency = workload_latency;
     csr_write(CSR_SCRUB_INTERVAL, 32'h0);
+    wait_cycles(workload_start_delay);
 
     note($sformatf("stream of misses with dirty victims, 16-byte stores and hits at %0d cycles of latency",
                    workload_latency));
@@ -2640,16 +2704,19 @@ module yasawa_l2_tb;
     $display("FIGURE fill_interval_cycles %0.3f", interval);
     $display("FIGURE workload_start_ns %0.1f", (real'(start) + 0.5) * period_ns);
     $display("FIGURE workload_end_ns %0.1f", (real'(finish) + 0.5) * period_ns);
+    note($sformatf("first request of the stream taken at cycle %0d, %0d cycles after the slice was ready",
+                   cores.first_accept_cycle, cores.first_accept_cycle - xbar_check.ready_cycle));
     peak_interval = interval;
 
     // A measurement with other options stops here and is not judged
     if (workload_latency != 40 || store_to_read_line || workload_hit_first || workload_hit_back != 20
-        || workload_store_back != 12 || workload_begin != 0) begin
-      note($sformatf("measurement at %0d cycles of latency%s, hit to line i - %0d %s store to line i - %0d, from miss %0d, not judged against the peak limit",
+        || workload_store_back != 12 || workload_begin != 0 || workload_start_delay != 0) begin
+      note($sformatf("measurement at %0d cycles of latency%s, hit to line i - %0d %s store to line i - %0d, from miss %0d, started %0d cycles late, not judged against the peak limit",
                      workload_latency, store_to_read_line ? " with stores to the lines just read" : "",
                      workload_hit_back, workload_hit_first ? "before" : "after", workload_store_back,
-                     workload_begin));
+                     workload_begin, workload_start_delay));
       wait_idle();
+      stream_wait_figures();
       return;
     end
 
@@ -2724,6 +2791,7 @@ module yasawa_l2_tb;
     count_traffic(start, finish, fills, hits, stores, victims);
     $display("FIGURE fill_interval_cycles_latency_60 %0.3f", interval);
     wait_idle();
+    stream_wait_figures();
 
     // Judge the peak last, so that every figure is printed
     if (peak_interval > 8.0)
@@ -3001,6 +3069,64 @@ module yasawa_l2_tb;
     if (dirty && memory.writes_done == writebacks_before)
       fail("the dirty victim was not written back");
     memory.latency = saved_latency;
+  endtask
+
+  // Several misses offered together amid reads in every cycle, scrubber off
+  // The reads are those of miss_amid_hits. Miss k goes to set 0xA1 + k, whose four ways hold clean lines read
+  // before, and is a read or a full store. Only the times are reported.
+  task automatic misses_amid_hits(int count, bit store_misses, int latency);
+    logic [37:0] resident[16];
+    logic [37:0] targets[$];
+    int miss_tags[$];
+    int last_tag;
+    longint unsigned longest = 0;
+    string kind = store_misses ? "store" : "read";
+
+    memory.latency = latency;
+
+    // Fill the resident lines and the miss sets
+    for (int index = 0; index < 16; index++) begin
+      resident[index] = chunk_at(new_tag(), 16 * index, 0);
+      void'(read(index % 8, resident[index]));
+    end
+    for (int miss = 0; miss < count; miss++) begin
+      for (int way = 0; way < 4; way++)
+        void'(read(way, chunk_at(new_tag(), 'hA1 + miss, 0)));
+      targets.push_back(chunk_at(new_tag(), 'hA1 + miss, 1));
+    end
+    wait_idle();
+
+    note($sformatf("%0d %s misses together amid reads of 16 resident lines in every cycle, %0d cycles of latency",
+                   count, kind, latency));
+    cores.hold = 1;
+    for (int index = 0; index < 1601; index++) begin
+      logic [37:0] address = {resident[random.below(16)][37:2], 2'(random.below(4))};
+      if (index >= 100 && index < 100 + count) begin
+        if (store_misses)
+          miss_tags.push_back(store(int'(random.below(8)), targets[index - 100], 16'hFFFF, random.wide()));
+        else
+          miss_tags.push_back(read(int'(random.below(8)), targets[index - 100]));
+      end else begin
+        last_tag = read(int'(random.below(8)), address);
+      end
+    end
+    cores.hold = 0;
+    wait_idle();
+
+    // Report each miss in the order taken
+    foreach (miss_tags[miss]) begin
+      longint unsigned waited = model.done_cycle[miss_tags[miss]] - model.accept_cycle[miss_tags[miss]];
+      string late = "";
+      if (model.done_cycle[miss_tags[miss]] > model.done_cycle[last_tag])
+        late = ", after the reads around it stopped";
+      note($sformatf("%s miss %0d to set 0x%02x taken at cycle %0d, answered at cycle %0d, %0d cycles%s", kind,
+                     miss, 'hA1 + miss, model.accept_cycle[miss_tags[miss]], model.done_cycle[miss_tags[miss]],
+                     waited, late));
+      $display("FIGURE amid_hits_%s_miss_%0d_cycles %0d", kind, miss, waited);
+      if (waited > longest)
+        longest = waited;
+    end
+    $display("FIGURE amid_hits_%s_misses_cycles_max %0d", kind, longest);
   endtask
 
   // A request of a set amid reads of another line of that set offered in every cycle, scrubber off. Line X of the
