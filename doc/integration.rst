@@ -29,12 +29,15 @@ Memory controller
 - The controller must never interleave the read data of different IDs. Bursts of different IDs may return in any
   order.
 - The controller shares ``rst_n`` with the slice and drops its transfers when ``rst_n`` is asserted.
-- The peak workload, in the mix that the specification defines in its section Throughput, reaches a fill every
-  eighth cycle at a read latency of 40 cycles, and takes 8.0 to 8.1 cycles a fill from 36 to 48 cycles of latency
-  and 8.8 to 9.0 at 30 and from 50 to 60. Other orders of the same requests take 8.04 to 10.38 cycles a fill at
-  40 cycles.
-- A miss amid hits and stores offered in every cycle is answered within the read latency plus 110 cycles, unless
-  reads of another line of its set fill every slot (see the interface, Timing of requests).
+- The peak workload, in the mix that the specification defines in its section Throughput, takes 7.994 to 8.019
+  cycles a fill at a read latency of 40 cycles, depending on the cycle in which the stream starts, against the
+  limit of 8.0. Over the eight start cycles it takes 7.994 to 8.558 cycles a fill from 36 to 48 cycles of latency and
+  8.100 to 9.103 at 30 and from 50 to 60. Other orders of the same requests take 7.994 to 10.382 cycles a fill
+  at 40 cycles.
+- A miss amid hits and stores offered in every cycle is answered within the read latency plus 110 cycles while at
+  most one other miss is outstanding. Each two further misses ahead of it can add about 104 cycles, and a miss
+  that waits for a fill tracker or a writeback buffer has no bound from the slice alone (see the interface, Timing
+  of requests).
 
 Slice identity
 --------------

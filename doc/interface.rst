@@ -177,9 +177,12 @@ Timing of requests
    * - Peak workload: cycles per fill with 40 cycles of memory latency, at ``REQ_DEPTH`` 8, for the mix that the
        specification defines in its section Throughput (for each fill a miss, then a store to the line of the
        twelfth miss before, then a hit of the line of the twentieth miss before, over sixteen sets)
-     - 7.99 (limit 8.0); other orders of the same requests take 8.04 to 10.38 (the same section)
-   * - Miss amid hits and stores offered in every cycle: cycles from the request to its last beat
-     - at most the memory latency plus 110; 78 to 82 at 40 cycles of memory latency
+     - 7.994 to 8.019 over the eight cycles in which the stream can start (limit 8.0; 7.994 where the bench starts
+       it); other orders of the same requests take 7.994 to 10.382 (the same section)
+   * - Miss amid hits and stores offered in every cycle, with at most one other miss outstanding: cycles from the
+       request to its last beat, or to the acknowledgement of a store
+     - at most the memory latency plus 110; at 40 cycles of memory latency 78 to 92 for a read miss and 88
+       for a store miss
    * - Init walk after ``rst_n`` rises
      - 2,048 cycles, then one ``inv_all`` to all eight cores, then ``req_ready``
 
@@ -195,11 +198,25 @@ through four slots in a row, the next slot carries no request or scrubber data o
 such work moves it on by at least one word within six slots (12 cycles). A miss has at most eight words on each
 macro to wait for: its own victim and fill, and those of the other fill buffer and writeback buffer ahead of it.
 So a miss amid hits and stores offered in every cycle is answered within the memory latency plus 110 cycles (about
-14, plus 96), whatever the other cores send. At 40 cycles of memory latency the bench measured 78 cycles for a miss
-amid reads with a clean or a dirty victim, and 82 amid reads and stores (``+test=hits``). Amid reads of another
+14, plus 96), as long as a fill buffer is free when its data comes, which holds while at most one other miss is
+outstanding, and a fill tracker, and for a dirty victim a writeback buffer, is free when it is looked up. At 40
+cycles of memory latency the bench measured 78 cycles for a miss amid reads with a clean or a dirty victim, and 82
+amid reads and stores (``+test=hits``). Amid reads of another
 line of the same set in every cycle, such as one line read by several cores, it measured 92 cycles for a read
 miss, 22 for a read hit and 79 for a miss sent just before the reads began, and 20 cycles for a read hit amid stores
 in every cycle. The bench holds each of these to the same bound.
+
+Each further miss outstanding ahead of it can hold one of the two fill buffers for up to about 104 cycles (eight
+words at 12 cycles each, and about 8 cycles from its fill's slot to the fill's decision), and the two buffers drain
+side by side, so every two misses beyond the first add at most about 104 cycles. A miss that finds no free tracker,
+or no free writeback buffer for a dirty victim, is retried once one frees, and a writeback buffer frees only on the
+memory's write response, so the slice alone gives no bound in cycles then. These limits come from reading the RTL.
+Measured amid reads at 40 cycles, K misses sent together (K = 1 to 8, clean victims) took 78 to 106 cycles for read
+misses and 88 to 112 for store misses, each in the order taken, so each miss ahead added 2 to 5 cycles. In the peak
+mix the first misses of the stream come back to back and fill every tracker. At ``REQ_DEPTH`` 8 the longest of
+them took 164, 170 and 172 cycles at 50, 52 and 60 cycles of memory latency, and 179 cycles at ``REQ_DEPTH`` 10 and
+54 cycles, beyond the bound. From the 80th miss on, every miss stayed within it (at most 156 cycles, at 60 cycles
+of latency).
 
 What the slice guarantees
 -------------------------

@@ -600,12 +600,13 @@ Throughput
 ----------
 
 A fill every eighth cycle needs (L + 10) / 8 fill trackers for a memory read latency of L cycles, so 8 trackers
-would allow it up to L = 54. The slot schedule reaches it at L = 40 only, as the table below shows. Per 8 cycles the peak needs four slots (a miss, its fill, a hit and a store) and 56 of the
-64 data macro cycles: 16 for the victim read, 16 for the fill write, 16 for the hit and 8 for the store, which
+would allow it up to L = 54. The slot schedule reaches it only from L = 38 to 48, and there only at some of the
+cycles in which the stream can start, as the tables below show. Per 8 cycles the peak needs four slots (a miss,
+its fill, a hit and a store) and 56 of the 64 data macro cycles: 16 for the victim read, 16 for the fill write, 16 for the hit and 8 for the store, which
 leaves 8 for scrub reads. Of these, the hit and the store are booked and the rest is background work. A store books
 the cycle ``s+6``, which the slot after it would use for a read. The arbiter therefore issues a store only when
-the next slot has other work (a ready fill, or scrubber and control work), or right after another store, or once it
-has waited eight slots. Until then reads of other lines pass the store. In the slot after a store the arbiter takes
+the next slot has other work (a ready fill, or scrubber and control work), or right after another store unless
+reads have waited on store bookings for four slots, or once it has waited eight slots. Until then reads of other lines pass the store. In the slot after a store the arbiter takes
 a ready fill first, then a store, then scrubber or control work. Counting a second waiting store as work for that
 slot was tried and left the slot after each pair of stores empty (8.14 cycles a fill in the peak run, against
 7.99 without it).
@@ -620,73 +621,77 @@ on at ``SCRUB_INTERVAL`` 0, so its walk takes the free macro cycles and forces n
 spacing of fills 80 to 399. In that window every slot is used (two reads, a store and a fill for each fill), so
 the figure sits at the limit by construction: a mix with more stores for each fill gives fewer fills per cycle.
 
-Other orders and distances of the same requests take more. In ``scripts/measure_throughput.sh`` on commit
-ae95d76, with everything else as above:
+The stream may start in any cycle, and the schedule settles into one of several steady patterns depending on the
+cycle in which its first request comes. The bench starts it 0 cycles after the ``SCRUB_INTERVAL`` write, where the
+peak takes 7.994 cycles a fill. ``scripts/measure_throughput.sh`` runs every row below at the eight start cycles 0
+to 7 (``+workload_start_delay``), and each figure below is the range over the eight, on the RTL of commit
+2984c03 with everything else as above.
 
-.. list-table:: Cycles a fill at L = 40 for other orders of each fill's requests
+.. list-table:: Cycles a fill at L = 40 over the eight start cycles
    :header-rows: 1
 
    * - each fill's requests, in order
      - ``REQ_DEPTH`` 8
      - ``REQ_DEPTH`` 10
    * - miss of line i, store to line i - 12, hit of line i - 20 (the peak run)
-     - 7.994
-     - 7.994
+     - 7.994 to 8.019
+     - 7.994 to 8.997
    * - the same, the stores and hits beginning with miss 24
-     - 8.069
+     - 8.031 to 8.069
      - 8.069
    * - miss of line i, hit of line i - 20, store to line i - 12
-     - 8.044
-     - 8.683
+     - 7.994 to 8.746
+     - 7.994 to 8.683
    * - miss of line i, store to line i - 19, hit of line i - 16
-     - 9.831
-     - 9.574
+     - 9.831 to 9.875
+     - 9.574 to 9.592
    * - miss of line i, hit of line i - 16, store to line i - 19
-     - 10.382
-     - 10.226
+     - 10.288 to 10.382
+     - 10.000 to 10.357
    * - the same, the stores and hits beginning with miss 19
-     - 10.238
-     - 10.351
+     - 10.169 to 10.288
+     - 9.975 to 10.245
    * - miss of line i, store to the line that the hit before it read, hit of line i - 20
      - 10.000
      - not run
 
-A hit of line i - 16 lies in the set of miss i, and a read is held while another request of its set is in the
-pipeline; the cost of these rows was not examined further. The table below and the depth figures after it are for
-the peak run's mix.
+So at ``REQ_DEPTH`` 8 the peak's own mix meets 8.0 at six of the eight start cycles and takes up to 8.019 cycles a
+fill at the others. The order with the hit before the store reaches the same 7.994 at some starts. A hit of line
+i - 16 lies in the set of miss i, and a read is held while another request of its set is in the pipeline. The rows
+with that hit take about two cycles a fill more, and the cause was not examined further.
 
-.. list-table:: Cycles a fill in the peak run (``scripts/measure_throughput.sh``, limit 8.0)
+.. list-table:: Cycles a fill for the peak run's mix at ``REQ_DEPTH`` 8 over the eight start cycles (limit 8.0)
    :header-rows: 1
 
    * - memory latency L (cycles)
-     - 30
-     - 36
-     - 38
-     - 40
-     - 42
-     - 44
-     - 46
-     - 48
-     - 50
-     - 52
-     - 54
-     - 60
-   * - ``REQ_DEPTH`` 8
-     - 8.78
-     - 8.01
-     - 8.04
-     - 7.99
-     - 8.03
-     - 8.01
-     - 8.06
-     - 8.06
-     - 8.90
-     - 8.85
-     - 8.81
-     - 9.02
+     - cycles a fill
+   * - 30
+     - 8.759 to 8.809
+   * - 36
+     - 8.006 to 8.019
+   * - 38
+     - 7.994 to 8.163
+   * - 40
+     - 7.994 to 8.019
+   * - 42
+     - 7.994 to 8.031
+   * - 44
+     - 7.994 to 8.013
+   * - 46
+     - 7.994 to 8.056
+   * - 48
+     - 7.994 to 8.558
+   * - 50
+     - 8.100 to 8.909
+   * - 52
+     - 8.853 to 8.884
+   * - 54
+     - 8.784 to 8.884
+   * - 60
+     - 8.978 to 9.103
 
-At L = 40, ``REQ_DEPTH`` 6, 7, 9 and 10 give 9.01, 8.01, 8.51 and 7.99 cycles a fill, so of the allowed depths only
-8 and 10 meet the peak with this mix. With the other rows of the table above, neither does.
+At L = 40, ``REQ_DEPTH`` 6, 7, 9 and 10 give 9.009 to 9.047, 7.994 to 8.094, 8.069 to 8.809 and 7.994 to 8.997
+cycles a fill over the eight start cycles. No allowed depth meets 8.0 at every start.
 
 As built
 --------
