@@ -353,7 +353,9 @@ reason for L2, which changes commit 6e3da72. Release 1.4 changes the RTL in eigh
        against the registers' at the root only.
      - open; the eighth clean-checkout run's routed database holds 4,628 cells on register data inputs and 645 on
        macro inputs, and release 1.3's final database (tenth clean-checkout run) 4,925 and 752, with ``clk`` skew
-       at SS 238.9 ps
+       at SS 238.9 ps; release 1.6's (thirteenth clean-checkout run) holds 6,248 delay and hold cells and misses
+       hold by up to 12.0 ps at FF on inputs into ``u_req_queue.newest_*``, whose D pins lacked the setup room
+       that the ECO asks for a delay cell
    * - L14
      - The eighth clean-checkout run, the first with the chains stitched on the built tree, missed setup by 33.8 ps
        at WC after the ECO's routing, against 0.9 ps in release 1.2. Its setup repair at global routing stopped at

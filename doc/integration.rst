@@ -52,9 +52,10 @@ Clocks and resets
   aligned, and drives the AXI4-Lite port, the configuration registers and ``irq``. The clock skew between the two
   pins at the block edge must stay within the insertion delay budget of the block's own trees, because the slice
   times paths between the domains as synchronous.
-- The block's clock insertion, as the mean arrival at its registers in the seventh clean-checkout sign-off run,
-  is 519, 387 and 314 ps for ``clk`` and 496, 367 and 291 ps for ``cfg_clk`` at SS, TT and FF. ``cfg_clk`` is
-  delayed at its pin by a chain of 16 LVT buffers so that its registers are clocked with ``clk``'s, and your
+- The block's clock insertion, as the mean arrival at its registers in the layout of the thirteenth
+  clean-checkout sign-off run (``make targets``), is 487.5, 364.5 and 296.0 ps for ``clk`` and 483.3, 357.1 and
+  282.8 ps for ``cfg_clk`` at SS, TT and FF. ``cfg_clk`` is delayed at its pin by a chain of 15 buffers so that
+  its registers are clocked with ``clk``'s, and your
   chip-level tree must deliver both pins with the same phase. The port budgets count from these mean arrivals,
   so a chip-level run that times the block by its models or its netlist must propagate the block's own tree.
 - ``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time. Each is synchronized inside. A reset of
@@ -66,17 +67,15 @@ Test
 
 - ``test_mode`` and ``scan_en`` are low in functional operation.
 - In shift mode the chip's clock controller switches ``clk`` and ``cfg_clk`` to the 100 MHz scan clock, and
-  ``scan_en`` and ``test_mode`` are high. The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``. In
-  release 1.2 they hold 437 or 438 flops each (10,509 flops in all), in the order of the placement, with one lockup
-  latch. In the flow of the current commit, which is not yet signed off, they held 431 to 446 flops in its ninth
-  clean-checkout run, with 108 lockup latches, and follow the
-  clock tree as built, leaf by leaf from the latest clock to the earliest, each starting and ending on a flop
+  ``scan_en`` and ``test_mode`` are high. The block has 24 chains from ``scan_in[i]`` to ``scan_out[i]``. In the
+  layout of the thirteenth clean-checkout run they hold 434 to 446 flops each (10,576 flops in all) and 87 lockup
+  latches. They follow the clock tree as built, leaf by leaf from the latest clock to the earliest, each starting and ending on a flop
   clocked near the mean, so their order is not that of the placement. Lockup latches (DLLx1, transparent
   while their clock is low) sit where a chain passes from the ``cfg_clk`` tree to the ``clk`` tree and where a step
   reaches a later leaf than its hold allows. Every scan flop inverts and a latch does not, so a chain with an odd
   number of flops inverts its data. The flow writes the order of every chain, latches included, with each
   element's clock, to ``scan_chains.txt`` in the build folder, and ``make scan-sim`` shifts a pattern through all
-  24 chains of the final netlist; on the ninth clean-checkout run's final netlist all 24 passed.
+  24 chains of the final netlist; on the thirteenth clean-checkout run's final netlist all 24 passed.
 - The memory BIST runs from the control registers in functional mode.
 
 Hand-off views
@@ -429,12 +428,12 @@ Static drop
 
 The static drop inside the block must stay within 3% of VDD per rail at 1.25 times the power of the peak workload.
 Your chip-level budget must add the drop of the package and of the chip grid to it. The IR maps of both rails
-(``doc/images/ir_vdd.svg`` and ``ir_vss.svg``, drawn by ``make ir-maps``) show the drop of the twelfth
-clean-checkout sign-off run at TT, with the peak window of the workload at 86.07 mW, scaled by 1.25, since static
+(``doc/images/ir_vdd.svg`` and ``ir_vss.svg``, drawn by ``make ir-maps``) show the drop of the thirteenth
+clean-checkout sign-off run at TT, with the peak window of the workload at 84.58 mW, scaled by 1.25, since static
 drop is linear in the load current. The SRAM macros are abstract views that draw their specified power at their pins, so
 every figure is an estimate.
 
-.. list-table:: Worst static drop at 1.25 times the peak window's power (107.6 mW)
+.. list-table:: Worst static drop at 1.25 times the peak window's power (105.7 mW)
    :header-rows: 1
 
    * - Rail
@@ -442,16 +441,17 @@ every figure is an estimate.
      - Location (x, y)
      - Margin to 3% (21 mV)
    * - VDD
-     - 11.02 mV (1.57%)
-     - 3.5, 117.5 um
-     - 9.98 mV
+     - 10.31 mV (1.47%)
+     - 59.5, 112.6 um
+     - 10.69 mV
    * - VSS
-     - 12.37 mV (1.77%)
-     - 4.4, 118.3 um
-     - 8.63 mV
+     - 10.01 mV (1.43%)
+     - 3.5, 118.8 um
+     - 10.99 mV
 
-Both worst points lie at a delay buffer of a clock trunk on the west band, next to the ``clk`` pin. At the
-peak window's power itself the sign-off run read 1.26% on VDD and 1.41% on VSS, against its 2.4%. The first
+The worst VDD point lies at a buffer of the register clock tree between the tag column and the data macros, and the worst VSS point at
+a delay buffer of a clock trunk on the west band, next to the ``clk`` pin. At the peak window's power itself the
+sign-off run read 1.18% on VDD and 1.14% on VSS, against its 2.4%. The first
 clean-checkout run read 3.92% on VDD, on the rail at the top edge of the south strip's rows, which the core grid
 did not reach with vias; the grid now stops 0.5 um from a macro, so that every strap reaches that rail.
 
@@ -475,7 +475,7 @@ Port timing
 -----------
 
 The table gives the worst slack of the paths that start at each edge's inputs and end at its outputs, against the
-budgets of the functional constraints, on the seventh clean-checkout sign-off run's extraction (``make
+budgets of the functional constraints, on the thirteenth clean-checkout sign-off run's extraction (``make
 port-timing``). A positive figure is time left inside the block's share of the cycle. The macros' typical-only
 views make every figure through them an estimate.
 
@@ -487,52 +487,61 @@ views make every figure through them an estimate.
      - TT
      - FF
    * - north inputs (``req_*``, ``inv_ready``)
-     - 5.9 / 32.5
-     - 95.5 / 19.7
-     - 139.8 / 14.7
+     - 10.5 / 1.0
+     - 105.7 / -8.2
+     - 153.8 / -11.9
    * - north outputs (``rsp_*``, ``inv_*``, ``req_ready``)
-     - 102.2 / 75.7
-     - 182.1 / 48.0
-     - 225.3 / 30.2
+     - 91.8 / 80.9
+     - 170.9 / 51.1
+     - 215.8 / 32.8
    * - south inputs (``m_axi_*``)
-     - 53.4 / 27.0
-     - 167.9 / 19.8
-     - 222.8 / 14.3
+     - 29.3 / 30.1
+     - 133.5 / 21.6
+     - 190.5 / 11.1
    * - south outputs (``m_axi_*``)
-     - 87.8 / 84.6
-     - 263.3 / 51.7
-     - 355.0 / 28.8
+     - 200.1 / 85.8
+     - 301.4 / 56.2
+     - 347.3 / 38.1
    * - west inputs (``s_axil_*``)
-     - 321.3 / 55.7
-     - 541.2 / 32.5
-     - 661.2 / 15.7
+     - 255.0 / 50.0
+     - 479.8 / 26.9
+     - 609.6 / 14.1
    * - west outputs (``s_axil_*``, ``irq``)
-     - 770.5 / 94.6
-     - 851.0 / 62.4
-     - 896.9 / 43.5
+     - 798.2 / 90.2
+     - 869.2 / 58.9
+     - 910.0 / 40.0
 
-The north inputs have the least setup slack, 5.9 ps at SS. At TT and FF the sign-off run's worst setup path of the
-block starts at ``inv_ready`` and ends in the invalidation queue.
+The north inputs have the least setup slack, 10.5 ps at SS. At TT and FF the ``req_addr`` and ``req_core``
+inputs into the ``newest_*`` registers of the request queue miss hold by up to 11.9 ps.
+Release 1.6 is not signed off for that reason (see Known limitations). At TT and FF the sign-off run's worst setup
+path of the block starts at ``inv_ready``.
 
 Power
 -----
 
 Over the peak window of the workload (``+test=workload`` of the testbench, 2,962.5 to 5,696.1 ns) the block draws
-86.07 mW at TT in the twelfth clean-checkout sign-off run: 56.39 mW in the SRAM macros at their specified figures,
-10.37 mW in the clock tree and 0.148 mW of leakage. The sign-off run reports
+84.58 mW at TT in the thirteenth clean-checkout sign-off run: 56.39 mW in the SRAM macros at their specified figures,
+9.12 mW in the clock tree and 0.137 mW of leakage. The sign-off run reports
 power at TT only, so leakage at SS was not measured. The macro figures are the
 specification's, not the kit's, because the kit's fakeram views are not real memories.
 
 Known limitations
 -----------------
 
-- The block's seventh clean-checkout sign-off run ended SIGNOFF PASS with no open item, and ``make check-views``
-  passed all of its figures on the same database.
+- The delivered layout, from the block's thirteenth clean-checkout sign-off run (release 1.6), is not signed
+  off. Its sign-off run ended SIGNOFF FAIL on hold alone: up to 13 north-edge inputs (``req_addr`` and
+  ``req_core``) into the request queue's ``newest_*`` registers miss hold by up to 8.2 ps at TT and 11.9 ps at FF
+  in the functional mode, and by 9.2 and 12.0 ps in the shift mode. Every other check of the sign-off command,
+  and the block's own scan, BIST, four-state reset and target checks, passed on the same database. Until a layout
+  repairs these paths, a chip-level hold check against the block's models or netlist will show them, and the
+  crossbar must hold these inputs at least 13 ps past the clock edge at the block's pins. ``make check-views``
+  passed all 132 of its figures on the same database.
 - The SRAM macros have a typical timing view only, and no layout. Timing through them, their power and the
   drop they cause are estimates, and LVS takes them as their LEF pins.
-- Only the functional mode is repaired after routing; shift mode meets its own setup and hold in the sign-off run.
-- The timing models differ from sign-off by up to 15.0 ps at a port (``m_axi_arvalid`` setup at SS in shift mode)
-  and by up to 13.3 ps in the functional mode (``m_axi_rready`` setup at SS, where the model reads 101.1 ps against
-  sign-off's 87.8 ps). In shift
+- Only the functional mode is repaired after routing. The shift mode meets setup in the sign-off run and misses
+  hold on the same inputs as the functional mode.
+- The timing models differ from sign-off by up to 19.4 ps at a port (``m_axi_awaddr[20]`` setup at SS in shift
+  mode) and by up to 9.0 ps in the functional mode (``req_ready`` setup at SS, where the model reads 100.8 ps
+  against sign-off's 91.8 ps). The models read the hold misses above up to 6.7 ps worse than sign-off. In shift
   mode ``clk`` and ``cfg_clk`` carry separate clocks in the models, so give both ports the scan clock at the chip
   level.

@@ -341,7 +341,7 @@ are therefore stitched again from the built tree:
 
 - The leaves are sorted into 24 strips of the core's width, cfg_clk leaves first, and each strip is swept along y.
   The chains are cut from that order at leaf boundaries, so that a leaf is split only where a chain's length
-  needs it; in the ninth clean-checkout run the chains held 431 to 446 flops (3.48% apart).
+  needs it; in the thirteenth clean-checkout run the chains held 434 to 446 flops (2.76% apart).
 - Within a chain, the leaves follow their mean clock arrival at FF from the latest to the earliest, in bands of
   12 ps. Within a band, leaves under the same parent buffer are taken together, and the band is swept along y,
   with the flops of each leaf in nearest-neighbour order.
@@ -696,9 +696,8 @@ cycles a fill over the eight start cycles. No allowed depth meets 8.0 at every s
 As built
 --------
 
-The figures below are release 1.2's, from the seventh clean-checkout sign-off run (run record "Seventh
-clean-checkout sign-off run"). Release 1.5's timing, cell, power, drop and clock figures are in the run record
-"Twelfth clean-checkout sign-off run"; there ``cfg_clk``'s mean arrival is within 0.5 ps of ``clk``'s at SS.
+The figures below are release 1.6's, from the thirteenth clean-checkout sign-off run (run record "Thirteenth
+clean-checkout sign-off run"), which is not signed off: north-edge inputs miss hold by up to 12.0 ps at FF.
 Figures through the SRAM macros rest on their typical-only timing views and are estimates.
 
 .. list-table::
@@ -708,29 +707,29 @@ Figures through the SRAM macros rest on their typical-only timing views and are 
    * - Item
      - As built
    * - Die and core
-     - 288.63 x 240.84 um (69,514 um2), core 286.47 x 238.68 um, 53.97% utilization at the floorplan
+     - 288.63 x 240.84 um (69,514 um2), core 286.47 x 238.68 um, 54.13% utilization at the floorplan
    * - Cells
-     - 55,660 at synthesis; 74,726 in the final layout with 10,575 um2 of cells, of which 10,922 are delay cells
-       placed at register inputs and 1,627 hold cells from the resizer, both at global routing, and 723 came from
-       the ECO (709 hold cells)
+     - 56,334 at synthesis; 68,801 in the final layout with 10,110 um2 of cells, of which 3,614 are delay cells
+       placed at register inputs and 1,665 hold cells from the resizer, both at global routing, and 969 delay and
+       hold cells came from the ECO
    * - Macros
      - four tag macros (MY) in a column at x = 28.7 um, 0.096 um apart, the sharer macro above them, and eight data
        macros in face-to-face pairs (R180, MX) from x = 60.9 um at y = 25.5 um, as in the floorplan above
    * - Pins
      - 1,351 signal pins on M5 and M7 (north and south) and M6 (west); ``inv_*`` over D1 and D2
    * - Clock gates
-     - 53 in the RTL, 311 after copying next to their registers
+     - 53 in the RTL, 377 after copying next to their registers
    * - Scan
-     - 24 chains of 437 or 438 flops, one lockup latch
+     - 24 chains of 434 to 446 flops, 87 lockup latches
    * - Power grid
      - 30 bumps on a 50 um grid, 15 a rail, each landing built from 1.6 um M9 straps, with the straps and via
        stacks of the integration notes; the core grid stops 0.5 um from a macro
    * - Wire
-     - 695,045 um on M2 to M7
+     - 708,589 um on M2 to M7
    * - Power
-     - 80.33 mW at TT in the peak workload, 9.93 mW of it in the clock tree
+     - 84.58 mW at TT in the peak workload, 9.12 mW of it in the clock tree
    * - Static drop
-     - 1.14% of VDD and 1.26% on VSS at the workload's power, 1.42% and 1.58% at 1.25 times it
+     - 1.18% of VDD and 1.14% on VSS at the workload's power, 1.47% and 1.43% at 1.25 times it
 
 .. list-table:: Clock trees as built
    :header-rows: 1
@@ -741,42 +740,43 @@ Figures through the SRAM macros rest on their typical-only timing views and are 
      - FF
      - Target
    * - ``clk`` mean arrival at the registers
-     - 519 ps
-     - 387 ps
-     - 314 ps
+     - 487.5 ps
+     - 364.5 ps
+     - 296.0 ps
      - none
    * - ``cfg_clk`` mean arrival at the registers
-     - 496 ps
-     - 367 ps
-     - 291 ps
+     - 483.3 ps
+     - 357.1 ps
+     - 282.8 ps
      - with ``clk``'s
    * - ``clk`` port registers, farthest from the mean
-     - 36.6 ps
-     - 34.3 ps
-     - 32.5 ps
+     - 47.4 ps
+     - 36.2 ps
+     - 31.2 ps
      - 53.6 ps
    * - ``cfg_clk`` port registers, farthest from the mean
-     - 5.2 ps
-     - 4.1 ps
-     - 3.5 ps
+     - 7.3 ps
+     - 6.1 ps
+     - 5.7 ps
      - 107 ps
    * - clock-pin slew
      -
-     - 29.9 ps
+     - 30.0 ps
      -
      - 60 ps at TT
    * - ``clk`` skew, earliest to latest register
-     - 226.8 ps
-     - 169.4 ps
-     - 138.1 ps
+     - 157.0 ps
+     - 105.5 ps
+     - 85.2 ps
      - none
    * - data macro clock pins at WC, at global routing
-     - 464 to 557 ps
+     - 457 to 526 ps
      -
      -
      - within the spread of the registers around them
 
-The skew figures come from ``make targets`` on the same database, the others from the sign-off run. The ``clk``
-tree has 311 gate copies, 179 buffers on long wires, 12 trunks to late groups of port registers, 64 delay buffers
-before early leaves, 172 skew buffers before leaves (111 for port registers, 61 for register paths short of 15 ps)
-and 2,313 buffers and inverters on the clock nets of both trees; ``cfg_clk`` is delayed by 16 buffers at its pin.
+The mean arrivals and skews come from ``make targets`` on the same database, the others from the sign-off run.
+Counted by instance name in the final database, the ``clk`` tree has 324 gate copies, 113 buffers on long wires, 11
+trunks to late groups of port registers with 135 buffers, 65 delay buffers before early leaves and 85 skew buffers
+before leaves (55 for port registers, 30 for register paths short of 15 ps). ``make targets`` counts 2,166 buffers
+and inverters on the clock nets of both trees, and ``cfg_clk`` is delayed by 15 buffers at its pin.

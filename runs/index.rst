@@ -435,6 +435,15 @@ routed GDS and through the full sign-off run.
      - 0 and 0, pass
      - 10,248.3
      - :doc:`twelfth-signoff`
+   * - clean-13, 67e5303, one command
+     - sign-off, FAIL on slack (hold at TT and FF at north-edge inputs)
+     - -25.4 (WC, global route); +0.0 (SS, sign-off)
+     - -349.3; 0
+     - -12.0 ps at FF in sign-off (shift mode; -11.9 in func)
+     - not read
+     - 0 and 0, pass
+     - 10,110.0
+     - :doc:`thirteenth-signoff`
 
 Other records
 -------------
@@ -468,4 +477,5 @@ Other records
 - :doc:`miss-amid-hits`: a miss amid reads in every slot, and the free slot that answers it.
 - :doc:`same-set-reads`: reads of one line, or stores, in every slot that held off the rest of their set.
 - :doc:`twelfth-signoff`: the twelfth clean-checkout run, release 1.5: two checks failed (a port register's clock, a scan enable net's slew).
+- :doc:`thirteenth-signoff`: the thirteenth clean-checkout run, release 1.6: hold failed at north-edge inputs into the request queue.
 - :doc:`eleventh-signoff`: the eleventh clean-checkout run, release 1.4, with the trial of the ``cfg_clk`` balance.

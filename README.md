@@ -6,55 +6,56 @@ coded SRAM macros, squashes silent stores, scrubs its arrays in the background, 
 memory BIST, and fills and writes back lines over a 256-bit AXI4 master. It is built in ASAP7 at 933 MHz as one
 flat level.
 
-<img src="doc/images/routed.png" width="400" alt="routed yasawa_l2 (release 1.5): tag column and sharer macro on the west, eight data macros in face-to-face pairs">
+<img src="doc/images/routed.png" width="400" alt="routed yasawa_l2 (release 1.6): tag column and sharer macro on the west, eight data macros in face-to-face pairs">
 
 ## Status
 
-**Release 1.5 is not signed off.** `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit ae95d76 rebuilt the layout from the RTL and ended SIGNOFF FAIL: 26 checks passed, and two failed, both by a few picoseconds ([runs/twelfth-signoff.rst](runs/twelfth-signoff.rst)):
+**Release 1.6 is not signed off.** `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 67e5303 rebuilt the layout from the RTL and ended SIGNOFF FAIL: 27 checks passed, and one, `slack`, failed on hold by up to 12.0 ps ([runs/thirteenth-signoff.rst](runs/thirteenth-signoff.rst)):
 
-- `clocks`: the register of the AXI4 master's `r_id[2]` is clocked 59.4 ps after the mean of the `clk` port registers at SS (limit 53.6 ps), from a leaf behind two long-wire clock buffers.
-- `electrical`: the scan enable reaches three to five clock-gate copies of the fill buffers with a slew of up to 321.5 ps at SS and 322.6 ps at FF (limit 320 ps), at the far end of one long net.
+- Up to 13 north-edge inputs (`req_addr`, `req_core`) miss hold into the `u_req_queue.newest_*` registers that take them: -8.2 ps at TT and -11.9 ps at FF in the functional mode, -9.2 and -12.0 ps in the shift mode, and +1.0 ps at SS. These registers are clocked about 45 ps (FF) after the register that the input delay counts from. The ECO places a delay cell only at a register's D pin, and only with 80 ps of setup room there, while these D pins have 72 to 81 ps, taken by the enable path. Their data pins have 147 to 159 ps (a probe on the final database), so a delay cell there would not cost the enable path.
 
-Both stand in `signoff/pending` with these figures, so a sign-off run of this database ends SIGNOFF OPEN. In the same command `make xcheck`, `make scan-sim` (all 24 chains of the final netlist), `make bist-final` (13 macros, and the planted fault caught), `make targets` (7 checks) and `make checksums` passed. Release 1.3 ([runs/tenth-signoff.rst](runs/tenth-signoff.rst)) is the last layout that was signed off; it lacks the nine RTL repairs of releases 1.4 and 1.5 (review rows L16 to L23 and L25 in [doc/design_review.rst](doc/design_review.rst)).
+The four hold items stand in `signoff/pending` with these figures, so a sign-off run of this database ends SIGNOFF OPEN. In the same command `make xcheck`, `make scan-sim` (all 24 chains of the final netlist), `make bist-final` (13 macros, and the planted fault caught), `make targets` (7 checks) and `make checksums` passed. The two checks that release 1.5 missed, port register skew and slew, passed (47.4 ps against 53.6, and 282.4 ps against 320). Release 1.3 ([runs/tenth-signoff.rst](runs/tenth-signoff.rst)) is the last layout that was signed off; it lacks the RTL repairs of releases 1.4 to 1.6 (review rows L16 to L23, L25 and L26 in [doc/design_review.rst](doc/design_review.rst)).
 
-Release 1.5 answers a miss while other cores keep every slot busy with hits and stores: after four slots in which victim reads or fill writes found no free data macro cycle, the arbiter leaves one slot free of data operations ([runs/miss-amid-hits.rst](runs/miss-amid-hits.rst)). The interface states the bound, the memory latency plus 110 cycles; the bench measured 78 to 82 cycles at 40 cycles of latency.
+Release 1.6 lets a request through reads of another line of its set in every slot. A request, read or store, waits while an older read of another line of its set, or a read fill into its set, waits to go, and after four slots in a row in which store bookings kept a ready read out, the next slot takes no store ([runs/same-set-reads.rst](runs/same-set-reads.rst)). Release 1.5 answered such a request only after the reads around it stopped, 3,018 to 3,227 cycles later in the bench's four forms; release 1.6 answers them in 20 to 92 cycles.
 
-Every figure below comes from the twelfth run at commit ae95d76 unless its row names another run. The final database has sha256 a39203faf0e5f6fc76890d8b1ac11439c48de0b785cafbdd4bbf59a51e3c3ebc and the GDS 4686dfd3b9e8be639aaa201056ee292eb491b697ee385c7e7ccc984f1e45acd1. On that database `make views` wrote the hand-off views and `make check-views` passed (largest gap to sign-off 9.9 ps); `make ir-maps`, `make hold-breakdown` and `make image` drew the IR maps and the pictures in `doc/images/`. `signoff run --release` was not run, since two checks already fail. Commits after ae95d76 change documents, run records and the sign-off configuration's open items only.
+Every figure below comes from the thirteenth run at commit 67e5303 unless its row names another run. The final database has sha256 4b0878c1b516e584f0a907652e63e7a5fa148f16a1f6abdd11578e8f4c6f42ca and the GDS 5bb58c631ab51f0430f54876742ad191a61cd82d30354f7f60e22c056b9cc7c1. On that database `make views` wrote the hand-off views and `make check-views` passed (132 figures, largest gap to sign-off 19.4 ps, in the shift mode's abstract); `make port-timing`, `make ir-maps`, `make hold-breakdown` and `make image` gave the port table of the integration notes, the IR maps and the pictures in `doc/images/`. `signoff run --release` was not run, since a check already fails. Commits after 67e5303 change documents, run records, the sign-off figures in `runs/signoff.csv` and the sign-off configuration's open items only.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | hit latency, idle slice | 8 edges | 7 to 8 | `+test=hits` |
 | read hits, cycles per line | 2.0 | 2.000, and 2.000 for reads of one line | `+test=hits` |
-| miss amid hits and stores in every cycle | memory latency + 110 cycles (the interface) | 78 (clean victim), 78 (dirty), 82 (with stores) at 40 cycles | `+test=hits` |
-| peak workload, cycles per fill (40-cycle memory, `REQ_DEPTH` 8, the specification's mix) | 8.0 | 7.994 (8.989 at 60 cycles; other orders of the mix 8.04 to 10.38) | `+test=workload`, `scripts/measure_throughput.sh` |
-| setup, func, at SS / TT / FF | 0 | +3.3 / +95.8 / +141.3 ps | sign-off run |
-| hold, func, at SS / TT / FF | 0 | +11.7 / +9.2 / +4.9 ps | sign-off run |
-| setup / hold, shift, at SS | 0 | +836.6 / +11.7 ps | sign-off run |
-| `clk` port registers from the mean | 53.6 ps | **59.4 ps at SS (miss)**, 46.2 at TT, 41.8 at FF | sign-off run |
-| slew at any pin | 320 ps | **321.5 ps at SS, 322.6 at FF (miss)**, 318.1 at TT | sign-off run |
-| `cfg_clk` mean arrival against `clk`'s at SS | 10 ps | +0.5 ps (-8.1 at TT, -17.5 at FF) | `make targets` |
-| clock skew and clock-pin slew | as the specification | `clk` skew 171.0 ps at SS, clock-pin slew 33.2 ps (limit 60) | sign-off run |
-| static IR drop at the peak window's power | 2.4% per rail | 1.26% VDD, 1.41% VSS (9.90 mV) | sign-off run |
-| static IR drop at 1.25 times that power | 3% per rail | 1.57% VDD, 1.77% VSS (12.37 mV) | `make ir-maps` |
-| power, peak window at TT | none | 86.07 mW (56.39 mW macros, 10.37 mW clock, 0.148 mW leakage), 2,962.5 to 5,696.1 ns of the workload run | sign-off run |
-| cells, area, utilization | planned 55,660 at synthesis | 56,245 at synthesis, 69,150 in the layout, 10,248.3 um2, 58.27% | sign-off run |
-| RTL coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines and branches; 100% of mutants, 80% in control logic (four survivors) | sign-off run |
+| miss amid hits and stores in every cycle, with at most one other miss outstanding | memory latency + 110 cycles (the interface) | read miss 78 (clean victim), 78 (dirty), 82 (amid stores), store miss 88, at 40 cycles | `+test=hits`; the store miss with `+amid_hits_store_misses` on commit 2984c03 |
+| request amid reads of another line of its set in every cycle | memory latency + 110 cycles | read miss 92, read hit 22, read fill 79, read hit amid stores 20, at 40 cycles | `+test=hits` |
+| peak workload, cycles per fill (40-cycle memory, `REQ_DEPTH` 8, the specification's mix) | 8.0 | 7.994 where the bench starts the stream; **8.019** at the worst of the eight start cycles (8.0 met at six of them) | `+test=workload`; the start cycles with `scripts/measure_throughput.sh` on commit 2984c03 |
+| setup, func, at SS / TT / FF | 0 | +0.0 / +105.7 / +153.8 ps | sign-off run |
+| hold, func, at SS / TT / FF | 0 | +1.0 / **-8.2 / -11.9 ps (miss)** | sign-off run |
+| setup / hold, shift | 0 | setup +728.7 ps at SS; hold +0.1 ps at SS, **-9.2 at TT and -12.0 at FF (miss)** | sign-off run |
+| `clk` port registers from the mean | 53.6 ps | 47.4 ps at SS, 36.2 at TT, 31.2 at FF | sign-off run |
+| slew at any pin | 320 ps | 282.4 ps at SS, 275.0 at TT, 280.0 at FF | sign-off run |
+| `cfg_clk` mean arrival against `clk`'s at SS | 10 ps | -4.1 ps (-7.4 at TT, -13.2 at FF) | `make targets` |
+| clock skew and clock-pin slew | as the specification | `clk` skew 157.0 ps at SS, clock-pin slew 30.0 ps (limit 60) | sign-off run |
+| static IR drop at the peak window's power | 2.4% per rail | 1.18% VDD, 1.14% VSS (8.25 mV) | sign-off run |
+| static IR drop at 1.25 times that power | 3% per rail | 1.47% VDD, 1.43% VSS (10.31 mV) | `make ir-maps` |
+| power, peak window at TT | none | 84.58 mW (56.39 mW macros, 9.12 mW clock, 0.137 mW leakage), 2,962.5 to 5,696.1 ns of the workload run | sign-off run |
+| cells, area, utilization | planned 55,660 at synthesis | 56,321 at synthesis, 68,801 in the layout, 10,110.0 um2, 58.06% | sign-off run |
+| RTL coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines and branches; 93.3% of mutants (two survivors), 80% in control logic (four survivors) | sign-off run |
 | RTL to final netlist, structure, LVS, DRC, crossings, power grid | pass | pass | sign-off run |
 | scan chains, BIST on the final netlist, four-state reset | all 24 chains, all 13 macros | pass: 24 chains, 13 macros and the planted fault, no unknown control output | `make scan-sim`, `make bist-final`, `make xcheck` |
 
 Open:
 
-- The two sign-off misses above. A probe on the final database moved `r_id[2]`'s clock 16.6 ps earlier at WC by swapping its leaf and the two long-wire buffers above it to SLVT, with no change to worst setup or hold; a flow step that balances port registers that way, and a buffer split of the scan enable net, were not written.
-- A read is held while another request of its set is in the pipeline, so reads of another line of the same set that fill every slot (one line read by several cores in every cycle) keep a request of that set, and a fill into it, waiting for as long as they go on. A probe showed a miss answered only after such a stream ended (3,070 cycles); the interface states it. No test of the bench covers it.
-- The peak figure belongs to the specification's mix (miss, store to the line of the twelfth miss before, hit of the line of the twentieth); other orders and distances of the same requests take 8.04 to 10.38 cycles a fill at `REQ_DEPTH` 8 and 8.07 to 10.35 at 10 ([runs/throughput.rst](runs/throughput.rst)). Only `REQ_DEPTH` 8 and 10 meet 8.0, and only at 40 cycles of latency; why other latencies and orders lose slots was not examined.
-- Four mutants in control logic survive the testbench (16 of 20 caught, the bar is 14): the IRQ_STATUS clear condition in `yl2_csr`, the store payload select and `compared_retry` in `yl2_tag_pipe`, and `state == RUN` in the fills' allow of `yl2_slice_ctrl`. No test was added for them.
-- Weaknesses without a failing test: a register write taken in the cycle in which the early `clk` reset stage rises can reach the logic just before it resets and be lost; the writeback wake signal fires at the last W beat while AW may still be held, which costs slots but not data; the scrub mend relies on the fixed four-cycle gap from a forced read's grant to the data side, which no assertion checks; at `SCRUB_INTERVAL` 0 with a read in every slot the scrub walk makes no progress, since that interval forces no reads; the random-traffic form of the flush fault has no run of its own; "1 to 3 act as 4" for `SCRUB_INTERVAL` comes from reading the RTL and was not measured. The bound of a miss amid hits covers one miss at a time, and was derived by reading the RTL; the bench measured three cases of it.
-- Functional hold (review finding L13): delay cells on register data inputs and macro inputs were not reduced (5,735 delay and hold cells, 8.3% of the cells, `make hold-breakdown`).
-- The ECO's own edits (L15): its hold repair judges setup room on placement estimates, and its setup repair on the routed database stops on the router's routes (RSZ-0074).
+- The hold misses above. A flow step that places delay cells at the data pin of such a path, where its setup room is, was not part of the run.
+- The peak depends on the cycle in which the stream starts: at `REQ_DEPTH` 8 and 40 cycles it takes 7.994 to 8.019 cycles a fill over the eight start cycles, so it meets 8.0 at six of them. At `REQ_DEPTH` 10 it takes up to 8.997, and other orders and distances of the same requests take 7.994 to 10.382 ([runs/throughput.rst](runs/throughput.rst)). No allowed depth meets 8.0 at every start, and why some starts, latencies and orders lose slots was not examined.
+- The bound of a miss amid hits holds while at most one other miss is outstanding and a fill tracker, and for a dirty victim a writeback buffer, is free. What each further miss adds (about 104 cycles for every two) was derived by reading the RTL. Measured, K misses sent together took at most 106 cycles (read) and 112 (store) at 40 cycles, and the first misses of the peak stream took up to 172 cycles at 60 cycles of latency, beyond the bound for one miss. Misses together with dirty victims were not measured.
+- `READ_PATIENCE` (four slots of store bookings before a slot without a store) was not swept. At 60 cycles of latency the bench's second workload measurement moved from 8.989 to 9.124 cycles a fill, which has no limit.
+- Six mutants survive the testbench: in control logic (16 of 20 caught, the bar is 14) the IRQ_STATUS clear condition in `yl2_csr`, the store payload select and `compared_retry` in `yl2_tag_pipe`, and `state == RUN` in the fills' allow of `yl2_slice_ctrl`; in the whole-design sample (28 of 30 caught, the bar is 85%) `wake_fill` inverted in the top and bit 0 of the fill trackers' `pending_index` stuck at 0. No test was added for them.
+- Weaknesses without a failing test: a register write taken in the cycle in which the early `clk` reset stage rises can reach the logic just before it resets and be lost; the writeback wake signal fires at the last W beat while AW may still be held, which costs slots but not data; the scrub mend relies on the fixed four-cycle gap from a forced read's grant to the data side, which no assertion checks; at `SCRUB_INTERVAL` 0 with a read in every slot the scrub walk makes no progress, since that interval forces no reads; the random-traffic form of the flush fault has no run of its own; "1 to 3 act as 4" for `SCRUB_INTERVAL` comes from reading the RTL and was not measured.
+- Functional hold (review finding L13): delay cells on register data inputs and macro inputs were not reduced (6,248 delay and hold cells, 9.1% of the cells, `make hold-breakdown`).
+- The ECO's own edits (L15): its hold repair judges setup room on placement estimates and places cells at D pins only, and its setup repair on the routed database stops on the router's routes (RSZ-0074).
 - Repeatability (L12): the clock tree stage's database comes out in one of two byte forms with the same DEF; the release database is named by its checksums above.
 - The macros have a typical timing view only, so every timing, power and drop figure through them is an estimate.
 
-No ECO script or metal patch in the tree belongs to an earlier layout: every script under `flow/` runs in `make signoff`, and the steps that find nothing to do say so in `reports/12_eco_size.rpt`.
+No ECO script or metal patch in the tree belongs to an earlier layout: every script under `flow/` runs in `make signoff` at commit 67e5303, and the steps that find nothing to do say so in `reports/12_eco_size.rpt` (in the thirteenth run the macro clock step and the slew repair changed nothing, and no setup round ran).
 
 ## Using it
 
@@ -115,6 +116,8 @@ final database and GDS. The design is one flat level, so flat timing across a hi
 - [runs/tenth-signoff.rst](runs/tenth-signoff.rst): the tenth clean-checkout sign-off run, release 1.3, with the ECO's later steps
 - [runs/eleventh-signoff.rst](runs/eleventh-signoff.rst): the eleventh clean-checkout sign-off run, release 1.4
 - [runs/twelfth-signoff.rst](runs/twelfth-signoff.rst): the twelfth clean-checkout sign-off run, release 1.5, with its two misses
+- [runs/thirteenth-signoff.rst](runs/thirteenth-signoff.rst): the thirteenth clean-checkout sign-off run, release 1.6, with its hold misses
 - [runs/throughput.rst](runs/throughput.rst): the peak's cycles a fill at each queue depth, memory latency and order of the mix
 - [runs/miss-amid-hits.rst](runs/miss-amid-hits.rst): a miss amid reads in every slot, and the free slot that answers it
+- [runs/same-set-reads.rst](runs/same-set-reads.rst): reads of one line, or stores, in every slot that held off the rest of their set
 - the records of release 1.4's RTL mends: [flush-retry](runs/flush-retry.rst), [writeback-address](runs/writeback-address.rst), [scrub-retry](runs/scrub-retry.rst), [request-line](runs/request-line.rst), [status-events](runs/status-events.rst)
