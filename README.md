@@ -83,7 +83,7 @@ which builds the testbench with Verilator and runs its twelve runs (the sign-off
 | `make xcheck` | four-state reset check in Icarus |
 | `make scan-sim` | shift through all 24 chains of the placed netlist (`SCAN_ODB=` another database) |
 | `make targets` | utilization, outline, Vt mix, chain balance, layers, and clock insertion, skew and port spread at SS, TT and FF from the sign-off run's extraction (`TARGET_ODB=` another database) |
-| `scripts/measure_throughput.sh` | the peak workload's cycles a fill at every allowed `REQ_DEPTH`, at memory latencies from 30 to 60 cycles, with stores to the lines just read, and with other orders of each fill's hit and store |
+| `scripts/measure_throughput.sh` | the peak workload's cycles a fill at every allowed `REQ_DEPTH`, at memory latencies from 30 to 60 cycles, with stores to the lines just read, and with other orders of each fill's hit and store, each at the eight start cycles 0 to 7 of the stream |
 | `make model` | Murphi models of the protocol and the tag pipeline (needs Debian's rumur; not run in CI) |
 
 `signoff run signoff/yasawa_l2.toml` runs the sign-off; only SIGNOFF PASS is signed off. It needs `make libs` and the
