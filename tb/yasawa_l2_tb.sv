@@ -652,6 +652,9 @@ module yasawa_l2_tb;
     csr_write(CSR_CTRL, CTRL_RESET);
     scrub_retry_parts('{"hits"});
     flush_check();
+
+    csr_write(CSR_CTRL, 32'h0);
+    miss_behind_waiting_reads();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1107,6 +1110,46 @@ module yasawa_l2_tb;
 
     // Run the held-AW writebacks here too, because the bench allows twelve runs
     send_held_writebacks();
+
+    note("misses gathered behind a stalled read address channel");
+    run_held_reads(set);
+  endtask
+
+  // Hold arready low while 3 to 8 misses gather, then open it. The first read waits on the port and the others in
+  // their trackers, which must send them in turn, each with its own ID and line. The last round opens arready in
+  // one cycle of five, so that new misses meet unsent ones.
+  task automatic run_held_reads(int first_set);
+    memory.latency = 30;
+    for (int round = 0; round < 7; round++) begin
+      int count = round < 6 ? round + 3 : 8;
+      line_addr_t lines[$];
+      int tags[$];
+      int reads_before = memory.reads_accepted;
+
+      // Send the misses into a closed port
+      memory.ar_ready_percent = round < 6 ? 0 : 20;
+      for (int index = 0; index < count; index++) begin
+        logic [37:0] address = chunk_at(new_tag(), first_set + index, index % 4);
+        lines.push_back(line_of(address));
+        tags.push_back(read((index + round) % 8, address));
+      end
+      wait_cycles(40);
+      if (round < 6 && memory.reads_accepted != reads_before)
+        fail($sformatf("%0d reads taken while arready was low", memory.reads_accepted - reads_before));
+
+      // Open the port and check each line was read once
+      memory.ar_ready_percent = 100;
+      wait_idle();
+      foreach (lines[index])
+        if (memory_reads(lines[index]) != 1)
+          fail($sformatf("line %s read %0d times from memory, expected 1", hex_line(lines[index]),
+                         memory_reads(lines[index])));
+      foreach (tags[index])
+        if (!model.done_cycle.exists(tags[index]))
+          fail($sformatf("miss %0d of round %0d not answered", index, round));
+      note($sformatf("round %0d: %0d misses held at the read address channel, each read once and answered", round,
+                     count));
+    end
   endtask
 
   // Fill every tracker with lines whose top address bits are set, and read each line again as its last R beat
@@ -3068,6 +3111,63 @@ module yasawa_l2_tb;
                      memory.latency + MISS_AMID_HITS_EXTRA, memory.latency, MISS_AMID_HITS_EXTRA));
     if (dirty && memory.writes_done == writebacks_before)
       fail("the dirty victim was not written back");
+    memory.latency = saved_latency;
+  endtask
+
+  // A miss amid reads in every cycle, sent right behind a miss to another set and six reads of that miss's line,
+  // scrubber off. The six reads wait for the first fill and go again only when a tracker frees, so the second
+  // miss is held by no more than the one other miss outstanding and must meet the same bound. At 100 cycles of
+  // memory latency, a second miss held back until the first fill had completed would take about twice that.
+  task automatic miss_behind_waiting_reads();
+    logic [37:0] resident[16];
+    logic [37:0] first = chunk_at(new_tag(), 'hAC, 1);
+    logic [37:0] second = chunk_at(new_tag(), 'hAD, 1);
+    int saved_latency = memory.latency;
+    int first_tag;
+    int second_tag;
+    int waiting_tags[$];
+    int last_tag;
+    longint unsigned waited;
+
+    // Load the resident lines and both miss sets
+    memory.latency = 100;
+    for (int index = 0; index < 16; index++) begin
+      resident[index] = chunk_at(new_tag(), 16 * index, 0);
+      void'(read(index % 8, resident[index]));
+    end
+    for (int way = 0; way < 4; way++) begin
+      void'(read(way, chunk_at(new_tag(), 'hAC, 0)));
+      void'(read(way + 4, chunk_at(new_tag(), 'hAD, 0)));
+    end
+    wait_idle();
+
+    note("a miss amid reads of 16 resident lines in every cycle, behind six reads waiting for another miss's fill");
+    cores.hold = 1;
+    for (int index = 0; index < 1601; index++) begin
+      logic [37:0] address = {resident[random.below(16)][37:2], 2'(random.below(4))};
+      if (index == 100)
+        first_tag = read(0, first);
+      else if (index > 100 && index < 107)
+        waiting_tags.push_back(read(index < 104 ? index - 100 : index - 99, {first[37:2], 2'(index % 4)}));
+      else if (index == 107)
+        second_tag = read(4, second);
+      else
+        last_tag = read(int'(random.below(8)), address);
+    end
+    cores.hold = 0;
+    wait_idle();
+
+    // Judge the second miss against the bound
+    waited = model.done_cycle[second_tag] - model.accept_cycle[second_tag];
+    note($sformatf("first miss answered after %0d cycles, its waiting reads after %0d to %0d, second miss after %0d",
+                   model.done_cycle[first_tag] - model.accept_cycle[first_tag],
+                   model.done_cycle[waiting_tags[0]] - model.accept_cycle[waiting_tags[0]],
+                   model.done_cycle[waiting_tags[5]] - model.accept_cycle[waiting_tags[5]], waited));
+    if (memory_reads(line_of(first)) != 1)
+      fail($sformatf("line of the first miss read %0d times from memory", memory_reads(line_of(first))));
+    if (waited > longint'(memory.latency + MISS_AMID_HITS_EXTRA))
+      fail($sformatf("the second miss took %0d cycles behind reads waiting for a fill, limit %0d (memory latency %0d plus %0d)",
+                     waited, memory.latency + MISS_AMID_HITS_EXTRA, memory.latency, MISS_AMID_HITS_EXTRA));
     memory.latency = saved_latency;
   endtask
 
