@@ -127,6 +127,9 @@ From this run's ``report.json`` unless the row says otherwise; release 1.5's fro
 The mutant check drew two survivors in its whole-design sample that no earlier run drew: ``wake_fill`` inverted
 (``rtl/yasawa_l2.sv``) and bit 0 of the fill trackers' ``pending_index`` stuck at 0 (``rtl/yl2_fill_trackers.sv``).
 Both classes stay above their bars (85% and 70%); the four survivors in control logic are the same as before.
+Commit be2e7b8 adds a phase to ``+test=misses`` that holds the read address channel while 3 to 8 misses gather,
+and with it ``signoff run --only lock,design,bench,mutants`` caught the ``pending_index`` mutant (29 of 30);
+``wake_fill`` inverted still survives, since it only makes waiting requests retry more often.
 
 The final database has sha256 4b0878c1b516e584f0a907652e63e7a5fa148f16a1f6abdd11578e8f4c6f42ca and the GDS
 5bb58c631ab51f0430f54876742ad191a61cd82d30354f7f60e22c056b9cc7c1 (``make checksums`` in the run).

@@ -18,7 +18,7 @@ The four hold items stand in `signoff/pending` with these figures, so a sign-off
 
 Release 1.6 lets a request through reads of another line of its set in every slot. A request, read or store, waits while an older read of another line of its set, or a read fill into its set, waits to go, and after four slots in a row in which store bookings kept a ready read out, the next slot takes no store ([runs/same-set-reads.rst](runs/same-set-reads.rst)). Release 1.5 answered such a request only after the reads around it stopped, 3,018 to 3,227 cycles later in the bench's four forms; release 1.6 answers them in 20 to 92 cycles.
 
-Every figure below comes from the thirteenth run at commit 67e5303 unless its row names another run. The final database has sha256 4b0878c1b516e584f0a907652e63e7a5fa148f16a1f6abdd11578e8f4c6f42ca and the GDS 5bb58c631ab51f0430f54876742ad191a61cd82d30354f7f60e22c056b9cc7c1. On that database `make views` wrote the hand-off views and `make check-views` passed (132 figures, largest gap to sign-off 19.4 ps, in the shift mode's abstract); `make port-timing`, `make ir-maps`, `make hold-breakdown` and `make image` gave the port table of the integration notes, the IR maps and the pictures in `doc/images/`. `signoff run --release` was not run, since a check already fails. Commits after 67e5303 change documents, run records, the sign-off figures in `runs/signoff.csv` and the sign-off configuration's open items only.
+Every figure below comes from the thirteenth run at commit 67e5303 unless its row names another run. The final database has sha256 4b0878c1b516e584f0a907652e63e7a5fa148f16a1f6abdd11578e8f4c6f42ca and the GDS 5bb58c631ab51f0430f54876742ad191a61cd82d30354f7f60e22c056b9cc7c1. On that database `make views` wrote the hand-off views and `make check-views` passed (132 figures, largest gap to sign-off 19.4 ps, in the shift mode's abstract); `make port-timing`, `make ir-maps`, `make hold-breakdown` and `make image` gave the port table of the integration notes, the IR maps and the pictures in `doc/images/`. `signoff run --release` was not run, since a check already fails. Commits after 67e5303 change documents, run records, the sign-off figures in `runs/signoff.csv` and the sign-off configuration's open items, and commit be2e7b8 adds two bench checks (below); none changes the RTL or the flow.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ Every figure below comes from the thirteenth run at commit 67e5303 unless its ro
 | static IR drop at 1.25 times that power | 3% per rail | 1.47% VDD, 1.43% VSS (10.31 mV) | `make ir-maps` |
 | power, peak window at TT | none | 84.58 mW (56.39 mW macros, 9.12 mW clock, 0.137 mW leakage), 2,962.5 to 5,696.1 ns of the workload run | sign-off run |
 | cells, area, utilization | planned 55,660 at synthesis | 56,321 at synthesis, 68,801 in the layout, 10,110.0 um2, 58.06% | sign-off run |
-| RTL coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines and branches; 93.3% of mutants (two survivors), 80% in control logic (four survivors) | sign-off run |
+| RTL coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100% lines and branches; 93.3% of mutants (two survivors), 80% in control logic (four survivors); 96.7% (one survivor) and 80% with the bench of be2e7b8 | sign-off run; `signoff run --only lock,design,bench,mutants` on be2e7b8's bench |
 | RTL to final netlist, structure, LVS, DRC, crossings, power grid | pass | pass | sign-off run |
 | scan chains, BIST on the final netlist, four-state reset | all 24 chains, all 13 macros | pass: 24 chains, 13 macros and the planted fault, no unknown control output | `make scan-sim`, `make bist-final`, `make xcheck` |
 
@@ -48,7 +48,7 @@ Open:
 - The peak depends on the cycle in which the stream starts: at `REQ_DEPTH` 8 and 40 cycles it takes 7.994 to 8.019 cycles a fill over the eight start cycles, so it meets 8.0 at six of them. At `REQ_DEPTH` 10 it takes up to 8.997, and other orders and distances of the same requests take 7.994 to 10.382 ([runs/throughput.rst](runs/throughput.rst)). No allowed depth meets 8.0 at every start, and why some starts, latencies and orders lose slots was not examined.
 - The bound of a miss amid hits holds while at most one other miss is outstanding and a fill tracker, and for a dirty victim a writeback buffer, is free. What each further miss adds (about 104 cycles for every two) was derived by reading the RTL. Measured, K misses sent together took at most 106 cycles (read) and 112 (store) at 40 cycles, and the first misses of the peak stream took up to 172 cycles at 60 cycles of latency, beyond the bound for one miss. Misses together with dirty victims were not measured.
 - `READ_PATIENCE` (four slots of store bookings before a slot without a store) was not swept. At 60 cycles of latency the bench's second workload measurement moved from 8.989 to 9.124 cycles a fill, which has no limit.
-- Six mutants survive the testbench: in control logic (16 of 20 caught, the bar is 14) the IRQ_STATUS clear condition in `yl2_csr`, the store payload select and `compared_retry` in `yl2_tag_pipe`, and `state == RUN` in the fills' allow of `yl2_slice_ctrl`; in the whole-design sample (28 of 30 caught, the bar is 85%) `wake_fill` inverted in the top and bit 0 of the fill trackers' `pending_index` stuck at 0. No test was added for them.
+- Five mutants survive the testbench. In control logic (16 of 20 caught, the bar is 14) they are the IRQ_STATUS clear condition in `yl2_csr`, the store payload select and `compared_retry` in `yl2_tag_pipe`, and `state == RUN` in the fills' allow of `yl2_slice_ctrl`; no test was added for them. In the whole-design sample (29 of 30 caught with the bench of be2e7b8, the bar is 85%) `wake_fill` inverted in the top survives. Inverted, it makes requests that wait for a tracker retry in almost every slot instead of once a tracker frees. No stated behaviour tells it apart: with it applied all twelve runs passed, the peak stayed at 7.994 cycles a fill, the 60-cycle measurement went from 9.124 to 8.989, and a miss behind six reads waiting for a fill took 120 cycles against 118 (limit 210 at 100 cycles of latency). The run's other new survivor, bit 0 of the fill trackers' `pending_index` stuck at 0, is caught by the phase of `+test=misses` that holds the read address channel while 3 to 8 misses gather ("read ID 4 reused before its data returned").
 - Weaknesses without a failing test: a register write taken in the cycle in which the early `clk` reset stage rises can reach the logic just before it resets and be lost; the writeback wake signal fires at the last W beat while AW may still be held, which costs slots but not data; the scrub mend relies on the fixed four-cycle gap from a forced read's grant to the data side, which no assertion checks; at `SCRUB_INTERVAL` 0 with a read in every slot the scrub walk makes no progress, since that interval forces no reads; the random-traffic form of the flush fault has no run of its own; "1 to 3 act as 4" for `SCRUB_INTERVAL` comes from reading the RTL and was not measured.
 - Functional hold (review finding L13): delay cells on register data inputs and macro inputs were not reduced (6,248 delay and hold cells, 9.1% of the cells, `make hold-breakdown`).
 - The ECO's own edits (L15): its hold repair judges setup room on placement estimates and places cells at D pins only, and its setup repair on the routed database stops on the router's routes (RSZ-0074).
