@@ -55,7 +55,7 @@ Open:
 - Repeatability (L12): the clock tree stage's database comes out in one of two byte forms with the same DEF; the release database is named by its checksums above.
 - The macros have a typical timing view only, so every timing, power and drop figure through them is an estimate.
 
-No ECO script or metal patch in the tree belongs to an earlier layout: every script under `flow/` runs in `make signoff` at commit 67e5303, and the steps that find nothing to do say so in `reports/12_eco_size.rpt` (in the thirteenth run the macro clock step and the slew repair changed nothing, and no setup round ran).
+No ECO script or metal patch in the tree belongs to an earlier layout: every script under `flow/` runs in `make signoff` at commit 67e5303, and the steps that find nothing to do say so in `reports/12_eco_size.rpt` (in the thirteenth run the macro clock step and the slew repair changed nothing, and no setup round ran). Under `scripts/`, `hold_spread.tcl` and `macro_slack.tcl` only read a database for the run records that name them, and are run by hand.
 
 ## Using it
 
