@@ -54,7 +54,7 @@ ECO_INPUTS = $(BUILD)/10_drt.odb $(BUILD)/reports/10_drt_violations.rpt $(COMMON
   $(PROJECT)/flow/eco_post.tcl
 ECO_SIZE_INPUTS = $(BUILD)/11_eco.odb $(COMMON) $(FUNC_SDC) $(PROJECT)/flow/eco_size.tcl $(PROJECT)/flow/eco_size_round.tcl \
   $(PROJECT)/flow/eco_macro_clock.tcl $(PROJECT)/flow/eco_cfg_clock.tcl $(PROJECT)/flow/eco_route.tcl \
-  $(PROJECT)/flow/eco_port_clock.tcl $(PROJECT)/flow/eco_slew.tcl $(PROJECT)/flow/clock_report.tcl
+  $(PROJECT)/flow/eco_port_clock.tcl $(PROJECT)/flow/eco_hold.tcl $(PROJECT)/flow/eco_slew.tcl $(PROJECT)/flow/clock_report.tcl
 FINAL_INPUTS = $(ROUTED_ODB) $(COMMON) $(PROJECT)/flow/final.tcl
 ROUTED_ODB = $(BUILD)/12_eco_size.odb
 FINAL_DEF = $(ORFS_RESULTS)/6_final.def

@@ -5,11 +5,11 @@
 # router's routes both with and without buffer removal; in the tenth
 # clean-checkout run they stopped on RSZ-0074 before any move and left setup
 # at WC at -10.0 ps. This stage starts from the ECO's database and extraction
-# and, after the cfg_clk balance, macro clock and port register clock steps
-# below, runs up to two rounds of flow/eco_size_round.tcl, each in a session
-# of its own, which also repairs by sizing alone when buffering stops. A slew
-# repair with incremental routing comes last. A round
-# replaces the database only if its routing leaves no violation and no open
+# and, after the cfg_clk balance, macro clock, port register clock and hold
+# steps below, runs up to two rounds of flow/eco_size_round.tcl, each in a
+# session of its own, which also repairs by sizing alone when buffering
+# stops. A slew repair with incremental routing comes last. A round replaces
+# the database only if its routing leaves no violation and no open
 # net, setup at WC improves, and hold at WC and BC stays at or above zero (or
 # where it stood).
 
@@ -66,6 +66,19 @@ if {[catch {exec env ECO_SIZE_ODB=$work_odb ECO_SIZE_SPEF=$work_spef ECO_SIZE_RE
   file copy -force $build_dir/12_eco_size_ports.odb $work_odb
 }
 file delete $build_dir/12_eco_size_ports.odb
+
+# Repair the hold left on the request queue's north-edge inputs by delay cells
+# on the mux inputs, where setup has room, routing only the new nets
+# (flow/eco_hold.tcl). It runs after the clock swaps above, which move hold,
+# and ahead of the setup rounds, which then see the delay cells' setup cost.
+if {[catch {exec env ECO_SIZE_ODB=$work_odb ECO_SIZE_SPEF=$work_spef ECO_SIZE_REPORT=$report_file \
+    openroad -no_init -no_splash -threads $threads -exit $flow_dir/eco_hold.tcl >@ stdout 2>@ stderr} message]} {
+  set out [open $report_file a]
+  puts $out "The hold repair by path pin failed ($message); the database before it is kept"
+  close $out
+  stage_log "eco_size: WARNING: the hold repair by path pin failed: $message"
+}
+file delete $work_odb.hold $work_odb.hold_reroute $work_spef.hold
 
 for {set round 1} {$round <= 2} {incr round} {
   file delete $status_file
