@@ -528,14 +528,15 @@ specification's, not the kit's, because the kit's fakeram views are not real mem
 Known limitations
 -----------------
 
-- The delivered layout, from the block's thirteenth clean-checkout sign-off run (release 1.6), is not signed
-  off. Its sign-off run ended SIGNOFF FAIL on hold alone: up to 13 north-edge inputs (``req_addr`` and
-  ``req_core``) into the request queue's ``newest_*`` registers miss hold by up to 8.2 ps at TT and 11.9 ps at FF
-  in the functional mode, and by 9.2 and 12.0 ps in the shift mode. Every other check of the sign-off command,
-  and the block's own scan, BIST, four-state reset and target checks, passed on the same database. Until a layout
-  repairs these paths, a chip-level hold check against the block's models or netlist will show them, and the
-  crossbar must hold these inputs at least 13 ps past the clock edge at the block's pins. ``make check-views``
-  passed all 132 of its figures on the same database.
+- The delivered layout, from the block's thirteenth clean-checkout sign-off run (release 1.6), is not signed off.
+  Its sign-off run ended SIGNOFF FAIL on hold alone: up to 13 north-edge inputs (``req_addr`` and ``req_core``) into
+  the request queue's ``newest_*`` registers miss hold by up to 8.2 ps at TT and 11.9 ps at FF in the functional
+  mode, and by 9.2 and 12.0 ps in the shift mode. Every other check of the sign-off command, and the block's own
+  scan, BIST, four-state reset and target checks, passed on the same database. Until a layout repairs these paths, a
+  chip-level hold check against the block's models or netlist will show them, and the crossbar must hold these
+  inputs at least 13 ps past the clock edge at the block's pins. The flow's hold repair at path pins
+  (``flow/eco_hold.tcl``), which cleared them in a trial on this layout's databases, came after it. ``make
+  check-views`` passed all 132 of its figures on the same database.
 - The SRAM macros have a typical timing view only, and no layout. Timing through them, their power and the
   drop they cause are estimates, and LVS takes them as their LEF pins.
 - Only the functional mode is repaired after routing. The shift mode meets setup in the sign-off run and misses

@@ -361,6 +361,11 @@ input. Their steps have no delay cell and a short wire once they stay within a l
 inputs near failure by at most 11.1 ps at FF in release 1.2. The resizer's hold repairs leave them out, since
 its margin applies to every endpoint alike.
 
+The ECO places its delay cells at D pins only, where the enable path of a register behind a mux can leave too little
+setup room. After the ECO's routing, ``12_eco_size`` therefore gives every endpoint still short of its hold margin a
+delay cell at the first pin back along its shortest path whose setup slack at the slow corner covers 20 ps and the
+cell's own delay, which for such a register is the mux's data input, and routes only the nets it touched.
+
 Planned size
 ------------
 

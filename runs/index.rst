@@ -444,6 +444,15 @@ routed GDS and through the full sign-off run.
      - 0 and 0, pass
      - 10,110.0
      - :doc:`thirteenth-signoff`
+   * - hold-trial-13, flow of 0175ca5 on clean-13's databases from ``12_eco_size``, 8 threads
+     - sign-off, FAIL on routing and drc (corner spacing after the hold step's routing)
+     - 0.0 (WC, flow); +0.0 (SS, sign-off)
+     - 0; 0
+     - +5.3 ps at FF in sign-off
+     - not read
+     - 24 routing markers and 14 DRC markers, fail
+     - 10,123.8
+     - :doc:`thirteenth-signoff`
 
 Other records
 -------------

@@ -72,6 +72,45 @@ with the flow's extraction read 147 to 159 ps of setup slack at WC on the AO21's
 buffer) of the three worst endpoints, against 74 to 96 ps on its enable pins. A delay cell at that pin rather than
 at D would cost the enable path nothing. No such step was in the flow of this command.
 
+Hold repair trial
+~~~~~~~~~~~~~~~~~
+
+Commit 0175ca5 adds that step as ``flow/eco_hold.tcl``, run in ``12_eco_size`` after the port register clock step.
+For each endpoint short of the 15 ps hold margin (5 ps at scan inputs) it walks the shortest path back from the
+endpoint to the first input pin whose setup slack at WC covers 20 ps and the delay cell's own delay, places the
+cell there, legalizes the new cells with every other cell locked and routes only the touched nets. The result is
+kept only if routing is clean, hold improves and setup at WC does not fall.
+
+The trial ran in a copy of this run's build folder, with ``12_eco_size`` and the final stage rerun on 8 threads
+(``make final NUM_CORES=8``), not in a clean checkout. The step found 186 endpoints short of the margin, placed 201
+delay cells (163 at D pins, 37 at mux data inputs, among them ``_72996_/A1`` for ``newest_addr[30]``, one at a scan
+input) and routed 391 nets again. The first routing pass left 106 violations around the north-edge input buffers,
+and a second pass over their nets with the rest held left none::
+
+    Corner  Stage    Setup WNS  Setup TNS   Hold WNS   Hold TNS
+    WC      before         0.0        0.0       -1.6       -1.6
+    WC      after          0.0        0.0        7.6        0.0
+    BC      before       153.6        0.0      -11.9      -60.7
+    BC      after        153.6        0.0        5.3        0.0
+
+``signoff run --only parasitics,slack,electrical,clocks`` on the trial database passed all four checks, with hold at
++10.4 ps at TT and +5.3 ps at FF in both modes, +7.6 ps at SS, and setup +0.0 ps at SS. The full sign-off command on the same database (``make signoff
+NUM_CORES=8`` in the trial folder, GDS written anew) then ended::
+
+    SIGNOFF FAIL yasawa_l2 (not signed off): 26 passed; failed: routing, drc, record; not applicable: frozen, antenna, rebuilt, levels, faults
+    fail rules/Corner_Spacing/M2: 9 in .../routing/violations.txt: _09165_ and net11166 at 51.217 238.005 um, ...
+    fail rules/Corner_Spacing/M3: 15 in .../routing/violations.txt: _08610_ and eco_path_hold_net24698 at 64.899 236.573 um, ...
+    fail rule/M2.S.6: 7 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (50.75, 211.89) in yasawa_l2, ...
+    fail rule/M3.S.6: 7 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (50.72, 234.24) in yasawa_l2, ...
+
+Every corner-spacing marker lies in the north strip (y = 211 to 239 um, x = 34 to 137 um), among the request
+queue's inputs and clock gates, where the step's first routing pass left its 106 violations and the second pass
+routed them again. The router counted none of them, so the step kept its result. The thirteenth run itself has
+none. ``record`` failed only because the trial folder's ``runs/signoff.csv`` predates this run's figures. Slack,
+clocks, electrical, LVS, IR and the other checks passed, and ``make xcheck`` and ``make scan-sim`` passed; the
+other project scripts were not waited for. So the step mends hold, and its incremental routing needs a mend of its
+own before a clean-checkout run can pass.
+
 Figures
 -------
 

@@ -14,11 +14,13 @@ flat level.
 
 - Up to 13 north-edge inputs (`req_addr`, `req_core`) miss hold into the `u_req_queue.newest_*` registers that take them: -8.2 ps at TT and -11.9 ps at FF in the functional mode, -9.2 and -12.0 ps in the shift mode, and +1.0 ps at SS. These registers are clocked about 45 ps (FF) after the register that the input delay counts from. The ECO places a delay cell only at a register's D pin, and only with 80 ps of setup room there, while these D pins have 72 to 81 ps, taken by the enable path. Their data pins have 147 to 159 ps (a probe on the final database), so a delay cell there would not cost the enable path.
 
+Commit 0175ca5 adds that repair to `12_eco_size` as `flow/eco_hold.tcl`. Rerun from `12_eco_size` on this run's databases (8 threads, not a clean checkout), it placed 201 delay cells and routed 391 nets again, and `signoff run --only parasitics,slack,electrical,clocks` on the result passed, with hold at +5.3 ps at FF and setup at +0.0 ps at SS ([runs/thirteenth-signoff.rst](runs/thirteenth-signoff.rst)). The full sign-off command on that database then failed `routing` and `drc` on 24 corner-spacing markers on M2 and M3 in the north strip, where the step's routing needed a second pass; the router had counted none. The release stays not signed off until a clean-checkout `make signoff` with this step passes.
+
 The four hold items stand in `signoff/pending` with these figures, so a sign-off run of this database ends SIGNOFF OPEN. In the same command `make xcheck`, `make scan-sim` (all 24 chains of the final netlist), `make bist-final` (13 macros, and the planted fault caught), `make targets` (7 checks) and `make checksums` passed. The two checks that release 1.5 missed, port register skew and slew, passed (47.4 ps against 53.6, and 282.4 ps against 320). Release 1.3 ([runs/tenth-signoff.rst](runs/tenth-signoff.rst)) is the last layout that was signed off; it lacks the RTL repairs of releases 1.4 to 1.6 (review rows L16 to L23, L25 and L26 in [doc/design_review.rst](doc/design_review.rst)).
 
 Release 1.6 lets a request through reads of another line of its set in every slot. A request, read or store, waits while an older read of another line of its set, or a read fill into its set, waits to go, and after four slots in a row in which store bookings kept a ready read out, the next slot takes no store ([runs/same-set-reads.rst](runs/same-set-reads.rst)). Release 1.5 answered such a request only after the reads around it stopped, 3,018 to 3,227 cycles later in the bench's four forms; release 1.6 answers them in 20 to 92 cycles.
 
-Every figure below comes from the thirteenth run at commit 67e5303 unless its row names another run. The final database has sha256 4b0878c1b516e584f0a907652e63e7a5fa148f16a1f6abdd11578e8f4c6f42ca and the GDS 5bb58c631ab51f0430f54876742ad191a61cd82d30354f7f60e22c056b9cc7c1. On that database `make views` wrote the hand-off views and `make check-views` passed (132 figures, largest gap to sign-off 19.4 ps, in the shift mode's abstract); `make port-timing`, `make ir-maps`, `make hold-breakdown` and `make image` gave the port table of the integration notes, the IR maps and the pictures in `doc/images/`. `signoff run --release` was not run, since a check already fails. Commits after 67e5303 change documents, run records, the sign-off figures in `runs/signoff.csv` and the sign-off configuration's open items, and commit be2e7b8 adds two bench checks (below); none changes the RTL or the flow.
+Every figure below comes from the thirteenth run at commit 67e5303 unless its row names another run. The final database has sha256 4b0878c1b516e584f0a907652e63e7a5fa148f16a1f6abdd11578e8f4c6f42ca and the GDS 5bb58c631ab51f0430f54876742ad191a61cd82d30354f7f60e22c056b9cc7c1. On that database `make views` wrote the hand-off views and `make check-views` passed (132 figures, largest gap to sign-off 19.4 ps, in the shift mode's abstract); `make port-timing`, `make ir-maps`, `make hold-breakdown` and `make image` gave the port table of the integration notes, the IR maps and the pictures in `doc/images/`. `signoff run --release` was not run, since a check already fails. Commits after 67e5303 change documents, run records, the sign-off figures in `runs/signoff.csv` and the sign-off configuration's open items, commit be2e7b8 adds two bench checks (below), and commit 0175ca5 adds the hold repair step above to the flow. None changes the RTL.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,7 +46,7 @@ Every figure below comes from the thirteenth run at commit 67e5303 unless its ro
 
 Open:
 
-- The hold misses above. A flow step that places delay cells at the data pin of such a path, where its setup room is, was not part of the run.
+- The hold misses above. The step that repairs them (0175ca5) has run only on a copy of the thirteenth run's databases, not in a clean-checkout `make signoff`, and there its incremental routing left corner-spacing markers on M2 and M3 (7 and 7 in the DRC deck, 9 and 15 in the routing check) that the router did not count. A clean-checkout run with the step as it stands would likely fail `routing` and `drc` instead of `slack`.
 - The peak depends on the cycle in which the stream starts: at `REQ_DEPTH` 8 and 40 cycles it takes 7.994 to 8.019 cycles a fill over the eight start cycles, so it meets 8.0 at six of them. At `REQ_DEPTH` 10 it takes up to 8.997, and other orders and distances of the same requests take 7.994 to 10.382 ([runs/throughput.rst](runs/throughput.rst)). No allowed depth meets 8.0 at every start, and why some starts, latencies and orders lose slots was not examined.
 - The bound of a miss amid hits holds while at most one other miss is outstanding and a fill tracker, and for a dirty victim a writeback buffer, is free. What each further miss adds (about 104 cycles for every two) was derived by reading the RTL. Measured, K misses sent together took at most 106 cycles (read) and 112 (store) at 40 cycles, and the first misses of the peak stream took up to 172 cycles at 60 cycles of latency, beyond the bound for one miss. Misses together with dirty victims were not measured.
 - `READ_PATIENCE` (four slots of store bookings before a slot without a store) was not swept. At 60 cycles of latency the bench's second workload measurement moved from 8.989 to 9.124 cycles a fill, which has no limit.
@@ -55,7 +57,7 @@ Open:
 - Repeatability (L12): the clock tree stage's database comes out in one of two byte forms with the same DEF; the release database is named by its checksums above.
 - The macros have a typical timing view only, so every timing, power and drop figure through them is an estimate.
 
-No ECO script or metal patch in the tree belongs to an earlier layout: every script under `flow/` runs in `make signoff` at commit 67e5303, and the steps that find nothing to do say so in `reports/12_eco_size.rpt` (in the thirteenth run the macro clock step and the slew repair changed nothing, and no setup round ran). Under `scripts/`, `hold_spread.tcl` and `macro_slack.tcl` only read a database for the run records that name them, and are run by hand.
+No ECO script or metal patch in the tree belongs to an earlier layout: every script under `flow/` runs in `make signoff`, at commit 67e5303 all but `flow/eco_hold.tcl`, which runs from commit 0175ca5 on, and the steps that find nothing to do say so in `reports/12_eco_size.rpt` (in the thirteenth run the macro clock step and the slew repair changed nothing, and no setup round ran). Under `scripts/`, `hold_spread.tcl` and `macro_slack.tcl` only read a database for the run records that name them, and are run by hand.
 
 ## Using it
 
